@@ -23,6 +23,12 @@ set_input_delay {*}$shift_clock -min 0 -add_delay $shift_inputs
 set_output_delay {*}$shift_clock -max 4000 -add_delay $shift_outputs
 set_output_delay {*}$shift_clock -min 0 -add_delay $shift_outputs
 
+# The top's own chains 16 to 19 start at the top's registers, which scan_clk reaches through the top's test
+# clock mux and tree 60 to 90 ps after the partitions' registers at the slow corner. Flat timing of the
+# block counts the shift budget from the mean arrival over both levels' registers, which lies that much
+# earlier, so the flow repairs hold at these chain heads against a budget 80 ps earlier than the top's.
+set_input_delay {*}$shift_clock -min -80 -add_delay [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+
 # The partitions' views carry the lane clock's insertion of about 250 ps into the hold arcs of the PHY pins,
 # while the PHY budget counts from the lane registers' clock. The flow does not pad the 648 PHY inputs for
 # that difference, and sign-off keeps the check.

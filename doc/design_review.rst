@@ -192,7 +192,8 @@ the specification and the interface.
      - Reset synchronizers whose first two stages are cleared asynchronously
        and whose last two are plain flops, so assertion is synchronized too.
      - every bench run checks that core outputs change only on ``core_clk``
-       edges, also through resets; sign-off crossing check not yet run
+       edges, also through resets; sign-off's crossings check passes on the
+       routed partition and the routed top
 
    * - P1
      - Found by model checking the replay rules. Repeated restart requests

@@ -596,7 +596,10 @@ Static IR drop of 3% per rail is shared out as 1% in the partition and 2% in
 the top, because the partition's drop adds to the drop of the top's grid that
 feeds it. Each SRAM is taken at 4 mW, 36 mW for the nine, all drawn through the
 top's macro grids. The top is fed from bumps on M9, given to sign-off as power
-sources. SLVT cells are at most 35% of the cells of each level.
+sources: a square array at a 40 um pitch with 16 um pads, VDD and VSS
+alternating like a chessboard, with as many columns and rows as fit with every
+pad inside the die (10 by 3 on the top's outline). The package's bump map must
+give the block at least these supply bumps. SLVT cells are at most 35% of the cells of each level.
 
 Scan chains are per clock domain, 20 in all.
 

@@ -166,3 +166,52 @@ after the port at SS.
 Not done here: an ECO on the routed top for the slew and shift hold misses,
 the rail cut under the partitions, the balance of the partition clock pins and
 the IR fix. Each needs another run of the top.
+
+Third routed top: rail cut, partition clock pins balanced, full bump array
+---------------------------------------------------------------------------
+
+Changes to the flow (``make rx-redo-floorplan rx-place rx-cts rx-route
+rx-final``, 8 threads, 63 minutes):
+
+- The tap cell step cuts rows by each macro's own halo, not by
+  ``MACRO_ROWS_HALO_Y``, and the floorplan gave the partitions no halo below.
+  Each partition now has a halo of one row below it, which cuts the row under
+  it and with it the supply rail along its edge.
+- After the tree, every partition ``core_clk`` pin that comes early gets a
+  clock buffer in front of it, of the size that brings it nearest the latest
+  pin (``flow/d2d_rx/balance.tcl``). At the slow corner with placement
+  parasitics the pins went from 181.0 to 225.7 ps (44.7 ps apart) to 218.0 to
+  234.1 ps (16.1 ps apart), with seven buffers.
+- Slew and capacitance are repaired with 20 % to spare.
+- The flow repairs hold at the heads of the top's chains 16 to 19 against a
+  shift budget 80 ps earlier than the top's own (flow constraints), for flat
+  timing of the block, whose budgets count from both levels' registers.
+- The bump array fills the die: 10 by 3 bumps at the 40 um pitch where there
+  were 9 by 3, with every 16 um pad inside the die.
+
+Global route without overflow; detailed route from 4,594 violations after the
+first iteration to 436, 223 and 0. ``signoff run signoff/d2d_rx.toml
+--record`` gave SIGNOFF FAIL with 25 checks passed:
+
+- ``routing``, ``electrical`` and the shift-mode hold failed only because their
+  rows in ``signoff/pending`` no longer had anything under them: the shorts,
+  the ``rel_seq[0]`` slew and the chain 18 hold are gone. DRC passed (1,163 s).
+- ``slack``: setup +28.7 ps at SS, from ``mesh_credit[0]`` through six hold
+  buffers to ``u_mesh_port.credit_return[0]``; hold at the PHY pins -107.8 ps
+  as before (the tool row).
+- ``ir``: VSS drop 2.47 %, 17.3 mV at (171.3, 89.9) um, in the first row of
+  lane slice registers above the partitions and between two VSS bumps 40 um
+  apart, where the nine-column array had a VSS bump 19 um away. VDD 1.64 %.
+
+The project's checks on this top: ``core_clk`` over both levels from 421.2 to
+517.1 ps at SS, skew 96.0 ps (46.9 ps at FF), which passes; flat timing passes
+in the shift mode at both corners and in the functional mode at FF, and misses
+setup at SS by 11.3 ps on the same ``mesh_credit`` path. In flat timing the
+budget counts from the mean arrival over both levels, which the partitions'
+registers set, and the top's registers now come about 45 ps before them.
+Utilization 70.5 %, 18,576 cells of the top's own, SLVT 4.6 %.
+
+Fixes for the next run: the top's register tree is brought to the partitions'
+mean arrival by buffers in front of its test clock mux, and the core grid's M5
+straps (16 pairs a partition pitch) and M7 straps (pitch 2.7 um) are twice as
+dense.

@@ -41,6 +41,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_FAST_LIB)
 # Hold is repaired with room for the extracted parasitics and for flat timing across the levels.
 export HOLD_SLACK_MARGIN = 15
+# Routed wires run longer than the placement's estimate: the net from the release controller to all eight
+# partitions reached 353 ps of slew against 320 ps. Slew and capacitance are repaired with 20 % to spare.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # FLOORPLAN
@@ -61,8 +65,7 @@ export PRE_FLOORPLAN_TCL = $(RX_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(RX_FLOW)/placement.tcl
 export MACRO_ROWS_HALO_X = 1.08
 
-# The partitions sit on a row boundary, and the supply rail along that boundary shorted to their M2
-# obstruction. One row is cut above and below every macro.
+# Rows are cut by each macro's own halo where it has one (see placement.tcl); this setting serves the rest.
 export MACRO_ROWS_HALO_Y = 0.27
 
 # The macros are placed by our own script above, so the macro placer gets no halo that reaches
@@ -85,6 +88,10 @@ export SCAN_CHAIN_FIRST = 16
 export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
+# Mean arrival of core_clk at the partition's registers from its clock pin, in ps at the slow corner with
+# 5 % OCV, from the routed partition (flow of commit 39d053c): the top's register tree is brought to the
+# partitions' pins plus this (balance.tcl).
+export RX_LANE_CORE_INSERTION = 272.6
 export PRE_CTS_TCL = $(RX_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(RX_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)

@@ -6,7 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # PLACEMENT OF THE STRAPS
 # The M5 straps repeat with the partition pitch, so one pair runs down every channel, the two at the ends
-# included, and feeds the strip under the row. The M6 pitch is chosen near 5.4 um so that one pair runs
+# included, and feeds the strip under the row. Sixteen pairs a pitch keep the M1 and M2 rails short in the
+# dense rows of lane slices along the partitions' north edges, where the worst static drop lay with eight
+# (2.47 % on VSS); the top's signals use little of M5 and M7. The M6 pitch is chosen near 5.4 um so that one pair runs
 # along the strip and one along the band of port registers under the north edge, where the M5 straps
 # have no other way up.
 set block [ord::get_db_block]
@@ -24,7 +26,7 @@ set lane_pitch [expr {[lindex $lane_x 1] - [lindex $lane_x 0]}]
 set channel_centre [expr {[lindex $lane_x 0] + $lane_width + ($lane_pitch - $lane_width) / 2}]
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch [expr {$lane_pitch / 8}]
+set m5_pitch [expr {$lane_pitch / 16}]
 set m5_offset [expr {fmod($channel_centre - $m5_width - $m5_spacing / 2 - $core_x, $m5_pitch)}]
 set m6_width 0.288
 set m6_spacing 0.096
@@ -40,7 +42,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 2.0
 
 # M8 and M9 carry only the grid. M9 is thin, so both are wide and dense, at the 1 um spacing that wide
 # straps need.

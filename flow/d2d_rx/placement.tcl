@@ -54,10 +54,14 @@ set lanes [numbered_instances d2d_lane {u_lane([0-7])$}]
 if {[dict size $lanes] != 8} {
     utl::error FLW 911 "Expected eight d2d_lane partitions, found [dict size $lanes]"
 }
+# The partitions sit on a row boundary. The tap cell step cuts rows by each macro's own halo, so a halo of
+# one row under each partition takes away the row below it, and with it the M1 and M2 supply rail that
+# would otherwise run along the partition's edge and touch its M2 obstruction.
 set halo $::env(RX_LANE_HALO)
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 dict for {lane inst} $lanes {
     place_inst -name [$inst getName] -location [list [lane_x $lane] $row_y] -orientation R0 -status FIRM
-    set_halo $inst $halo 0 $halo $halo
+    set_halo $inst $halo $row_height $halo $halo
 }
 
 # SRAMS

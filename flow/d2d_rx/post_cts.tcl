@@ -81,5 +81,8 @@ puts "Hung $count SRAMs on the register tree"
 global_connect
 estimate_parasitics -placement
 
+# CORE CLOCK AT THE PARTITIONS
+source [file join [file dirname [info script]] balance.tcl]
+
 # TIMING AFTER THE TREE
 source [file join [file dirname [info script]] .. scripts post_cts.tcl]

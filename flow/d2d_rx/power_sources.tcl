@@ -12,8 +12,9 @@ set pad $::env(RX_BUMP_PAD)
 set point_step 2.0
 
 # BUMP ARRAY
-set columns [expr {int(floor($die_width / $pitch))}]
-set rows [expr {int(floor($die_height / $pitch))}]
+# As many columns and rows as fit with every pad inside the die, centred on it.
+set columns [expr {int(floor(($die_width - $pad) / $pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $pad) / $pitch)) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $pitch) / 2}]
 set first_y [expr {($die_height - ($rows - 1) * $pitch) / 2}]
 
