@@ -12,6 +12,7 @@ final_spef = $(if $(findstring 6_final.odb,$(1)),$(wildcard $(dir $(1))6_final.s
 
 CHECK_LANE_ODB = $(call latest_odb,$(CHECK_LANE_RESULTS))
 CHECK_RX_ODB = $(call latest_odb,$(CHECK_RX_RESULTS))
+FLAT_TOP = FLAT_TOP_NETLIST=$(dir $(CHECK_RX_ODB))6_final.v FLAT_TOP_SPEF=$(dir $(CHECK_RX_ODB))6_final.spef
 CHECK_LANE_SPEF = $(call final_spef,$(CHECK_LANE_ODB))
 CHECK_CORNERS = ss ff
 CHECK_OPENROAD = openroad -no_init -exit -threads 3
@@ -91,7 +92,7 @@ check-clocks:
 
 check-clocks-flat:
 	cd $(CHECKS_ROOT) && status=0 && for corner in $(CHECK_CORNERS); do \
-	  CLOCK_CORNER=$$corner $(CHECK_STA) scripts/clock_report.tcl || status=1; done; exit $$status
+	  $(FLAT_TOP) CLOCK_CORNER=$$corner $(CHECK_STA) scripts/clock_report.tcl || status=1; done; exit $$status
 
 # Four delay cells in front of one register's clock pin.
 CLOCK_BAD = $(CHECKS_OUT)/clock_bad
@@ -122,7 +123,7 @@ check-floorplan-metrics-bad:
 CHECK_MODES = func shift
 check-flat:
 	cd $(CHECKS_ROOT) && status=0 && for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CHECKS_OUT)/flat_$${mode}_$$corner.rpt \
+	  $(FLAT_TOP) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CHECKS_OUT)/flat_$${mode}_$$corner.rpt \
 	  $(CHECK_STA) scripts/flat_timing.tcl || status=1; done; done; exit $$status
 
 # Before the final views exist: netlists and estimated parasitics of the latest databases, with ideal clocks

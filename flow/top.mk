@@ -41,6 +41,23 @@ rx-route:
 rx-final:
 	$(RX_ORFS) finish
 
+# ECO
+# The routed top's last slew and hold misses, repaired on its routed database as a flow variant of its own
+# (flow/d2d_rx/eco.tcl). Not part of make's chain: its first round on the fourth routed top added slew and
+# capacitance misses on its own new nets (runs/top-route.rst), so the top's final layout is the flow's.
+RX_ECO_RESULTS = $(RX_WORK)/results/asap7/d2d_rx/eco
+
+.PHONY: rx-eco
+rx-eco:
+	test -s $(RX_RESULTS)/6_final.odb
+	mkdir -p $(RX_ECO_RESULTS)
+	cp $(RX_RESULTS)/6_final.odb $(RX_ECO_RESULTS)/5_eco_in.odb
+	cp $(RX_RESULTS)/6_final.sdc $(RX_ECO_RESULTS)/5_eco_in.sdc
+	cp $(RX_RESULTS)/6_final.spef $(RX_ECO_RESULTS)/5_eco_in.spef
+	$(RX_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(RX_ROOT)/flow/d2d_rx/eco.tcl
+	$(RX_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(RX_ORFS) FLOW_VARIANT=eco do-gds
+
 # Restart from one stage, e.g. make rx-redo-place after a change to a placement hook
 rx-redo-%:
 	$(RX_ORFS) clean_$* $*

@@ -5,7 +5,7 @@ Short excerpts of the project's own checks (``make checks``) on the routed
 levels. Each check was also run on a bad input and failed as it must
 (``make checks-bad``). The partition's figures come from its ``6_final``
 database of ``runs/lane-route-study.rst``, the top's and the flat figures from
-the second routed top of ``runs/top-route.rst``.
+the fourth routed top of ``runs/top-route.rst``.
 
 Partition, from its own layout
 ------------------------------
@@ -55,29 +55,31 @@ included (``make check-scan-block``, Icarus)::
     chain 19: expected   610 registers, not inverted; measured   610, not inverted; 0 unknown bits after the fill
     SCAN PASS
 
-Clock arrivals over both levels, flat, at SS (``make check-clocks-flat``)::
+Clock arrivals over both levels, flat, at SS (``make check-clocks-flat``, the
+fourth routed top)::
 
     clock      registers  earliest ps    latest ps   skew ps  insertion max  skew max
-    core_clk       19724        403.5        507.9     104.4            595       100
+    core_clk       19724        421.6        504.9      83.2            595       100
     rclk0           1696        243.5        275.0      31.4            350        80
-    core_clk      9 SRAM clock pins from 404.0 to 426.8 ps, not counted
-    CLOCK FAIL: core_clk skew 104.4 ps (u_lane0/u_fifo.read_select[0]$_SDFFE_PP1P_/CLK to u_lane4/u_deskew.g_entry[19].word[57]$_DFF_P_/CLK) is over 100 ps
+    core_clk      9 SRAM clock pins from 434.3 to 462.7 ps, not counted
+    CLOCK PASS
 
-Every ``rclkN`` gives the same figures. At FF ``core_clk`` runs from 247.0 to
-316.6 ps (69.6 ps of skew) and passes. On the first routed top the skew at SS
-was 83.0 ps.
+Every ``rclkN`` gives the same figures. At FF ``core_clk`` runs from 256.9 to
+335.8 ps (78.9 ps of skew) and passes. The second routed top had 104.4 ps at
+SS, before the partitions' clock pins and the top's register tree were
+balanced after the tree.
 
 Utilization, channels and SLVT share (``make check-floorplan-metrics``)::
 
     level           cells       SLVT     SLVT %  utilization %   unplaced
     d2d_lane         9865        983       10.0           65.2          0
-    d2d_rx          18818        842        4.5           70.5          0
-    block           97738       8706        8.9
+    d2d_rx          20533        843        4.1           70.8          0
+    block           99453       8707        8.8
     u_lane0 to u_lane1            4.428       12.0
     FLOORPLAN METRICS PASS
 
 Flat timing of both levels in sta, each level's final netlist and SPEF, one mode
-and corner a session (``make check-flat``):
+and corner a session (``make check-flat``, the fourth routed top):
 
 .. list-table::
    :header-rows: 1
@@ -88,29 +90,33 @@ and corner a session (``make check-flat``):
      - hold TNS
      - worst hold endpoint
    * - func, SS
-     - +14.2 ps
+     - +25.7 ps
      - +7.3 ps
      - 0
-     - ``u_lane2/u_deskew.lane_word[51]`` (SI)
+     - ``u_lane5/u_deskew.lane_word[51]`` (SI)
    * - func, FF
-     - +184.1 ps
-     - -8.7 ps
-     - -8.7 ps
-     - ``u_release.head_sample[29]`` (SI, from ``scan_in[18]``)
+     - +194.7 ps
+     - -10.3 ps
+     - -10.3 ps
+     - ``u_mesh_port.credit_return[0]`` (from ``mesh_credit[0]``)
    * - shift, SS
-     - +300.0 ps
-     - -49.1 ps
-     - -90.1 ps
+     - +256.6 ps
+     - +11.1 ps
+     - 0
      - the same
    * - shift, FF
-     - +521.1 ps
-     - -32.5 ps
-     - -62.7 ps
-     - the same
+     - +483.3 ps
+     - -23.4 ps
+     - -863.3 ps
+     - the same, and PHY inputs
 
-The misses are the heads of the top's chains 17 to 19 and nothing else. In the
-flat netlist the top's port budgets count from the mean arrival over both
-levels' registers, and in the shift mode ``scan_clk`` reaches the top's
-registers about 180 ps after the partitions' registers, through the top's test
-clock mux and tree. The chain head of chain 18 misses hold at the top alone as
-well, by 7.1 ps at FF in the shift mode (``signoff/pending``).
+The chain heads of the top, which missed by up to 49.1 ps on the second routed
+top, now pass: the flow repairs them against a budget 80 ps earlier than the
+top's own. The ``mesh_credit`` misses at FF lie between the block's mean arrival, which
+the partitions' registers set and from which flat timing counts the port
+budgets, and the top's register that takes ``mesh_credit[0]``: the top's
+register tree was aligned to the partitions' at SS, and at FF it comes
+relatively later (``signoff/pending``). The shift-mode misses at the PHY
+inputs, new with this top, have not been traced yet.
+The third routed top, before that alignment, passed at FF and missed setup at
+SS by 11.3 ps on ``mesh_credit[0]``.

@@ -116,3 +116,30 @@ and the fix are in the files named in the last column.
      - 0 (8 shorts at the partitions' edge)
      - 18,818 cells, 70.5 %
      - ``top-route.rst``
+   * - ``d2d_rx``
+     - ``6_final``, sign-off whole, both modes (third route)
+     - +28.7
+     - 0
+     - -107.8 SS at PHY pins
+     - 0
+     - 0
+     - 18,576 cells, 70.5 %
+     - ``top-route.rst``
+   * - ``d2d_rx``
+     - ``6_final``, sign-off whole, both modes (fourth route)
+     - +21.0
+     - 0
+     - -107.8 SS at PHY pins
+     - 0
+     - 0
+     - 20,533 cells, 70.8 %
+     - ``top-route.rst``
+   * - ``d2d_rx``
+     - ECO round on the fourth route, signed off up to ``electrical`` (failed)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - five buffers added
+     - ``top-route.rst``

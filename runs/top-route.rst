@@ -215,3 +215,85 @@ Fixes for the next run: the top's register tree is brought to the partitions'
 mean arrival by buffers in front of its test clock mux, and the core grid's M5
 straps (16 pairs a partition pitch) and M7 straps (pitch 2.7 um) are twice as
 dense.
+
+Fourth routed top: register tree aligned, denser core straps
+------------------------------------------------------------
+
+Changes to the flow (``make rx-redo-floorplan rx-place rx-cts rx-route
+rx-final``, 8 threads, 73 minutes): the core grid's M5 straps are 16 pairs a
+partition pitch and its M7 straps 2.7 um apart, twice as dense as before; and
+after the partition pins are balanced, buffers in front of the core_clk input
+of the top's test clock mux bring the top registers' mean arrival to the
+partitions' registers', that is the mean of the partition pins plus the
+partition's own mean insertion of 272.6 ps (measured on the routed partition
+at SS with 5 % OCV). At the slow corner with placement parasitics the
+partition pins went from 176.8 to 206.4 ps to 197.9 to 215.0 ps with four
+buffers, and one BUFx24 took the top registers' mean from 440.8 to 471.0 ps
+against the partitions' 477.9 ps.
+
+Global route without overflow; detailed route from 4,663 violations after the
+first iteration to 604, 347, 5, 3, 3 and 0. ``signoff run signoff/d2d_rx.toml
+--record``: SIGNOFF FAIL with 25 checks passed. DRC (1,606 s), LVS, equivalence,
+crossings, bench, coverage, mutants, gate-level simulation, power (142.2 mW)
+and clocks passed. Against the third top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - third routed top
+     - fourth routed top
+   * - setup at SS
+     - +28.7 ps
+     - +21.0 ps (``mesh_credit[1]``)
+   * - hold, PHY pins aside
+     - passes
+     - +25.4 ps SS, +7.3 ps FF functional; +33.9 ps SS, +7.2 ps FF shift
+   * - hold at the PHY pins
+     - -107.8 ps
+     - -107.8 ps (the tool row)
+   * - shorts
+     - 0
+     - 0
+   * - VDD, VSS drop
+     - 1.64 %, 2.47 %
+     - 1.46 %, 1.97 %
+   * - slew
+     - passes
+     - 417.6 ps against 320 ps at ``place3763/A`` (SS)
+   * - ``core_clk`` skew over both levels (own check)
+     - 96.0 ps SS, 46.9 ps FF
+     - 83.2 ps SS, 78.9 ps FF
+   * - flat timing (own check)
+     - setup -11.3 ps func SS
+     - hold -10.3 ps func FF (``mesh_credit[0]``)
+
+The slew miss is a BUFx2 about 120 um from the BUFx2 that drives
+``test_mode`` to it and to partitions 4 and 5; repair with 20 % to spare left
+the routed net too long. The flat hold miss lies between the block's mean
+arrival, which the partitions' registers set, and the top's register that
+takes ``mesh_credit[0]``: the register tree was aligned at SS, and at FF the
+top's tree, whose delay is more wire than cell, comes relatively later.
+
+ECO round on the fourth top (failed)
+------------------------------------
+
+``make rx-eco`` (``flow/d2d_rx/eco.tcl``, 8 threads, 43 minutes) read the
+routed database and its SPEF at both corners, repaired slew and capacitance
+with 20 % to spare and hold with no margin, legalized only the new and resized
+cells, rerouted the nets on them and ran the flow's final report and GDS on
+the result. It inserted five buffers in eight nets and resized one cell, found
+no hold miss, and routed the 12 changed nets to 0 violations after six
+iterations. Sign-off of that layout then failed ``electrical`` with more than
+before: the old miss was gone, but slew reached 512.1 ps at ``place3419/A`` and
+508.6 ps at ``_15832_/A``, and ``wire10577/Y`` drove 27.0 fF against 23.0 fF.
+The repair had no parasitic estimate for the nets it created (EST-0027, wire
+load models), so it sized and placed the new buffers blind, and the rerouted
+nets came out long. The round is not used; the fourth top as the flow built it
+is the layout that ``make`` delivers. A second round with the global route's
+estimates for all nets before the repair is the next step.
+
+An earlier trial of the same script on the second routed top, with the flow's
+15 ps hold margin, inserted 221 hold buffers and six slew buffers and routed
+419 nets to 0 violations in 60 minutes at 4 threads; it was a trial of the
+script only and was not signed off.

@@ -13,12 +13,15 @@ dropped and replayed from the transmit bridge (go-back-N).
 
 **The design is not signed off.** The partition passes sign-off
 (`SIGNOFF PASS d2d_lane`). The top is routed to GDS. Its whole sign-off run
-gave SIGNOFF FAIL on items of four checks (slack, routing, ir and electrical),
-and each of them now stands in `signoff/pending` with its figure and cause.
-The layout figures come from the runs recorded in [runs/runs.rst](runs/runs.rst):
-the partition as built by the flow of commit 39d053c, and the top as built by
-the flow of commit 2727d6f. The bench, mutant and coverage figures come from
-`signoff run` on the RTL of commit 65c60a1, which is the frozen RTL.
+gave SIGNOFF FAIL; with `signoff/pending` as committed, two items stay open:
+hold at the PHY pins, where the sign-off command's port budget helper cannot
+serve this design (a `tool:` row), and slew at one buffer on the `test_mode`
+net. The project's own flat timing of both levels misses hold at FF. Shorts, IR drop and the other slew and hold misses of the earlier tops
+are closed. The layout figures come from the runs recorded in
+[runs/runs.rst](runs/runs.rst): the partition as built by the flow of commit
+39d053c, and the top as built by the flow of commit 59db3f1 (its fourth routed
+run). The bench, mutant and coverage figures come from `signoff run` on the
+RTL of commit 65c60a1, which is the frozen RTL.
 
 ## RTL freeze
 
@@ -30,22 +33,22 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +40.9 ps; top +32.3 ps; flat +14.2 ps | sign-off of each level, `make check-flat` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +3.5 ps (shift, FF); top +0.6 ps (FF) in the functional mode and -7.1 ps (FF) at one shift-mode chain head apart from the PHY pins; PHY pins -107.8 ps at the top (see open items); flat +7.3 ps functional at SS, -8.7 to -49.1 ps at three of the top's chain heads | sign-off, `make check-flat` |
+| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +40.9 ps; top +21.0 ps; flat +25.7 ps | sign-off of each level, `make check-flat` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +3.5 ps (shift, FF); top apart from the PHY pins +7.3 ps (FF, functional) and +7.2 ps (FF, shift); PHY pins -107.8 ps at the top (see open items); flat +7.3 ps (functional, SS) and +11.1 ps (shift, SS), -10.3 ps (functional, FF) and -23.4 ps (shift, FF) | sign-off, `make check-flat` |
 | release to the mesh stop port | <= 10 cycles | 7 cycles (edges 0 to 7) | by the pipeline of the specification; no committed test measures it |
 | throughput, sustained workload | >= 63.85 GB/s | 63.958 GB/s | bench run `workload` |
 | lanes skewed across the deskew range, 300 ppm apart | no loss, no duplicate, every corrupted line replayed | passes | bench runs `skew`, `corrupt` |
 | deskew depth | 16 to 24, nearest 20,000 cells | 24 | `runs/lane-first-synthesis.rst` |
 | partition cells | 20,000 planned, 40,000 ceiling | 8,602 synthesized, 9,865 placed | sign-off `size`, `make check-floorplan-metrics` |
-| top's own cells | 15,000 planned, 30,000 ceiling | 11,476 synthesized, 18,818 placed | same |
-| block cells | about 175,000 placed | 97,738 placed | `make check-floorplan-metrics` |
+| top's own cells | 15,000 planned, 30,000 ceiling | 11,476 synthesized, 20,533 placed and routed | same |
+| block cells | about 175,000 placed | 99,453 placed | `make check-floorplan-metrics` |
 | partition starting utilization | 58 % | 58.2 % (65.2 % routed) | `make lane-check-floorplan`, metrics |
 | channels between partitions | <= 12 um | 4.43 um | `make check-floorplan-metrics` |
-| SLVT share | <= 35 % | partition 10.0 %, top 4.5 % | `make check-floorplan-metrics` |
-| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 403.5 to 507.9 ps, skew 104.4 ps at SS (69.6 ps at FF) | `make check-clocks-flat` |
+| SLVT share | <= 35 % | partition 10.0 %, top 4.1 % | `make check-floorplan-metrics` |
+| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 421.6 to 504.9 ps, skew 83.2 ps at SS (78.9 ps at FF) | `make check-clocks-flat` |
 | `rclk` insertion and skew | <= 350 ps, <= 80 ps | 243.5 to 275.0 ps, skew 31.4 ps at SS | `make check-clocks-flat` |
 | Gray pointer buses, all 16 | skew <= 200 ps, delay < 800 ps | worst bus 43.4 ps skew, 153.7 ps delay (SS) | `make check-gray` on the routed partition |
-| static IR drop | 1 % partition, 2 % top | partition 0.35 %; top VDD 1.48 %, VSS 2.04 % | sign-off `ir` |
+| static IR drop | 1 % partition, 2 % top | partition 0.35 %; top VDD 1.46 %, VSS 1.97 % | sign-off `ir` |
 | DRC, LVS | no class beyond a stock block's | both levels pass | sign-off `drc`, `lvs` |
 | scan shift through every chain | all 20 chains | 20 of 20 | `make check-scan-block` |
 | no control output unknown after reset | four-state run | passes | `make check-four-state` |
@@ -66,36 +69,49 @@ Closed:
 - The partition: routed, finished and signed off in both modes
   (`runs/lane-signoff.rst`).
 - The top: routed to M7 with its M8 and M9 grid, GDS written, and a whole
-  sign-off run in both modes (`runs/top-route.rst`).
+  sign-off run in both modes (`runs/top-route.rst`). DRC, LVS, equivalence,
+  crossings, routing (no shorts), IR drop, power, clocks, bench, coverage,
+  mutants and gate-level simulation pass; `core_clk` skew over both levels
+  passes (83.2 ps at SS), with the partitions' clock pins and the top's
+  register tree balanced after the tree (`flow/d2d_rx/balance.tcl`).
 - The project's own checks for what sign-off does not measure, run on the
   routed levels (`runs/checks.rst`), each seen to fail on a bad input
   (`make checks-bad`).
 
 Open, each with a row in `signoff/pending`:
 
-- Hold at the top's PHY pins, -107.8 ps at SS on all 648 PHY pins. Sign-off's
-  port budget helper leaves hardened blocks out, so at the top it finds no
-  register on `rclkN` and counts the PHY budget from the port's ideal edge,
-  while the partition views' hold arcs hold the partitions' own `rclk` trees.
-  This is a fault of the sign-off command for this design, not of the layout.
-  Flat timing of both levels, which counts the budget from the partitions' own
-  registers, stands in and passes at SS (+7.3 ps).
-- Eight shorts between the top's M1 and M2 VSS rail on the row boundary under
-  the partitions and each partition's M2 obstruction. The rail must stop short
-  of the partitions.
-- Static VSS drop of the top, 2.04 % against its 2 % share.
-- Slew of 353.5 ps against 320 ps on the driver of `rel_seq[0]`, which reaches
-  all eight partitions.
-- Shift-mode hold at the head of chain 18, -7.1 ps at FF, and in flat timing
-  the heads of chains 17 to 19 (worst -49.1 ps in shift at SS, where the flat
-  port budgets count from registers in the partitions).
-- `core_clk` skew over both levels, 104.4 ps at SS against 100 ps, because
-  the top's tree reaches the eight partition pins from 176 to 220 ps.
-- The ECO stage for the slew and hold misses, and a run of the top with the
-  rail, balance and grid fixes, are not written yet.
+- Hold at the top's PHY pins, -107.8 ps at SS on all 648 PHY pins (tried
+  again with signoff 1.6d, unchanged). Sign-off's port budget helper leaves
+  hardened blocks out, so at the top it finds no register on `rclkN` and counts
+  the PHY budget from the port's ideal edge, while the partition views' hold
+  arcs hold the partitions' own `rclk` trees. This is a fault of the sign-off
+  command for this design, not of the layout. Flat timing of both levels, which
+  counts the budget from the partitions' own registers, stands in and passes
+  in the functional mode at SS.
+- Slew of 417.6 ps against 320 ps at SS at `place3763/A`, a buffer about
+  120 um from the buffer that drives `test_mode` to it. The ECO stage
+  (`make rx-eco`, `flow/d2d_rx/eco.tcl`) mended it in its first round but made
+  three new slew misses and one capacitance miss on its own new nets, so that
+  round is not used and `make` delivers the flow's layout.
+- Flat timing of the whole block (`make check-flat`) misses hold at FF:
+  -10.3 ps in the functional mode and -23.4 ps in the shift mode at
+  `u_mesh_port.credit_return[0]` from `mesh_credit[0]`, and in the shift mode
+  at PHY inputs as well (hold TNS -863.3 ps). Flat timing counts port budgets
+  from the mean arrival over both levels' registers, and the top's register
+  tree was aligned to the partitions' at SS only; the PHY input misses, new
+  with the fourth top, have not been traced yet. Setup and hold at SS pass in
+  both modes.
 
 Weaknesses:
 
+- The `core_clk` skew over both levels passes at SS by 16.8 ps and at FF by
+  21.1 ps. The top's register tree is aligned to the partitions at SS only,
+  with a partition insertion (272.6 ps) measured once on the routed partition
+  and set in the top's flow configuration; a new partition layout needs it
+  measured again.
+- The top's VSS drop of 1.97 % passes its 2 % share by 0.2 mV, and the third
+  routed top showed that the phase of the bump array against the dense rows
+  above the partitions moves it by several mV.
 - The planned cell count: every deskew depth gives far fewer cells than the
   plan's 20,000 per partition, and no logic was added.
 - Mutant survivors that the bench cannot reach within its 40 s: three that need
@@ -133,6 +149,7 @@ scan check on its database, and `signoff run --early` on both levels.
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | the partition flow into `build/d2d_lane/` |
 | `make lane-abstract` | the partition's LEF and Liberty views, one corner per session |
 | `make rx-synth`, `rx-place`, ... | the top flow into `build/d2d_rx/` |
+| `make rx-eco` | the ECO stage on the routed top, as the flow variant `eco`; not part of `make`, since its first round is recorded as failed |
 | `make picture PICTURE_ODB=... PICTURE_PNG=...` | a layout picture, cells coloured by unit |
 
 ## Tools
