@@ -67,6 +67,7 @@ handoff:
 	$(MAKE) lane-abstract LANE_VIEW_ODB=$(LANE_RESULTS)/6_final.odb
 	$(MAKE) lane-pin-order
 	$(MAKE) rx-final
+	$(MAKE) rx-eco
 	$(MAKE) rx-pin-order
 	$(MAKE) handoff-views
 
@@ -74,9 +75,9 @@ handoff:
 HANDOFF = $(BUILD)/handoff
 handoff-views:
 	mkdir -p $(HANDOFF)/d2d_rx $(HANDOFF)/d2d_lane
-	cp $(RX_RESULTS)/6_final.gds $(HANDOFF)/d2d_rx/d2d_rx.gds
-	cp $(RX_RESULTS)/6_final.v $(HANDOFF)/d2d_rx/d2d_rx.v
-	cp $(RX_RESULTS)/6_final.spef $(HANDOFF)/d2d_rx/d2d_rx.spef
+	cp $(RX_ECO_RESULTS)/6_final.gds $(HANDOFF)/d2d_rx/d2d_rx.gds
+	cp $(RX_ECO_RESULTS)/6_final.v $(HANDOFF)/d2d_rx/d2d_rx.v
+	cp $(RX_ECO_RESULTS)/6_final.spef $(HANDOFF)/d2d_rx/d2d_rx.spef
 	cp constraints/d2d_rx.func.sdc constraints/d2d_rx.shift.sdc $(HANDOFF)/d2d_rx/
 	cp $(RX_WORK)/handoff/*.csv $(HANDOFF)/d2d_rx/
 	cp $(LANE_WORK)/views/d2d_lane.lef $(LANE_WORK)/views/d2d_lane_*.lib $(LANE_WORK)/views/d2d_lane.gds $(HANDOFF)/d2d_lane/

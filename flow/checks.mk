@@ -5,13 +5,15 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_OUT = $(CHECKS_ROOT)/build/checks
 CHECK_LANE_RESULTS = $(CHECKS_ROOT)/build/d2d_lane/results/asap7/d2d_lane/base
 CHECK_RX_RESULTS = $(CHECKS_ROOT)/build/d2d_rx/results/asap7/d2d_rx/base
+CHECK_RX_ECO = $(CHECKS_ROOT)/build/d2d_rx/results/asap7/d2d_rx/eco
 CHECK_STAGES = 6_final 5_3_fillcell 5_2_route 5_1_grt 4_cts 3_place
 
 latest_odb = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(1)/$(stage).odb)) $(1)/6_final.odb)
 final_spef = $(if $(findstring 6_final.odb,$(1)),$(wildcard $(dir $(1))6_final.spef))
 
 CHECK_LANE_ODB = $(call latest_odb,$(CHECK_LANE_RESULTS))
-CHECK_RX_ODB = $(call latest_odb,$(CHECK_RX_RESULTS))
+# The top's final layout is the ECO stage's once it exists.
+CHECK_RX_ODB = $(firstword $(wildcard $(CHECK_RX_ECO)/6_final.odb) $(call latest_odb,$(CHECK_RX_RESULTS)))
 FLAT_TOP = FLAT_TOP_NETLIST=$(dir $(CHECK_RX_ODB))6_final.v FLAT_TOP_SPEF=$(dir $(CHECK_RX_ODB))6_final.spef
 CHECK_LANE_SPEF = $(call final_spef,$(CHECK_LANE_ODB))
 CHECK_CORNERS = ss ff
@@ -20,11 +22,12 @@ CHECK_STA = sta -no_init -exit -threads 3
 
 .PHONY: checks checks-bad check-four-state check-four-state-bad check-scan check-scan-block check-scan-bad
 .PHONY: check-gray check-gray-bad check-clocks check-clocks-flat check-clocks-bad
-.PHONY: check-floorplan-metrics check-floorplan-metrics-bad check-flat check-flat-estimated check-flat-bad
+.PHONY: check-floorplan-metrics check-floorplan-metrics-bad check-flat check-flat-estimated check-flat-bad check-flat-shift-bad
 
 checks: check-four-state check-scan check-scan-block check-gray check-clocks check-clocks-flat check-floorplan-metrics check-flat
 
-checks-bad: check-four-state-bad check-scan-bad check-gray-bad check-clocks-bad check-floorplan-metrics-bad check-flat-bad
+checks-bad: check-four-state-bad check-scan-bad check-gray-bad check-clocks-bad check-floorplan-metrics-bad check-flat-bad \
+  check-flat-shift-bad
 
 # BAD INPUTS
 # Each check is seen to fail on a bad input: the target passes only when the check fails with the
@@ -152,3 +155,12 @@ check-flat-bad:
 	  FLAT_TOP_NETLIST=$(FLAT_BAD)/d2d_rx/netlist.v FLAT_TOP_SPEF=$(FLAT_BAD)/d2d_rx/parasitics.spef \
 	  FLAT_LANE_NETLIST=$(FLAT_BAD)/d2d_lane/netlist.v FLAT_LANE_SPEF=$(FLAT_BAD)/d2d_lane/parasitics.spef \
 	  FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL) FLAT_MODE=func FLAT_CORNER=ss $(CHECK_STA) scripts/flat_timing.tcl)
+
+# The shift constraints without scan_en held at 1: the rule that leaves out the scan flops' D checks in the
+# shift mode must refuse to apply.
+check-flat-shift-bad:
+	mkdir -p $(FLAT_BAD)
+	sed '/set_case_analysis 1 \[get_ports scan_en\]/d' $(CHECKS_ROOT)/constraints/d2d_rx.shift.sdc >$(FLAT_BAD)/shift_enable_free.sdc
+	! cmp -s $(CHECKS_ROOT)/constraints/d2d_rx.shift.sdc $(FLAT_BAD)/shift_enable_free.sdc
+	$(call expect_failure,$(FLAT_BAD)/shift_result.log,no scan flop has SE at 1 in the shift mode,cd $(CHECKS_ROOT) && \
+	  $(FLAT_TOP) FLAT_SDC=$(FLAT_BAD)/shift_enable_free.sdc FLAT_MODE=shift FLAT_CORNER=ff $(CHECK_STA) scripts/flat_timing.tcl)

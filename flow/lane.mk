@@ -1,7 +1,8 @@
 # LANE PARTITION FLOW
 FLOW_HOME ?= /opt/orfs/flow
 LANE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-LANE_NUM_CORES ?= 8
+# Runs repeat exactly only at a fixed thread count: the recorded partition was built at 8.
+LANE_NUM_CORES = 8
 LANE_WORK ?= $(LANE_ROOT)/build/d2d_lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/d2d_lane/base
 LANE_PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*

@@ -1,7 +1,9 @@
 # TOP FLOW
 FLOW_HOME ?= /opt/orfs/flow
 RX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-NUM_CORES ?= 4
+# Runs repeat exactly only at a fixed thread count: the recorded top was built at 8, its ECO at 4.
+RX_NUM_CORES = 8
+RX_ECO_NUM_CORES = 4
 RX_WORK ?= $(RX_ROOT)/build/d2d_rx
 RX_CONFIG ?= $(RX_ROOT)/flow/d2d_rx/config.mk
 RX_RESULTS = $(RX_WORK)/results/asap7/d2d_rx/base
@@ -14,7 +16,7 @@ RX_PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 RX_ORFS = cd $(RX_ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(RX_CONFIG) \
   WORK_HOME=$(RX_WORK) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(RX_NUM_CORES) \
   OPENROAD_EXE=$(shell command -v openroad) \
   OPENSTA_EXE=$(shell command -v sta) \
   YOSYS_EXE=$(shell command -v yosys) \
@@ -42,21 +44,28 @@ rx-final:
 	$(RX_ORFS) finish
 
 # ECO
-# The routed top's last slew and hold misses, repaired on its routed database as a flow variant of its own
-# (flow/d2d_rx/eco.tcl). Not part of make's chain: its first round on the fourth routed top added slew and
-# capacitance misses on its own new nets (runs/top-route.rst), so the top's final layout is the flow's.
+# The routed top's last slew miss and the mesh credit input's hold window, repaired on its routed database
+# as a flow variant of its own (flow/d2d_rx/eco.tcl). Its final database, GDS, netlist and parasitics are
+# the top's final layout. The stage is redone when the content of its inputs changes.
 RX_ECO_RESULTS = $(RX_WORK)/results/asap7/d2d_rx/eco
+RX_ECO_INPUTS = $(RX_RESULTS)/6_final.odb $(RX_RESULTS)/6_final.sdc $(RX_RESULTS)/6_final.spef \
+  $(RX_ROOT)/flow/d2d_rx/eco.tcl $(RX_ROOT)/flow/d2d_rx/config.mk
 
 .PHONY: rx-eco
 rx-eco:
 	test -s $(RX_RESULTS)/6_final.odb
 	mkdir -p $(RX_ECO_RESULTS)
-	cp $(RX_RESULTS)/6_final.odb $(RX_ECO_RESULTS)/5_eco_in.odb
-	cp $(RX_RESULTS)/6_final.sdc $(RX_ECO_RESULTS)/5_eco_in.sdc
-	cp $(RX_RESULTS)/6_final.spef $(RX_ECO_RESULTS)/5_eco_in.spef
-	$(RX_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(RX_ROOT)/flow/d2d_rx/eco.tcl
-	$(RX_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
-	$(RX_ORFS) FLOW_VARIANT=eco do-gds
+	sha1sum $(RX_ECO_INPUTS) > $(RX_ECO_RESULTS)/inputs.new
+	if cmp -s $(RX_ECO_RESULTS)/inputs.new $(RX_ECO_RESULTS)/inputs.sha1 && test -s $(RX_ECO_RESULTS)/6_final.gds; then \
+	  echo "ECO up to date with its inputs"; else \
+	  rm -f $(RX_ECO_RESULTS)/inputs.sha1 && \
+	  cp $(RX_RESULTS)/6_final.odb $(RX_ECO_RESULTS)/5_eco_in.odb && \
+	  cp $(RX_RESULTS)/6_final.sdc $(RX_ECO_RESULTS)/5_eco_in.sdc && \
+	  cp $(RX_RESULTS)/6_final.spef $(RX_ECO_RESULTS)/5_eco_in.spef && \
+	  $(RX_ORFS) NUM_CORES=$(RX_ECO_NUM_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(RX_ROOT)/flow/d2d_rx/eco.tcl && \
+	  $(RX_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report && \
+	  $(RX_ORFS) FLOW_VARIANT=eco do-gds && \
+	  mv $(RX_ECO_RESULTS)/inputs.new $(RX_ECO_RESULTS)/inputs.sha1; fi
 
 # Restart from one stage, e.g. make rx-redo-place after a change to a placement hook
 rx-redo-%:

@@ -11,9 +11,9 @@ proc flat_input {name default} {
 # The top's netlist with its eight partition instances, the partition's netlist for each of them, and each
 # level's parasitics, a partition's under its instance path
 proc load_flat_design {corner} {
-  set top_netlist [flat_input FLAT_TOP_NETLIST build/d2d_rx/results/asap7/d2d_rx/base/6_final.v]
+  set top_netlist [flat_input FLAT_TOP_NETLIST build/d2d_rx/results/asap7/d2d_rx/eco/6_final.v]
   set lane_netlist [flat_input FLAT_LANE_NETLIST build/d2d_lane/results/asap7/d2d_lane/base/6_final.v]
-  set top_spef [flat_input FLAT_TOP_SPEF build/d2d_rx/results/asap7/d2d_rx/base/6_final.spef]
+  set top_spef [flat_input FLAT_TOP_SPEF build/d2d_rx/results/asap7/d2d_rx/eco/6_final.spef]
   set lane_spef [flat_input FLAT_LANE_SPEF build/d2d_lane/results/asap7/d2d_lane/base/6_final.spef]
 
   # NETLISTS

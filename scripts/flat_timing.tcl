@@ -24,7 +24,8 @@ set source [load_flat_design $corner]
 # CONSTRAINTS
 # The top's constraints of the mode measure port budgets from the mean clock arrival, which needs the
 # propagated clocks of a built tree.
-set sdc constraints/d2d_rx.$mode.sdc
+# FLAT_SDC names other constraints for the mode, for the check's bad inputs.
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/d2d_rx.$mode.sdc"}]
 if {![file exists $sdc]} {
   fail "missing constraints $sdc"
 }
@@ -44,6 +45,70 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_max_delay 800 -ignore_clock_latency -from $core_clock -to $lane_clock
   set_false_path -hold -from $lane_clock -to $core_clock
   set_false_path -hold -from $core_clock -to $lane_clock
+}
+
+# SCAN FLOPS IN SHIFT
+# In the shift mode scan_en holds every scan flop's mux on its scan input, so its D pin captures nothing.
+# The kit's Liberty gives the D pin's checks no condition on SE, so the analysis would still time the
+# functional inputs into D against scan_clk. The rule is proved from each scan flop's next state in the
+# Liberty of this corner (no dependence on D with SE at 1), and applied only to flops whose SE pin is at
+# logic 1 in this mode. Checks into SI and every other pin stay.
+proc scan_next_state_ignores_d {liberty_files} {
+  set proved {}
+  foreach file $liberty_files {
+    if {[string match *.gz $file]} {
+      set stream [open "|gzip -dc $file"]
+    } else {
+      set stream [open $file]
+    }
+    set cell ""
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
+        set cell $name
+      } elseif {[string match SDF* $cell] && [regexp {next_state\s*:\s*"([^"]+)"} $line -> next]} {
+        set expression [string map {* && + || ! !} $next]
+        set ignores 1
+        foreach si {0 1} {
+          set values {}
+          foreach d {0 1} {
+            set text [string map [list SE 1 SI $si D $d] $expression]
+            if {![regexp {^[01()!&| ]+$} $text]} {
+              fail "cannot evaluate the next state of $cell: $next"
+            }
+            lappend values [expr $text]
+          }
+          if {[lindex $values 0] != [lindex $values 1]} {
+            set ignores 0
+          }
+        }
+        dict set proved $cell $ignores
+      }
+    }
+    close $stream
+  }
+  return $proved
+}
+
+if {$mode eq "shift"} {
+  set proved [scan_next_state_ignores_d [corner_liberty $corner]]
+  set d_pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    set master [get_property $cell ref_name]
+    if {![dict exists $proved $master]} {
+      fail "no next state for scan flop $master in the Liberty of [string toupper $corner]"
+    }
+    if {![dict get $proved $master]} {
+      fail "the next state of $master depends on D with SE at 1"
+    }
+    set se [get_pins -quiet [get_full_name $cell]/SE]
+    if {$se eq "" || [sta::pin_sim_logic_value $se] ne "1"} continue
+    lappend d_pins [get_pins [get_full_name $cell]/D]
+  }
+  if {![llength $d_pins]} {
+    fail "no scan flop has SE at 1 in the shift mode"
+  }
+  set_false_path -to $d_pins
+  puts "Shift mode: checks into D left out at [llength $d_pins] scan flops whose SE is at 1"
 }
 
 # SLACK

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/d2d_rx/results/asap7/d2d_rx/base/1_2_yosys.v"
-odb = "build/d2d_rx/results/asap7/d2d_rx/base/6_final.odb"
-gds = "build/d2d_rx/results/asap7/d2d_rx/base/6_final.gds"
+odb = "build/d2d_rx/results/asap7/d2d_rx/eco/6_final.odb"
+gds = "build/d2d_rx/results/asap7/d2d_rx/eco/6_final.gds"
 
 # MODES
 [[mode]]

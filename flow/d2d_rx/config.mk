@@ -101,3 +101,11 @@ export PRE_FINAL_REPORT_TCL = $(RX_FLOW)/layer_rc.tcl
 
 # ROUTING
 export OR_SEED = 7
+
+# ECO ON THE ROUTED TOP (flow/d2d_rx/eco.tcl)
+# A driver of a slew miss is sized until its net is within 90 % of the limit on the extracted wire. The mesh
+# credit input whose window flat timing misses at FF (by 10.3 ps) gets its hold buffers in the super-low
+# flavour. Its path had 33.2 ps of setup slack at SS in sign-off, of which up to 10 ps are spent on hold.
+export ECO_SLEW_FRACTION = 0.9
+export ECO_WINDOW_PORTS = mesh_credit[0]
+export ECO_WINDOW_LATE_PS = 10
