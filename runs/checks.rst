@@ -5,7 +5,8 @@ Short excerpts of the project's own checks (``make checks``) on the routed
 levels. Each check was also run on a bad input and failed as it must
 (``make checks-bad``). The partition's figures come from its ``6_final``
 database of ``runs/lane-route-study.rst``, the top's and the flat figures from
-the fourth routed top of ``runs/top-route.rst``.
+the ECO stage's layout of the fourth routed top (its second round, commit
+e30c506, ``runs/top-route.rst``).
 
 Partition, from its own layout
 ------------------------------
@@ -55,17 +56,16 @@ included (``make check-scan-block``, Icarus)::
     chain 19: expected   610 registers, not inverted; measured   610, not inverted; 0 unknown bits after the fill
     SCAN PASS
 
-Clock arrivals over both levels, flat, at SS (``make check-clocks-flat``, the
-fourth routed top)::
+Clock arrivals over both levels, flat, at SS (``make check-clocks-flat``)::
 
     clock      registers  earliest ps    latest ps   skew ps  insertion max  skew max
-    core_clk       19724        421.6        504.9      83.2            595       100
+    core_clk       19724        421.6        505.2      83.6            595       100
     rclk0           1696        243.5        275.0      31.4            350        80
-    core_clk      9 SRAM clock pins from 434.3 to 462.7 ps, not counted
+    core_clk      9 SRAM clock pins from 433.9 to 463.1 ps, not counted
     CLOCK PASS
 
 Every ``rclkN`` gives the same figures. At FF ``core_clk`` runs from 256.9 to
-335.8 ps (78.9 ps of skew) and passes. The second routed top had 104.4 ps at
+336.1 ps (79.2 ps of skew) and passes. The second routed top had 104.4 ps at
 SS, before the partitions' clock pins and the top's register tree were
 balanced after the tree.
 
@@ -73,13 +73,13 @@ Utilization, channels and SLVT share (``make check-floorplan-metrics``)::
 
     level           cells       SLVT     SLVT %  utilization %   unplaced
     d2d_lane         9865        983       10.0           65.2          0
-    d2d_rx          20533        843        4.1           70.8          0
-    block           99453       8707        8.8
+    d2d_rx          20537        852        4.1           70.8          0
+    block           99457       8716        8.8
     u_lane0 to u_lane1            4.428       12.0
     FLOORPLAN METRICS PASS
 
 Flat timing of both levels in sta, each level's final netlist and SPEF, one mode
-and corner a session (``make check-flat``, the fourth routed top):
+and corner a session (``make check-flat``):
 
 .. list-table::
    :header-rows: 1
@@ -90,33 +90,41 @@ and corner a session (``make check-flat``, the fourth routed top):
      - hold TNS
      - worst hold endpoint
    * - func, SS
-     - +25.7 ps
+     - +31.5 ps
      - +7.3 ps
      - 0
-     - ``u_lane5/u_deskew.lane_word[51]`` (SI)
+     - ``u_lane3/u_deskew.lane_word[51]`` (SI)
    * - func, FF
-     - +194.7 ps
-     - -10.3 ps
-     - -10.3 ps
-     - ``u_mesh_port.credit_return[0]`` (from ``mesh_credit[0]``)
+     - +185.6 ps
+     - +4.3 ps
+     - 0
+     - ``u_mesh_port.credit_return[1]`` (from ``mesh_credit[1]``)
    * - shift, SS
      - +256.6 ps
-     - +11.1 ps
+     - +19.1 ps
      - 0
-     - the same
+     - ``u_lane0/u_fifo.u_write_pointer_sync.first_stage[3]``
    * - shift, FF
      - +483.3 ps
-     - -23.4 ps
-     - -863.3 ps
-     - the same, and PHY inputs
+     - +3.7 ps
+     - 0
+     - the same
 
-The chain heads of the top, which missed by up to 49.1 ps on the second routed
-top, now pass: the flow repairs them against a budget 80 ps earlier than the
-top's own. The ``mesh_credit`` misses at FF lie between the block's mean arrival, which
-the partitions' registers set and from which flat timing counts the port
-budgets, and the top's register that takes ``mesh_credit[0]``: the top's
-register tree was aligned to the partitions' at SS, and at FF it comes
-relatively later (``signoff/pending``). The shift-mode misses at the PHY
-inputs, new with this top, have not been traced yet.
-The third routed top, before that alignment, passed at FF and missed setup at
-SS by 11.3 ps on ``mesh_credit[0]``.
+In the shift mode scan_en holds every scan flop's mux on its scan input, and
+the kit's Liberty gives the D pin's checks no condition on SE, so the analysis
+would time the functional inputs into D against ``scan_clk``. The check leaves
+out the D checks of the 33,048 scan flops whose SE is at logic 1 in that mode,
+after proving from each scan flop's next state in the corner's Liberty that it
+does not depend on D with SE at 1; checks into SI and every other pin stay.
+With the constraints' ``scan_en`` case left out the rule refuses to apply
+(``make check-flat-shift-bad``). On the fourth top without the ECO, the rule
+took shift FF hold from -23.4 ps (``mesh_credit[0]`` and PHY inputs into D)
+to +3.7 ps; sign-off itself still times those D checks at the top, where they
+pass.
+
+The functional FF miss of the fourth top, -10.3 ps at ``mesh_credit[0]``, lay
+between the block's mean arrival, which the partitions' registers set and from
+which flat timing counts the port budgets, and the mesh port's register at the
+end of the top's tree: 66 ps before the mean at SS and 82 ps after it at FF.
+The ECO stage's super-low hold buffers on that path took it to +7.7 ps, with
+its setup at SS from +38.0 to +33.5 ps (``runs/top-route.rst``).

@@ -143,3 +143,12 @@ and the fix are in the files named in the last column.
      - 0
      - five buffers added
      - ``top-route.rst``
+   * - ``d2d_rx``
+     - ECO, second round on the fourth route: sign-off whole, both modes
+     - +21.3
+     - 0
+     - -107.8 SS at PHY pins (tool row); +7.3 FF elsewhere
+     - 0
+     - 0
+     - 20,537 cells, 70.8 %
+     - ``top-route.rst``

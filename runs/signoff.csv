@@ -16,7 +16,7 @@ d2d_lane,timed_endpoints,15694
 d2d_lane,wire_length_um,68862.6
 d2d_rx,bench_cycles,23448
 d2d_rx,bench_throughput_gbytes_per_s,63.958
-d2d_rx,cell_area_um2,2598.24
+d2d_rx,cell_area_um2,2598.7
 d2d_rx,core_area_um2,48138.6
 d2d_rx,die_area_um2,49565.5
 d2d_rx,excepted_endpoints,72
@@ -24,8 +24,8 @@ d2d_rx,exceptions,10
 d2d_rx,hold_slack_ns,-0.107799
 d2d_rx,max_delays_ns,0.8
 d2d_rx,period_ns,1
-d2d_rx,power_mw,142.167
-d2d_rx,setup_slack_ns,0.020962
+d2d_rx,power_mw,142.168
+d2d_rx,setup_slack_ns,0.021295
 d2d_rx,synth_cells,11476
 d2d_rx,timed_endpoints,13982
-d2d_rx,wire_length_um,183351
+d2d_rx,wire_length_um,183246

@@ -289,11 +289,85 @@ before: the old miss was gone, but slew reached 512.1 ps at ``place3419/A`` and
 508.6 ps at ``_15832_/A``, and ``wire10577/Y`` drove 27.0 fF against 23.0 fF.
 The repair had no parasitic estimate for the nets it created (EST-0027, wire
 load models), so it sized and placed the new buffers blind, and the rerouted
-nets came out long. The round is not used; the fourth top as the flow built it
-is the layout that ``make`` delivers. A second round with the global route's
-estimates for all nets before the repair is the next step.
+nets came out long. The round is not used.
 
 An earlier trial of the same script on the second routed top, with the flow's
 15 ps hold margin, inserted 221 hold buffers and six slew buffers and routed
 419 nets to 0 violations in 60 minutes at 4 threads; it was a trial of the
 script only and was not signed off.
+
+Second ECO round on the fourth top
+----------------------------------
+
+The resizer's EST-0027 warning meant that it had no wire at all on the routed
+database, not only on its new nets. The stage was rewritten (commit e30c506,
+``make rx-eco``, 4 threads, about 45 minutes): each driver of a slew or
+capacitance miss is sized up within its flavour, on the extracted wire, to the
+smallest buffer that brings every pin of its net within 90 % of the limit; and
+the hold buffers on the ``mesh_credit[0]`` path are changed to the super-low
+flavour, with super-low buffers added in front of the register.
+
+Sizing ``place3764`` on the extracted wire, ``place3763/A`` went to 356.7 ps
+with BUFx3, 306.7 ps with BUFx6f, 285.2 ps with BUFx12 and 276.1 ps with
+BUFx24: the net's wire (40.7 fF) sets the slew. BUFx12 was chosen.
+
+The ``mesh_credit`` window: the input has 650 ps late and 0 ps early, and in
+flat timing the port budget counts from the mean arrival over both levels,
+which the partitions' registers set. The mesh port's registers at the end of
+the top's tree, whose delay is more wire than cell, come 66 ps before that mean
+at SS and 82 ps after it at FF. The flow's five hold buffers on the path are
+of the regular flavour, whose delay at SS is about 2.5 times that at FF; a
+super-low buffer's is about 2.0 times (flat trial in sta, one added buffer:
+27.2 ps at SS for 10.9 ps at FF regular, 16.5 ps for 8.1 ps super-low). The
+five were made super-low and four super-low buffers added, within 10 ps of the
+late arrival that the flow left: in the stage's own estimate, without the new
+wires, the late arrival went from 1343.8 to 1352.6 ps and the early one from
+446.4 to 464.2 ps.
+
+Ten cells were added, resized or moved and 14 nets rerouted; detailed routing
+went from 92 violations through 26, 26, 4 and 4 to 0, and antenna checking
+found none. On the extracted result ``place3763/A`` has 147.3 ps of slew (the
+rerouted net is shorter than the old one) and no slew or capacitance miss is
+left.
+
+``signoff run signoff/d2d_rx.toml --record`` on the ECO's layout: SIGNOFF FAIL
+with 27 checks passed. ``electrical`` failed only because the pending row for
+the old slew miss no longer matched a miss; with the row removed,
+``--only electrical,slack`` passed ``electrical`` (13 of 13) and left ``slack``
+open on the tool row alone. DRC, LVS, routing, IR drop, equivalence,
+crossings, bench, coverage, mutants, gate-level simulation, power and clocks
+passed as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fourth routed top
+     - after the second ECO round
+   * - setup at SS
+     - +21.0 ps (``mesh_credit[1]``)
+     - +21.3 ps (``mesh_credit[1]``); ``mesh_credit[0]`` +33.2 to +23.3 ps
+   * - hold, PHY pins aside
+     - +25.4 ps SS, +7.3 ps FF functional; +33.9 ps SS, +7.2 ps FF shift
+     - +25.5 ps SS, +7.3 ps FF functional; +34.0 ps SS, +8.4 ps FF shift
+   * - hold at the PHY pins
+     - -107.8 ps
+     - -107.8 ps (the tool row)
+   * - slew
+     - 417.6 ps at ``place3763/A`` (SS)
+     - passes; 147.3 ps there
+   * - flat timing, func FF hold (own check)
+     - -10.3 ps (``mesh_credit[0]``)
+     - +4.3 ps (``mesh_credit[1]``); ``mesh_credit[0]`` +7.7 ps
+   * - flat timing, func SS setup (own check)
+     - +25.7 ps
+     - +31.5 ps (``mesh_credit[1]``); ``mesh_credit[0]`` 38.0 to 33.5 ps
+   * - top cells, utilization
+     - 20,533, 70.8 %
+     - 20,537, 70.8 %
+
+The hold figures apart from the PHY pins are the worst hold slacks in
+sign-off's per-endpoint tables with the PHY paths left out: functional
+``scan_in[10]`` into ``u_lane5`` at SS and ``scan_in[6]`` into ``u_lane3`` at
+FF; in the shift mode ``mesh_line[499]`` to ``mesh_line[484]`` at FF, where the
+fourth top had ``mesh_credit[0]`` at +7.2 ps.

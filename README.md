@@ -12,16 +12,18 @@ dropped and replayed from the transmit bridge (go-back-N).
 <img src="runs/d2d_rx_final.png" width="600" alt="d2d_rx routed: eight partitions along the south edge, SRAMs above them, port registers at the north edge">
 
 **The design is not signed off.** The partition passes sign-off
-(`SIGNOFF PASS d2d_lane`). The top is routed to GDS. Its whole sign-off run
-gave SIGNOFF FAIL; with `signoff/pending` as committed, two items stay open:
-hold at the PHY pins, where the sign-off command's port budget helper cannot
-serve this design (a `tool:` row), and slew at one buffer on the `test_mode`
-net. The project's own flat timing of both levels misses hold at FF. Shorts, IR drop and the other slew and hold misses of the earlier tops
-are closed. The layout figures come from the runs recorded in
-[runs/runs.rst](runs/runs.rst): the partition as built by the flow of commit
-39d053c, and the top as built by the flow of commit 59db3f1 (its fourth routed
-run). The bench, mutant and coverage figures come from `signoff run` on the
-RTL of commit 65c60a1, which is the frozen RTL.
+(`SIGNOFF PASS d2d_lane`). The top is routed to GDS and finished by a scripted
+ECO stage on its routed database. Its whole sign-off run, with `electrical` run
+again after the pending row of the slew miss that the ECO mended was removed,
+passes every check but one: hold at the PHY pins, where the sign-off command's port budget helper
+cannot serve this design, stays open under a `tool:` row in `signoff/pending`.
+The project's own flat timing of both levels, which stands in for that item,
+passes in both modes at SS and FF. The layout figures come from the runs
+recorded in [runs/runs.rst](runs/runs.rst): the partition as built by the flow
+of commit 39d053c, and the top as built by the flow of commit 59db3f1 (its
+fourth routed run) and finished by the ECO stage of commit e30c506. The bench,
+mutant and coverage figures come from `signoff run` on the RTL of commit
+65c60a1, which is the frozen RTL.
 
 ## RTL freeze
 
@@ -33,19 +35,19 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +40.9 ps; top +21.0 ps; flat +25.7 ps | sign-off of each level, `make check-flat` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +3.5 ps (shift, FF); top apart from the PHY pins +7.3 ps (FF, functional) and +7.2 ps (FF, shift); PHY pins -107.8 ps at the top (see open items); flat +7.3 ps (functional, SS) and +11.1 ps (shift, SS), -10.3 ps (functional, FF) and -23.4 ps (shift, FF) | sign-off, `make check-flat` |
+| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +40.9 ps; top +21.3 ps; flat +31.5 ps | sign-off of each level, `make check-flat` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +3.5 ps (shift, FF); top apart from the PHY pins +7.3 ps (FF, functional) and +8.4 ps (FF, shift); PHY pins -107.8 ps at the top (see open items); flat +7.3 ps (functional, SS), +4.3 ps (functional, FF), +19.1 ps (shift, SS), +3.7 ps (shift, FF) | sign-off, `make check-flat` |
 | release to the mesh stop port | <= 10 cycles | 7 cycles (edges 0 to 7) | by the pipeline of the specification; no committed test measures it |
 | throughput, sustained workload | >= 63.85 GB/s | 63.958 GB/s | bench run `workload` |
 | lanes skewed across the deskew range, 300 ppm apart | no loss, no duplicate, every corrupted line replayed | passes | bench runs `skew`, `corrupt` |
 | deskew depth | 16 to 24, nearest 20,000 cells | 24 | `runs/lane-first-synthesis.rst` |
 | partition cells | 20,000 planned, 40,000 ceiling | 8,602 synthesized, 9,865 placed | sign-off `size`, `make check-floorplan-metrics` |
-| top's own cells | 15,000 planned, 30,000 ceiling | 11,476 synthesized, 20,533 placed and routed | same |
-| block cells | about 175,000 placed | 99,453 placed | `make check-floorplan-metrics` |
+| top's own cells | 15,000 planned, 30,000 ceiling | 11,476 synthesized, 20,537 placed and routed | same |
+| block cells | about 175,000 placed | 99,457 placed | `make check-floorplan-metrics` |
 | partition starting utilization | 58 % | 58.2 % (65.2 % routed) | `make lane-check-floorplan`, metrics |
 | channels between partitions | <= 12 um | 4.43 um | `make check-floorplan-metrics` |
 | SLVT share | <= 35 % | partition 10.0 %, top 4.1 % | `make check-floorplan-metrics` |
-| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 421.6 to 504.9 ps, skew 83.2 ps at SS (78.9 ps at FF) | `make check-clocks-flat` |
+| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 421.6 to 505.2 ps, skew 83.6 ps at SS (79.2 ps at FF) | `make check-clocks-flat` |
 | `rclk` insertion and skew | <= 350 ps, <= 80 ps | 243.5 to 275.0 ps, skew 31.4 ps at SS | `make check-clocks-flat` |
 | Gray pointer buses, all 16 | skew <= 200 ps, delay < 800 ps | worst bus 43.4 ps skew, 153.7 ps delay (SS) | `make check-gray` on the routed partition |
 | static IR drop | 1 % partition, 2 % top | partition 0.35 %; top VDD 1.46 %, VSS 1.97 % | sign-off `ir` |
@@ -68,44 +70,33 @@ Closed:
   pass at both levels, with mutants and coverage above their bars.
 - The partition: routed, finished and signed off in both modes
   (`runs/lane-signoff.rst`).
-- The top: routed to M7 with its M8 and M9 grid, GDS written, and a whole
-  sign-off run in both modes (`runs/top-route.rst`). DRC, LVS, equivalence,
-  crossings, routing (no shorts), IR drop, power, clocks, bench, coverage,
-  mutants and gate-level simulation pass; `core_clk` skew over both levels
-  passes (83.2 ps at SS), with the partitions' clock pins and the top's
-  register tree balanced after the tree (`flow/d2d_rx/balance.tcl`).
+- The top: routed to M7 with its M8 and M9 grid, finished by the ECO stage
+  (`make rx-eco`, `flow/d2d_rx/eco.tcl`), GDS written, and a whole sign-off
+  run in both modes (`runs/top-route.rst`). DRC, LVS, equivalence, crossings,
+  routing (no shorts), IR drop, electrical (slew, capacitance), power, clocks,
+  bench, coverage, mutants and gate-level simulation pass; `core_clk` skew over
+  both levels passes (83.6 ps at SS), with the partitions' clock pins and the
+  top's register tree balanced after the tree (`flow/d2d_rx/balance.tcl`).
 - The project's own checks for what sign-off does not measure, run on the
   routed levels (`runs/checks.rst`), each seen to fail on a bad input
-  (`make checks-bad`).
+  (`make checks-bad`). Flat timing of both levels passes in both modes at SS
+  and FF.
 
-Open, each with a row in `signoff/pending`:
+Open, with a row in `signoff/pending`:
 
 - Hold at the top's PHY pins, -107.8 ps at SS on all 648 PHY pins (tried
-  again with signoff 1.6d, unchanged). Sign-off's port budget helper leaves
-  hardened blocks out, so at the top it finds no register on `rclkN` and counts
-  the PHY budget from the port's ideal edge, while the partition views' hold
-  arcs hold the partitions' own `rclk` trees. This is a fault of the sign-off
-  command for this design, not of the layout. Flat timing of both levels, which
-  counts the budget from the partitions' own registers, stands in and passes
-  in the functional mode at SS.
-- Slew of 417.6 ps against 320 ps at SS at `place3763/A`, a buffer about
-  120 um from the buffer that drives `test_mode` to it. The ECO stage
-  (`make rx-eco`, `flow/d2d_rx/eco.tcl`) mended it in its first round but made
-  three new slew misses and one capacitance miss on its own new nets, so that
-  round is not used and `make` delivers the flow's layout.
-- Flat timing of the whole block (`make check-flat`) misses hold at FF:
-  -10.3 ps in the functional mode and -23.4 ps in the shift mode at
-  `u_mesh_port.credit_return[0]` from `mesh_credit[0]`, and in the shift mode
-  at PHY inputs as well (hold TNS -863.3 ps). Flat timing counts port budgets
-  from the mean arrival over both levels' registers, and the top's register
-  tree was aligned to the partitions' at SS only; the PHY input misses, new
-  with the fourth top, have not been traced yet. Setup and hold at SS pass in
-  both modes.
+  again with signoff 1.6d on 2026-12-22, unchanged). Sign-off's port budget
+  helper leaves hardened blocks out, so at the top it finds no register on
+  `rclkN` and counts the PHY budget from the port's ideal edge, while the
+  partition views' hold arcs hold the partitions' own `rclk` trees. This is a
+  fault of the sign-off command for this design, not of the layout. Flat
+  timing of both levels, which counts the budget from the partitions' own
+  registers, stands in and passes in both modes at SS and FF.
 
 Weaknesses:
 
-- The `core_clk` skew over both levels passes at SS by 16.8 ps and at FF by
-  21.1 ps. The top's register tree is aligned to the partitions at SS only,
+- The `core_clk` skew over both levels passes at SS by 16.4 ps and at FF by
+  20.8 ps. The top's register tree is aligned to the partitions at SS only,
   with a partition insertion (272.6 ps) measured once on the routed partition
   and set in the top's flow configuration; a new partition layout needs it
   measured again.
@@ -127,6 +118,23 @@ Weaknesses:
   load of the machine, against their 40 s guide.
 - The partition's shift-mode hold of +3.5 ps is thinner than the few ps that
   flat timing can lose.
+- Flat timing passes thinly: +3.7 ps of hold at FF in the shift mode (a Gray
+  pointer bit into its synchronizer's first stage, both on `scan_clk` there)
+  and +4.3 ps at FF in the functional mode at `mesh_credit[1]`, whose path the
+  ECO stage left as the flow built it.
+- The `mesh_credit` inputs have a narrow window (650 ps late, 0 ps early), and
+  the mesh port's registers, at the end of the top's tree, which is more wire
+  than cell, swing from 66 ps before the block's mean clock arrival at SS to
+  82 ps after it at FF. The ECO stage mends `mesh_credit[0]` by super-low hold
+  buffers; a new top layout needs its list of such ports (`ECO_WINDOW_PORTS`)
+  judged again on flat timing.
+- In the shift mode, flat timing leaves out the D checks of scan flops whose
+  scan enable is held at 1, proved from the flops' next state in the Liberty;
+  sign-off still times those checks at the top, where they pass.
+- The ECO stage is a script that `make` applies to whatever routed top the
+  flow builds: it sizes the drivers of the slew misses that it finds and
+  changes the hold buffers on the ports that its configuration names. Its
+  recorded result is the one on the fourth routed top.
 - SRAM timing and power rest on the kit's typical-only view and the 4 mW per
   SRAM of the specification, so those figures are estimates.
 
@@ -149,7 +157,7 @@ scan check on its database, and `signoff run --early` on both levels.
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | the partition flow into `build/d2d_lane/` |
 | `make lane-abstract` | the partition's LEF and Liberty views, one corner per session |
 | `make rx-synth`, `rx-place`, ... | the top flow into `build/d2d_rx/` |
-| `make rx-eco` | the ECO stage on the routed top, as the flow variant `eco`; not part of `make`, since its first round is recorded as failed |
+| `make rx-eco` | the ECO stage on the routed top, as the flow variant `eco`, whose results are the top's final layout; redone when its inputs' content changes |
 | `make picture PICTURE_ODB=... PICTURE_PNG=...` | a layout picture, cells coloured by unit |
 
 ## Tools
