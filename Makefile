@@ -4,6 +4,9 @@ SHELL := /bin/bash
 BUILD ?= build
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# The flow's home, for the flow and for the project's scripts, which read it from the environment
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 # FLOW TARGETS
 -include flow/*.mk
