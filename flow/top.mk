@@ -46,7 +46,7 @@ rx-final:
 # ECO
 # The routed top's last slew miss and the mesh credit input's hold window, repaired on its routed database
 # as a flow variant of its own (flow/d2d_rx/eco.tcl). Its final database, GDS, netlist and parasitics are
-# the top's final layout. The stage is redone when the content of its inputs changes.
+# the top's final layout. The stage is redone when the content of its inputs changes (a SPEF's date aside).
 RX_ECO_RESULTS = $(RX_WORK)/results/asap7/d2d_rx/eco
 RX_ECO_INPUTS = $(RX_RESULTS)/6_final.odb $(RX_RESULTS)/6_final.sdc $(RX_RESULTS)/6_final.spef \
   $(RX_ROOT)/flow/d2d_rx/eco.tcl $(RX_ROOT)/flow/d2d_rx/config.mk
@@ -55,7 +55,8 @@ RX_ECO_INPUTS = $(RX_RESULTS)/6_final.odb $(RX_RESULTS)/6_final.sdc $(RX_RESULTS
 rx-eco:
 	test -s $(RX_RESULTS)/6_final.odb
 	mkdir -p $(RX_ECO_RESULTS)
-	sha1sum $(RX_ECO_INPUTS) > $(RX_ECO_RESULTS)/inputs.new
+	for f in $(RX_ECO_INPUTS); do case $$f in *.spef) grep -v '^\*DATE' $$f | sha1sum;; *) sha1sum < $$f;; esac; done \
+	  > $(RX_ECO_RESULTS)/inputs.new
 	if cmp -s $(RX_ECO_RESULTS)/inputs.new $(RX_ECO_RESULTS)/inputs.sha1 && test -s $(RX_ECO_RESULTS)/6_final.gds; then \
 	  echo "ECO up to date with its inputs"; else \
 	  rm -f $(RX_ECO_RESULTS)/inputs.sha1 && \
