@@ -152,3 +152,12 @@ and the fix are in the files named in the last column.
      - 0
      - 20,537 cells, 70.8 %
      - ``top-route.rst``
+   * - both levels
+     - clean rebuild, ``make signoff``: partition PASS, top OPEN on the tool row
+     - +21.3
+     - 0
+     - -107.8 SS at PHY pins (tool row); +7.3 FF elsewhere
+     - 0
+     - 0
+     - databases byte for byte as recorded
+     - ``clean-build.rst``

@@ -13,10 +13,11 @@ dropped and replayed from the transmit bridge (go-back-N).
 
 **The design is not signed off.** The partition passes sign-off
 (`SIGNOFF PASS d2d_lane`). The top is routed to GDS and finished by a scripted
-ECO stage on its routed database. Its whole sign-off run, with `electrical` run
-again after the pending row of the slew miss that the ECO mended was removed,
-passes every check but one: hold at the PHY pins, where the sign-off command's port budget helper
-cannot serve this design, stays open under a `tool:` row in `signoff/pending`.
+ECO stage on its routed database. `make signoff` from a clean checkout of
+commit a698ba4 rebuilds both levels' databases byte for byte as recorded and
+gives `SIGNOFF OPEN d2d_rx`: every check passes but one. Hold at the PHY pins,
+where the sign-off command's port budget helper cannot serve this design,
+stays open under a `tool:` row in `signoff/pending`.
 The project's own flat timing of both levels, which stands in for that item,
 passes in both modes at SS and FF. The layout figures come from the runs
 recorded in [runs/runs.rst](runs/runs.rst): the partition as built by the flow
@@ -81,6 +82,10 @@ Closed:
   routed levels (`runs/checks.rst`), each seen to fail on a bad input
   (`make checks-bad`). Flat timing of both levels passes in both modes at SS
   and FF.
+- `make signoff` from a clean checkout (`runs/clean-build.rst`): both levels
+  rebuilt to GDS in four hours with the databases byte for byte as recorded,
+  both sign-off runs with their figures within the recorded ones, and every
+  project check passing.
 
 Open, with a row in `signoff/pending`:
 
