@@ -655,6 +655,7 @@ Verification
 - Sign-off runs the testbench on the RTL and the netlists, with mutants from the
   first landing whose testbench passes and coverage from RTL freeze on.
 - Our own scripts add a scan shift simulation through every chain, a four-state
-  Icarus run in which no control output is unknown after reset, flat timing
+  Icarus run in which no control output is unknown after reset, the cycles from
+  each release decision to the line's arrival at the mesh stop port, flat timing
   across both levels, the Gray bus report, and the utilization, channel widths,
   SLVT share and clock insertion and skew that sign-off does not measure.

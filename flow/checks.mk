@@ -20,13 +20,13 @@ CHECK_CORNERS = ss ff
 CHECK_OPENROAD = openroad -no_init -exit -threads 3
 CHECK_STA = sta -no_init -exit -threads 3
 
-.PHONY: checks checks-bad check-four-state check-four-state-bad check-scan check-scan-block check-scan-bad
+.PHONY: checks checks-bad check-four-state check-four-state-bad check-release-latency check-release-latency-bad check-scan check-scan-block check-scan-bad
 .PHONY: check-gray check-gray-bad check-clocks check-clocks-flat check-clocks-bad
 .PHONY: check-floorplan-metrics check-floorplan-metrics-bad check-flat check-flat-estimated check-flat-bad check-flat-shift-bad
 
-checks: check-four-state check-scan check-scan-block check-gray check-clocks check-clocks-flat check-floorplan-metrics check-flat
+checks: check-four-state check-release-latency check-scan check-scan-block check-gray check-clocks check-clocks-flat check-floorplan-metrics check-flat
 
-checks-bad: check-four-state-bad check-scan-bad check-gray-bad check-clocks-bad check-floorplan-metrics-bad check-flat-bad \
+checks-bad: check-four-state-bad check-release-latency-bad check-scan-bad check-gray-bad check-clocks-bad check-floorplan-metrics-bad check-flat-bad \
   check-flat-shift-bad
 
 # BAD INPUTS
@@ -52,6 +52,17 @@ check-four-state-bad:
 	$(call expect_failure,$(FOUR_STATE_BAD)/result.log,txb_tag=xxxxxxxx,cd $(CHECKS_ROOT) && FOUR_STATE_OUT=$(FOUR_STATE_BAD) \
 	  scripts/four_state.sh rtl/d2d_pkg.sv $$(ls rtl/*.sv | grep -v 'd2d_pkg.sv\|d2d_protocol.sv') \
 	  $(FOUR_STATE_BAD)/d2d_protocol.sv tb/models/*.sv)
+
+# RELEASE TO MESH PORT
+check-release-latency:
+	cd $(CHECKS_ROOT) && scripts/release_latency.sh
+
+# A mesh stop that grants two credits holds lines in the buffer, so they reach the port late.
+RELEASE_LATENCY_BAD = $(CHECKS_OUT)/release_latency_bad
+check-release-latency-bad:
+	mkdir -p $(RELEASE_LATENCY_BAD)
+	$(call expect_failure,$(RELEASE_LATENCY_BAD)/result.log,RELEASE LATENCY ERROR at core edge [0-9]*: sequence [0-9]* took,\
+	  cd $(CHECKS_ROOT) && RELEASE_LATENCY_OUT=$(RELEASE_LATENCY_BAD) RELEASE_LATENCY_CREDITS=2 scripts/release_latency.sh)
 
 # SCAN SHIFT
 check-scan:

@@ -46,6 +46,21 @@ Clock arrivals of the partition alone, from its own clock pins, at SS::
 Whole block
 -----------
 
+Release decision to the mesh stop port (``make check-release-latency``, Icarus,
+whole block on the frozen RTL). The four-state bench's traffic
+runs with lanes 300 ppm apart and a mesh stop that grants 16 credits, so no
+line waits for a credit. Each line on ``mesh_valid`` is found among the lines
+sent, and its sequence number names the release that sent it::
+
+    Release to mesh port: 1175 of 1175 lines measured, 7 to 7 core cycles, limit 10
+    RELEASE LATENCY PASS
+
+With two credits granted (``make check-release-latency-bad``) lines wait in the
+buffer and the check fails (``sequence 40 took 35 cycles``). A line that waited
+64 releases or more would be paired with a later release of its sequence
+number, so the check reads such a wait as a short one. Only the first lines of
+a backlog are then caught, which is enough to fail it.
+
 Scan shift through all 20 chains of the block, the eight partition instances
 included (``make check-scan-block``, Icarus)::
 

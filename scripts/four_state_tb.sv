@@ -1,5 +1,6 @@
 module four_state_tb #(
-  parameter int TRAFFIC_WORDS = 2600
+  parameter int TRAFFIC_WORDS = 2600,
+  parameter int INITIAL_CREDITS = 16
 );
   timeunit 1ps;
   timeprecision 10fs;
@@ -11,7 +12,6 @@ module four_state_tb #(
   localparam int RESET_CYCLES = 8;
   localparam int FIRST_VALID_EDGE = 6;
   localparam int FIRST_CREDIT_EDGE = 16;
-  localparam int INITIAL_CREDITS = 16;
   localparam int CREDIT_DELAY = 6;
   localparam int REPORT_LIMIT = 10;
 

@@ -27,6 +27,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("count", type=int)
     parser.add_argument("output")
+    parser.add_argument("--lines", help="also write each DATA line sent, as its sequence number and 576 bits")
     arguments = parser.parse_args()
 
     generator = random.Random(SEED)
@@ -35,6 +36,7 @@ def main():
 
     # Restart lines fill the words up to and past lock, so that the first line released after
     # alignment is the one that ends the restart. Tags then follow from 1.
+    sent_lines = []
     with open(arguments.output, "w") as output:
         for position in range(arguments.count):
             if striper.marker_due():
@@ -43,11 +45,16 @@ def main():
                 words = striper.send(model.SKIP)
             elif position % IDLE_SPACING == IDLE_SPACING // 2:
                 words = striper.send(model.IDLE)
-            elif position < RESTART_WORDS:
-                words = striper.send(model.DATA, model.restart_line())
             else:
-                words = striper.send(model.DATA, next(upcoming))
+                line = model.restart_line() if position < RESTART_WORDS else next(upcoming)
+                words = striper.send(model.DATA, line)
+                sent_lines.append((model.word_sequence(words[0]), line))
             output.write("".join(f"{word:020x}" for word in reversed(words)) + "\n")
+
+    if arguments.lines:
+        with open(arguments.lines, "w") as output:
+            for sequence, line in sent_lines:
+                output.write(f"{sequence:02x}{line:0144x}\n")
 
 
 if __name__ == "__main__":

@@ -38,7 +38,7 @@ A later RTL change needs a reason from a report, a review or a failing test.
 |---|---|---|---|
 | setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +40.9 ps; top +21.3 ps; flat +31.5 ps | sign-off of each level, `make check-flat` |
 | hold at SS and FF, 8 ps uncertainty | >= 0 | partition +3.5 ps (shift, FF); top apart from the PHY pins +7.3 ps (FF, functional) and +8.4 ps (FF, shift); PHY pins -107.8 ps at the top (see open items); flat +7.3 ps (functional, SS), +4.3 ps (functional, FF), +19.1 ps (shift, SS), +3.7 ps (shift, FF) | sign-off, `make check-flat` |
-| release to the mesh stop port | <= 10 cycles | 7 cycles (edges 0 to 7) | by the pipeline of the specification; no committed test measures it |
+| release to the mesh stop port | <= 10 cycles | 7 cycles on each of 1,175 lines | `make check-release-latency` (RTL, credits never short) |
 | throughput, sustained workload | >= 63.85 GB/s | 63.958 GB/s | bench run `workload` |
 | lanes skewed across the deskew range, 300 ppm apart | no loss, no duplicate, every corrupted line replayed | passes | bench runs `skew`, `corrupt` |
 | deskew depth | 16 to 24, nearest 20,000 cells | 24 | `runs/lane-first-synthesis.rst` |
