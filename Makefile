@@ -71,6 +71,7 @@ handoff:
 	$(MAKE) lane-pin-order
 	$(MAKE) rx-final
 	$(MAKE) rx-eco
+	$(MAKE) rx-abstract
 	$(MAKE) rx-pin-order
 	$(MAKE) handoff-views
 
@@ -81,6 +82,7 @@ handoff-views:
 	cp $(RX_ECO_RESULTS)/6_final.gds $(HANDOFF)/d2d_rx/d2d_rx.gds
 	cp $(RX_ECO_RESULTS)/6_final.v $(HANDOFF)/d2d_rx/d2d_rx.v
 	cp $(RX_ECO_RESULTS)/6_final.spef $(HANDOFF)/d2d_rx/d2d_rx.spef
+	cp $(RX_VIEWS)/d2d_rx.lef $(RX_VIEWS)/d2d_rx_*.lib $(HANDOFF)/d2d_rx/
 	cp constraints/d2d_rx.func.sdc constraints/d2d_rx.shift.sdc $(HANDOFF)/d2d_rx/
 	cp $(RX_WORK)/handoff/*.csv $(HANDOFF)/d2d_rx/
 	cp $(LANE_WORK)/views/d2d_lane.lef $(LANE_WORK)/views/d2d_lane_*.lib $(LANE_WORK)/views/d2d_lane.gds $(HANDOFF)/d2d_lane/

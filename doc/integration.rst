@@ -25,10 +25,10 @@ Hand-off views
      - ``d2d_rx``
      - one, with the eight partitions and the nine SRAMs
    * - LEF abstract
-     - ``d2d_lane``
-     - one
+     - ``d2d_rx``, ``d2d_lane``
+     - one each
    * - Liberty timing model
-     - ``d2d_lane``
+     - ``d2d_rx``, ``d2d_lane``
      - SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), each with the arcs of both
        modes
    * - Verilog netlist
@@ -44,11 +44,16 @@ Hand-off views
      - PHY (south edge), mesh stop (north edge)
      - one each, with every pin's edge, layer and position
 
-Each partition view holds the arcs of its functional clocks and of
-``scan_clk``, with the partition's clock trees inside every arc. The top's
+Each Liberty view holds the arcs of its functional clocks and of
+``scan_clk``, with the level's clock trees inside every arc. The top's
 functional constraints therefore hold ``scan_clk`` low and its shift constraints
 hold ``core_clk`` and every ``rclkN`` low, so that each mode times only its own
-arcs.
+arcs. The chiplet can place the block from its own LEF and Liberty views, or
+time it flat from the netlists and SPEF of both levels. Each view was written
+in a session that loaded only its own corner. The constraints take the sign-off
+command's helper for port budgets (``at_mean_arrival``, sourced from
+``/opt/signoff/sdc.tcl``), which counts a budget from the mean clock arrival at
+the registers.
 
 The SRAMs are the kit's ``fakeregfile_64x64``, for which the kit gives a
 typical Liberty view only. Timing through them is derated by 10%, and figures
@@ -149,7 +154,8 @@ bring the clock to the mesh stop's and the transmit bridge's registers at that
 arrival. A PHY word must reach its pins between 0 and 400 ps after the ``rclkN``
 edge reaches the partition's input registers. The partition's Liberty model
 gives the setup and hold of ``phy_word`` against ``rclk`` with that insertion
-included. The minimum input and output delays are 0 ps. The constraints take a
+included, and the block's model those of ``phyN_word`` against ``rclkN`` at the
+block's pins. The minimum input and output delays are 0 ps. The constraints take a
 ``BUFx4_ASAP7_75t_R`` as the driver of the PHY and mesh stop inputs and a load
 of 3 fF on the mesh stop and transmit bridge outputs.
 

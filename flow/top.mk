@@ -68,6 +68,26 @@ rx-eco:
 	  $(RX_ORFS) FLOW_VARIANT=eco do-gds && \
 	  mv $(RX_ECO_RESULTS)/inputs.new $(RX_ECO_RESULTS)/inputs.sha1; fi
 
+# ABSTRACT
+# LEF and one Liberty view a corner of the finished top for the chiplet, written like the partition's,
+# one corner a session, from the ECO stage's layout.
+RX_VIEWS = $(RX_WORK)/views
+RX_VIEW = $(RX_ORFS) run RUN_SCRIPT=$(RX_ROOT)/flow/scripts/write_views.tcl \
+  VIEW_ODB=$(RX_ECO_RESULTS)/6_final.odb VIEW_SPEF=$(RX_ECO_RESULTS)/6_final.spef \
+  VIEW_SDC=constraints/d2d_rx.views.sdc VIEW_OUT=$(RX_VIEWS)
+
+.PHONY: rx-abstract
+rx-abstract:
+	test -s $(RX_ECO_RESULTS)/6_final.odb
+	rm -rf $(RX_VIEWS)
+	$(RX_VIEW) VIEW_CORNER=slow VIEW_LIBS='$$(SLOW_LIB_FILES)' VIEW_LEF=1
+	$(RX_VIEW) VIEW_CORNER=typical VIEW_LIBS='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $$(LANE_VIEWS)/d2d_lane_typical.lib'
+	$(RX_VIEW) VIEW_CORNER=fast VIEW_LIBS='$$(FAST_LIB_FILES)'
+	test -s $(RX_VIEWS)/d2d_rx.lef
+	test -s $(RX_VIEWS)/d2d_rx_slow.lib
+	test -s $(RX_VIEWS)/d2d_rx_typical.lib
+	test -s $(RX_VIEWS)/d2d_rx_fast.lib
+
 # Restart from one stage, e.g. make rx-redo-place after a change to a placement hook
 rx-redo-%:
 	$(RX_ORFS) clean_$* $*

@@ -155,12 +155,12 @@ scan check on its database, and `signoff run --early` on both levels.
 
 | target | what it does |
 |---|---|
-| `make` or `make handoff` | both levels from a clean checkout to GDS, and the hand-off views in `build/handoff/` (top GDS, netlists and SPEF, partition LEF, Liberty and GDS, SDC by mode, pin orders) |
+| `make` or `make handoff` | both levels from a clean checkout to GDS, and the hand-off views in `build/handoff/` (top GDS, LEF and Liberty, netlists and SPEF, partition LEF, Liberty and GDS, SDC by mode, pin orders) |
 | `make signoff` | `make handoff`, then `signoff run` on both levels and `make checks` |
 | `make checks`, `make checks-bad` | the project's own checks, and each of them on a bad input |
 | `make model` | the two Murphi models of the replay protocol and the accept pipeline (needs `rumur`; outside CI) |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | the partition flow into `build/d2d_lane/` |
-| `make lane-abstract` | the partition's LEF and Liberty views, one corner per session |
+| `make lane-abstract`, `make rx-abstract` | each level's LEF and Liberty views, one corner per session |
 | `make rx-synth`, `rx-place`, ... | the top flow into `build/d2d_rx/` |
 | `make rx-eco` | the ECO stage on the routed top, as the flow variant `eco`, whose results are the top's final layout; redone when its inputs' content changes |
 | `make picture PICTURE_ODB=... PICTURE_PNG=...` | a layout picture, cells coloured by unit |
