@@ -118,7 +118,8 @@ the specification and the interface.
      - The combined check is registered at the centre at edge 4, the accept
        and the SRAM write are at edge 5, the write enable is the registered
        not-full, and the port is reached at edge 7.
-     - placed timing at SS
+     - sign-off setup at SS on the routed top (+21.3 ps), and
+       ``make check-release-latency`` (7 cycles from release to port)
    * - R12
      - A drop decided at the centre reached ``txb_replay`` at the east end in
        about 1,040 ps with derates. A configuration write had the same path.
@@ -126,7 +127,7 @@ the specification and the interface.
      - ``txb_replay`` and ``txb_tag`` are registered again at the east end.
        Configuration requests are captured there on every line and written one
        cycle after the accept.
-     - placed timing at SS
+     - sign-off setup at SS on the routed top, and bench run ``config``
    * - R13
      - Each SRAM's supplies are horizontal M4 stripes under an M1 to M4
        obstruction. An M8 and M9 mesh at a pitch wider than 8.36 um misses
@@ -134,7 +135,8 @@ the specification and the interface.
      - medium
      - A macro grid of vertical M5 straps over each SRAM, joined to the mesh
        through M6 and M7 and counted in the top's 2% IR share.
-     - sign-off grid and IR drop checks at the top, not yet run
+     - sign-off grid and IR drop checks pass at the top (VDD 1.46 %, VSS
+       1.97 % against its 2 % share)
    * - R14
      - Only the Gray pointers had a crossing bound. FIFO data from the
        ``rclk`` entries to the ``core_clk`` deskew flops was timed between
@@ -144,8 +146,8 @@ the specification and the interface.
      - ``set_max_delay 0.8 -ignore_clock_latency`` with ``set_false_path
        -hold`` on the FIFO entries and every synchronizer's first stage too.
        The write pointer advances in the cycle after its entry is written.
-     - early sign-off (sdc, constrained, exceptions) passes on the placed
-       partition; crossings and routed slack not yet run
+     - sign-off's sdc, constrained, exceptions, crossings and slack pass on
+       the routed partition, and ``make check-gray`` on its Gray buses
    * - S1
      - After a core reset, old lines still on the link carry tags from before
        the reset and can match the new E, so they would be accepted as new
