@@ -8,6 +8,19 @@ SIGNOFF ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# CONTENT STAMPS
+# A fresh checkout dates every file anew, after which the flow's own makefile would start again from
+# synthesis. Each level's flow and views therefore run only when the content of their inputs changes.
+# A SPEF's date line, and the ECO stage's settings in the top's configuration, are left out.
+# Arguments: stamp, input files, result that must exist, command.
+define by_content
+	mkdir -p $(dir $(1))
+	for f in $(2); do test -f $$f || { echo "missing input $$f"; exit 1; }; case $$f in *.odb|*.gds) sha1sum < $$f;; \
+	  *) sed -e '/^\*DATE/d' -e '/^export ECO_/d' $$f | sha1sum;; esac; done > $(1).new
+	if cmp -s $(1).new $(1) && test -s $(3); then echo "$(3) is up to date with its inputs"; rm $(1).new; \
+	  else rm -f $(1) && $(4) && mv $(1).new $(1); fi
+endef
+
 # FLOW TARGETS
 -include flow/*.mk
 

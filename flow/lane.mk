@@ -18,7 +18,7 @@ LANE_ORFS = cd $(LANE_ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)
   DONT_USE_CELLS='$(LANE_PLATFORM_DONT_USE) DFFHQx4_ASAP7*' \
   $(LANE_ORFS_ARGS)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract lane-views
 .PHONY: lane-pin-order lane-check-floorplan lane-early lane-run
 
 lane-synth:
@@ -39,8 +39,13 @@ lane-grt:
 lane-route:
 	$(LANE_ORFS) route
 
+# The stages to GDS, when the content of the flow's inputs has changed
+LANE_FLOW_INPUTS = $(sort $(wildcard $(LANE_ROOT)/rtl/*.sv) $(wildcard $(LANE_ROOT)/flow/d2d_lane/*)) \
+  $(LANE_ROOT)/constraints/d2d_lane.func.sdc $(LANE_ROOT)/constraints/d2d_lane.flow.sdc \
+  $(addprefix $(LANE_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_rules.tcl post_cts.tcl)
+
 lane-final:
-	$(LANE_ORFS) finish
+	$(call by_content,$(LANE_RESULTS)/inputs.sha1,$(LANE_FLOW_INPUTS),$(LANE_RESULTS)/6_final.gds,$(LANE_ORFS) finish)
 
 # Restart from one stage, e.g. make lane-redo-place after a change to a placement hook
 lane-redo-%:
@@ -67,9 +72,15 @@ LANE_VIEW = $(LANE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/scripts/write_views.tc
   VIEW_ODB=$(abspath $(LANE_VIEW_ODB)) VIEW_SPEF=$(basename $(abspath $(LANE_VIEW_ODB))).spef \
   VIEW_SDC=constraints/d2d_lane.flow.sdc VIEW_OUT=$(LANE_VIEWS)
 
+LANE_VIEW_INPUTS = $(LANE_VIEW_ODB) $(wildcard $(basename $(LANE_VIEW_ODB)).spef $(basename $(LANE_VIEW_ODB)).gds) \
+  $(LANE_ROOT)/flow/scripts/write_views.tcl $(LANE_ROOT)/constraints/d2d_lane.func.sdc $(LANE_ROOT)/constraints/d2d_lane.flow.sdc
+
+lane-abstract:
+	$(call by_content,$(LANE_WORK)/views.sha1,$(LANE_VIEW_INPUTS),$(LANE_VIEWS)/d2d_lane_fast.lib,$(MAKE) lane-views)
+
 # The flow's run target pipes its log through tee, so a failed session shows only as a missing view.
 # A placed database has no GDS, so the views of an early top carry none.
-lane-abstract:
+lane-views:
 	rm -rf $(LANE_VIEWS)
 	$(LANE_VIEW) VIEW_CORNER=slow VIEW_LIBS='$$(SLOW_LIB_FILES)' VIEW_LEF=1
 	$(LANE_VIEW) VIEW_CORNER=typical VIEW_LIBS='$$(TC_NLDM_LIB_FILES)'

@@ -40,8 +40,15 @@ rx-cts:
 rx-route:
 	$(RX_ORFS) route
 
+# The stages to GDS, when the content of the flow's inputs or of the partition's views has changed
+RX_FLOW_INPUTS = $(sort $(wildcard $(RX_ROOT)/rtl/*.sv)) \
+  $(filter-out %/eco.tcl %/power_sources.tcl,$(sort $(wildcard $(RX_ROOT)/flow/d2d_rx/*))) \
+  $(RX_ROOT)/constraints/d2d_rx.func.sdc $(RX_ROOT)/constraints/d2d_rx.flow.sdc \
+  $(addprefix $(RX_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_rules.tcl post_cts.tcl) \
+  $(addprefix $(LANE_VIEWS)/,d2d_lane.lef d2d_lane_slow.lib d2d_lane_fast.lib) $(LANE_RESULTS)/6_final.gds
+
 rx-final:
-	$(RX_ORFS) finish
+	$(call by_content,$(RX_RESULTS)/inputs.sha1,$(RX_FLOW_INPUTS),$(RX_RESULTS)/6_final.gds,$(RX_ORFS) finish)
 
 # ECO
 # The routed top's last slew miss and the mesh credit input's hold window, repaired on its routed database
@@ -76,8 +83,15 @@ RX_VIEW = $(RX_ORFS) run RUN_SCRIPT=$(RX_ROOT)/flow/scripts/write_views.tcl \
   VIEW_ODB=$(RX_ECO_RESULTS)/6_final.odb VIEW_SPEF=$(RX_ECO_RESULTS)/6_final.spef \
   VIEW_SDC=constraints/d2d_rx.views.sdc VIEW_OUT=$(RX_VIEWS)
 
-.PHONY: rx-abstract
+RX_VIEW_INPUTS = $(addprefix $(RX_ECO_RESULTS)/,6_final.odb 6_final.spef) $(RX_ROOT)/flow/scripts/write_views.tcl \
+  $(addprefix $(RX_ROOT)/constraints/,d2d_rx.views.sdc d2d_rx.flow.sdc d2d_rx.func.sdc) \
+  $(addprefix $(LANE_VIEWS)/,d2d_lane_slow.lib d2d_lane_typical.lib d2d_lane_fast.lib)
+
+.PHONY: rx-abstract rx-views
 rx-abstract:
+	$(call by_content,$(RX_WORK)/views.sha1,$(RX_VIEW_INPUTS),$(RX_VIEWS)/d2d_rx_fast.lib,$(MAKE) rx-views)
+
+rx-views:
 	test -s $(RX_ECO_RESULTS)/6_final.odb
 	rm -rf $(RX_VIEWS)
 	$(RX_VIEW) VIEW_CORNER=slow VIEW_LIBS='$$(SLOW_LIB_FILES)' VIEW_LEF=1
@@ -100,7 +114,8 @@ RX_BUMP_PAD ?= 16
 
 .PHONY: rx-pin-order rx-power-sources
 
-rx-pin-order: rx-floorplan
+rx-pin-order:
+	test -s $(RX_RESULTS)/2_floorplan.odb
 	cd $(RX_ROOT) && PIN_ORDER_ODB=$(RX_RESULTS)/2_floorplan.odb PIN_ORDER_OUT=$(RX_HANDOFF)/d2d_rx_phy_pins.csv \
 	  PIN_ORDER_PORTS='phy* rclk* lane*_rst_n' openroad -exit -no_init flow/scripts/pin_order.tcl
 	cd $(RX_ROOT) && PIN_ORDER_ODB=$(RX_RESULTS)/2_floorplan.odb PIN_ORDER_OUT=$(RX_HANDOFF)/d2d_rx_mesh_pins.csv \
