@@ -1,6 +1,66 @@
 Clean rebuild and sign-off
 ==========================
 
+Commit 0538749
+--------------
+
+``make signoff`` ran in a fresh clone of commit 0538749 with an empty
+``build/`` on a newly installed machine, from 12:43 to 14:27 (1 hour 44
+minutes) on its 15 cores at the pinned thread counts (partition 8, top 8, ECO
+stage 4). Only the CI run of the same commit (6 minutes) shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - partition, synthesis to GDS, and its views
+     - 12:43 to 12:58
+   * - top, synthesis to GDS
+     - 12:58 to 13:25
+   * - ECO stage and the top's views
+     - 13:25 to 13:46
+   * - ``signoff run`` on both levels
+     - 13:46 to 13:59
+   * - ``make checks``
+     - 13:59 to 14:27
+
+No earlier database was left on the new machine, so the results were compared
+by their figures. Every figure of ``runs/signoff.csv`` came out as recorded
+(the ``record`` check, 17 of 17 at each level), and so did every figure of the
+project's checks. The CI clone's partition netlist, floorplan and placement,
+built in the same hour, are byte for byte those of the release clone.
+
+.. code-block:: text
+
+    SIGNOFF PASS d2d_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN d2d_rx (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
+    hold/func/SS  -0.1078 ns, phy1_word[3] to u_lane1/phy_word[3]; 648 of 6329 endpoints miss (the tool row)
+    FOUR-STATE PASS
+    RELEASE LATENCY PASS                             (1,175 of 1,175 lines, 7 core cycles, limit 10)
+    SCAN PASS                                        (partition, 2 chains; block, 20 chains)
+    GRAY PASS                                        (SS, FF)
+    CLOCK PASS                                       (partition SS, FF; both levels flat SS, FF)
+    FLOORPLAN METRICS PASS
+    func   SS             31.5          0.0          7.3          0.0
+    func   FF            185.6          0.0          4.3          0.0
+    shift  SS            256.6          0.0         19.1          0.0
+    shift  FF            483.3          0.0          3.7          0.0
+    FLAT PASS                                        (each of the four)
+
+``lock`` passed at both levels, since this clone sat beside the locked limits.
+The clone then ran ``make handoff`` again in 2 s, every level and view up to
+date with its inputs. A second checkout of the same commit, with every file
+dated anew and given the same ``build/``, did the same in 2 s. Before the
+content stamps, the flow's own makefile would have started such a checkout
+again from synthesis.
+
+The run took under half the four hours of the earlier one. That run shared the
+machine with other flow runs, and this one had it nearly to itself.
+
+Commit a698ba4
+--------------
+
 ``make signoff`` in a fresh clone of the repository, with an empty ``build/``,
 started at commit e30c506 and fast-forwarded to a698ba4 before its sign-off
 step (a698ba4 changed only records and ``signoff/pending``). It ran from 02:48

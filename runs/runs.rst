@@ -153,11 +153,22 @@ and the fix are in the files named in the last column.
      - 20,537 cells, 70.8 %
      - ``top-route.rst``
    * - both levels
-     - clean rebuild, ``make signoff``: partition PASS, top OPEN on the tool row
+     - clean rebuild of a698ba4, ``make signoff``: partition PASS, top OPEN on the
+       tool row
      - +21.3
      - 0
      - -107.8 SS at PHY pins (tool row); +7.3 FF elsewhere
      - 0
      - 0
      - databases byte for byte as recorded
+     - ``clean-build.rst``
+   * - both levels
+     - clean rebuild of 0538749 on a new machine, ``make signoff``: partition
+       PASS, top OPEN on the tool row
+     - +21.3
+     - 0
+     - -107.8 SS at PHY pins (tool row); +7.3 FF elsewhere
+     - 0
+     - 0
+     - every recorded figure unchanged
      - ``clean-build.rst``

@@ -14,7 +14,7 @@ dropped and replayed from the transmit bridge (go-back-N).
 **The design is not signed off.** The partition passes sign-off
 (`SIGNOFF PASS d2d_lane`). The top is routed to GDS and finished by a scripted
 ECO stage on its routed database. `make signoff` from a clean checkout of
-commit a698ba4 rebuilds both levels' databases byte for byte as recorded and
+commit 0538749 rebuilds both levels with every recorded figure unchanged and
 gives `SIGNOFF OPEN d2d_rx`: every check passes but one. Hold at the PHY pins,
 where the sign-off command's port budget helper cannot serve this design,
 stays open under a `tool:` row in `signoff/pending`.
@@ -82,10 +82,13 @@ Closed:
   routed levels (`runs/checks.rst`), each seen to fail on a bad input
   (`make checks-bad`). Flat timing of both levels passes in both modes at SS
   and FF.
-- `make signoff` from a clean checkout (`runs/clean-build.rst`): both levels
-  rebuilt to GDS in four hours with the databases byte for byte as recorded,
-  both sign-off runs with their figures within the recorded ones, and every
-  project check passing.
+- `make signoff` from a clean checkout of commit 0538749 on a new machine
+  (`runs/clean-build.rst`): both levels rebuilt to GDS and taken through
+  sign-off and the project's checks in 1 hour 44 minutes, with every figure as
+  recorded.
+  An earlier clean run of commit a698ba4 rebuilt the databases byte for byte.
+- Each level's flow and views are redone only when the content of their inputs
+  changes, so a checkout laid anew over a kept `build/` rebuilds nothing.
 
 Open, with a row in `signoff/pending`:
 
@@ -155,7 +158,7 @@ scan check on its database, and `signoff run --early` on both levels.
 
 | target | what it does |
 |---|---|
-| `make` or `make handoff` | both levels from a clean checkout to GDS, and the hand-off views in `build/handoff/` (top GDS, LEF and Liberty, netlists and SPEF, partition LEF, Liberty and GDS, SDC by mode, pin orders) |
+| `make` or `make handoff` | both levels from a clean checkout to GDS, and the hand-off views in `build/handoff/` (top GDS, LEF and Liberty, netlists and SPEF, partition LEF, Liberty and GDS, SDC by mode, pin orders); a level or its views are redone when the content of their inputs changes |
 | `make signoff` | `make handoff`, then `signoff run` on both levels and `make checks` |
 | `make checks`, `make checks-bad` | the project's own checks, and each of them on a bad input |
 | `make model` | the two Murphi models of the replay protocol and the accept pipeline (needs `rumur`; outside CI) |
