@@ -24,7 +24,7 @@ endef
 # FLOW TARGETS
 -include flow/*.mk
 
-.PHONY: all handoff-views ci lane-check-floorplan-bad ci-lane-function ci-rx-function ci-lane-layout ci-rx-early test model model-test signoff handoff clean
+.PHONY: all handoff-views ci unit-test lane-check-floorplan-bad ci-lane-function ci-rx-function ci-lane-layout ci-rx-early test model model-test signoff handoff clean
 
 all: handoff
 
@@ -33,6 +33,7 @@ all: handoff
 # early sign-off, and the top's early sign-off on its synthesized netlist.
 ci:
 	$(MAKE) model-test
+	$(MAKE) unit-test
 	$(MAKE) -j 3 ci-lane-function ci-rx-function ci-lane-layout
 	$(MAKE) ci-rx-early
 
@@ -71,6 +72,11 @@ test: ci
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
+
+# The lane status counters run to saturation here, since the top's runs are far shorter than the
+# 65,535 cycles of the latency timer.
+unit-test:
+	$(PYTHON) -m pytest -q tests/test_status_unit.py
 
 # PROTOCOL MODELS
 model:

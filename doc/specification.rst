@@ -654,6 +654,11 @@ Verification
   top's testbench.
 - Sign-off runs the testbench on the RTL and the netlists, with mutants from the
   first landing whose testbench passes and coverage from RTL freeze on.
+- The latency timer saturates only after 65,535 cycles, far beyond the
+  testbench's runs. A unit testbench of the lane status counters
+  (``tb/unit/``) runs every counter and the timer into saturation against its
+  own reference, under Icarus in CI, and must fail on each timer mutant that the
+  top's runs leave alive.
 - Our own scripts add a scan shift simulation through every chain, a four-state
   Icarus run in which no control output is unknown after reset, the cycles from
   each release decision to the line's arrival at the mesh stop port, flat timing

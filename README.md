@@ -67,6 +67,9 @@ Closed:
   (P1, P2) in `doc/design_review.rst`.
 - Both Murphi models pass under `make model` (`doc/protocol_model.rst`).
 - The Python reference model with 36 passing tests (`tests/test_model.py`).
+- A unit testbench of the lane status counters (`tb/unit/`), which runs each
+  counter and the 16-bit latency timer into saturation and fails on the three
+  timer mutants that survive the top's runs (`tests/test_status_unit.py`).
 - The RTL of both levels at full size, frozen, and the testbench: twelve runs
   pass at both levels, with mutants and coverage above their bars.
 - The partition: routed, finished and signed off in both modes
@@ -114,7 +117,9 @@ Weaknesses:
 - The planned cell count: every deskew depth gives far fewer cells than the
   plan's 20,000 per partition, and no logic was added.
 - Mutant survivors that the bench cannot reach within its 40 s: three that need
-  the latency timer to saturate (65,535 cycles), an SRAM write clock inverted
+  the latency timer to saturate (65,535 cycles), which the unit testbench of the
+  lane status counters catches (`make unit-test`, outside sign-off's mutant
+  count), an SRAM write clock inverted
   (the interface rules out the read that would show it), a clock gate's test
   enable inverted on a register read only when it is defined, and a reset
   value seen only while the lane is in reset.
@@ -152,7 +157,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants`
+It runs the reference model's tests, the unit testbench of the lane status
+counters with the three mutants that it must catch, `signoff run --only lock,design,bench,mutants`
 on both levels, the partition's flow through placement with the floorplan and
 scan check on its database, and `signoff run --early` on both levels.
 
