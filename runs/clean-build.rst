@@ -1,6 +1,38 @@
 Clean rebuild and sign-off
 ==========================
 
+Commit 7c8ceb4
+--------------
+
+``make signoff`` ran again in a fresh clone of commit 7c8ceb4 with an empty
+``build/``, from 15:21 to 17:21 (2 hours) at the pinned thread counts. The CI
+run of the next commit shared the machine for its first 9 minutes. Commit
+7c8ceb4 has the same flow, constraints and RTL as 0538749.
+
+Against the build of 0538749 kept on the same machine, the partition's final
+database, netlist, LEF and three Liberty views, and the top's routed and ECO
+databases, netlist, LEF and three Liberty views came out byte for byte the
+same. The two GDS files differ only in their library and structure dates
+(139 BGNLIB and BGNSTR records of the partition's stream). Every figure of
+``runs/signoff.csv`` came out as recorded (``record``, 17 of 17 at each level),
+and the project's checks gave the same lines as in the run below.
+
+.. code-block:: text
+
+    SIGNOFF PASS d2d_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN d2d_rx (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
+    FOUR-STATE PASS
+    RELEASE LATENCY PASS
+    SCAN PASS                                        (partition, block)
+    GRAY PASS                                        (SS, FF)
+    CLOCK PASS                                       (four runs)
+    FLOORPLAN METRICS PASS
+    FLAT PASS                                        (each of the four)
+
+The testbench's twelve runs took 18.1 s of simulation at the partition and
+22.4 s at the top (``rtl_simulation_s``), against 18.6 s and 17.4 s in the run
+of 0538749.
+
 Commit 0538749
 --------------
 

@@ -172,3 +172,13 @@ and the fix are in the files named in the last column.
      - 0
      - every recorded figure unchanged
      - ``clean-build.rst``
+   * - both levels
+     - clean rebuild of 7c8ceb4, ``make signoff``: partition PASS, top OPEN on
+       the tool row
+     - +21.3
+     - 0
+     - -107.8 SS at PHY pins (tool row); +7.3 FF elsewhere
+     - 0
+     - 0
+     - databases byte for byte those of 0538749
+     - ``clean-build.rst``

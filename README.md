@@ -14,8 +14,8 @@ dropped and replayed from the transmit bridge (go-back-N).
 **The design is not signed off.** The partition passes sign-off
 (`SIGNOFF PASS d2d_lane`). The top is routed to GDS and finished by a scripted
 ECO stage on its routed database. `make signoff` from a clean checkout of
-commit 0538749 rebuilds both levels with every recorded figure unchanged and
-gives `SIGNOFF OPEN d2d_rx`: every check passes but one. Hold at the PHY pins,
+commit 0538749, and again of 7c8ceb4, rebuilds both levels with every recorded
+figure unchanged and gives `SIGNOFF OPEN d2d_rx`: every check passes but one. Hold at the PHY pins,
 where the sign-off command's port budget helper cannot serve this design,
 stays open under a `tool:` row in `signoff/pending`.
 The project's own flat timing of both levels, which stands in for that item,
@@ -24,7 +24,9 @@ recorded in [runs/runs.rst](runs/runs.rst): the partition as built by the flow
 of commit 39d053c, and the top as built by the flow of commit 59db3f1 (its
 fourth routed run) and finished by the ECO stage of commit e30c506. The bench,
 mutant and coverage figures come from `signoff run` on the RTL of commit
-65c60a1, which is the frozen RTL.
+65c60a1, which is the frozen RTL. The unit testbench of the lane status
+counters, on the same RTL, passes at commit b0b0b91 and fails on each of its
+three mutants.
 
 ## RTL freeze
 
@@ -88,7 +90,9 @@ Closed:
 - `make signoff` from a clean checkout of commit 0538749 on a new machine
   (`runs/clean-build.rst`): both levels rebuilt to GDS and taken through
   sign-off and the project's checks in 1 hour 44 minutes, with every figure as
-  recorded.
+  recorded. A second clean run, of commit 7c8ceb4 (the same flow and RTL),
+  rebuilt every database, netlist and view of both levels byte for byte in
+  2 hours, with the GDS files different only in their dates.
   An earlier clean run of commit a698ba4 rebuilt the databases byte for byte.
 - Each level's flow and views are redone only when the content of their inputs
   changes, so a checkout laid anew over a kept `build/` rebuilds nothing.
@@ -127,8 +131,9 @@ Weaknesses:
   synchronizer, so with `rclk` faster than `core_clk` two overflows on
   consecutive lane cycles can count as none. Seen with clocks 1 % apart, not
   within the 300 ppm of the specification.
-- The bench's twelve runs took 33 to 45 s under sign-off, depending on the
-  load of the machine, against their 40 s guide.
+- The bench's twelve runs took 17.4 to 22.4 s of simulation at each level in
+  the two clean sign-off runs, but 33 to 45 s in earlier runs that shared a
+  loaded machine, against their 40 s guide.
 - The partition's shift-mode hold of +3.5 ps is thinner than the few ps that
   flat timing can lose.
 - Flat timing passes thinly: +3.7 ps of hold at FF in the shift mode (a Gray
