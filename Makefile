@@ -76,7 +76,7 @@ model-test:
 # The lane status counters run to saturation here, since the top's runs are far shorter than the
 # 65,535 cycles of the latency timer.
 unit-test:
-	$(PYTHON) -m pytest -q tests/test_status_unit.py
+	$(PYTHON) -m pytest -q tests/test_unit_*.py
 
 # PROTOCOL MODELS
 model:
