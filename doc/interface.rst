@@ -466,6 +466,16 @@ Core reset (``core_rst_n``)
   values, and the restart of `Restart`_ follows. Credits during the reset are
   ignored. It is a link reset.
 
+Partition reports during a reset
+  Take edge 1 to be the first rising edge of ``core_clk`` after a reset input
+  falls or rises. At every edge from edge 5 after either reset falls to edge 5
+  after it rises, the partition registers reports of a lane that is down and
+  empty: ``lane_up``, ``lane_count``, ``lane_head_seq``, ``lane_overflow`` and
+  ``lane_word_ok`` are 0. At the same edges ``lane_status`` is 0 during a core
+  reset and holds its value during a lane reset. ``lane_word`` is undefined.
+  After a core reset alone a locked lane reports ``lane_up`` again without a
+  new marker, because lock is kept.
+
 Lane partition ports
 --------------------
 

@@ -261,7 +261,9 @@ pins are at one end of that edge. The kit gives a typical Liberty view only, so
 its read time of 218 ps is taken with a 10% derate, and figures that rest on it
 are estimates. ``d2d_sram_64x64`` wraps each macro (instances ``u_sram0`` to
 ``u_sram8``). Simulation uses our own model of the macro with the LEF's pins,
-because the kit's model has other ports.
+because the kit's model has other ports. The wrapper clocks both of the macro's
+ports with ``core_clk``, so the write and the read take their inputs at its
+rising edge, and read data is valid after the edge that takes an enabled read.
 
 Clocks and resets
 -----------------
@@ -621,7 +623,10 @@ Scan chains are per clock domain, 20 in all.
 ``test_mode`` switches every clock to ``scan_clk`` through a test clock mux
 (``d2d_clock_mux``), one on each clock of each partition and one on
 ``core_clk`` in the top. ``scan_en`` selects the scan path, and every clock gate
-takes it on its test enable. Flops are swapped to ``SDFH*`` scan flops by an odb
+takes it on its test enable. A clock gate (``d2d_clock_gate``, the kit's
+``ICGx1_ASAP7_75t_R``) latches the OR of its enable and test enable while the
+clock is low. Its output follows the clock while that latch is set and is low
+otherwise. Flops are swapped to ``SDFH*`` scan flops by an odb
 script. Chains do not cross clock domains and do not end on a synchronizer's
 first stage. The cleared stages of the reset synchronizers stay out of the
 chains, because ASAP7 has no scan flop with an asynchronous clear. The RTL ties
@@ -654,11 +659,21 @@ Verification
   top's testbench.
 - Sign-off runs the testbench on the RTL and the netlists, with mutants from the
   first landing whose testbench passes and coverage from RTL freeze on.
-- The latency timer saturates only after 65,535 cycles, far beyond the
-  testbench's runs. A unit testbench of the lane status counters
-  (``tb/unit/``) runs every counter and the timer into saturation against its
-  own reference, under Icarus in CI, and must fail on each timer mutant that the
-  top's runs leave alive.
+- Unit testbenches (``tb/unit/``) run under Icarus in CI and cover what the
+  top's runs cannot reach. Each must fail on the mutants that the top's runs
+  leave alive in its unit.
+
+  * The lane status counters run every counter and the latency timer into
+    saturation (65,535 cycles, far beyond the testbench's runs) against their
+    own reference.
+  * The SRAM wrapper is driven with inputs that are valid only in a short
+    window around the rising edge, so that a port sampling at any other time
+    fails.
+  * The clock gate is checked against its latch for every combination of its
+    enable and test enable.
+  * The partition is reset by each reset alone and by both in mid-traffic, and
+    its reports during each reset are checked against the interface's rule.
+
 - Our own scripts add a scan shift simulation through every chain, a four-state
   Icarus run in which no control output is unknown after reset, the cycles from
   each release decision to the line's arrival at the mesh stop port, flat timing
