@@ -24,9 +24,8 @@ recorded in [runs/runs.rst](runs/runs.rst): the partition as built by the flow
 of commit 39d053c, and the top as built by the flow of commit 59db3f1 (its
 fourth routed run) and finished by the ECO stage of commit e30c506. The bench,
 mutant and coverage figures come from `signoff run` on the RTL of commit
-65c60a1, which is the frozen RTL. The unit testbench of the lane status
-counters, on the same RTL, passes at commit b0b0b91 and fails on each of its
-three mutants.
+65c60a1, which is the frozen RTL. The four unit testbenches, on the same RTL,
+pass at commit dc781fd and fail on each of their 13 mutants.
 
 ## RTL freeze
 
@@ -57,7 +56,7 @@ A later RTL change needs a reason from a report, a review or a failing test.
 | DRC, LVS | no class beyond a stock block's | both levels pass | sign-off `drc`, `lvs` |
 | scan shift through every chain | all 20 chains | 20 of 20 | `make check-scan-block` |
 | no control output unknown after reset | four-state run | passes | `make check-four-state` |
-| mutants | 85 % of 30, 70 % of 20 in control | top 27 of 30 and 19 of 20; partition 29 of 30 and 19 of 20 | sign-off `mutants` |
+| mutants | 85 % of 30, 70 % of 20 in control | top 27 of 30 and 19 of 20; partition 29 of 30 and 19 of 20; every survivor fails a unit testbench | sign-off `mutants`, `make unit-test` |
 | coverage | 90 % of lines and branches | top 98.7 % and 97.3 %; partition 100 % and 99 % | sign-off `coverage` |
 
 ## What is closed and what is open
@@ -69,9 +68,13 @@ Closed:
   (P1, P2) in `doc/design_review.rst`.
 - Both Murphi models pass under `make model` (`doc/protocol_model.rst`).
 - The Python reference model with 36 passing tests (`tests/test_model.py`).
-- A unit testbench of the lane status counters (`tb/unit/`), which runs each
-  counter and the 16-bit latency timer into saturation and fails on the three
-  timer mutants that survive the top's runs (`tests/test_status_unit.py`).
+- Four unit testbenches (`tb/unit/`, `tests/test_unit_*.py`) for what the
+  top's runs cannot reach: the lane status counters and the 16-bit latency
+  timer run into saturation, the SRAM wrapper with inputs valid only around
+  the rising edge, the clock gate against its latch, and the partition's
+  reports during each reset, by the rule of the interface's section "Resets".
+  Each fails on its mutants (13 in all), among them every mutant that
+  survives sign-off's mutant run at either level.
 - The RTL of both levels at full size, frozen, and the testbench: twelve runs
   pass at both levels, with mutants and coverage above their bars.
 - The partition: routed, finished and signed off in both modes
@@ -120,13 +123,14 @@ Weaknesses:
   above the partitions moves it by several mV.
 - The planned cell count: every deskew depth gives far fewer cells than the
   plan's 20,000 per partition, and no logic was added.
-- Mutant survivors that the bench cannot reach within its 40 s: three that need
-  the latency timer to saturate (65,535 cycles), which the unit testbench of the
-  lane status counters catches (`make unit-test`, outside sign-off's mutant
-  count), an SRAM write clock inverted
-  (the interface rules out the read that would show it), a clock gate's test
-  enable inverted on a register read only when it is defined, and a reset
-  value seen only while the lane is in reset.
+- Sign-off's mutant run counts the top's testbench alone, so it still reports
+  the survivors that the testbench cannot reach within its 40 s: three that
+  need the latency timer to saturate (65,535 cycles), an SRAM write clock
+  inverted (the interface rules out the read that would show it), a clock
+  gate's test enable inverted on a register read only when it is defined, and
+  the reset value of `lane_overflow`, seen only while the lane is in reset.
+  Each of these faults fails a unit testbench (`make unit-test`), outside
+  sign-off's count.
 - The deskew overflow count crosses to the core clock through a toggle
   synchronizer, so with `rclk` faster than `core_clk` two overflows on
   consecutive lane cycles can count as none. Seen with clocks 1 % apart, not
@@ -162,8 +166,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the unit testbench of the lane status
-counters with the three mutants that it must catch, `signoff run --only lock,design,bench,mutants`
+It runs the reference model's tests, the four unit testbenches with the
+mutants that each must catch, `signoff run --only lock,design,bench,mutants`
 on both levels, the partition's flow through placement with the floorplan and
 scan check on its database, and `signoff run --early` on both levels.
 
@@ -182,7 +186,8 @@ scan check on its database, and `signoff run --early` on both levels.
 ## Tools
 
 The flow needs OpenROAD-flow-scripts with its ASAP7 platform, Yosys with
-`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog 13 (version 12
+rejects the RTL's constant functions), KLayout and
 Python 3 with pytest. Sign-off is the installed `signoff` command, configured
 in `signoff/` for each level; only its verdict SIGNOFF PASS counts as signed
 off. Rumur runs the protocol models.
