@@ -69,10 +69,11 @@ side in its northern half.
   first synthesis to the one that brings the partition nearest 20,000 cells,
   since it moves the size most. Every depth in the range gives far fewer cells
   than planned (see `Sizes`_), so the largest was taken.
-- The lane CRC result, lane-up and the marker event cross to ``core_clk``
-  through pulse and level synchronizers. Both sides of every synchronizer and
-  of the FIFO are reset by either domain's reset, so a reset of one side leaves
-  no false event on the other.
+- Lane-up crosses to ``core_clk`` through a level synchronizer, the marker
+  and lane CRC error events through toggle synchronizers, and FIFO overflows
+  as a Gray-coded count (see `Event crossings`_). Both sides of every
+  synchronizer and of the FIFO are reset by either domain's reset, so a reset
+  of one side leaves no false event on the other.
 - The status counters (interface, "Lane status") and the registers of the
   release ports sit on the ``core_clk`` side at the north edge.
 
@@ -95,6 +96,38 @@ rate. Sixteen entries leave about six in hand, and a power of two keeps the Gray
 pointers at 5 bits. The clock difference adds less than one word per marker
 interval (600 ppm of 1024 words is 0.61 words), and the deleted marker takes it
 out again.
+
+Event crossings
+~~~~~~~~~~~~~~~
+
+A toggle synchronizer inverts a flop on each ``rclk`` event, and the
+``core_clk`` side compares the last two of its three stages. It loses a pair of
+events when the toggle changes twice between two samples, so its source must
+hold each value for more than two core cycles. The marker and lane CRC error
+events therefore need at least three ``rclk`` cycles between them (2.999 ns at
++300 ppm). A marker comes once a marker interval and a lane CRC error only with
+a marker, so both are a marker interval apart. The testbench asserts the
+three-cycle spacing on every lane in every run.
+
+An overflow can come on every ``rclk`` cycle while a lane runs ahead in RUN,
+until the release controller's flush reaches it, so overflows cross as a count.
+The ``rclk`` side keeps a 2-bit Gray count of overflows, which crosses through
+two-flop synchronizers like the FIFO pointers. The ``core_clk`` side converts
+the synchronized count to binary and subtracts the count of the previous
+cycle. The status counter adds the difference and saturates, and the deskew
+buffer raises ``lane_overflow`` in every cycle with a difference.
+
+The width follows from the worst rate. Take the sampled count S at two core
+edges t and t + 1.0 ns, with a capture window of w on either side of each edge.
+A bit that changes inside the window can be taken one edge late, but each
+increment changes one bit of a Gray count, so S is either the count before the
+window or the count after it. S therefore advances by at most the ``rclk``
+edges in an interval of 1.0 ns + 2w. At +300 ppm an ``rclk`` cycle is
+0.9997 ns, and 1.0 ns + 2w stays below two cycles for any w under 0.4995 ns, so
+S advances by at most 2 in a core cycle. It never goes back, since the next
+window starts after the last one ends. A count modulo 4 tells differences of 0
+to 3 apart, so two bits carry the worst case with one count in hand. One bit is
+the toggle, which reads a difference of 2 as none.
 
 Release and alignment
 ---------------------
