@@ -7,7 +7,10 @@ faults in normal operation, one at limits, errors and mode changes, and one
 against the budgets. Each worked concrete cases through the plan and reported
 only faults that it could show. A second review of the fixed plan added S1 to
 S5, and model checking of the replay rules added P1 and P2. Every fix is in
-the specification and the interface.
+the specification and the interface. ECO 1 (release 1.1), which carries
+overflows across as a Gray count, was reviewed the same way by a reviewer who
+had no part in it and saw the requirements, the specification and the change.
+Its rows are E1 to E12.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +216,117 @@ the specification and the interface.
      - The replay timer always runs and restarts at every accept, request and,
        while nothing is pending, duplicate (interface, "Replay").
      - ``messages.m``, reference model test
+   * - E1
+     - The count synchronizer's first stages matched none of the partition's
+       crossing exceptions, so the path from ``source_count`` was timed as an
+       ordinary ``rclk`` to ``core_clk`` path 0.3 ps long and failed setup by
+       155.7 ps after synthesis. The skew between the two count bits was
+       bounded nowhere, and with bit 1 late by 0.8 ns and a 0.1 ns capture
+       window a step read as a difference of 3 (8 false overflows in 200,000
+       cycles).
+     - medium
+     - The patched constraints put the count's first stages under the 800 ps
+       crossing bound with its hold false path, the count joins the Gray bus
+       check with the pointers' 200 ps skew limit, and the crossing list names
+       ``u_overflow_sync.source_count``.
+     - ``make checks-eco1`` (Gray buses), sign-off crossings and slack of
+       ``d2d_lane_eco1``
+   * - E2
+     - The new module was named in no file list, and the status unit bench
+       still connected the removed 1-bit port.
+     - medium
+     - Every file list of release 1.1 names it, and the status unit bench
+       drives 0 to 3 overflows a cycle against a saturating model.
+     - ``make eco1-unit-test``, ``d2d_lane_eco1`` design and bench
+   * - E3
+     - The interface still described the toggle and its lost pairs, and
+       called ``lane_overflow`` one pulse per write, while one cycle can now
+       stand for two writes (107 of 400,000 burst cycles with the lane
+       300 ppm fast).
+     - medium
+     - The interface says that every overflow is counted and that
+       ``lane_overflow`` is high in each cycle that brings one or two.
+     - interface, sections "Lane status" and the partition's port table
+   * - E4
+     - No existing test told the change from release 1.0. Bench run
+       ``status`` sets every lane 300 ppm slow, RTL simulation has no capture
+       uncertainty, and the status unit bench never presented two overflows
+       in one cycle.
+     - low
+     - A partition testbench of the crossing with the lane clock 300 ppm fast
+       and slow and captures taken one edge late at random, a bench run of
+       sustained overflows, and status unit cases of 13 + 2, 14 + 2, 15 + 2
+       and a clear with 2.
+     - ``eco/tests/test_overflow_crossing.py`` (fails on release 1.0),
+       bench run ``overflow``, ``make eco1-unit-test``
+   * - E5
+     - The width derivation took a lane 300 ppm fast, where the clocks'
+       limits allow 600 ppm between them, and left out the skew between the
+       count bits.
+     - low
+     - The specification takes 600 ppm and the skew term. Two bits still
+       hold.
+     - specification, section "Event crossings"
+   * - E6
+     - The specification named a testbench assertion of the three-cycle
+       spacing of marker and lane CRC error events that no testbench had.
+     - low
+     - The top-level testbench asserts the spacing on every lane in every
+       run.
+     - every bench run of ``d2d_rx_eco1``
+   * - E7
+     - Each partition gains one ``rclk`` and three ``core_clk`` registers,
+       which the chain lengths of the integration notes do not count.
+     - low
+     - None in ECO 1. The new registers stay out of the chains, so the
+       chains keep their lengths and order, and their stuck-at faults are
+       left to functional test.
+     - ``make checks-eco1`` (scan shift through every chain)
+   * - E8
+     - Bursts of up to 5,000 overflows at 600 and 300 ppm fast, equal, and
+       300 and 600 ppm slow, with capture windows of up to 0.49 ns. Every
+       overflow was counted and no difference of 3 occurred. A binary count,
+       a toggle and a window beyond the derivation's bound all failed the
+       same cases.
+     - none
+     - The count advances by 0 to 2 between samples, which two bits tell
+       apart.
+     - ``eco/tests/test_overflow_crossing.py``, bench run ``overflow``
+   * - E9
+     - Lane and core resets in mid-burst at random phases, 3,000 of each
+       with up to 0.5 ns between the reset inputs. No false overflow was
+       counted, and a lane reset lost only overflows made after its input
+       fell, as release 1.0 did. A destination reset one core edge later than
+       the source's does count false overflows.
+     - none
+     - Both sides take the combined reset through synchronizers of equal
+       depth, so the destination clears before the cleared count reaches it.
+     - ``make eco1-unit-test`` (lane reset cases), bench run ``lane_reset``
+   * - E10
+     - A flush during a burst. The flush touches neither the crossing nor
+       the count, the controller ignores ``lane_overflow`` while it holds the
+       flush, and the first overflow of a burst in RUN always raises
+       ``lane_overflow``.
+     - none
+     - None needed.
+     - bench run ``overflow``
+   * - E11
+     - Saturation. From 13, 14 and 15 a difference of 1 to 3 reads 15, and a
+       ``stat_clear`` with a difference of 2 reads 2.
+     - none
+     - The sum is 5 bits wide and a clear keeps the cycle's difference, as
+       the interface's collision table asks.
+     - ``make eco1-unit-test`` (status cases)
+   * - E12
+     - The Gray sequence, the conversion, reset values and latency. For
+       events three or more lane cycles apart the count raised its event at
+       the same core edge as release 1.0's toggle in 500,000 core cycles at
+       600 ppm fast and slow. Markers and lane CRC errors are at least 1024
+       lane cycles apart.
+     - none
+     - The change keeps the toggle crossing's stages and widens only the
+       count.
+     - bench run ``status``, equivalence of ``d2d_lane_eco1``
 
 The reviews also worked through the release loop, the D - 4 skew budget,
 back-to-back accepts, the ordering of SRAM reads and writes, the 320, 520 and

@@ -16,8 +16,13 @@ run that gives its figures.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and gathers them in
-``build/handoff/``.
+``make handoff`` builds every view of release 1.1 from a clean checkout and
+gathers them in ``build/handoff/``. Release 1.1 is release 1.0 with the
+partition changed by ECO 1 (see the README). Its top keeps release 1.0's
+database, LEF and pin orders, and its partition keeps release 1.0's LEF,
+outline and pins, so only the partition's GDS, netlist, SPEF and Liberty, the
+top's GDS and Liberty and both levels' standalone SDC differ. ``make
+handoff-1.0`` builds release 1.0's views into ``build/handoff_1.0/``.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +459,10 @@ must hold ``core_rst_n`` and every ``laneN_rst_n`` high throughout test mode.
      - ``core_clk``
 
 The lengths come from ``make check-scan-block``, which shifts through all 20
-chains of the final netlists (record *Project checks*). An inverted chain
+chains of the final netlists (record *Project checks*). Release 1.1 keeps
+them: ECO 1 adds four registers to each partition (bit 1 of the overflow
+count, of its two synchronizer stages and of the count seen), which are not
+scanned. An inverted chain
 returns the complement of the bits shifted in. All chains shift on
 ``scan_clk`` at 100 MHz with ``test_mode`` and ``scan_en`` high, through
 ``scan_in[19:0]`` and ``scan_out[19:0]`` at the west edge next to ``scan_clk``,

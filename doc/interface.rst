@@ -294,9 +294,10 @@ The latency is the number of core cycles from the marker event, as seen on the
 ``core_clk`` side, to the release by a strobe of the first DATA word after that
 marker. It saturates at 16'hFFFF, and the field holds the last completed
 measurement. A lane reset or a flush abandons a measurement in progress.
-Overflows cross to ``core_clk`` through a toggle synchronizer, so while
-``rclkN`` runs faster than ``core_clk``, two overflows on consecutive lane
-cycles can count as none. These follow *Jefferson Lab VXS L1 Trigger Protocol*, sections
+Every overflow is counted, also when overflows come on consecutive lane
+cycles and two of them reach ``core_clk`` in one cycle. In release 1.0 the
+overflows crossed through a toggle synchronizer, and two on consecutive lane
+cycles could count as none. These follow *Jefferson Lab VXS L1 Trigger Protocol*, sections
 "Aurora lane soft error counter" and "Input Latency Monitor".
 
 Line acceptance
@@ -674,7 +675,7 @@ release ports are registered inside it at both ends.
      - out
      - 1
      - ``core_clk``
-     - one-cycle pulse for a write into a full FIFO
+     - high in each cycle that brings one or two writes into a full FIFO
    * - ``lane_word``
      - out
      - 72

@@ -59,8 +59,10 @@ side in its northern half.
   72 data bits, the 6-bit sequence number and the flag for the first DATA word
   after a marker.
 - The FIFO has 16 entries of clock-gated flops, with 5-bit Gray write and read
-  pointers that cross through two-flop synchronizers. These are the two Gray
-  pointer buses of each partition, 16 in the block. The write pointer advances
+  pointers that cross through two-flop synchronizers. These are two of the
+  three Gray buses of each partition, with the 2-bit overflow count of
+  `Event crossings`_ (16 in the block in release 1.0, 24 in release 1.1). The
+  write pointer advances
   in the cycle after its entry is written, so the read side never reads an
   entry less than two core edges old.
 - The read side moves one word a cycle into the deskew buffer while it has
@@ -104,10 +106,12 @@ A toggle synchronizer inverts a flop on each ``rclk`` event, and the
 ``core_clk`` side compares the last two of its three stages. It loses a pair of
 events when the toggle changes twice between two samples, so its source must
 hold each value for more than two core cycles. The marker and lane CRC error
-events therefore need at least three ``rclk`` cycles between them (2.999 ns at
-+300 ppm). A marker comes once a marker interval and a lane CRC error only with
+events therefore need at least three ``rclk`` cycles between them (2.998 ns
+with a lane 600 ppm faster than the core). A marker comes once a marker interval and a lane CRC error only with
 a marker, so both are a marker interval apart. The testbench asserts the
-three-cycle spacing on every lane in every run.
+three-cycle spacing of the marker words at every lane's PHY inputs in every run,
+which bounds both events, since the pipeline delays each by a fixed number of
+cycles.
 
 An overflow can come on every ``rclk`` cycle while a lane runs ahead in RUN,
 until the release controller's flush reaches it, so overflows cross as a count.
@@ -117,17 +121,21 @@ the synchronized count to binary and subtracts the count of the previous
 cycle. The status counter adds the difference and saturates, and the deskew
 buffer raises ``lane_overflow`` in every cycle with a difference.
 
-The width follows from the worst rate. Take the sampled count S at two core
-edges t and t + 1.0 ns, with a capture window of w on either side of each edge.
-A bit that changes inside the window can be taken one edge late, but each
-increment changes one bit of a Gray count, so S is either the count before the
-window or the count after it. S therefore advances by at most the ``rclk``
-edges in an interval of 1.0 ns + 2w. At +300 ppm an ``rclk`` cycle is
-0.9997 ns, and 1.0 ns + 2w stays below two cycles for any w under 0.4995 ns, so
-S advances by at most 2 in a core cycle. It never goes back, since the next
-window starts after the last one ends. A count modulo 4 tells differences of 0
-to 3 apart, so two bits carry the worst case with one count in hand. One bit is
-the toggle, which reads a difference of 2 as none.
+The width follows from the worst rate, a lane 600 ppm faster than the core
+(both clocks at their ±300 ppm limits), whose ``rclk`` cycle is then 0.9994 ns
+of core time. Take the sampled count S at two core edges t and t + 1.0 ns, with
+a capture window of w on either side of each edge and a skew of at most s
+between the two bits' paths. Each increment changes one bit of a Gray count,
+and while s + 2w stays under one ``rclk`` cycle, no two changes fall into one
+window. A bit that changes inside the window can be taken one edge late, so S
+is either the count before the window or the count after it. S therefore
+advances by at most the ``rclk`` edges in an interval of 1.0 ns + s + 2w, which
+holds at most two edges for s + 2w under 0.9988 ns. S advances by at most 2 in a
+core cycle and never goes back. A count modulo 4 tells differences of 0 to 3
+apart, so two bits carry the worst case with one count in hand. One bit is the
+toggle, which reads a difference of 2 as none. The crossing's 800 ps bound and
+the Gray bus check's skew limit of 200 ps (``make check-gray``) keep s well
+inside that, with w a few picoseconds.
 
 Release and alignment
 ---------------------
@@ -744,7 +752,10 @@ Verification
   after it, lock loss, a full line buffer, credit starvation and configuration
   accesses. The workload run prints ``FIGURE throughput_gbytes_per_s`` and
   gives the activity for power. The partition is tested where it stands, by the
-  top's testbench.
+  top's testbench. Release 1.1 adds a thirteenth run of the same testbench
+  (``+test=overflow``), sustained overflows on lanes 300 ppm fast and slow,
+  which sign-off runs as a bench of its own beside the twelve. Every run
+  asserts the three-cycle spacing of each lane's markers at the PHY inputs.
 - Sign-off runs the testbench on the RTL and the netlists, with mutants from the
   first landing whose testbench passes and coverage from RTL freeze on.
 - Unit testbenches (``tb/unit/``) run under Icarus in CI and cover what the

@@ -50,16 +50,23 @@ set buses {
   {write_pointer rclk core_clk u_fifo.u_write_pointer_sync.first_stage*}
   {read_pointer core_clk rclk u_fifo.u_read_pointer_sync.first_stage*}
 }
+# Release 1.1 adds the Gray overflow count, which GRAY_EXTRA_BUSES names in the same form with its width.
+if {[info exists ::env(GRAY_EXTRA_BUSES)]} {
+  lappend buses {*}$::env(GRAY_EXTRA_BUSES)
+}
 
 set rows {}
 set failures {}
 foreach bus $buses {
-  lassign $bus name launch_clock capture_clock pattern
+  lassign $bus name launch_clock capture_clock pattern width
+  if {$width eq ""} {
+    set width 5
+  }
   set launch_registers [register_names $launch_clock]
   set capture_registers [register_names $capture_clock]
   set stages [lsort -dictionary [lmap cell [get_cells $pattern] {get_full_name $cell}]]
-  if {[llength $stages] != 5} {
-    fail "$name: [llength $stages] first-stage registers match $pattern, 5 expected"
+  if {[llength $stages] != $width} {
+    fail "$name: [llength $stages] first-stage registers match $pattern, $width expected"
   }
 
   set late_delays {}

@@ -86,7 +86,7 @@ def merge(args, mode, work, root):
             if (clock in ideal) != (pin == ""):
                 fail(f"{mode}: {clock} has a reference pin at some corners only")
     var = f"{args.level}_budget_pin"
-    sdc = f"constraints/{args.level}.{mode}.sdc"
+    sdc = f"{args.constraints}/{args.level}.{mode}.sdc"
     odb = relative(args.odb, root)
     lines = [
         f"# {args.level}, mode {mode}: standalone constraints for chip integration",
@@ -156,6 +156,7 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lane-views", default="")
+    parser.add_argument("--constraints", default="constraints", help="folder of the project's constraints")
     parser.add_argument("--out", required=True, help="folder of the SDC files and the check's table")
     parser.add_argument("--work", required=True, help="folder of the sessions' parts and logs")
     parser.add_argument("--jobs", type=int, default=4)
@@ -174,7 +175,7 @@ def main():
     jobs = []
     for mode in MODES:
         for corner in CORNERS:
-            env = dict(os.environ, FLOW_HOME=flow_home, HSDC_SDC=f"constraints/{args.level}.{mode}.sdc",
+            env = dict(os.environ, FLOW_HOME=flow_home, HSDC_SDC=f"{args.constraints}/{args.level}.{mode}.sdc",
                        HSDC_ODB=os.path.abspath(args.odb), HSDC_SPEF=os.path.abspath(args.spef),
                        HSDC_LIBS=corner_libs(flow_home, corner, args.level, args.lane_views),
                        HSDC_OUT=str(work / f"{args.level}.{mode}.{corner}"), HSDC_VAR=f"{args.level}_budget_pin",
@@ -196,7 +197,7 @@ def main():
     for mode in MODES:
         for corner in CHECK_CORNERS:
             for kind in ("project", "handoff"):
-                sdc = f"constraints/{args.level}.{mode}.sdc" if kind == "project" else str(written[mode].resolve())
+                sdc = f"{args.constraints}/{args.level}.{mode}.sdc" if kind == "project" else str(written[mode].resolve())
                 env = dict(os.environ, FLOW_HOME=flow_home,
                            HSDC_LIBS=corner_libs(flow_home, corner, args.level, args.lane_views),
                            HSDC_LEFS=level_lefs(flow_home, args.level, args.lane_views),
