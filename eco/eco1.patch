@@ -164,12 +164,12 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
    logic [LANES-1:0] line_masks [$];    // lanes that carry the first sending of each next new line
    int line_pace = 0;                   // lane clock periods from one line to the next, 0 for back to back
    realtime last_push_time = 0.0;
-+  realtime line_hold_until = 0.0;      // no line is pushed before this time
++  realtime line_hold_until = 0.0;      // pushes wait until then
  
    lane_queue_t lane_queue [LANES];
    delay_queue_t delay_line [LANES];
    int marker_countdown [LANES] = '{default: 0};
-+  longint lane_edges [LANES] = '{default: 0};  // rising edges of each lane clock so far
++  longint lane_edges [LANES] = '{default: 0};  // rising edges so far
    int key_index [LANES] = '{default: 0};
    logic [15:0] tx_crc [LANES] = '{default: 0};
    logic [5:0] last_seq [LANES] = '{default: 0};
@@ -201,7 +201,7 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
 +  // at a marker, so the spacing of the marker words bounds both events.
 +  localparam int MARKER_GAP_MIN = 3;
 +
-+  // latest run of DATA words on each PHY, in rising edges of its lane clock
++  // latest DATA run of each lane
 +  longint data_run_first [LANES] = '{default: -1};
 +  int data_run_words [LANES] = '{default: 0};
 +
@@ -211,7 +211,7 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
 +    int edges_after_release = 0;
 +    bit data_before = 1'b0;
 +
-+    // words as the design samples them at this edge
++    // words the design samples
 +    always @(posedge rclk[k]) begin
 +      edges_after_release = lane_rst_n[k] ? edges_after_release + 1 : 0;
 +      if (edges_after_release >= 6 && phy_valid[k] && phy_word[k][73:72] == TYPE_MARKER) begin
@@ -239,7 +239,7 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
    // CORE SIDE: ACCEPTANCE, MESH STOP, REPLAY AND CONFIGURATION
    // ==========================================================================
  
-@@ -2611,6 +2658,166 @@
+@@ -2611,6 +2658,160 @@
    endtask
  
    // ==========================================================================
@@ -256,23 +256,22 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
 +  localparam int BURST_OVERFLOWS = 8;
 +  localparam int BURST_FILL = DESKEW_DEPTH + FIFO_ENTRIES;
 +  localparam int BURST_WORDS = BURST_FILL + BURST_OVERFLOWS;
-+  localparam int BURST_LEAD = 120;
++  localparam int BURST_LEAD = 120;  // cycles for the line before it
 +
-+  // A word driven at a lane edge changes the source of the overflow crossing five edges
-+  // later: input register, two pipeline stages, FIFO write and overflow flag.
++  // A word driven at a lane edge changes the overflow crossing's source five edges later
++  // (input register, two pipeline stages, FIFO write, overflow flag). The bench sees the
++  // replay request ten core edges after the first one that takes that change (second
++  // synchronizer stage, lane report, release decision, four stages of the ALIGN entry,
++  // protocol unit, east end, sample).
 +  localparam int CROSSING_EDGES = 5;
-+
-+  // From the core edge that first samples that change to the bench's sample of txb_replay:
-+  // second synchronizer stage, lane report, release decision, four stages of the ALIGN
-+  // entry, protocol unit register, east-end register and the sample.
 +  localparam int REQUEST_EDGES = 10;
 +
-+  // lane edges from the first word of a burst to the change of its fourth overflow
++  // first word to fourth overflow
 +  localparam int DOUBLE_OFFSET = BURST_FILL + CROSSING_EDGES + BURST_OVERFLOWS / 2 - 1;
 +
 +  int double_bursts = 0;
 +
-+  // Rising edge `index` of a clock in ps, where its generator places it.
++  // rising edge in ps
 +  function automatic longint edge_ps(real phase, real period, longint index);
 +    return longint'((phase + real'(index) * period) * 1000.0);
 +  endfunction
@@ -281,7 +280,7 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
 +    return edge_ps(lane_phase[lane], lane_period[lane], index);
 +  endfunction
 +
-+  // A change at the instant of a core edge is taken by the next one.
++  // core edge that takes a change
 +  function automatic longint core_edge_after(longint time_ps);
 +    longint index;
 +    index = longint'($floor((real'(time_ps) / 1000.0 - core_phase) / core_period));
@@ -312,8 +311,9 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
 +    end
 +  endfunction
 +
-+  // The replay timer of the idle link runs out every REPLAY_TIMEOUT cycles, and a request
-+  // that reaches the transmitter while a line is unacknowledged sends that line again.
++  // The idle link's replay timer runs out every REPLAY_TIMEOUT cycles, and a request that
++  // reaches the transmitter while a line is unacknowledged sends that line again. A burst
++  // follows an accept, so the timer cannot run out before its overflow.
 +  function automatic bit timer_clear(int cycles);
 +    longint restart;
 +    restart = (last_accept_cycle > last_pulse_cycle) ? last_accept_cycle : last_pulse_cycle;
@@ -329,14 +329,13 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
 +    longint late;
 +    longint queued;
 +    longint pulses_before;
-+    int expected;
 +    int id;
 +    wait_idle(60, 20000, "before an overflow burst");
 +    start = burst_start(lane, lane_edges[lane] + 2 * BURST_LEAD);
 +    start_time = lane_edge_ps(lane, start) / 1000.0;
 +    if (lane_period[lane] < core_period) double_bursts++;
 +
-+    // The burst follows an accept, so the replay timer cannot run out before the overflow.
++    // line before the burst
 +    while ($realtime < start_time - BURST_LEAD * core_period || !timer_clear(40)) @(posedge core_clk);
 +    id = line_count + new_lines.size();
 +    send_data(1);
@@ -348,7 +347,7 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
 +      end
 +    end
 +
-+    // burst
++    // burst on the lane
 +    line_hold_until = lane_edge_ps(lane, start - lane_skew[lane]) / 1000.0 - lane_period[lane] / 4.0;
 +    pulses_before = pulses_total;
 +    queued = cycle;
@@ -357,11 +356,13 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
 +    last_lane_event_cycle = cycle;
 +    send_data(BURST_WORDS);
 +
-+    // The model places an edge within a picosecond of its generator, so a change that
-+    // close to a core edge may be taken by either.
++    // A change at the instant of a core edge is taken by the next one. The model places an
++    // edge within a picosecond of its generator, so a change that close may be taken by either.
 +    flip_ps = lane_edge_ps(lane, start + BURST_FILL + CROSSING_EDGES);
 +    early = core_edge_after(flip_ps - 1) + 1 + REQUEST_EDGES;
 +    late = core_edge_after(flip_ps + 1) + 1 + REQUEST_EDGES;
++
++    // replay request and sampled words
 +    while (pulses_total == pulses_before && cycle < late + 100 && !failed) @(posedge core_clk);
 +    if (pulses_total == pulses_before || last_pulse_cycle < early || last_pulse_cycle > late) begin
 +      fail($sformatf("lane %0d: replay request of the overflow in cycle %0d, the clock model gives %0d to %0d", lane,
@@ -377,19 +378,12 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
 +    entries_model.add_event(queued, cycle + 10, 1, 1);
 +    wait_idle(60, 20000, "overflow burst");
 +
-+    // counts of the burst alone
++    // counts checked by the models
 +    read_status(values);
-+    for (int other = 0; other < LANES; other++) begin
-+      expected = (other == lane) ? BURST_OVERFLOWS : 0;
-+      if (values[other][23:20] != 4'(expected)) begin
-+        fail($sformatf("lane %0d overflows %0d after %0d words into a full FIFO of lane %0d, expected %0d", other,
-+                       values[other][23:20], BURST_OVERFLOWS, lane, expected));
-+      end
-+    end
 +    clear_status();
 +  endtask
 +
-+  // Each lane takes one burst, the fast ones across a double edge of their clock.
++  // one burst on each lane
 +  task automatic run_overflow();
 +    logic [31:0] value;
 +    bring_up(1'b1);
@@ -406,7 +400,7 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
    // START
    // ==========================================================================
  
-@@ -2764,6 +2971,11 @@
+@@ -2764,6 +2965,11 @@
          credit_capacity = 64;
          watchdog_cycles = 30000;
        end
@@ -418,7 +412,7 @@ diff -ruN a/tb/d2d_rx_tb.sv b/tb/d2d_rx_tb.sv
        "stall_dup": begin
          lanes_apart();
          for (int lane = 0; lane < LANES; lane++) lane_skew[lane] = $urandom_range(10);
-@@ -2793,6 +3005,7 @@
+@@ -2793,6 +2999,7 @@
        "stall_dup": run_stall_dup();
        "status": run_status();
        "align": run_align();

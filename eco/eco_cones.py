@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Functional patch of a placed netlist: the registers whose fan-in differs between two synthesized netlists.
-
-Compares every register's and output port's fan-in cone in the released and the patched synthesized netlist,
-structurally and by register name, and writes an OpenROAD script that copies the changed cones into the routed
-database, adds the new registers beside their twins and renames the kept ones.
-"""
 import argparse
 import gzip
 import hashlib

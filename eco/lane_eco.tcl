@@ -135,16 +135,23 @@ proc eco_connect_register {instance pin register output} {
     eco_attach $instance $pin $net
 }
 
-# An input port is joined behind its input buffer, where the flow's own logic takes it.
+# An input port is joined where the released logic takes it, behind the chain of hold and input buffers
+# that the flow put on the port.
 proc eco_connect_port {instance pin port} {
     set bterm [$::block findBTerm $port]
     if {$bterm eq "NULL"} {
         error "ECO: no port $port"
     }
     set net [$bterm getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
-        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    while 1 {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
+        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+            break
+        }
+        set net [[[lindex $loads 0] findITerm Y] getNet]
+    }
+    if {$net eq [$bterm getNet]} {
+        error "ECO: port $port reaches its logic through no buffer"
     }
     eco_attach $instance $pin $net
 }

@@ -102,7 +102,7 @@ eco1-rx:
 	$(call by_content,$(ECO1_RX_RESULTS)/inputs.sha1,$(ECO1_RX_INPUTS),$(ECO1_RX_RESULTS)/6_final.gds,$(MAKE) eco1-rx-run)
 
 eco1-rx-run:
-	rm -rf $(ECO1_RX_RESULTS) && mkdir -p $(ECO1_RX_RESULTS)
+	mkdir -p $(ECO1_RX_RESULTS) $(RX_WORK)/logs/asap7/d2d_rx/eco1 && rm -f $(ECO1_RX_RESULTS)/6_*
 	cp $(addprefix $(RX_ECO_RESULTS)/,$(ECO1_RX_COPIED)) $(ECO1_RX_RESULTS)/
 	$(RX_ORFS) FLOW_VARIANT=eco1 LANE_GDS=$(ECO1_LANE_VIEWS)/d2d_lane.gds do-gds
 	test -s $(ECO1_RX_RESULTS)/6_final.gds
@@ -136,10 +136,28 @@ ECO1_FLAT_LANE = FLAT_LANE_NETLIST=$(ECO1_LANE_RESULTS)/6_final.v FLAT_LANE_SPEF
 ECO1_GRAY_BUSES = {overflow_count rclk core_clk u_overflow_sync.u_count_sync.first_stage* 2}
 
 .PHONY: checks-eco1 check-eco1-four-state
-checks-eco1: check-eco1-four-state
+checks-eco1: check-eco1-four-state eco1-equiv-parity
 	$(ECO1_FLAT_LANE) GRAY_EXTRA_BUSES='$(ECO1_GRAY_BUSES)' $(MAKE) --no-print-directory $(ECO1_CHECK_ARGS) \
 	  check-scan check-scan-block check-gray check-clocks check-clocks-flat check-flat
 
 check-eco1-four-state:
 	cd $(ECO1_ROOT) && FOUR_STATE_OUT=$(ECO1_CHECKS_OUT)/four_state scripts/four_state.sh \
 	  $(ECO1_SOURCE)/rtl/d2d_pkg.sv $$(ls $(ECO1_SOURCE)/rtl/*.sv | grep -v d2d_pkg.sv) tb/models/*.sv
+
+# EQUIVALENCE OF THE UNDECIDED REGISTERS
+# Sign-off's equivalence check leaves undecided the lane CRC registers whose cones synthesis built as other
+# XOR trees in the patched run. Their cones are affine, so the xor of their leaves and the constant decide
+# them exactly (eco/equiv_parity.py). The bad input swaps XOR and XNOR at one such register's D pin.
+ECO1_POINTS = $(ECO1_ROOT)/build/signoff/d2d_lane_eco1/equiv/points.txt
+ECO1_PARITY = $(PYTHON) $(ECO1_ROOT)/eco/equiv_parity.py --points $(ECO1_POINTS) --synth $(ECO1_SYNTH) --liberty $(ECO1_LIBERTY)
+
+.PHONY: eco1-equiv-parity eco1-equiv-parity-bad
+eco1-equiv-parity:
+	$(ECO1_PARITY) --final $(ECO1_LANE_RESULTS)/6_final.v
+
+eco1-equiv-parity-bad:
+	mkdir -p $(ECO1_CHECKS_OUT)/parity_bad
+	$(PYTHON) tests/cases/checks/flip_parity.py $(ECO1_LANE_RESULTS)/6_final.v \
+	  "$$(awk '$$1 == "undecided" { print $$3; exit }' $(ECO1_POINTS))" $(ECO1_CHECKS_OUT)/parity_bad/6_final.v
+	$(call expect_failure,$(ECO1_CHECKS_OUT)/parity_bad/result.log,EQUIV PARITY FAIL: 1 of,\
+	  $(ECO1_PARITY) --final $(ECO1_CHECKS_OUT)/parity_bad/6_final.v)

@@ -13,8 +13,9 @@ gds = "build/d2d_lane/results/asap7/d2d_lane/eco1/6_final.gds"
 [frozen]
 start = "build/d2d_lane/results/asap7/d2d_lane/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the patch's dead gates are swept and its kept registers renamed; every other cell stays in place"
+except = ["_11533_", "_11534_", "_11535_", "_11537_", "_11538_", "_11539_", "_11540_", "_11541_", "_12150_", "_12151_", "_12152_", "_12153_", "_12154_", "_12180_", "_12182_", "_12183_", "_12212_",
+  "u_overflow_sync.source_toggle*", "u_overflow_sync.toggle_seen*", "u_overflow_sync.u_toggle_sync.*", "u_status.overflows*"]
+reason = "the 17 gates that drove only the old toggle crossing and the old overflow counter are swept, and eight kept registers take the patched RTL's names (eco_cells.txt of the ECO stage lists both)"
 
 # MODES
 [[mode]]
