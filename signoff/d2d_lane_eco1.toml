@@ -17,6 +17,27 @@ except = ["_11533_", "_11534_", "_11535_", "_11537_", "_11538_", "_11539_", "_11
   "u_overflow_sync.source_toggle*", "u_overflow_sync.toggle_seen*", "u_overflow_sync.u_toggle_sync.*", "u_status.overflows*"]
 reason = "the 17 gates that drove only the old toggle crossing and the old overflow counter are swept, and eight kept registers take the patched RTL's names (eco_cells.txt of the ECO stage lists both)"
 
+# ECO TARGETS
+# From the patch's size (runs/eco1.rst): 63 cells of the patched cones and new registers, the 8 renamed
+# registers, which count as added, and up to 3 hold buffers on each of the 11 changed register inputs. Every
+# released cell stays in place at its size. Each added cell's own nets and those of the cells within 0.6 um
+# of it are routed again, about 10 nets a cell.
+[[goal]]
+figure = "cells_added"
+max = 104
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1040
+
 # MODES
 [[mode]]
 name = "func"

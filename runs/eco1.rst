@@ -1,0 +1,188 @@
+ECO 1: overflows counted across the clock crossing
+===================================================
+
+Release 1.0 carried each lane's FIFO overflows to ``core_clk`` through a
+toggle synchronizer. A lane that runs ahead in RUN overflows on every lane
+cycle until the release controller's flush reaches it, and a toggle that
+changes twice between two core edges, or once inside the capture window, loses
+a pair of events. ECO 1 carries them as a 2-bit Gray count (specification,
+section "Event crossings"). This record covers the change, its tests and the
+stage that put it into the routed partition. Figures come from the build of
+commit 14bd3a8 and its ``signoff run`` on both ECO configurations, unless a
+line names another run.
+
+The change
+----------
+
+The patch (``eco/eco1.patch``) adds ``d2d_event_sync``, a Gray count on the
+``rclk`` side, two-flop synchronizers and a binary difference on the
+``core_clk`` side. The status counter takes 0 to 3 overflows a cycle and
+saturates at 15, and ``lane_overflow`` is high in each cycle with a
+difference. The patched constraints put the count's first stages under the
+crossing's 800 ps bound with its hold false path. The patch also carries the
+testbench's spacing assertion and overflow run, the status unit testbench on
+the 2-bit input, and the new file in the lane reset unit test's source list.
+
+Tests that fail on release 1.0
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - release 1.0 RTL
+     - patched RTL
+   * - ``eco/tests/test_overflow_crossing.py``, partition with ``rclk``
+       300 ppm fast and slow, a change inside a 20 ps window taken one edge
+       late at random, 40,000 core cycles, 767 bursts
+     - fails, 11 and 14 mismatches (for example ``overflow count 3, expected
+       7``)
+     - passes, both directions
+   * - bench run ``overflow`` (top, lanes 0, 2, 4 and 6 300 ppm fast, 1, 3, 5
+       and 7 slow, 8 overflows a lane with a double edge in the middle of each
+       fast lane's burst)
+     - fails on seeds 1 to 12, ``lane 0 deskew overflows read 6, expected 8``
+     - passes on seeds 1 to 12, 1.4 to 2.5 s
+   * - status unit testbench, 0 to 3 overflows a cycle
+     - not applicable (1-bit port)
+     - passes, and fails on its two new mutants
+
+The twelve runs of release 1.0 pass on the patched RTL with the patched
+testbench, and with the released RTL too. The crossing testbench's failures on
+release 1.0 come from its capture model: with the window set to 0 the released
+RTL passes at seed 1, since the phase slip alone puts two lane edges into one
+core cycle only once in about 3,300 cycles.
+
+The stage
+---------
+
+``eco/eco_cones.py`` reads the released and the patched synthesized netlists
+and compares every register input and output port by function, with the same
+random word on each register output, input port and constant in both. It found
+11 changed register inputs: the overflow crossing's registers, the status
+counter's four bits and ``u_deskew.lane_overflow``. Its edit script renames the
+four registers that keep their place in the crossing and the four status bits
+to the patched names, adds the four new registers beside their bit-0 twins on
+the same clock nets, and copies 59 gates of the patched cones. ``eco/lane_eco.tcl``
+then ran as follows.
+
+- The 17 gates that drove only the old toggle crossing and the old counter
+  were swept.
+- Inputs join the released logic behind the port's buffer chain. A first
+  round that joined ``stat_clear`` at the port pin itself left the port
+  unbuffered (sign-off ``electrical``) and needed 13 hold buffers; behind the
+  chain the cones needed one, on ``u_count_sync.q[1]`` (4.8 ps at FF before,
+  16.0 ps after, against the flow's margin of 14 ps).
+- Every released cell was locked while the 64 new cells were legalized, with a
+  largest move of 1.6 um.
+- The router's start is taken before the edits. A round that took it after
+  them left all 76 new nets unrouted.
+- The wires of the changed nets and of the signal nets of cells within 0.6 um
+  of a new cell were taken out, 873 nets. Clock nets keep their wires: a round
+  that routed the nets of clock buffers beside new cells again kept 68
+  spacing markers on the tree's wider nets through every iteration.
+- The router stopped with DRT-1231 on ``u_deskew.g_entry[22].word[29]``, which
+  it also does on release 1.0's database with no edit at all. The stage then
+  takes out that cell's nets and routes again, which finished.
+
+.. code-block:: text
+
+    ECO: 63 cells added
+    ECO: 17 dead gates removed
+    ECO: 11 register inputs on changed nets
+    ECO: 1 hold buffers
+    ECO: 873 nets to route again, with those of 508 neighbouring cells
+    ECO: u_deskew.g_entry\[22\].word\[29\]$_DFF_P_ has a pin without access, so its nets are routed again
+
+The router's own count ends at 66 markers in its view of the database, and
+the unchanged release 1.0 database shows 41 in the same view. Sign-off's DRC
+on the GDS finds none. The partition's LEF came out equal to release 1.0's,
+and so did the top's.
+
+Targets of the ECO
+------------------
+
+The targets follow from the patch's size and are goals of ``d2d_lane_eco1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+     - measured
+   * - ``cells_added``
+     - <= 104
+     - 63 cells of the patched cones and registers, the 8 renamed registers,
+       which sign-off counts as added and removed, and up to 3 hold buffers on
+       each of the 11 changed register inputs
+     - 72
+   * - ``cells_moved``
+     - 0
+     - every released cell stays
+     - 0
+   * - ``cells_resized``
+     - 0
+     - nothing released is resized
+     - 0
+   * - ``nets_rerouted``
+     - <= 1,040
+     - about 10 nets a cell: its own and those of the cells within 0.6 um
+     - 725
+   * - ``cells_removed``
+     - none set
+     - the 17 swept gates and the 8 renamed registers, each listed under
+       ``frozen.except``
+     - 25
+
+Sign-off
+--------
+
+``signoff run`` of ``d2d_lane_eco1`` ends ``SIGNOFF OPEN``: 27 checks pass, and
+``equiv`` leaves 7 of 3,860 registers undecided (``u_rx.stage_word_crc`` bits
+5 to 10 and 14), also with ``patience = 8``. Their logic is untouched by the
+ECO, but the patched synthesis built their XOR trees otherwise than release
+1.0's synthesis did. Each cone is affine, so ``make eco1-equiv-parity`` decides
+them exactly from the xor of their leaves and the constant, and proves all 7
+equal. It fails on a copy with one XOR and XNOR swapped at such a register
+(``make eco1-equiv-parity-bad``). The item stays open under a ``tool:`` row.
+
+.. list-table:: Partition, release 1.0 against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup, SS
+     - +38.8 ps
+     - +40.7 ps
+   * - hold, FF (functional and shift)
+     - +8.6 ps
+     - +8.6 ps
+   * - placed cells
+     - 10,304
+     - 10,351
+   * - registers
+     - 3,856
+     - 3,860
+   * - cell area
+     - 2,206.8 um2
+     - 2,211.5 um2
+   * - wire length
+     - 69,073 um
+     - 69,601 um
+   * - power
+     - 5.222 mW
+     - 5.230 mW
+   * - IR drop
+     - 0.353 %
+     - 0.354 %
+   * - DRC markers beyond a stock block's
+     - 0
+     - 0
+   * - mutants, all and control
+     - 96.7 % and 95.0 %
+     - 96.7 % and 95.0 %
+   * - coverage, lines and branches
+     - 100 % and 99.0 %
+     - 100 % and 99.0 %

@@ -41,11 +41,43 @@ top's PHY hold stays open under the `tool:` rows above. **Release 1.0 is not
 signed off**, and flat timing of both levels stands in for that item. Later
 commits change records and documents only, none of which the build reads.
 
+## Release 1.1: ECO 1
+
+Release 1.1 is release 1.0 with one functional ECO on the partition. In
+release 1.0 each lane's FIFO overflows crossed to `core_clk` through a toggle
+synchronizer, which loses a pair of events when two overflows fall between two
+core edges or a change is captured one edge late. A lane that runs ahead in
+RUN can overflow on every lane cycle, so its overflow count (`LANE_STATUS`
+bits 23:20) and the `lane_overflow` pulses that the release controller acts on
+could read low. ECO 1 carries overflows as a 2-bit Gray count, whose width the
+specification derives in its section "Event crossings", and the status counter
+adds up to two overflows a cycle. The marker and lane CRC error crossings keep
+their toggles, and every run of the testbench asserts the three-cycle spacing
+that they need.
+
+- The change is the patch `eco/eco1.patch` to the RTL, testbench, unit tests
+  and constraints, which `make eco1-source` applies to a copy in
+  `build/eco1/src`. Nothing under `rtl/`, `tb/` or `constraints/` changed, and
+  the RTL stays equal to the locked release 1.0 files.
+- `make eco1` synthesizes the patched RTL as the partition was synthesized,
+  finds the registers whose fan-in changed by comparing both synthesized
+  netlists by function (`eco/eco_cones.py`), and copies their cones into the
+  routed partition of release 1.0 (`eco/lane_eco.tcl`). Gates left without a
+  load are swept, only new cells are placed, and only the nets whose pins
+  changed, with those of the cells beside the new ones, are routed again. The
+  partition keeps its outline, pins and LEF, so the top keeps its database and
+  only its GDS and Liberty views change.
+- `make handoff` builds release 1.1 into `build/handoff/`, and `make
+  handoff-1.0` builds release 1.0 into `build/handoff_1.0/`.
+- The record of the ECO is `runs/eco1.rst`, and the review of the change is
+  rows E1 to E12 of `doc/design_review.rst`.
+
 ## RTL freeze
 
 The RTL is frozen at commit 65c60a1. Nothing under `rtl/` has changed since,
 and the routing and sign-off runs of both levels called for no RTL change.
-A later RTL change needs a reason from a report, a review or a failing test.
+Release 1.1 changes the partition's RTL only through the ECO's patch, whose
+reason is the lost overflows above.
 
 ## Targets and results
 
