@@ -44,3 +44,18 @@ d2d_rx,setup_slack_ns,0.03847
 d2d_rx,synth_cells,11476
 d2d_rx,timed_endpoints,13982
 d2d_rx,wire_length_um,173300
+d2d_rx_eco1,bench_cycles,23448
+d2d_rx_eco1,bench_throughput_gbytes_per_s,63.958
+d2d_rx_eco1,cell_area_um2,2317.48
+d2d_rx_eco1,core_area_um2,48138.6
+d2d_rx_eco1,die_area_um2,49565.5
+d2d_rx_eco1,excepted_endpoints,72
+d2d_rx_eco1,exceptions,10
+d2d_rx_eco1,hold_slack_ns,-0.104171
+d2d_rx_eco1,max_delays_ns,0.8
+d2d_rx_eco1,period_ns,1
+d2d_rx_eco1,power_mw,141.134
+d2d_rx_eco1,setup_slack_ns,0.03847
+d2d_rx_eco1,synth_cells,11476
+d2d_rx_eco1,timed_endpoints,13982
+d2d_rx_eco1,wire_length_um,173300
