@@ -135,7 +135,7 @@ dict for {name figures} $summary {
   lassign $figures skew delay
   puts [format "%-14s %12.1f %12.0f %12.1f %14s" $name $skew $max_skew $delay "under $max_delay"]
 }
-puts "The partition is placed eight times, so these two buses stand for all 16 of the block."
+puts "The partition is placed eight times, so these [llength $buses] buses stand for all [expr {8 * [llength $buses]}] of the block."
 
 if {[llength $failures]} {
   foreach failure $failures {
