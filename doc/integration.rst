@@ -585,7 +585,12 @@ of both levels stands in for that item.
      - ``u_line_buffer.u_sram8.u_macro/wdata_in[51]``
 
 These are the results of ``make check-flat`` (record *Closure of the thin
-margins*). Beyond
+margins*). Release 1.1 gives the same figures within 0.3 ps (``make
+checks-eco1``, record *ECO 1*). Its partition ends ``SIGNOFF OPEN
+d2d_lane_eco1``, because sign-off's equivalence check leaves 7 lane CRC
+registers undecided, which our parity proof decides, and its top ends
+``SIGNOFF OPEN d2d_rx_eco1`` on the PHY hold rows and on the partition's
+verdict. Beyond
 the open item, the following are outside sign-off or rest on estimates:
 
 - SRAM timing and power rest on the kit's typical-only view, with the 10 %

@@ -186,3 +186,76 @@ equal. It fails on a copy with one XOR and XNOR swapped at such a register
    * - coverage, lines and branches
      - 100 % and 99.0 %
      - 100 % and 99.0 %
+
+``signoff run`` of ``d2d_rx_eco1`` ends ``SIGNOFF OPEN``: 28 checks pass, the
+PHY-pin hold stays open under the ``tool:`` rows of release 1.0 (-104.2 ps at
+SS in the functional mode, -16.2 ps at FF in the shift mode, against -103.8 and
+-15.5 ps), and ``levels`` is open because the partition's run is OPEN. The
+frozen check finds the top's ports, netlist, clock tree, placement, base
+layers, pins, pin order and outline equal to release 1.0's DEF, and its goals
+of no cell added, moved or resized and no net routed again pass. The top's
+own figures are release 1.0's: setup +38.5 ps, IR drop 1.46 %, power
+141.13 mW (141.07 mW), mutants 27 of 30 and 19 of 20, coverage 98.7 % and
+97.4 % (97.3 %). ``signoff run --release`` on both configurations is below.
+
+Project checks
+--------------
+
+``make checks-eco1`` ran on the ECO's partition with release 1.0's top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.0
+     - release 1.1
+   * - flat timing, functional, SS (setup, hold)
+     - +21.9 ps, +32.8 ps
+     - +21.8 ps, +33.1 ps
+   * - flat timing, functional, FF (hold)
+     - +8.4 ps
+     - +8.4 ps
+   * - flat timing, shift, SS and FF (hold)
+     - +33.2 ps, +8.4 ps
+     - +33.2 ps, +8.4 ps
+   * - ``core_clk`` skew over both levels, SS and FF
+     - 76.7 ps, 45.0 ps
+     - 77.0 ps, 44.7 ps
+   * - port registers against the mean, SS and FF
+     - -21.1 to +0.7 ps, -6.6 to +11.7 ps
+     - -21.2 to +0.6 ps, -6.7 to +11.6 ps
+   * - Gray buses, worst skew and delay at SS
+     - 34.7 ps, 161.6 ps (two buses)
+     - 55.3 ps (overflow count), 161.5 ps (three buses)
+   * - overflow count, skew and delay at SS and FF
+     - not present
+     - 55.3 ps and 142.9 ps, 25.9 ps and 69.8 ps
+   * - scan shift
+     - 20 of 20 chains
+     - 20 of 20, each of the same length (1,683 and 2,143 a partition)
+   * - four-state simulation
+     - passes
+     - passes on the patched RTL
+   * - parity proof of sign-off's undecided registers
+     - not needed
+     - 7 of 7 proved, and the bad input fails
+
+.. code-block:: text
+
+    overflow_count u_overflow_sync.source_count[0]$_SDFFE_PP0P_ u_overflow_sync.u_count_sync.first_stage[0]$_SDFF_PP0_     110.6     142.9
+    overflow_count u_overflow_sync.source_count[1]$_SDFFE_PP0P_ u_overflow_sync.u_count_sync.first_stage[1]$_SDFF_PP0_      87.7     108.6
+    EQUIV PARITY PASS: 7 of 7 undecided registers proved equal by their affine forms
+
+What was not checked
+--------------------
+
+- The four registers that ECO 1 adds to each partition are not scanned, so
+  their stuck-at faults are left to functional test.
+- The overflow run's expected count rests on the flush freeing no FIFO entry
+  within 8 overflows. The streak was measured at 9 to 10, so slow lanes keep
+  one word of margin.
+- In the netlist simulations of sign-off, buffers on the clock path can move
+  which core edge takes a lane edge that coincides with it, so there the run
+  may not cross its double edge, although a correct netlist still passes.
+- The release check ``make check-release-latency`` and the floorplan metrics
+  were not run on release 1.1, since the top and its RTL are release 1.0's.
