@@ -223,3 +223,12 @@ and the fix are in the files named in the last column.
      - 0
      - databases byte for byte as recorded
      - ``clean-build.rst``
+   * - ``d2d_lane``
+     - ECO 1 on ``6_final``
+     - +40.7
+     - 0
+     - +8.6 FF
+     - 
+     - 0
+     - 72 cells added, 25 removed, 725 nets routed again
+     - ``eco1.rst``
