@@ -200,7 +200,17 @@ layers, pins, pin order and outline equal to release 1.0's DEF, and its goals
 of no cell added, moved or resized and no net routed again pass. The top's
 own figures are release 1.0's: setup +38.5 ps, IR drop 1.46 %, power
 141.13 mW (141.07 mW), mutants 27 of 30 and 19 of 20, coverage 98.7 % and
-97.4 % (97.3 %). ``signoff run --release`` on both configurations is below.
+97.4 % (97.3 %).
+
+``signoff run --release`` on both configurations of the same build, each with a
+folder of its own, fails on the open items alone:
+
+.. code-block:: text
+
+    SIGNOFF FAIL d2d_lane_eco1 (not signed off): 28 passed; failed: equiv; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL d2d_rx_eco1 (not signed off): 29 passed; failed: slack, levels; not applicable: antenna, rebuilt, faults
+
+Release 1.1 is therefore not signed off, as release 1.0 is not.
 
 Project checks
 --------------

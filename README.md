@@ -76,6 +76,9 @@ that they need.
 - The record of the ECO is `runs/eco1.rst`, and the review of the change is
   rows E1 to E12 of `doc/design_review.rst`.
 
+`signoff run --release` gives `SIGNOFF FAIL` on both ECO configurations, on
+the open items alone, so **release 1.1 is not signed off** either.
+
 The figures of release 1.1 come from the build of commit 14bd3a8 through its
 ECO stages, `signoff run` of both ECO configurations at commit 458b973, and
 `make checks-eco1` on the same build (`runs/eco1.rst`). A figure that release
