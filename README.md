@@ -47,7 +47,10 @@ commits change records and documents only, none of which the build reads.
 
 ## Release 1.1: ECO 1
 
-Release 1.1 is release 1.0 with one functional ECO on the partition. In
+Release 1.1 is commit 458b973, release 1.0 with one functional ECO on the
+partition. Later commits change records, documents, the wording of the
+pending rows and the closing line of the Gray bus check, none of which the
+build reads. In
 release 1.0 each lane's FIFO overflows crossed to `core_clk` through a toggle
 synchronizer, which loses a pair of events when two overflows fall between two
 core edges or a change is captured one edge late. A lane that runs ahead in
