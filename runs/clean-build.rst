@@ -1,6 +1,83 @@
 Clean rebuild and sign-off
 ==========================
 
+Commit 458b973, release 1.1
+---------------------------
+
+``make signoff`` ran in a fresh clone of commit 458b973 beside the locked
+limits, with an empty ``build/``, from 06:41 to 09:06 (2 hours 25 minutes) at
+the pinned thread counts, and ended without error. It
+builds release 1.0, applies ECO 1, writes the hand-off of release 1.1, runs
+``signoff`` on all four configurations and then ``make checks`` and ``make
+checks-eco1``. A CI run of commit a9d9286 (17 minutes) and ``signoff run
+--release`` of both ECO configurations on the development build shared the
+machine in the first hour. ``make checks`` and ``make checks-eco1`` also ran
+once each from the same checkout while ``make signoff`` was still in its flow
+and sign-off steps, as soon as their layouts existed, and gave the same lines
+as the runs of ``make signoff`` below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - partition, synthesis to GDS, and its views
+     - 07:04
+   * - top, synthesis to GDS, its ECO stage and views (release 1.0)
+     - 07:37
+   * - ECO 1: patched synthesis, the partition's ECO stage and views, the
+       top's GDS and views
+     - 07:51
+   * - standalone SDC, pin order check and manifest of release 1.1
+     - 07:52
+   * - ``signoff run`` on ``d2d_lane``, ``d2d_rx``, ``d2d_lane_eco1``,
+       ``d2d_rx_eco1``
+     - 07:57, 08:05, 08:10, 08:21
+   * - ``make checks``, ``make checks-eco1``
+     - 08:42, 09:06
+
+Against the development build of the records, release 1.0's final databases,
+netlists and views of both levels, and ECO 1's partition database, netlist,
+LEF and Liberty views and the top's database, LEF and Liberty views came out
+byte for byte the same, the SPEF files apart from their date lines. The
+patched synthesis differs only in the source paths of its attributes. Every
+recorded figure came out as recorded (``record`` passes at all four
+configurations).
+
+.. code-block:: text
+
+    SIGNOFF PASS d2d_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN d2d_rx (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN d2d_lane_eco1 (not signed off): 28 passed; open: equiv; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN d2d_rx_eco1 (not signed off): 29 passed; open: slack, levels; not applicable: antenna, rebuilt, faults
+    PIN ORDER CHECK PASS: doc/pins is as the routed databases give it
+    HANDOFF SDC PASS d2d_lane                        (release 1.1)
+    HANDOFF SDC PASS d2d_rx                          (release 1.1)
+
+``make checks`` on release 1.0's layouts:
+
+.. code-block:: text
+
+    FOUR-STATE PASS
+    RELEASE LATENCY PASS
+    SCAN PASS                                        (partition, block)
+    GRAY PASS                                        (SS, FF)
+    CLOCK PASS                                       (partition SS, FF; both levels flat SS, FF)
+    FLOORPLAN METRICS PASS
+    FLAT PASS                                        (each of the four)
+
+``make checks-eco1`` on release 1.1's layouts, with the same figures as in
+``eco1.rst``:
+
+.. code-block:: text
+
+    FOUR-STATE PASS                                  (patched RTL)
+    EQUIV PARITY PASS: 7 of 7 undecided registers proved equal by their affine forms
+    SCAN PASS                                        (partition, block: 20 chains)
+    GRAY PASS                                        (SS, FF, with the overflow count)
+    CLOCK PASS                                       (partition SS, FF; both levels flat SS, FF)
+    FLAT PASS                                        (each of the four)
+
 Commit df51cac, release 1.0
 ---------------------------
 

@@ -34,8 +34,9 @@ each of their 13 mutants.
 
 ## Release 1.0
 
-Release 1.0 is commit df51cac. `make handoff` builds everything that chip
-integration takes into `build/handoff/`, with a manifest of each file and the
+Release 1.0 is commit df51cac. `make handoff-1.0` builds everything of it that
+chip integration takes into `build/handoff_1.0/` (`make handoff` did so at
+df51cac), with a manifest of each file and the
 commit that built it, and `doc/integration.rst` says what the chiplet must
 provide and may assume. `make signoff` from a clean checkout of df51cac took
 1 hour 33 minutes and rebuilt both levels byte for byte as recorded, with
@@ -50,8 +51,9 @@ commits change records and documents only, none of which the build reads.
 Release 1.1 is commit 458b973, release 1.0 with one functional ECO on the
 partition. Later commits change records, documents, the wording of the
 pending rows and the closing line of the Gray bus check, none of which the
-build reads. In
-release 1.0 each lane's FIFO overflows crossed to `core_clk` through a toggle
+build reads.
+
+In release 1.0 each lane's FIFO overflows crossed to `core_clk` through a toggle
 synchronizer, which loses a pair of events when two overflows fall between two
 core edges or a change is captured one edge late. A lane that runs ahead in
 RUN can overflow on every lane cycle, so its overflow count (`LANE_STATUS`
@@ -84,8 +86,10 @@ the open items alone, so **release 1.1 is not signed off** either.
 
 The figures of release 1.1 come from the build of commit 14bd3a8 through its
 ECO stages, `signoff run` of both ECO configurations at commit 458b973, and
-`make checks-eco1` on the same build (`runs/eco1.rst`). A figure that release
-1.1 shares with release 1.0 is in the table further down.
+`make checks-eco1` on the same build (`runs/eco1.rst`). `make signoff` from a
+clean checkout of 458b973 rebuilt release 1.0 and ECO 1 byte for byte as that
+build and reproduced every recorded figure (`runs/clean-build.rst`). A figure
+that release 1.1 shares with release 1.0 is in the table further down.
 
 | target | limit | release 1.1 | from |
 |---|---|---|---|
@@ -179,9 +183,10 @@ Closed:
 - The hand-off (`make handoff`): views of both levels, standalone SDC checked
   against the project's constraints, pin orders in `doc/pins/` with their
   check, and a manifest; the integration notes in `doc/integration.rst`.
-- `make signoff` from a clean checkout of the release commit df51cac, and
-  earlier of 0538749 and 7c8ceb4, rebuilt both levels byte for byte and
-  reproduced every recorded figure (`runs/clean-build.rst`).
+- `make signoff` from a clean checkout of release 1.1's commit 458b973, of
+  release 1.0's commit df51cac, and earlier of 0538749 and 7c8ceb4, rebuilt
+  both levels byte for byte and reproduced every recorded figure
+  (`runs/clean-build.rst`).
 - Each level's flow and views are redone only when the content of their inputs
   changes, so a checkout laid anew over a kept `build/` rebuilds nothing.
 
