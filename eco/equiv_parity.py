@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-from eco_cones import read_liberty, read_netlist, register_name, is_register
+from eco_cones import Design, read_liberty, is_register
 
 
 # AFFINE FUNCTIONS
@@ -31,36 +31,17 @@ def affine_form(function, inputs):
     return constant, used
 
 
-class Netlist:
+class Netlist(Design):
     def __init__(self, path, liberty):
-        self.outputs, self.functions = liberty
-        self.ports, self.aliases, cells = read_netlist(path)
-        self.cells = {}
-        self.driver = {}
-        for name, (master, pins) in cells.items():
-            if master not in self.outputs:
-                sys.exit(f"cell {master} of {name} is not in the Liberty files")
-            key = register_name(name.replace("\\", ""))
-            self.cells[name] = (master, pins, key)
-            for pin, net in pins.items():
-                if pin in self.outputs[master]:
-                    self.driver[self.resolve(net)] = (name, pin)
-        self.registers = {key: name for name, (master, pins, key) in self.cells.items() if is_register(master)}
-        self.memo = {}
-
-    def resolve(self, net):
-        seen = set()
-        while net in self.aliases and net not in seen:
-            seen.add(net)
-            net = self.aliases[net]
-        return net
+        super().__init__(path, liberty)
+        self.forms = {}
 
     # The affine form of a net over register outputs and input ports: (constant, frozenset of leaves), or
     # None where the cone holds a cell that is not affine.
     def form(self, net):
         net = self.resolve(net)
-        if net in self.memo:
-            return self.memo[net]
+        if net in self.forms:
+            return self.forms[net]
         if re.fullmatch(r"\d+'[hb][01]", net):
             result = (int(net[-1]), frozenset())
         elif net not in self.driver:
@@ -86,11 +67,11 @@ class Netlist:
                         leaves = leaves ^ sub[1]
                     else:
                         result = (constant, leaves)
-        self.memo[net] = result
+        self.forms[net] = result
         return result
 
     def data_net(self, register):
-        name = self.registers.get(register)
+        name = self.registers().get(register)
         if name is None:
             sys.exit(f"register {register} is not in the netlist")
         master, pins, key = self.cells[name]
