@@ -146,7 +146,10 @@ Sign-off
 ``equiv`` leaves 7 of 3,860 registers undecided (``u_rx.stage_word_crc`` bits
 5 to 10 and 14), also with ``patience = 8``. Their logic is untouched by the
 ECO, but the patched synthesis built their XOR trees otherwise than release
-1.0's synthesis did. Each cone is affine, so ``make eco1-equiv-parity`` decides
+1.0's synthesis did. The file order plays no part: reading the patched files
+in release 1.0's order, the new module last, gave the same netlist byte for
+byte. The trees follow from ABC's single pass over the whole partition, whose
+input the patch changes. Each cone is affine, so ``make eco1-equiv-parity`` decides
 them exactly from the xor of their leaves and the constant, and proves all 7
 equal. It fails on a copy with one XOR and XNOR swapped at such a register
 (``make eco1-equiv-parity-bad``). The item stays open under a ``tool:`` row.
