@@ -148,7 +148,8 @@ Sign-off
 ECO, but the patched synthesis built their XOR trees otherwise than release
 1.0's synthesis did. The file order plays no part: reading the patched files
 in release 1.0's order, the new module last, gave the same netlist byte for
-byte. The trees follow from ABC's single pass over the whole partition, whose
+byte, and release 1.0's RTL synthesized from another folder gave release 1.0's
+netlist but for its source attributes. The trees follow from ABC's single pass over the whole partition, whose
 input the patch changes. Each cone is affine, so ``make eco1-equiv-parity`` decides
 them exactly from the xor of their leaves and the constant, and proves all 7
 equal. It fails on a copy with one XOR and XNOR swapped at such a register
