@@ -27,7 +27,7 @@ endef
 # FLOW TARGETS
 -include flow/*.mk
 
-.PHONY: all release-1.0 handoff-1.0 handoff-1.1 handoff-views handoff-views-1.1 ci ci-lane-eco1-function ci-rx-eco1-function unit-test lane-check-floorplan-bad ci-lane-function ci-rx-function ci-lane-layout ci-rx-early test model model-test signoff handoff clean
+.PHONY: all release-1.0 handoff-1.0 handoff-1.2 handoff-views handoff-views-1.2 ci ci-lane-eco1-function ci-rx-eco1-function unit-test lane-check-floorplan-bad ci-lane-function ci-rx-function ci-lane-layout ci-rx-early test model model-test signoff handoff clean
 
 all: handoff
 
@@ -48,7 +48,7 @@ ci-lane-function:
 ci-rx-function:
 	$(SIGNOFF) run signoff/d2d_rx.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_rx
 
-# Release 1.1, on the patched copy that eco1-test leaves
+# ECO 1, on the patched copy that eco1-test leaves
 ci-lane-eco1-function:
 	$(SIGNOFF) run signoff/d2d_lane_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_lane_eco1
 
@@ -95,10 +95,10 @@ model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 # HAND-OFF AND SIGN-OFF
-# Both need the routed levels, which the flow targets build in order. make handoff builds release 1.1, which
+# Both need the routed levels, which the flow targets build in order. make handoff builds release 1.2, which
 # is release 1.0 with the partition changed by ECO 1 (flow/eco1.mk). make handoff-1.0 builds release 1.0's
 # views into their own folder.
-handoff: handoff-1.1
+handoff: handoff-1.2
 
 release-1.0:
 	$(MAKE) lane-final
@@ -112,11 +112,11 @@ handoff-1.0: release-1.0
 	$(MAKE) pin-order-check
 	$(MAKE) handoff-views HANDOFF=$(BUILD)/handoff_1.0
 
-handoff-1.1: release-1.0
+handoff-1.2: release-1.0
 	$(MAKE) eco1
-	$(MAKE) handoff-sdc-1.1
+	$(MAKE) handoff-sdc-eco1
 	$(MAKE) pin-order-check RX_ECO_RESULTS=$(ECO1_RX_RESULTS) LANE_RESULTS=$(ECO1_LANE_RESULTS)
-	$(MAKE) handoff-views-1.1
+	$(MAKE) handoff-views-1.2
 
 # The views for chip integration, gathered in one folder with a manifest (manifest.csv) of each file's level,
 # corner or mode, stage and the commit that built that stage, read from the record beside the stage's stamp.
@@ -129,8 +129,8 @@ handoff-views:
 	  --lane-results $(LANE_RESULTS) --lane-work $(LANE_WORK) --rx-results $(RX_RESULTS) --rx-eco $(RX_ECO_RESULTS) \
 	  --rx-work $(RX_WORK) $(if $(filter 1,$(HANDOFF_COMMIT_UNKNOWN)),--commit-unknown)
 
-handoff-views-1.1:
-	$(PYTHON) flow/scripts/handoff_manifest.py --release 1.1 --handoff $(HANDOFF) --pins $(PIN_ORDER_DIR) \
+handoff-views-1.2:
+	$(PYTHON) flow/scripts/handoff_manifest.py --release 1.2 --handoff $(HANDOFF) --pins $(PIN_ORDER_DIR) \
 	  --lane-results $(LANE_RESULTS) --lane-work $(LANE_WORK) --rx-results $(RX_RESULTS) --rx-eco $(RX_ECO_RESULTS) \
 	  --rx-work $(RX_WORK) --eco1-lane $(ECO1_LANE_RESULTS) --eco1-synth $(ECO1_SYNTH_WORK) --eco1-rx $(ECO1_RX_RESULTS) \
 	  $(if $(filter 1,$(HANDOFF_COMMIT_UNKNOWN)),--commit-unknown)
@@ -161,15 +161,15 @@ rx-handoff-sdc:
 	  --netlist $(RX_ECO_RESULTS)/6_final.v --lane-views $(LANE_VIEWS) --out $(HANDOFF)/d2d_rx --work $(RX_WORK)/handoff_sdc \
 	  --jobs $(HANDOFF_SDC_JOBS))
 
-# Release 1.1: the partition of ECO 1 under the patched constraints, and the top over its views
+# ECO 1: the partition of ECO 1 under the patched constraints, and the top over its views
 ECO1_LANE_SDC_INPUTS = $(addprefix $(ECO1_LANE_RESULTS)/,6_final.odb 6_final.spef 6_final.v) \
   $(addprefix $(ECO1_SOURCE)/constraints/,d2d_lane.func.sdc d2d_lane.shift.sdc) $(HANDOFF_SDC_SCRIPTS)
 ECO1_RX_SDC_INPUTS = $(addprefix $(ECO1_RX_RESULTS)/,6_final.odb 6_final.spef 6_final.v) \
   $(addprefix $(ECO1_LANE_VIEWS)/,d2d_lane.lef d2d_lane_slow.lib d2d_lane_typical.lib d2d_lane_fast.lib) \
   constraints/d2d_rx.func.sdc constraints/d2d_rx.shift.sdc $(HANDOFF_SDC_SCRIPTS)
 
-.PHONY: handoff-sdc-1.1
-handoff-sdc-1.1:
+.PHONY: handoff-sdc-eco1
+handoff-sdc-eco1:
 	$(call by_content,$(LANE_WORK)/handoff_sdc_eco1.sha1,$(ECO1_LANE_SDC_INPUTS),$(HANDOFF)/d2d_lane/d2d_lane.sdc_check.txt,\
 	  $(PYTHON) flow/scripts/handoff_sdc.py --level d2d_lane --odb $(ECO1_LANE_RESULTS)/6_final.odb \
 	  --spef $(ECO1_LANE_RESULTS)/6_final.spef --netlist $(ECO1_LANE_RESULTS)/6_final.v --constraints build/eco1/src/constraints \

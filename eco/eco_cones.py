@@ -8,6 +8,8 @@ import sys
 from pathlib import Path
 
 REGISTER_PREFIXES = ("DFF", "SDF", "ICG", "DHL", "DLL", "ASYNC")
+PARITY_PREFIXES = ("XOR", "XNOR")
+PARITY_TREE_PREFIXES = PARITY_PREFIXES + ("INV", "BUF")
 DATA_PINS = {"D", "ENA", "SE"}
 MASK = (1 << 2048) - 1
 
@@ -180,6 +182,9 @@ class Design:
             if p not in self.outputs[master]:
                 self.cone(n, found)
 
+    def internal_functions(self):
+        return {complement_free(self.signature(net)) for net in self.driver if self.leaf(net) is None}
+
     def registers(self):
         return {key: name for name, (master, pins, key) in self.cells.items() if is_register(master)}
 
@@ -194,6 +199,34 @@ class Design:
             if kind == "output":
                 found[(f"port {port}", "")] = port
         return found
+
+
+def complement_free(signature):
+    return min(signature, signature ^ MASK)
+
+
+# RESTRUCTURED PARITY TREES
+# An unchanged register input whose patched cone holds only XOR, XNOR, inverter and buffer cells, and has
+# an XOR or XNOR output whose function (or its complement) no net of the released netlist carries. The
+# equivalence check finds no internal point to match in such a tree, so its cone is taken from the patched
+# netlist like a changed one.
+def restructured_parity(design, net, released_functions):
+    gates = set()
+    design.cone(net, gates)
+    masters = [design.cells[name][0] for name in gates]
+    if not any(master.startswith(PARITY_PREFIXES) for master in masters):
+        return None
+    if not all(master.startswith(PARITY_TREE_PREFIXES) for master in masters):
+        return None
+    unmatched = 0
+    for name in gates:
+        master, pins, _ = design.cells[name]
+        if not master.startswith(PARITY_PREFIXES):
+            continue
+        for pin, output in pins.items():
+            if pin in design.outputs[master] and complement_free(design.signature(output)) not in released_functions:
+                unmatched += 1
+    return (len(gates), unmatched) if unmatched else None
 
 
 def tcl_name(name):
@@ -232,9 +265,18 @@ def main():
             changed.append((end, net))
     if removed:
         sys.exit(f"registers removed by the patch, which this stage does not handle: {removed}")
+    released_functions = released.internal_functions()
+    restructured = []
+    for end, net in sorted(patched.endpoints().items()):
+        if end in released_ends and end[0] in patched_registers and (end, net) not in changed:
+            found = restructured_parity(patched, net, released_functions)
+            if found:
+                restructured.append((end, net, *found))
 
     gates = set()
     for end, net in changed:
+        patched.cone(net, gates)
+    for end, net, size, unmatched in restructured:
         patched.cone(net, gates)
 
     # EDIT SCRIPT
@@ -302,17 +344,22 @@ def main():
             lines.append(f"eco_drive_port {tcl_name(key[5:])} {tcl_name(patched.resolve(net))}")
         elif key not in added:
             connect(patched_registers[key], pin, net)
+    for (key, pin), net, size, unmatched in restructured:
+        connect(patched_registers[key], pin, net)
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
     report = {
         "changed_endpoints": [f"{key} {pin}".strip() for (key, pin), net in changed],
+        "restructured_parity_endpoints": {f"{key} {pin}": {"gates": size, "unmatched_xor_outputs": unmatched}
+                                          for (key, pin), net, size, unmatched in restructured},
         "added_registers": added,
         "renamed_registers": renames,
         "gates": len(gates),
         "gate_masters": sorted(patched.cells[name][0] for name in gates),
     }
     Path(args.report).write_text(json.dumps(report, indent=1) + "\n")
-    print(f"{len(changed)} changed endpoints, {len(added)} new registers, {len(gates)} gates in their cones")
+    print(f"{len(changed)} changed endpoints, {len(restructured)} restructured parity trees, {len(added)} new registers, "
+          f"{len(gates)} gates in their cones")
 
 
 if __name__ == "__main__":

@@ -1,8 +1,9 @@
 # FUNCTIONAL ECO ON THE ROUTED PARTITION
 # The edit script (ECO_EDITS), written by eco/eco_cones.py from the released and the patched synthesized
-# netlists, renames the kept registers, adds the new ones beside their twins and copies the fan-in cones
-# of every changed register from the patched netlist. Gates that then drive nothing are swept. Only new
-# cells are placed, every other cell stays where it was, and only nets whose pins changed are routed again.
+# netlists, renames the kept registers, adds the new ones beside their twins and copies from the patched
+# netlist the fan-in cones of every changed register and of every register whose parity tree the patched
+# synthesis built otherwise. Gates that then drive nothing are swept. Only new cells are placed, every other
+# cell stays where it was, and only nets whose pins changed are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -230,9 +231,6 @@ while {[llength $work]} {
     }
 }
 puts "ECO: [llength $removed] dead gates removed"
-set removed_file [open $::env(REPORTS_DIR)/eco_removed.txt w]
-puts $removed_file [join [lsort $removed] "\n"]
-close $removed_file
 
 # PLACEMENT
 # New gates start at the mean of the placed cells on their nets, a few rounds over, so that chains of new
@@ -521,6 +519,32 @@ proc eco_detailed_route {} {
     error "ECO: pins without access after four rounds"
 }
 eco_detailed_route
+
+# ROUTER MARKERS
+# The router's last count, and the signal nets that its markers name. Taking those nets out and routing them
+# again, three rounds over, gave back the same markers, so they are reported here and judged in the record.
+proc eco_marker_nets {} {
+    set stream [open $::env(REPORTS_DIR)/5_eco_route_drc.rpt]
+    set text [read $stream]
+    close $stream
+    set nets {}
+    foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[string match net:* $source]} {
+                set net [$::block findNet [string range $source 4 end]]
+                if {$net eq "NULL"} {
+                    error "ECO: router marker on $source, which is not in the database"
+                }
+                if {[$net getSigType] eq "SIGNAL"} {
+                    lappend nets [$net getName]
+                }
+            }
+        }
+    }
+    puts "ECO: [regexp -all {violation type:} $text] router markers, [llength [lsort -unique $nets]] signal nets among them"
+    return [lsort -unique $nets]
+}
+eco_marker_nets
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas
     eco_detailed_route

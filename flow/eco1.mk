@@ -1,7 +1,7 @@
 # FUNCTIONAL ECO 1
 # Release 1.0's partition, changed by the patch in eco/eco1.patch: overflows cross to the core clock as a
 # Gray count. The patch applies to a copy of the RTL, testbench, tests and constraints, the patched RTL is
-# synthesized as the partition was, and the changed cones are copied into the released routed partition
+# synthesized as the partition was, and its cones are copied into the released routed partition
 # (eco/lane_eco.tcl). The top's database stays as released, and its GDS merges the new partition.
 ECO1_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ECO1_SOURCE = $(ECO1_ROOT)/build/eco1/src
@@ -40,9 +40,10 @@ eco1-synth:
 	  LANE_ORFS_ARGS="VERILOG_FILES='$(addprefix $(ECO1_SOURCE)/rtl/,$(ECO1_LANE_RTL))'")
 
 # PARTITION
-# The edits are derived from the released and the patched synthesized netlists by eco/eco_cones.py. The
-# hold margin is the partition flow's, and the neighbourhood is what the router needed to reach every pin
-# beside a new cell.
+# The edits are derived from the released and the patched synthesized netlists by eco/eco_cones.py: the
+# cones of the changed register inputs, and those of the unchanged ones whose parity trees the patched
+# synthesis built otherwise. The hold margin is the partition flow's, and the neighbourhood is what the
+# router needed to reach every pin beside a new cell.
 ECO1_LIBERTY = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib*))
 ECO1_SETTINGS = ECO_PREFIX=eco1 ECO_HOLD_MARGIN=14 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_NEIGHBOUR_UM=0.6
 ECO1_LANE_INPUTS = $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.spef 6_final.sdc 1_2_yosys.v) $(ECO1_SYNTH) \
@@ -136,28 +137,10 @@ ECO1_FLAT_LANE = FLAT_LANE_NETLIST=$(ECO1_LANE_RESULTS)/6_final.v FLAT_LANE_SPEF
 ECO1_GRAY_BUSES = {overflow_count rclk core_clk u_overflow_sync.u_count_sync.first_stage* 2}
 
 .PHONY: checks-eco1 check-eco1-four-state
-checks-eco1: check-eco1-four-state eco1-equiv-parity
+checks-eco1: check-eco1-four-state
 	$(ECO1_FLAT_LANE) GRAY_EXTRA_BUSES='$(ECO1_GRAY_BUSES)' $(MAKE) --no-print-directory $(ECO1_CHECK_ARGS) \
 	  check-scan check-scan-block check-gray check-clocks check-clocks-flat check-flat
 
 check-eco1-four-state:
 	cd $(ECO1_ROOT) && FOUR_STATE_OUT=$(ECO1_CHECKS_OUT)/four_state scripts/four_state.sh \
 	  $(ECO1_SOURCE)/rtl/d2d_pkg.sv $$(ls $(ECO1_SOURCE)/rtl/*.sv | grep -v d2d_pkg.sv) tb/models/*.sv
-
-# EQUIVALENCE OF THE UNDECIDED REGISTERS
-# Sign-off's equivalence check leaves undecided the lane CRC registers whose cones synthesis built as other
-# XOR trees in the patched run. Their cones are affine, so the xor of their leaves and the constant decide
-# them exactly (eco/equiv_parity.py). The bad input swaps XOR and XNOR at one such register's D pin.
-ECO1_POINTS = $(ECO1_ROOT)/build/signoff/d2d_lane_eco1/equiv/points.txt
-ECO1_PARITY = $(PYTHON) $(ECO1_ROOT)/eco/equiv_parity.py --points $(ECO1_POINTS) --synth $(ECO1_SYNTH) --liberty $(ECO1_LIBERTY)
-
-.PHONY: eco1-equiv-parity eco1-equiv-parity-bad
-eco1-equiv-parity:
-	$(ECO1_PARITY) --final $(ECO1_LANE_RESULTS)/6_final.v
-
-eco1-equiv-parity-bad:
-	mkdir -p $(ECO1_CHECKS_OUT)/parity_bad
-	$(PYTHON) tests/cases/checks/flip_parity.py $(ECO1_LANE_RESULTS)/6_final.v \
-	  "$$(awk '$$1 == "undecided" { print $$3; exit }' $(ECO1_POINTS))" $(ECO1_CHECKS_OUT)/parity_bad/6_final.v
-	$(call expect_failure,$(ECO1_CHECKS_OUT)/parity_bad/result.log,EQUIV PARITY FAIL: 1 of,\
-	  $(ECO1_PARITY) --final $(ECO1_CHECKS_OUT)/parity_bad/6_final.v)
