@@ -279,8 +279,9 @@ Its rows are E1 to E12.
        which the chain lengths of the integration notes do not count.
      - low
      - None in ECO 1. The new registers stay out of the chains, so the
-       chains keep their lengths and order, and their stuck-at faults are
-       left to functional test.
+       chains keep their lengths and order. Their stuck-at faults and those
+       of the 6 gates that only they read, about 62 a partition, are left to
+       functional test (record of ECO 1, "Scan of the new registers").
      - ``make checks-eco1`` (scan shift through every chain)
    * - E8
      - Bursts of up to 5,000 overflows at 600 and 300 ppm fast, equal, and

@@ -16,8 +16,8 @@ run that gives its figures.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.1 from a clean checkout and
-gathers them in ``build/handoff/``. Release 1.1 is release 1.0 with the
+``make handoff`` builds every view of release 1.2 from a clean checkout and
+gathers them in ``build/handoff/``. Release 1.2 is release 1.0 with the
 partition changed by ECO 1 (see the README). Its top keeps release 1.0's
 database, LEF and pin orders, and its partition keeps release 1.0's LEF,
 outline and pins, so only the partition's GDS, netlist, SPEF and Liberty, the
@@ -459,7 +459,7 @@ must hold ``core_rst_n`` and every ``laneN_rst_n`` high throughout test mode.
      - ``core_clk``
 
 The lengths come from ``make check-scan-block``, which shifts through all 20
-chains of the final netlists (record *Project checks*). Release 1.1 keeps
+chains of the final netlists (record *Project checks*). Release 1.2 keeps
 them: ECO 1 adds four registers to each partition (bit 1 of the overflow
 count, of its two synchronizer stages and of the count seen), which are not
 scanned. An inverted chain
@@ -585,12 +585,10 @@ of both levels stands in for that item.
      - ``u_line_buffer.u_sram8.u_macro/wdata_in[51]``
 
 These are the results of ``make check-flat`` (record *Closure of the thin
-margins*). Release 1.1 gives the same figures within 0.3 ps (``make
-checks-eco1``, record *ECO 1*). Its partition ends ``SIGNOFF OPEN
-d2d_lane_eco1``, because sign-off's equivalence check leaves 7 lane CRC
-registers undecided, which our parity proof decides, and its top ends
-``SIGNOFF OPEN d2d_rx_eco1`` on the PHY hold rows and on the partition's
-verdict. Beyond
+margins*). Release 1.2 gives the same figures within 0.3 ps (``make
+checks-eco1``, record *ECO 1*). Its partition ends ``SIGNOFF PASS
+d2d_lane_eco1``, and its top ends ``SIGNOFF OPEN d2d_rx_eco1`` on the PHY hold
+rows alone. Beyond
 the open item, the following are outside sign-off or rest on estimates:
 
 - SRAM timing and power rest on the kit's typical-only view, with the 10 %

@@ -61,7 +61,7 @@ side in its northern half.
 - The FIFO has 16 entries of clock-gated flops, with 5-bit Gray write and read
   pointers that cross through two-flop synchronizers. These are two of the
   three Gray buses of each partition, with the 2-bit overflow count of
-  `Event crossings`_ (16 in the block in release 1.0, 24 in release 1.1). The
+  `Event crossings`_ (16 in the block in release 1.0, 24 from release 1.1 on). The
   write pointer advances
   in the cycle after its entry is written, so the read side never reads an
   entry less than two core edges old.
@@ -752,7 +752,7 @@ Verification
   after it, lock loss, a full line buffer, credit starvation and configuration
   accesses. The workload run prints ``FIGURE throughput_gbytes_per_s`` and
   gives the activity for power. The partition is tested where it stands, by the
-  top's testbench. Release 1.1 adds a thirteenth run of the same testbench
+  top's testbench. ECO 1 (release 1.1 on) adds a thirteenth run of the same testbench
   (``+test=overflow``), sustained overflows on lanes 300 ppm fast and slow,
   which sign-off runs as a bench of its own beside the twelve. Every run
   asserts the three-cycle spacing of each lane's markers at the PHY inputs.

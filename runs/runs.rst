@@ -232,3 +232,13 @@ and the fix are in the files named in the last column.
      - 0
      - 72 cells added, 25 removed, 725 nets routed again
      - ``eco1.rst``
+   * - ``d2d_lane``
+     - ECO 1 on ``6_final``, release 1.2: parity trees of the patched
+       synthesis copied too; ``SIGNOFF PASS d2d_lane_eco1``
+     - +38.4
+     - 0
+     - +8.5 FF
+     - 
+     - 0
+     - 377 cells added, 323 removed, 1,667 nets routed again
+     - ``eco1.rst``

@@ -16,19 +16,19 @@ d2d_lane,timed_endpoints,15694
 d2d_lane,wire_length_um,69072.7
 d2d_lane_eco1,bench_cycles,23448
 d2d_lane_eco1,bench_throughput_gbytes_per_s,63.958
-d2d_lane_eco1,cell_area_um2,2211.48
+d2d_lane_eco1,cell_area_um2,2212
 d2d_lane_eco1,core_area_um2,3367.98
 d2d_lane_eco1,die_area_um2,3639.75
 d2d_lane_eco1,excepted_endpoints,3934
 d2d_lane_eco1,exceptions,16
-d2d_lane_eco1,hold_slack_ns,0.008589
+d2d_lane_eco1,hold_slack_ns,0.008456
 d2d_lane_eco1,max_delays_ns,1.3
 d2d_lane_eco1,period_ns,1
-d2d_lane_eco1,power_mw,5.23018
-d2d_lane_eco1,setup_slack_ns,0.040696
+d2d_lane_eco1,power_mw,5.26708
+d2d_lane_eco1,setup_slack_ns,0.038411
 d2d_lane_eco1,synth_cells,8579
 d2d_lane_eco1,timed_endpoints,15702
-d2d_lane_eco1,wire_length_um,69600.9
+d2d_lane_eco1,wire_length_um,71093.7
 d2d_rx,bench_cycles,23448
 d2d_rx,bench_throughput_gbytes_per_s,63.958
 d2d_rx,cell_area_um2,2317.48
@@ -51,10 +51,10 @@ d2d_rx_eco1,core_area_um2,48138.6
 d2d_rx_eco1,die_area_um2,49565.5
 d2d_rx_eco1,excepted_endpoints,72
 d2d_rx_eco1,exceptions,10
-d2d_rx_eco1,hold_slack_ns,-0.104171
+d2d_rx_eco1,hold_slack_ns,-0.107189
 d2d_rx_eco1,max_delays_ns,0.8
 d2d_rx_eco1,period_ns,1
-d2d_rx_eco1,power_mw,141.134
+d2d_rx_eco1,power_mw,141.431
 d2d_rx_eco1,setup_slack_ns,0.03847
 d2d_rx_eco1,synth_cells,11476
 d2d_rx_eco1,timed_endpoints,13982

@@ -17,11 +17,10 @@ scripted ECO stage on its routed database, and every sign-off check passes but
 one: hold at the PHY pins, where the sign-off command's port budget helper
 cannot serve this design, stays open under `tool:` rows in `signoff/pending`.
 The project's own flat timing of both levels, which stands in for that item,
-passes in both modes at SS and FF. Release 1.1 (below) changes the partition
-by a functional ECO. Its partition ends `SIGNOFF OPEN d2d_lane_eco1` on one more
-`tool:` row, an equivalence proof that the sign-off command leaves undecided
-and our parity proof decides, and its top ends `SIGNOFF OPEN d2d_rx_eco1` on
-the same PHY hold rows and on the partition's verdict.
+passes in both modes at SS and FF. Release 1.2 (below) changes the partition
+by a functional ECO. Its partition passes sign-off (`SIGNOFF PASS
+d2d_lane_eco1`), and its top ends `SIGNOFF OPEN d2d_rx_eco1` on the same PHY
+hold rows alone.
 
 The layout figures below come from the build of commit 3dad784, whose flow
 rebuilt both levels from synthesis (`runs/closure.rst`): the partition with
@@ -46,12 +45,12 @@ top's PHY hold stays open under the `tool:` rows above. **Release 1.0 is not
 signed off**, and flat timing of both levels stands in for that item. Later
 commits change records and documents only, none of which the build reads.
 
-## Release 1.1: ECO 1
+## Release 1.2: ECO 1
 
-Release 1.1 is commit 458b973, release 1.0 with one functional ECO on the
-partition. Later commits change records, documents, the wording of the
-pending rows and the closing line of the Gray bus check, none of which the
-build reads.
+Release 1.2 is commit 8695c26, release 1.0 with one functional ECO on the
+partition. Later commits change records, documents and the wording of the
+pending rows, none of which the build reads. Release 1.1 (commit 458b973) was
+the first cut of the same ECO, and builds from its commit.
 
 In release 1.0 each lane's FIFO overflows crossed to `core_clk` through a toggle
 synchronizer, which loses a pair of events when two overflows fall between two
@@ -76,44 +75,51 @@ that they need.
   changed, with those of the cells beside the new ones, are routed again. The
   partition keeps its outline, pins and LEF, so the top keeps its database and
   only its GDS and Liberty views change.
-- `make handoff` builds release 1.1 into `build/handoff/`, and `make
+- What changed against release 1.1: the stage also copies the cones of the 16
+  lane CRC registers (`u_rx.stage_word_crc`) whose parity trees the patched
+  synthesis built otherwise than release 1.0's. Release 1.1 kept release
+  1.0's trees there, and sign-off's equivalence check could not decide 7 of
+  them against the patched synthesis. The rule that picks these registers is
+  derived from both netlists and gives exactly those 16. The stage now adds
+  368 cells and sweeps 315, with goals derived again from that size, and the
+  parity proof that stood in for the check is gone.
+- `make handoff` builds release 1.2 into `build/handoff/`, and `make
   handoff-1.0` builds release 1.0 into `build/handoff_1.0/`.
 - The record of the ECO is `runs/eco1.rst`, and the review of the change is
   rows E1 to E12 of `doc/design_review.rst`.
 
-`signoff run --release` gives `SIGNOFF FAIL` on both ECO configurations, on
-the open items alone, so **release 1.1 is not signed off** either.
+`signoff run` gives `SIGNOFF PASS d2d_lane_eco1` and `SIGNOFF OPEN
+d2d_rx_eco1`, open on the PHY hold `tool:` rows alone, so **release 1.2 is
+not signed off**, for the same reason as release 1.0.
 
-The figures of release 1.1 come from the build of commit 14bd3a8 through its
-ECO stages, `signoff run` of both ECO configurations at commit 458b973, and
-`make checks-eco1` on the same build (`runs/eco1.rst`). `make signoff` from a
-clean checkout of 458b973 rebuilt release 1.0 and ECO 1 byte for byte as that
-build and reproduced every recorded figure (`runs/clean-build.rst`). A figure
-that release 1.1 shares with release 1.0 is in the table further down.
+The figures of release 1.2 come from the build of commit 8695c26 through its
+ECO stages, `signoff run --record` of both ECO configurations and `make
+checks-eco1` on that build (`runs/eco1.rst`). A figure that release 1.2
+shares with release 1.0 is in the table further down.
 
-| target | limit | release 1.1 | from |
+| target | limit | release 1.2 | from |
 |---|---|---|---|
 | every overflow counted, lanes 300 ppm fast and slow, a change in the capture window taken one edge late | no loss | passes; release 1.0 loses 11 and 14 | `eco/tests/test_overflow_crossing.py` |
 | sustained overflows at a double edge, per-lane counts against the reference | exact | passes, seeds 1 to 12; release 1.0 reads 6 for 8 | bench run `overflow` (extra bench) |
 | marker and lane CRC error events | >= 3 `rclk` cycles apart | asserted in every run, 1024 apart | every bench run |
-| ECO cells added, moved, resized; nets routed again | <= 104, 0, 0; <= 1,040 (from the patch's size) | 72, 0, 0; 725 | goals of `d2d_lane_eco1` |
+| equivalence with the resynthesized patched RTL | proved | 3,860 of 3,860 registers (release 1.1: 7 undecided) | `d2d_lane_eco1` equiv |
+| ECO cells added, removed, moved, resized; nets routed again | <= 457, <= 323, 0, 0; <= 4,570 (from the ECO's size) | 377, 323, 0, 0; 1,667 | goals of `d2d_lane_eco1` |
 | top database, LEF, pins and pin order | unchanged | frozen 8 of 8; LEF and pin orders equal | `d2d_rx_eco1` frozen, `make eco1-rx-views`, `make pin-order-check` |
-| setup at SS | >= 0 | partition +40.7 ps; top +38.5 ps; flat +21.8 ps | sign-off, `make checks-eco1` |
-| hold at SS and FF | >= 0 | partition +8.6 ps (FF); top apart from the PHY pins as in release 1.0, PHY pins -104.2 ps (functional, SS) and -16.2 ps (shift, FF) under the `tool:` rows; flat +33.1 ps (functional, SS), +8.4 ps (FF, both modes), +33.2 ps (shift, SS) | sign-off, `make checks-eco1` |
-| Gray buses, all 24 | skew <= 200 ps, delay < 800 ps | worst skew 55.3 ps (overflow count), worst delay 161.5 ps (SS) | `make checks-eco1` |
-| `core_clk` skew, all levels; port registers | <= 100 ps; within 30 ps | 77.0 ps SS, 44.7 ps FF; -21.2 to +0.6 ps SS, -6.7 to +11.6 ps FF | `make checks-eco1` |
+| setup at SS | >= 0 | partition +38.4 ps; top +38.5 ps; flat +21.8 ps | sign-off, `make checks-eco1` |
+| hold at SS and FF | >= 0 | partition +8.5 ps (FF); top PHY pins -107.2 ps (functional, SS) and -15.9 ps (shift, FF) under the `tool:` rows; flat +33.2 ps (functional, SS), +8.4 ps (FF, both modes), +33.2 ps (shift, SS) | sign-off, `make checks-eco1` |
+| Gray buses, all 24 | skew <= 200 ps, delay < 800 ps | worst skew 55.6 ps (overflow count), worst delay 161.5 ps (SS) | `make checks-eco1` |
+| `core_clk` skew, all levels; port registers | <= 100 ps; within 30 ps | 77.1 ps SS, 44.7 ps FF; -21.2 to +0.6 ps SS, -6.7 to +11.6 ps FF | `make checks-eco1` |
 | scan shift through every chain | all 20 chains | 20 of 20, lengths as release 1.0 | `make checks-eco1` |
 | no control output unknown after reset | four-state run | passes on the patched RTL | `make checks-eco1` |
-| equivalence with the resynthesized patched RTL | proved | open: 7 of 3,860 registers undecided by sign-off, all 7 proved by parity | `d2d_lane_eco1` equiv, `make eco1-equiv-parity` |
-| DRC, LVS, IR drop, power | as release 1.0 | pass; partition 0.354 %, 5.230 mW; top 1.46 %, 141.13 mW | sign-off of both ECO configurations |
+| DRC, LVS, IR drop, power | as release 1.0 | pass; partition 0.354 %, 5.267 mW; top 1.46 %, 141.43 mW | sign-off of both ECO configurations |
 | mutants, coverage | as release 1.0 | partition 29 of 30 and 19 of 20, 100 % and 99.0 %; top 27 of 30 and 19 of 20, 98.7 % and 97.4 % | `d2d_lane_eco1`, `d2d_rx_eco1` |
 
 ## RTL freeze
 
 The RTL is frozen at commit 65c60a1. Nothing under `rtl/` has changed since,
 and the routing and sign-off runs of both levels called for no RTL change.
-Release 1.1 changes the partition's RTL only through the ECO's patch, whose
-reason is the lost overflows above.
+Releases 1.1 and 1.2 change the partition's RTL only through the ECO's patch,
+whose reason is the lost overflows above.
 
 ## Targets and results
 
@@ -190,11 +196,12 @@ Closed:
 - Each level's flow and views are redone only when the content of their inputs
   changes, so a checkout laid anew over a kept `build/` rebuilds nothing.
 
-- Release 1.1: the patch, the crossing testbench that fails on release 1.0
+- ECO 1: the patch, the crossing testbench that fails on release 1.0
   and passes on the patch (in CI), the overflow run and the spacing assertion,
   the review rows E1 to E12, the ECO stage in `make`, both ECO configurations
-  with a whole `signoff run` and their records, and the hand-off of 1.1
-  (`runs/eco1.rst`).
+  with a whole `signoff run` and their records, and the hand-off of 1.2
+  (`runs/eco1.rst`). In release 1.2 the partition passes sign-off, its
+  equivalence with the resynthesized patched RTL included.
 
 Open, with a row in `signoff/pending`:
 
@@ -207,12 +214,8 @@ Open, with a row in `signoff/pending`:
   fault of the sign-off command for this design, not of the layout. Flat
   timing of both levels, which counts the budget from the partitions' own
   registers, stands in and passes in both modes at SS and FF.
-- Release 1.1's partition ends OPEN, not PASS: sign-off's equivalence check
-  leaves 7 of 3,860 registers undecided, lane CRC registers whose logic the
-  ECO did not touch but whose XOR trees the patched synthesis built otherwise.
-  `make eco1-equiv-parity` proves all 7 equal, and the top's `levels` check is
-  open on the partition's verdict. The top's PHY hold rows stand for release
-  1.1 as for release 1.0.
+- The top's PHY hold rows stand for release 1.2 as for release 1.0:
+  -107.2 ps at SS in the functional mode and -15.9 ps at FF in the shift mode with the partition views of release 1.2.
 - The partition alone has +8.6 ps of hold at FF in the shift mode, against the
   +10 ps kept for what flat timing can lose. Its four worst scan inputs came
   out of routing 5.4 ps worse than the repair at the tree left them, and a
@@ -234,11 +237,19 @@ Weaknesses:
   sign-off's count.
 - In release 1.0 the deskew overflow count crosses to the core clock through
   a toggle synchronizer, so two overflows on consecutive lane cycles can count
-  as none. Release 1.1 mends it. The crossing testbench's failures on release
+  as none. ECO 1 mends it. The crossing testbench's failures on release
   1.0 come from its capture model alone: without it, the phase slip at 300 ppm
   did not put a double edge into a burst at seed 1.
-- The four registers that ECO 1 adds to each partition are not scanned.
-- Release 1.1's overflow run expects 8 overflows a burst, where the flush was
+- The four registers that ECO 1 adds to each partition are not scanned, so
+  the chains keep release 1.0's lengths and order, and about 62 stuck-at
+  faults a partition are left to functional test (`runs/eco1.rst`).
+- The router ends ECO 1's stage with 65 markers, 24 more than it finds on
+  release 1.0's database routed again. Three rounds of routing their 17 nets
+  again gave the same markers back. Sign-off's routing check, LVS and DRC
+  find nothing there, and the DEF shows no short, but the 7 end-of-line and
+  cut spacing markers follow LEF rules that the deck does not have
+  (`runs/eco1.rst`).
+- The overflow run of ECO 1 expects 8 overflows a burst, where the flush was
   measured to free space after 9 or 10, so a slow lane keeps one word of
   margin.
 - The bench's twelve runs took 17.4 to 22.4 s of simulation at each level in
@@ -271,7 +282,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the four unit testbenches with the
-mutants that each must catch, the same on release 1.1's patched copy with the
+mutants that each must catch, the same on ECO 1's patched copy with the
 crossing testbench on both RTLs, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels of both releases, the
 partition's flow through placement with the floorplan and scan check on its
@@ -279,13 +290,13 @@ database, and `signoff run --early` on both levels.
 
 | target | what it does |
 |---|---|
-| `make` or `make handoff` | release 1.1: both levels from a clean checkout to GDS, ECO 1, and the hand-off in `build/handoff/` (each level's GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF, standalone SDC by mode with its check, pin orders) with `manifest.csv` of each file's stage and the commit that built it; a level or its views are redone when the content of their inputs changes. A stage built before commits were recorded fails the manifest unless `HANDOFF_COMMIT_UNKNOWN=1` |
+| `make` or `make handoff` | release 1.2: both levels from a clean checkout to GDS, ECO 1, and the hand-off in `build/handoff/` (each level's GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF, standalone SDC by mode with its check, pin orders) with `manifest.csv` of each file's stage and the commit that built it; a level or its views are redone when the content of their inputs changes. A stage built before commits were recorded fails the manifest unless `HANDOFF_COMMIT_UNKNOWN=1` |
 | `make handoff-sdc` | each level's standalone SDC of both modes from its routed database, checked against the project's constraints at SS and FF |
 | `make pin-order`, `make pin-order-check`, `make pin-order-check-bad` | the committed pin orders in `doc/pins/` from the routed databases; the check fails when they differ from a regeneration, and must fail on an altered copy |
 | `make signoff` | `make handoff`, then `signoff run` on both levels of both releases, `make checks` and `make checks-eco1` |
 | `make handoff-1.0` | release 1.0's hand-off into `build/handoff_1.0/` |
 | `make eco1`, `make eco1-source`, `make eco1-test` | ECO 1: the patched copy, its synthesis, the ECO stage on the routed partition, its views and the top's GDS and views; the unit tests of the patched copy and the crossing testbench on both RTLs |
-| `make checks-eco1`, `make eco1-equiv-parity-bad` | the project's checks on release 1.1's layouts, and the parity proof on a bad input |
+| `make checks-eco1` | the project's checks on release 1.2's layouts |
 | `make checks`, `make checks-bad` | the project's own checks, and each of them on a bad input |
 | `make model` | the two Murphi models of the replay protocol and the accept pipeline (needs `rumur`; outside CI) |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | the partition flow into `build/d2d_lane/` |
