@@ -97,9 +97,10 @@ then ran as follows.
     ECO: 873 nets to route again, with those of 508 neighbouring cells
     ECO: u_deskew.g_entry\[22\].word\[29\]$_DFF_P_ has a pin without access, so its nets are routed again
 
-The picture ``d2d_lane_eco1.png`` shows the partition after the ECO, its cells
-coloured by unit (the synchronizers in blue, the status counters in red at the
-north edge).
+The picture ``d2d_lane_eco1.png`` shows the partition of release 1.2 after
+the ECO, its cells coloured by unit (the synchronizers in blue, the status
+counters in red at the north edge, and the lane receiver with the copied CRC
+trees in purple at the south edge).
 
 The router's own count ends at 66 markers in its view of the database, and
 the unchanged release 1.0 database shows 41 in the same view. Sign-off's DRC

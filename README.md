@@ -47,9 +47,10 @@ commits change records and documents only, none of which the build reads.
 
 ## Release 1.2: ECO 1
 
-Release 1.2 is commit 8695c26, release 1.0 with one functional ECO on the
-partition. Later commits change records, documents and the wording of the
-pending rows, none of which the build reads. Release 1.1 (commit 458b973) was
+Release 1.2 is commit 0989108, release 1.0 with one functional ECO on the
+partition. Its build inputs are those of commit 8695c26, and it adds the
+records. Later commits change records and documents only, none of which the
+build reads. Release 1.1 (commit 458b973) was
 the first cut of the same ECO, and builds from its commit.
 
 In release 1.0 each lane's FIFO overflows crossed to `core_clk` through a toggle
