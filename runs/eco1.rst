@@ -496,6 +496,17 @@ mutants 27 of 30 and 19 of 20, coverage 98.7 % and 97.4 %.
     SIGNOFF PASS d2d_lane_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN d2d_rx_eco1 (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, faults, record
 
+``signoff run --release`` on both configurations of the same build, each with
+a folder of its own, passes the partition and fails the top on the PHY pin
+hold alone, since the release bars allow no open item:
+
+.. code-block:: text
+
+    SIGNOFF PASS d2d_lane_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL d2d_rx_eco1 (not signed off): 30 passed; failed: slack; not applicable: antenna, rebuilt, faults
+
+Release 1.2 is therefore not signed off, as release 1.0 is not.
+
 A first run of ``d2d_rx_eco1`` started beside the partition's run and failed
 ``power``, ``ir`` and ``levels``, since the partition's run had emptied the
 folder whose report the top reads. Run after it, the top's checks passed as

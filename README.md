@@ -90,8 +90,9 @@ that they need.
   rows E1 to E12 of `doc/design_review.rst`.
 
 `signoff run` gives `SIGNOFF PASS d2d_lane_eco1` and `SIGNOFF OPEN
-d2d_rx_eco1`, open on the PHY hold `tool:` rows alone, so **release 1.2 is
-not signed off**, for the same reason as release 1.0.
+d2d_rx_eco1`, open on the PHY hold `tool:` rows alone. `signoff run --release`
+passes the partition and fails the top on that item alone, so **release 1.2
+is not signed off**, for the same reason as release 1.0.
 
 The figures of release 1.2 come from the build of commit 8695c26 through its
 ECO stages, `signoff run --record` of both ECO configurations and `make
