@@ -1,6 +1,79 @@
 Clean rebuild and sign-off
 ==========================
 
+Commit 8695c26 and 0989108, release 1.2
+---------------------------------------
+
+``make signoff`` ran in a fresh clone of commit 8695c26 beside the locked
+limits, with an empty ``build/``, from 14:40 to 17:40 (3 hours) at the
+pinned thread counts, and ended without error. At 15:36, while the top's flow
+ran, the clone was moved forward to commit 0989108, which adds the recorded
+figures of both ECO configurations (``runs/signoff.csv``), the pending rows'
+wording and documents, and changes nothing that the build reads. Its sign-off
+steps therefore compared with release 1.2's records. Every stage that the
+manifest of release 1.2 lists was built after 15:36, so the manifest names
+0989108 for all of them, and 0964d4c for the committed pin orders. A CI run of 0989108 (21 minutes),
+``signoff run --record`` and ``--release`` of both ECO configurations and
+``make checks-eco1`` on the development build shared the machine in the first
+hour and a half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - partition, synthesis to GDS, and its views
+     - 14:58
+   * - top, synthesis to GDS, its ECO stage and views (release 1.0)
+     - 15:53
+   * - ECO 1: patched synthesis, the partition's ECO stage and views, the
+       top's GDS and views
+     - 16:13
+   * - standalone SDC, pin order check and manifest of release 1.2
+     - 16:15
+   * - ``signoff run`` on ``d2d_lane``, ``d2d_rx``, ``d2d_lane_eco1``,
+       ``d2d_rx_eco1``
+     - 16:20, 16:30, 16:37, 16:48
+   * - ``make checks``, ``make checks-eco1``
+     - 17:14, 17:40
+
+Against the development build of the records, release 1.0's final databases
+and netlists of both levels, and ECO 1's partition database, netlist, LEF and
+Liberty views and the top's LEF and Liberty views came out byte for byte the
+same, the partition's SPEF apart from its date line. Both ECO GDS files differ
+only in their date fields: KLayout's layout comparison finds them identical.
+The patched synthesis differs only in the source paths of its attributes.
+Every recorded figure came out as recorded (``record`` passes at all four
+configurations).
+
+.. code-block:: text
+
+    SIGNOFF PASS d2d_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN d2d_rx (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS d2d_lane_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN d2d_rx_eco1 (not signed off): 30 passed; open: slack; not applicable: antenna, rebuilt, faults
+    PIN ORDER CHECK PASS: doc/pins is as the routed databases give it
+    HANDOFF SDC PASS d2d_lane                        (release 1.2)
+    HANDOFF SDC PASS d2d_rx                          (release 1.2)
+
+``make checks`` on release 1.0's layouts and ``make checks-eco1`` on release
+1.2's gave the same lines as the development build, the latter with the
+figures of ``eco1.rst``:
+
+.. code-block:: text
+
+    FOUR-STATE PASS                                  (release 1.0 RTL; patched RTL)
+    RELEASE LATENCY PASS
+    SCAN PASS                                        (partition, block: 20 chains; both releases)
+    GRAY PASS                                        (SS, FF; with the overflow count in release 1.2)
+    CLOCK PASS                                       (partition SS, FF; both levels flat SS, FF; both releases)
+    FLOORPLAN METRICS PASS
+    FLAT PASS                                        (each of the four; both releases)
+
+The build took 3 hours against 2 hours 25 minutes for release 1.1: the
+partition's ECO stage now routes 1,664 nets again and took 18 minutes, and
+the machine was shared as said above.
+
 Commit 458b973, release 1.1
 ---------------------------
 

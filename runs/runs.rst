@@ -242,3 +242,15 @@ and the fix are in the files named in the last column.
      - 0
      - 377 cells added, 323 removed, 1,667 nets routed again
      - ``eco1.rst``
+   * - both levels
+     - clean rebuild of 8695c26 (release 1.2, records of 0989108), ``make
+       signoff``: ``d2d_lane`` and ``d2d_lane_eco1`` PASS, ``d2d_rx`` and
+       ``d2d_rx_eco1`` OPEN on the tool rows
+     - +38.4 (partition ECO), +38.5 (top)
+     - 0
+     - -107.2 SS and -15.9 FF (shift) at PHY pins (tool rows); +8.5 FF
+       partition
+     - 0
+     - 0
+     - databases byte for byte as the development build, GDS geometry equal
+     - ``clean-build.rst``
