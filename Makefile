@@ -27,7 +27,7 @@ endef
 # FLOW TARGETS
 -include flow/*.mk
 
-.PHONY: all release-1.0 handoff-1.0 handoff-1.2 handoff-views handoff-views-1.2 ci ci-lane-eco1-function ci-rx-eco1-function unit-test lane-check-floorplan-bad ci-lane-function ci-rx-function ci-lane-layout ci-rx-early test model model-test signoff handoff clean
+.PHONY: all release handoff-views ci unit-test lane-check-floorplan-bad ci-lane-function ci-rx-function ci-lane-layout ci-rx-early test model model-test signoff handoff clean
 
 all: handoff
 
@@ -37,9 +37,7 @@ all: handoff
 ci:
 	$(MAKE) model-test
 	$(MAKE) unit-test
-	$(MAKE) eco1-test
 	$(MAKE) -j 3 ci-lane-function ci-rx-function ci-lane-layout
-	$(MAKE) -j 2 ci-lane-eco1-function ci-rx-eco1-function
 	$(MAKE) ci-rx-early
 
 ci-lane-function:
@@ -47,13 +45,6 @@ ci-lane-function:
 
 ci-rx-function:
 	$(SIGNOFF) run signoff/d2d_rx.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_rx
-
-# ECO 1, on the patched copy that eco1-test leaves
-ci-lane-eco1-function:
-	$(SIGNOFF) run signoff/d2d_lane_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_lane_eco1
-
-ci-rx-eco1-function:
-	$(SIGNOFF) run signoff/d2d_rx_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_rx_eco1
 
 # From an empty build the flow's own chain stops at the floorplan's constraints, so the stages are
 # called one by one.
@@ -95,28 +86,18 @@ model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 # HAND-OFF AND SIGN-OFF
-# Both need the routed levels, which the flow targets build in order. make handoff builds release 1.2, which
-# is release 1.0 with the partition changed by ECO 1 (flow/eco1.mk). make handoff-1.0 builds release 1.0's
-# views into their own folder.
-handoff: handoff-1.2
-
-release-1.0:
+# Both need the routed levels, which the flow targets build in order.
+release:
 	$(MAKE) lane-final
 	$(MAKE) lane-abstract LANE_VIEW_ODB=$(LANE_RESULTS)/6_final.odb
 	$(MAKE) rx-final
 	$(MAKE) rx-eco
 	$(MAKE) rx-abstract
 
-handoff-1.0: release-1.0
-	$(MAKE) handoff-sdc HANDOFF=$(BUILD)/handoff_1.0
+handoff: release
+	$(MAKE) handoff-sdc
 	$(MAKE) pin-order-check
-	$(MAKE) handoff-views HANDOFF=$(BUILD)/handoff_1.0
-
-handoff-1.2: release-1.0
-	$(MAKE) eco1
-	$(MAKE) handoff-sdc-eco1
-	$(MAKE) pin-order-check RX_ECO_RESULTS=$(ECO1_RX_RESULTS) LANE_RESULTS=$(ECO1_LANE_RESULTS)
-	$(MAKE) handoff-views-1.2
+	$(MAKE) handoff-views
 
 # The views for chip integration, gathered in one folder with a manifest (manifest.csv) of each file's level,
 # corner or mode, stage and the commit that built that stage, read from the record beside the stage's stamp.
@@ -128,12 +109,6 @@ handoff-views:
 	$(PYTHON) flow/scripts/handoff_manifest.py --handoff $(HANDOFF) --pins $(PIN_ORDER_DIR) \
 	  --lane-results $(LANE_RESULTS) --lane-work $(LANE_WORK) --rx-results $(RX_RESULTS) --rx-eco $(RX_ECO_RESULTS) \
 	  --rx-work $(RX_WORK) $(if $(filter 1,$(HANDOFF_COMMIT_UNKNOWN)),--commit-unknown)
-
-handoff-views-1.2:
-	$(PYTHON) flow/scripts/handoff_manifest.py --release 1.2 --handoff $(HANDOFF) --pins $(PIN_ORDER_DIR) \
-	  --lane-results $(LANE_RESULTS) --lane-work $(LANE_WORK) --rx-results $(RX_RESULTS) --rx-eco $(RX_ECO_RESULTS) \
-	  --rx-work $(RX_WORK) --eco1-lane $(ECO1_LANE_RESULTS) --eco1-synth $(ECO1_SYNTH_WORK) --eco1-rx $(ECO1_RX_RESULTS) \
-	  $(if $(filter 1,$(HANDOFF_COMMIT_UNKNOWN)),--commit-unknown)
 
 # STANDALONE SDC
 # Each level's constraints of each mode, read on its routed database (the ECO stage's for the top) as sign-off
@@ -160,24 +135,6 @@ rx-handoff-sdc:
 	  $(PYTHON) flow/scripts/handoff_sdc.py --level d2d_rx --odb $(RX_ECO_RESULTS)/6_final.odb --spef $(RX_ECO_RESULTS)/6_final.spef \
 	  --netlist $(RX_ECO_RESULTS)/6_final.v --lane-views $(LANE_VIEWS) --out $(HANDOFF)/d2d_rx --work $(RX_WORK)/handoff_sdc \
 	  --jobs $(HANDOFF_SDC_JOBS))
-
-# ECO 1: the partition of ECO 1 under the patched constraints, and the top over its views
-ECO1_LANE_SDC_INPUTS = $(addprefix $(ECO1_LANE_RESULTS)/,6_final.odb 6_final.spef 6_final.v) \
-  $(addprefix $(ECO1_SOURCE)/constraints/,d2d_lane.func.sdc d2d_lane.shift.sdc) $(HANDOFF_SDC_SCRIPTS)
-ECO1_RX_SDC_INPUTS = $(addprefix $(ECO1_RX_RESULTS)/,6_final.odb 6_final.spef 6_final.v) \
-  $(addprefix $(ECO1_LANE_VIEWS)/,d2d_lane.lef d2d_lane_slow.lib d2d_lane_typical.lib d2d_lane_fast.lib) \
-  constraints/d2d_rx.func.sdc constraints/d2d_rx.shift.sdc $(HANDOFF_SDC_SCRIPTS)
-
-.PHONY: handoff-sdc-eco1
-handoff-sdc-eco1:
-	$(call by_content,$(LANE_WORK)/handoff_sdc_eco1.sha1,$(ECO1_LANE_SDC_INPUTS),$(HANDOFF)/d2d_lane/d2d_lane.sdc_check.txt,\
-	  $(PYTHON) flow/scripts/handoff_sdc.py --level d2d_lane --odb $(ECO1_LANE_RESULTS)/6_final.odb \
-	  --spef $(ECO1_LANE_RESULTS)/6_final.spef --netlist $(ECO1_LANE_RESULTS)/6_final.v --constraints build/eco1/src/constraints \
-	  --out $(HANDOFF)/d2d_lane --work $(LANE_WORK)/handoff_sdc_eco1 --jobs $(HANDOFF_SDC_JOBS))
-	$(call by_content,$(RX_WORK)/handoff_sdc_eco1.sha1,$(ECO1_RX_SDC_INPUTS),$(HANDOFF)/d2d_rx/d2d_rx.sdc_check.txt,\
-	  $(PYTHON) flow/scripts/handoff_sdc.py --level d2d_rx --odb $(ECO1_RX_RESULTS)/6_final.odb \
-	  --spef $(ECO1_RX_RESULTS)/6_final.spef --netlist $(ECO1_RX_RESULTS)/6_final.v --lane-views $(ECO1_LANE_VIEWS) \
-	  --out $(HANDOFF)/d2d_rx --work $(RX_WORK)/handoff_sdc_eco1 --jobs $(HANDOFF_SDC_JOBS))
 
 # PIN ORDERS
 # Committed under doc/pins, from the routed databases: each PHY's 81 pins on the top's south edge under its
@@ -228,10 +185,7 @@ pin-order-check-bad:
 signoff: handoff
 	$(SIGNOFF) run signoff/d2d_lane.toml
 	$(SIGNOFF) run signoff/d2d_rx.toml
-	$(SIGNOFF) run signoff/d2d_lane_eco1.toml
-	$(SIGNOFF) run signoff/d2d_rx_eco1.toml
 	$(MAKE) checks
-	$(MAKE) checks-eco1
 
 clean:
 	rm -rf $(BUILD)/*

@@ -6,6 +6,7 @@
     "rtl/d2d_clock_mux.sv",
     "rtl/d2d_sync.sv",
     "rtl/d2d_pulse_sync.sv",
+    "rtl/d2d_event_sync.sv",
     "rtl/d2d_reset_sync.sv",
     "rtl/d2d_lane_rx.sv",
     "rtl/d2d_lane_fifo.sv",

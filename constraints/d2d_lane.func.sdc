@@ -85,10 +85,12 @@ set read_pointer_sync [first_stage_inputs rclk {u_fifo.u_read_pointer_sync.first
 set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
 
-# Lock state and the toggles of the event synchronizers enter their first stages from the lane clock.
+# Lock state, the toggles of the event synchronizers and the Gray overflow count enter their first
+# stages from the lane clock.
 set event_sync [concat \
   [first_stage_inputs core_clk {u_locked_sync.first_stage*/D}] \
-  [first_stage_inputs core_clk {u_*_sync.u_toggle_sync.first_stage*/D}]]
+  [first_stage_inputs core_clk {u_*_sync.u_toggle_sync.first_stage*/D}] \
+  [first_stage_inputs core_clk {u_overflow_sync.u_count_sync.first_stage*/D}]]
 set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk] -to $event_sync
 set_false_path -hold -from [get_clocks rclk] -to $event_sync
 

@@ -145,6 +145,7 @@ module d2d_lane #(
   );
 
   logic locked_sync;
+  logic [1:0] overflow_events;
   logic overflow_event;
   logic marker_event;
   logic crc_error_event;
@@ -158,14 +159,17 @@ module d2d_lane #(
     .q   (locked_sync)
   );
 
-  d2d_pulse_sync u_overflow_sync (
-    .src_clk   (rclk_root),
-    .src_rst   (write_reset),
-    .src_pulse (overflow),
-    .dst_clk   (core_clk_root),
-    .dst_rst   (read_reset),
-    .dst_pulse (overflow_event)
+  // An overflow can come on every lane cycle, which a toggle cannot carry, so overflows are counted across.
+  d2d_event_sync u_overflow_sync (
+    .src_clk    (rclk_root),
+    .src_rst    (write_reset),
+    .src_event  (overflow),
+    .dst_clk    (core_clk_root),
+    .dst_rst    (read_reset),
+    .dst_events (overflow_events)
   );
+
+  assign overflow_event = |overflow_events;
 
   d2d_pulse_sync u_marker_sync (
     .src_clk   (rclk_root),
@@ -222,7 +226,7 @@ module d2d_lane #(
     .abandon         (read_reset | flush),
     .stat_clear      (stat_clear),
     .crc_error_event (crc_error_event),
-    .overflow_event  (overflow_event),
+    .overflow_events (overflow_events),
     .mismatch_event  (mismatch_event),
     .marker_event    (marker_event),
     .first_event     (first_event),

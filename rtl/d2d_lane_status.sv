@@ -5,7 +5,7 @@ module d2d_lane_status (
   input  logic        abandon,
   input  logic        stat_clear,
   input  logic        crc_error_event,
-  input  logic        overflow_event,
+  input  logic [1:0]  overflow_events,
   input  logic        mismatch_event,
   input  logic        marker_event,
   input  logic        first_event,
@@ -28,13 +28,20 @@ module d2d_lane_status (
       crc_errors <= crc_errors + 8'd1;
   end
 
+  // Up to two overflows can arrive in one cycle, so they are added and the sum saturates.
+  logic [4:0] overflow_sum;
+
+  assign overflow_sum = {1'b0, overflows} + {3'd0, overflow_events};
+
   always_ff @(posedge clk) begin
     if (rst)
       overflows <= '0;
     else if (stat_clear)
-      overflows <= {3'd0, overflow_event};
-    else if (overflow_event & (overflows != 4'hF))
-      overflows <= overflows + 4'd1;
+      overflows <= {2'd0, overflow_events};
+    else if (overflow_sum[4])
+      overflows <= 4'hF;
+    else
+      overflows <= overflow_sum[3:0];
   end
 
   always_ff @(posedge clk) begin

@@ -49,10 +49,7 @@ proc register_names {clock} {
 set buses {
   {write_pointer rclk core_clk u_fifo.u_write_pointer_sync.first_stage*}
   {read_pointer core_clk rclk u_fifo.u_read_pointer_sync.first_stage*}
-}
-# Release 1.1 adds the Gray overflow count, which GRAY_EXTRA_BUSES names in the same form with its width.
-if {[info exists ::env(GRAY_EXTRA_BUSES)]} {
-  lappend buses {*}$::env(GRAY_EXTRA_BUSES)
+  {overflow_count rclk core_clk u_overflow_sync.u_count_sync.first_stage* 2}
 }
 
 set rows {}

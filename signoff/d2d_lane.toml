@@ -64,6 +64,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after placement"
 
+# SUSTAINED OVERFLOWS
+# A thirteenth run of the testbench, beside its twelve.
+[[extra_bench]]
+top = "d2d_rx_tb"
+files = ["rtl/d2d_sram_64x64.sv", "rtl/d2d_release.sv", "rtl/d2d_lane_slice.sv", "rtl/d2d_line_check.sv",
+  "rtl/d2d_protocol.sv", "rtl/d2d_line_buffer.sv", "rtl/d2d_mesh_port.sv", "rtl/d2d_config.sv", "rtl/d2d_rx.sv",
+  "tb/models/fakeregfile_64x64.sv", "tb/d2d_rx_tb_pkg.sv", "tb/d2d_rx_tb.sv"]
+plusargs = ["+test=overflow"]
+timescale = "1ns/1ps"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -72,8 +82,13 @@ reason = "Gray pointers of the clock-crossing FIFO, one bit changes a word, each
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crc_error_sync.source_toggle", "u_marker_sync.source_toggle", "u_overflow_sync.source_toggle"]
+from = ["u_crc_error_sync.source_toggle", "u_marker_sync.source_toggle"]
 reason = "pulse synchronizers: the source toggles once a pulse and the far side compares its last two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_overflow_sync.source_count"]
+reason = "Gray count of overflows, one bit changes an event, each bit through two flops"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -54,6 +54,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after placement"
 
+# SUSTAINED OVERFLOWS
+# A thirteenth run of the testbench, beside its twelve.
+[[extra_bench]]
+top = "d2d_rx_tb"
+files = ["tb/models/fakeregfile_64x64.sv", "tb/d2d_rx_tb_pkg.sv", "tb/d2d_rx_tb.sv"]
+plusargs = ["+test=overflow"]
+timescale = "1ns/1ps"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -190,10 +190,12 @@ module d2d_rx_tb;
   logic [LANES-1:0] line_masks [$];    // lanes that carry the first sending of each next new line
   int line_pace = 0;                   // lane clock periods from one line to the next, 0 for back to back
   realtime last_push_time = 0.0;
+  realtime line_hold_until = 0.0;      // pushes wait until then
 
   lane_queue_t lane_queue [LANES];
   delay_queue_t delay_line [LANES];
   int marker_countdown [LANES] = '{default: 0};
+  longint lane_edges [LANES] = '{default: 0};  // rising edges so far
   int key_index [LANES] = '{default: 0};
   logic [15:0] tx_crc [LANES] = '{default: 0};
   logic [5:0] last_seq [LANES] = '{default: 0};
@@ -548,6 +550,7 @@ module d2d_rx_tb;
     int deepest;
     tx_line_t line;
     if (!tx_started) return;
+    if ($realtime < line_hold_until) return;
     if (line_pace > 0 && $realtime - last_push_time < (line_pace - 0.5) * core_period) return;
     deepest = 0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -874,6 +877,7 @@ module d2d_rx_tb;
   function automatic void lane_step(int lane);
     phy_out_t generated;
     phy_out_t out;
+    lane_edges[lane]++;
 
     // word sampled by the design at this edge
     if (lane_rst_n[lane]) begin
@@ -929,6 +933,49 @@ module d2d_rx_tb;
         #(lane_period[k] * 0.3);
         lane_rst_n[k] = 1'b1;
       end
+    end
+  end
+
+  // ==========================================================================
+  // PHY MONITORS
+  // ==========================================================================
+
+  // The marker and lane CRC error events cross through toggles, which need three lane
+  // cycles between events (specification, "Event crossings"). A lane checks its CRC only
+  // at a marker, so the spacing of the marker words bounds both events.
+  localparam int MARKER_GAP_MIN = 3;
+
+  // latest DATA run of each lane
+  longint data_run_first [LANES] = '{default: -1};
+  int data_run_words [LANES] = '{default: 0};
+
+  for (genvar k = 0; k < LANES; k++) begin : phy_monitor
+    longint edges = 0;
+    longint last_marker = -1;
+    int edges_after_release = 0;
+    bit data_before = 1'b0;
+
+    // words the design samples
+    always @(posedge rclk[k]) begin
+      edges_after_release = lane_rst_n[k] ? edges_after_release + 1 : 0;
+      if (edges_after_release >= 6 && phy_valid[k] && phy_word[k][73:72] == TYPE_MARKER) begin
+        if (last_marker >= 0 && edges - last_marker < MARKER_GAP_MIN) begin
+          fail($sformatf("lane %0d marker words %0d rclk cycles apart, the event crossings need %0d", k,
+                         edges - last_marker, MARKER_GAP_MIN));
+        end
+        last_marker = edges;
+      end
+      if (edges_after_release >= 6 && phy_valid[k] && phy_word[k][73:72] == TYPE_DATA) begin
+        if (!data_before) begin
+          data_run_first[k] = edges;
+          data_run_words[k] = 0;
+        end
+        data_run_words[k]++;
+        data_before = 1'b1;
+      end else begin
+        data_before = 1'b0;
+      end
+      edges++;
     end
   end
 
@@ -2611,6 +2658,160 @@ module d2d_rx_tb;
   endtask
 
   // ==========================================================================
+  // OVERFLOW AT A DOUBLE EDGE
+  // ==========================================================================
+
+  // A lane that takes words while the others stay empty releases no line, so it holds
+  // DESKEW_DEPTH words in its deskew buffer and FIFO_ENTRIES in its FIFO, and each word
+  // after them on the next lane cycle is a write into a full FIFO. The flush that the
+  // first of these writes starts frees an entry after nine of them at the earliest, so
+  // all eight of a burst count. The overflow reaches the release controller about 40
+  // cycles after the lane first reports a word, inside the 64 cycles in which a lane may
+  // hold words while another stays empty.
+  localparam int BURST_OVERFLOWS = 8;
+  localparam int BURST_FILL = DESKEW_DEPTH + FIFO_ENTRIES;
+  localparam int BURST_WORDS = BURST_FILL + BURST_OVERFLOWS;
+  localparam int BURST_LEAD = 120;  // cycles for the line before it
+
+  // A word driven at a lane edge changes the overflow crossing's source five edges later
+  // (input register, two pipeline stages, FIFO write, overflow flag). The bench sees the
+  // replay request ten core edges after the first one that takes that change (second
+  // synchronizer stage, lane report, release decision, four stages of the ALIGN entry,
+  // protocol unit, east end, sample).
+  localparam int CROSSING_EDGES = 5;
+  localparam int REQUEST_EDGES = 10;
+
+  // first word to fourth overflow
+  localparam int DOUBLE_OFFSET = BURST_FILL + CROSSING_EDGES + BURST_OVERFLOWS / 2 - 1;
+
+  int double_bursts = 0;
+
+  // rising edge in ps
+  function automatic longint edge_ps(real phase, real period, longint index);
+    return longint'((phase + real'(index) * period) * 1000.0);
+  endfunction
+
+  function automatic longint lane_edge_ps(int lane, longint index);
+    return edge_ps(lane_phase[lane], lane_period[lane], index);
+  endfunction
+
+  // core edge that takes a change
+  function automatic longint core_edge_after(longint time_ps);
+    longint index;
+    index = longint'($floor((real'(time_ps) / 1000.0 - core_phase) / core_period));
+    if (index < 0) index = 0;
+    while (edge_ps(core_phase, core_period, index) <= time_ps) index++;
+    while (index > 0 && edge_ps(core_phase, core_period, index - 1) > time_ps) index--;
+    return index;
+  endfunction
+
+  // Lane edge that drives the first word of a burst. On a fast lane the fourth and fifth
+  // overflows change the crossing's source at two lane edges that one core edge takes.
+  // No marker may come among the words of a burst.
+  function automatic longint burst_start(int lane, longint earliest);
+    longint start;
+    longint pair;
+    longint marker;
+    start = earliest;
+    forever begin
+      if (lane_period[lane] < core_period) begin
+        pair = start + DOUBLE_OFFSET;
+        while (core_edge_after(lane_edge_ps(lane, pair)) != core_edge_after(lane_edge_ps(lane, pair + 1))) pair++;
+        start = pair - DOUBLE_OFFSET;
+      end
+      marker = lane_edges[lane] + marker_countdown[lane] + lane_skew[lane];
+      while (marker < start) marker += MARKER_SPACING;
+      if (marker >= start + BURST_WORDS) return start;
+      start = marker + 1;
+    end
+  endfunction
+
+  // The idle link's replay timer runs out every REPLAY_TIMEOUT cycles, and a request that
+  // reaches the transmitter while a line is unacknowledged sends that line again. A burst
+  // follows an accept, so the timer cannot run out before its overflow.
+  function automatic bit timer_clear(int cycles);
+    longint restart;
+    restart = (last_accept_cycle > last_pulse_cycle) ? last_accept_cycle : last_pulse_cycle;
+    return cycle > last_pulse_cycle + tx_latency + 2 && cycle + cycles < restart + longint'(timeout_value);
+  endfunction
+
+  task automatic timed_overflow(int lane);
+    logic [31:0] values [LANES];
+    longint start;
+    realtime start_time;
+    longint flip_ps;
+    longint early;
+    longint late;
+    longint queued;
+    longint pulses_before;
+    int id;
+    wait_idle(60, 20000, "before an overflow burst");
+    start = burst_start(lane, lane_edges[lane] + 2 * BURST_LEAD);
+    start_time = lane_edge_ps(lane, start) / 1000.0;
+    if (lane_period[lane] < core_period) double_bursts++;
+
+    // line before the burst
+    while ($realtime < start_time - BURST_LEAD * core_period || !timer_clear(40)) @(posedge core_clk);
+    id = line_count + new_lines.size();
+    send_data(1);
+    while (!accepted_cycle.exists(id) && !failed) begin
+      @(posedge core_clk);
+      if ($realtime > start_time - 10 * core_period) begin
+        fail($sformatf("lane %0d: the line before the burst was not accepted in time", lane));
+        return;
+      end
+    end
+
+    // burst on the lane
+    line_hold_until = lane_edge_ps(lane, start - lane_skew[lane]) / 1000.0 - lane_period[lane] / 4.0;
+    pulses_before = pulses_total;
+    queued = cycle;
+    repeat (BURST_WORDS) line_masks.push_back(LANES'(1) << lane);
+    predict_valid = 1'b0;
+    last_lane_event_cycle = cycle;
+    send_data(BURST_WORDS);
+
+    // A change at the instant of a core edge is taken by the next one. The model places an
+    // edge within a picosecond of its generator, so a change that close may be taken by either.
+    flip_ps = lane_edge_ps(lane, start + BURST_FILL + CROSSING_EDGES);
+    early = core_edge_after(flip_ps - 1) + 1 + REQUEST_EDGES;
+    late = core_edge_after(flip_ps + 1) + 1 + REQUEST_EDGES;
+
+    // replay request and sampled words
+    while (pulses_total == pulses_before && cycle < late + 100 && !failed) @(posedge core_clk);
+    if (pulses_total == pulses_before || last_pulse_cycle < early || last_pulse_cycle > late) begin
+      fail($sformatf("lane %0d: replay request of the overflow in cycle %0d, the clock model gives %0d to %0d", lane,
+                     (pulses_total == pulses_before) ? -1 : last_pulse_cycle, early, late));
+      return;
+    end
+    if (data_run_first[lane] != start + 1 || data_run_words[lane] != BURST_WORDS) begin
+      fail($sformatf("lane %0d: burst of %0d words sampled from lane edge %0d, planned %0d from %0d", lane,
+                     data_run_words[lane], data_run_first[lane], BURST_WORDS, start + 1));
+      return;
+    end
+    overflow_model[lane].add_event(queued, cycle + 10, BURST_OVERFLOWS, BURST_OVERFLOWS);
+    entries_model.add_event(queued, cycle + 10, 1, 1);
+    wait_idle(60, 20000, "overflow burst");
+
+    // counts checked by the models
+    read_status(values);
+    clear_status();
+  endtask
+
+  // one burst on each lane
+  task automatic run_overflow();
+    logic [31:0] value;
+    bring_up(1'b1);
+    access(1'b1, REG_REPLAY_TIMEOUT, 32'd300, value);
+    sync_counters();
+    for (int lane = 0; lane < LANES && !failed; lane++) timed_overflow(lane);
+    $display("overflows: %0d bursts of %0d, %0d of them across a double edge of the lane clock", LANES,
+             BURST_OVERFLOWS, double_bursts);
+    read_all_status();
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // START
   // ==========================================================================
 
@@ -2764,6 +2965,11 @@ module d2d_rx_tb;
         credit_capacity = 64;
         watchdog_cycles = 30000;
       end
+      "overflow": begin
+        lanes_apart();
+        credit_capacity = 64;
+        watchdog_cycles = 40000;
+      end
       "stall_dup": begin
         lanes_apart();
         for (int lane = 0; lane < LANES; lane++) lane_skew[lane] = $urandom_range(10);
@@ -2793,6 +2999,7 @@ module d2d_rx_tb;
       "stall_dup": run_stall_dup();
       "status": run_status();
       "align": run_align();
+      "overflow": run_overflow();
       default: ;
     endcase
   end

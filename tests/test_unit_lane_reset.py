@@ -10,6 +10,7 @@ SOURCES = [
     RTL / "d2d_clock_mux.sv",
     RTL / "d2d_sync.sv",
     RTL / "d2d_pulse_sync.sv",
+    RTL / "d2d_event_sync.sv",
     RTL / "d2d_reset_sync.sv",
     RTL / "d2d_lane_rx.sv",
     RTL / "d2d_lane_fifo.sv",

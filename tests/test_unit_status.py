@@ -21,6 +21,14 @@ MUTANTS = {
         "assign timer_full = {timer_high, timer_low} == 16'hFFFF;",
         "assign timer_full = {timer_high, timer_low | 8'h20} == 16'hFFFF;",
     ),
+    "overflow_limit_of_one_event": (
+        "    else if (overflow_sum[4])",
+        "    else if (overflows == 4'hF)",
+    ),
+    "overflow_clear_keeps_one_event": (
+        "      overflows <= {2'd0, overflow_events};",
+        "      overflows <= {3'd0, |overflow_events};",
+    ),
 }
 
 

@@ -18,10 +18,11 @@ def tail(text, lines=40):
     return "\n".join(text.splitlines()[-lines:])
 
 
-def run_bench(sources, top, work, plusargs=()):
+def run_bench(sources, top, work, plusargs=(), defines=()):
     image = work / f"{top}.vvp"
     compiled = subprocess.run(
-        [tool("iverilog"), "-g2012", "-s", top, "-o", str(image)] + [str(source) for source in sources],
+        [tool("iverilog"), "-g2012", "-s", top, "-o", str(image)] + [f"-D{define}" for define in defines]
+        + [str(source) for source in sources],
         capture_output=True, text=True, timeout=120,
     )
     assert compiled.returncode == 0, f"iverilog failed on {top}:\n{tail(compiled.stdout + compiled.stderr)}"

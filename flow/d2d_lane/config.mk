@@ -8,7 +8,7 @@ SHARED_FLOW := $(PROJECT_ROOT)/flow/scripts
 # SYNTHESIS
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/rtl/, d2d_pkg.sv \
   d2d_lane.sv d2d_lane_rx.sv d2d_lane_fifo.sv d2d_lane_deskew.sv d2d_lane_status.sv \
-  d2d_clock_gate.sv d2d_clock_mux.sv d2d_sync.sv d2d_pulse_sync.sv d2d_reset_sync.sv)
+  d2d_clock_gate.sv d2d_clock_mux.sv d2d_sync.sv d2d_pulse_sync.sv d2d_event_sync.sv d2d_reset_sync.sv)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/d2d_lane.flow.sdc
 

@@ -23,7 +23,7 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # SYNTHESIS
 # The partition is a black box from its Liberty view, so its RTL is left out.
-LANE_RTL = d2d_lane.sv d2d_lane_rx.sv d2d_lane_fifo.sv d2d_lane_deskew.sv d2d_lane_status.sv
+LANE_RTL = d2d_lane.sv d2d_lane_rx.sv d2d_lane_fifo.sv d2d_lane_deskew.sv d2d_lane_status.sv d2d_event_sync.sv
 export VERILOG_FILES ?= $(filter-out $(addprefix $(PROJECT_ROOT)/rtl/,$(LANE_RTL)),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/d2d_rx.flow.sdc

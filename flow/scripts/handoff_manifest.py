@@ -33,9 +33,6 @@ def main():
     for name in ("handoff", "pins", "lane-results", "lane-work", "rx-results", "rx-eco", "rx-work"):
         parser.add_argument("--" + name, required=True)
     parser.add_argument("--commit-unknown", action="store_true")
-    parser.add_argument("--release", choices=("1.0", "1.2"), default="1.0")
-    for name in ("eco1-lane", "eco1-synth", "eco1-rx"):
-        parser.add_argument("--" + name, default="")
     args = parser.parse_args()
 
     lane_results = pathlib.Path(args.lane_results)
@@ -84,36 +81,6 @@ def main():
     files += [(f"d2d_lane/d2d_lane.{mode}.sdc", None, "d2d_lane", mode, "lane-sdc") for mode in ("func", "shift")]
     files += [("d2d_lane/d2d_lane.sdc_check.txt", None, "d2d_lane", "func and shift at SS and FF", "lane-sdc")]
     files += [("d2d_lane/d2d_lane_phy.csv", pins / "d2d_lane_phy.csv", "d2d_lane", "", "pins")]
-
-    # RELEASE 1.2
-    # The partition of the ECO stage (make eco1) with its views and constraints, and release 1.0's top database
-    # with a GDS and Liberty views over the new partition.
-    if args.release == "1.2":
-        if not (args.eco1_lane and args.eco1_synth and args.eco1_rx):
-            fail("release 1.2 needs --eco1-lane, --eco1-synth and --eco1-rx")
-        eco1_lane = pathlib.Path(args.eco1_lane)
-        eco1_rx = pathlib.Path(args.eco1_rx)
-        stages["eco1-synth"] = ("patched partition RTL synthesized (make eco1-synth)",
-                                pathlib.Path(args.eco1_synth) / "inputs.sha1", None)
-        stages["lane"] = ("partition ECO 1 on release 1.0's routed partition (make eco1-lane) 6_final",
-                          eco1_lane / "inputs.sha1", lane_results / "6_final.odb")
-        stages["lane-views"] = ("partition views of ECO 1 (make eco1-lane-views) written from its 6_final.odb",
-                                lane_work / "views_eco1.sha1", eco1_lane / "6_final.odb")
-        stages["lane-sdc"] = ("standalone SDC of ECO 1 (make handoff-sdc-eco1) written from its 6_final.odb",
-                              lane_work / "handoff_sdc_eco1.sha1", eco1_lane / "6_final.odb")
-        stages["eco"] = ("top of release 1.0 (make rx-eco) with the GDS of ECO 1 (make eco1-rx)",
-                         eco1_rx / "inputs.sha1", rx_eco / "6_final.odb")
-        stages["rx-views"] = ("top views over ECO 1's partition views (make eco1-rx-views) from release 1.0's top",
-                              rx_work / "views_eco1.sha1", eco1_rx / "6_final.odb")
-        stages["rx-sdc"] = ("standalone SDC (make handoff-sdc-eco1) over ECO 1's partition views",
-                            rx_work / "handoff_sdc_eco1.sha1", eco1_rx / "6_final.odb")
-        sources = {
-            rx_eco: eco1_rx, lane_results: eco1_lane, rx_work / "views": rx_work / "views_eco1",
-            lane_work / "views": lane_work / "views_eco1",
-        }
-        files = [(name, None if source is None else next(
-                    (new / source.relative_to(old) for old, new in sources.items() if source.is_relative_to(old)),
-                    source), level, corner, stage) for name, source, level, corner, stage in files]
 
     # COMMITS
     commits = {}

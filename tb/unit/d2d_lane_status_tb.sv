@@ -9,18 +9,21 @@ module d2d_lane_status_tb;
   localparam int LENGTH_RANGE = 1 << 17;
 
   // STIMULUS CODES
-  typedef logic [7:0] stimulus_t;
-  localparam stimulus_t NONE = 8'h00;
-  localparam stimulus_t RESET = 8'h01;
-  localparam stimulus_t ABANDON = 8'h02;
-  localparam stimulus_t CLEAR = 8'h04;
-  localparam stimulus_t CRC_ERROR = 8'h08;
-  localparam stimulus_t OVERFLOW = 8'h10;
-  localparam stimulus_t MISMATCH = 8'h20;
-  localparam stimulus_t MARKER = 8'h40;
-  localparam stimulus_t FIRST = 8'h80;
+  // The overflow count of a cycle is {OVERFLOW_PAIR, OVERFLOW}, so both together are three overflows.
+  typedef logic [8:0] stimulus_t;
+  localparam stimulus_t NONE = 9'h000;
+  localparam stimulus_t RESET = 9'h001;
+  localparam stimulus_t ABANDON = 9'h002;
+  localparam stimulus_t CLEAR = 9'h004;
+  localparam stimulus_t CRC_ERROR = 9'h008;
+  localparam stimulus_t OVERFLOW = 9'h010;
+  localparam stimulus_t MISMATCH = 9'h020;
+  localparam stimulus_t MARKER = 9'h040;
+  localparam stimulus_t FIRST = 9'h080;
+  localparam stimulus_t OVERFLOW_PAIR = 9'h100;
+  localparam stimulus_t OVERFLOW_TRIPLE = OVERFLOW | OVERFLOW_PAIR;
   localparam stimulus_t EVENTS = CRC_ERROR | OVERFLOW | MISMATCH;
-  localparam stimulus_t EVERYTHING = 8'hFF;
+  localparam stimulus_t EVERYTHING = 9'h1FF;
 
   // PORTS
   logic clk;
@@ -29,7 +32,7 @@ module d2d_lane_status_tb;
   wire abandon = inputs[1];
   wire stat_clear = inputs[2];
   wire crc_error_event = inputs[3];
-  wire overflow_event = inputs[4];
+  wire [1:0] overflow_events = {inputs[8], inputs[4]};
   wire mismatch_event = inputs[5];
   wire marker_event = inputs[6];
   wire first_event = inputs[7];
@@ -41,7 +44,7 @@ module d2d_lane_status_tb;
     .abandon         (abandon),
     .stat_clear      (stat_clear),
     .crc_error_event (crc_error_event),
-    .overflow_event  (overflow_event),
+    .overflow_events (overflow_events),
     .mismatch_event  (mismatch_event),
     .marker_event    (marker_event),
     .first_event     (first_event),
@@ -85,6 +88,9 @@ module d2d_lane_status_tb;
   int stray_first_events = 0;
   int crc_saturated_events = 0;
   int overflow_saturated_events = 0;
+  int overflow_counts [4];
+  int overflow_limit_crossings = 0;
+  int clears_with_overflow_counts = 0;
   int mismatch_saturated_events = 0;
   int clears_with_events = 0;
 
@@ -109,16 +115,24 @@ module d2d_lane_status_tb;
       expected = '0;
     end else if (inputs !== NONE) begin
       // event counters
+      overflow_counts[overflow_events]++;
       if (stat_clear) begin
-        if (crc_error_event || overflow_event || mismatch_event) clears_with_events++;
+        if (crc_error_event || overflow_events != 0 || mismatch_event) clears_with_events++;
+        if (overflow_events > 1) clears_with_overflow_counts++;
         crc_errors = {7'd0, crc_error_event};
-        overflows = {3'd0, overflow_event};
+        overflows = 4'(overflow_events);
         mismatches = {3'd0, mismatch_event};
       end else begin
         if (crc_error_event && crc_errors == 8'hFF) crc_saturated_events++;
         else if (crc_error_event) crc_errors++;
-        if (overflow_event && overflows == 4'hF) overflow_saturated_events++;
-        else if (overflow_event) overflows++;
+        if (overflow_events != 0 && overflows == 4'hF) begin
+          overflow_saturated_events++;
+        end else if (overflows + overflow_events > 15) begin
+          overflow_limit_crossings++;
+          overflows = 4'hF;
+        end else begin
+          overflows += overflow_events;
+        end
         if (mismatch_event && mismatches == 4'hF) mismatch_saturated_events++;
         else if (mismatch_event) mismatches++;
       end
@@ -252,6 +266,7 @@ module d2d_lane_status_tb;
       random_pulses(2, pick(20_000, 5_000, 1_000, 200, 0), edges);
       random_pulses(3, $urandom_range(10_000, 60_000), edges);
       random_pulses(4, $urandom_range(10_000, 60_000), edges);
+      random_pulses(8, $urandom_range(10_000, 60_000), edges);
       random_pulses(5, $urandom_range(10_000, 60_000), edges);
       random_pulses(6, first_rate * pick(1, 2, 2, 4, 4) / 2, edges);
       random_pulses(7, first_rate, edges);
@@ -314,6 +329,39 @@ module d2d_lane_status_tb;
     expect_status(255, 15, 15, 0, "CRC errors beyond the limit");
     apply(CLEAR | MISMATCH);
     expect_status(0, 0, 1, 0, "clear with a mismatch");
+    apply(CLEAR);
+
+    // several overflows in a cycle
+    apply(OVERFLOW_PAIR);
+    expect_status(0, 2, 0, 0, "two overflows");
+    apply(OVERFLOW_TRIPLE);
+    expect_status(0, 5, 0, 0, "three overflows");
+    repeat (3) apply(OVERFLOW_TRIPLE);
+    expect_status(0, 14, 0, 0, "three overflows three times");
+    apply(OVERFLOW_PAIR);
+    expect_status(0, 15, 0, 0, "two overflows from 14");
+    apply(OVERFLOW_TRIPLE);
+    expect_status(0, 15, 0, 0, "three overflows at the limit");
+    apply(CLEAR | OVERFLOW_PAIR);
+    expect_status(0, 2, 0, 0, "clear with two overflows");
+    apply(CLEAR | OVERFLOW_TRIPLE);
+    expect_status(0, 3, 0, 0, "clear with three overflows");
+    repeat (3) apply(OVERFLOW_TRIPLE);
+    apply(OVERFLOW);
+    expect_status(0, 13, 0, 0, "thirteen overflows");
+    apply(OVERFLOW_PAIR);
+    expect_status(0, 15, 0, 0, "two overflows from 13");
+    apply(CLEAR | EVENTS);
+    repeat (4) apply(OVERFLOW_TRIPLE);
+    expect_status(1, 13, 1, 0, "four times three overflows after a clear");
+    apply(OVERFLOW_TRIPLE);
+    expect_status(1, 15, 1, 0, "three overflows from 13");
+    apply(CLEAR);
+    repeat (4) apply(OVERFLOW_TRIPLE);
+    apply(OVERFLOW_PAIR);
+    expect_status(0, 14, 0, 0, "fourteen overflows");
+    apply(OVERFLOW_TRIPLE);
+    expect_status(0, 15, 0, 0, "three overflows from 14");
     apply(CLEAR);
   endtask
 
@@ -505,6 +553,8 @@ module d2d_lane_status_tb;
     $display("coverage: %0d stray first events, %0d %0d %0d events at saturation, %0d clears with events",
              stray_first_events, crc_saturated_events, overflow_saturated_events, mismatch_saturated_events,
              clears_with_events);
+    $display("coverage: %0d cycles with two overflows, %0d with three, %0d sums past the limit, %0d clears with two or three",
+             overflow_counts[2], overflow_counts[3], overflow_limit_crossings, clears_with_overflow_counts);
     expect_coverage("measurement lengths after the directed cases", distinct_lengths - checked_lengths, 80);
     expect_coverage("measurements of 1001 to 65534 edges", long_completions, 2);
     expect_coverage("completions", completions, 3000);
@@ -519,6 +569,10 @@ module d2d_lane_status_tb;
     expect_coverage("events at a saturated overflow count", overflow_saturated_events, 50);
     expect_coverage("events at a saturated mismatch count", mismatch_saturated_events, 50);
     expect_coverage("clears with an event", clears_with_events, 50);
+    expect_coverage("cycles with two overflows", overflow_counts[2], 1000);
+    expect_coverage("cycles with three overflows", overflow_counts[3], 100);
+    expect_coverage("overflow sums past the limit", overflow_limit_crossings, 20);
+    expect_coverage("clears with two or three overflows", clears_with_overflow_counts, 10);
 
     $display("UNIT PASS d2d_lane_status: %0d edges, %0d measurements of %0d lengths, seed %0d",
              cycle, completions, distinct_lengths, seed);

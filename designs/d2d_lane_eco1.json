@@ -1,106 +1,0 @@
-{
-  "top": "d2d_lane",
-  "files": [
-    "build/eco1/src/rtl/d2d_pkg.sv",
-    "build/eco1/src/rtl/d2d_clock_gate.sv",
-    "build/eco1/src/rtl/d2d_clock_mux.sv",
-    "build/eco1/src/rtl/d2d_sync.sv",
-    "build/eco1/src/rtl/d2d_pulse_sync.sv",
-    "build/eco1/src/rtl/d2d_event_sync.sv",
-    "build/eco1/src/rtl/d2d_reset_sync.sv",
-    "build/eco1/src/rtl/d2d_lane_rx.sv",
-    "build/eco1/src/rtl/d2d_lane_fifo.sv",
-    "build/eco1/src/rtl/d2d_lane_deskew.sv",
-    "build/eco1/src/rtl/d2d_lane_status.sv",
-    "build/eco1/src/rtl/d2d_lane.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rclk",
-      "period_ns": 0.9997,
-      "target_ns": 0.9997
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "lane_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "d2d_rx_tb",
-    "files": [
-      "build/eco1/src/rtl/d2d_sram_64x64.sv",
-      "build/eco1/src/rtl/d2d_release.sv",
-      "build/eco1/src/rtl/d2d_lane_slice.sv",
-      "build/eco1/src/rtl/d2d_line_check.sv",
-      "build/eco1/src/rtl/d2d_protocol.sv",
-      "build/eco1/src/rtl/d2d_line_buffer.sv",
-      "build/eco1/src/rtl/d2d_mesh_port.sv",
-      "build/eco1/src/rtl/d2d_config.sv",
-      "build/eco1/src/rtl/d2d_rx.sv",
-      "build/eco1/src/tb/models/fakeregfile_64x64.sv",
-      "build/eco1/src/tb/d2d_rx_tb_pkg.sv",
-      "build/eco1/src/tb/d2d_rx_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases/line_crc.hex",
-      "tests/cases/lane_words.hex"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_lane0",
-    "plusargs": [
-      "+test=workload",
-      "+test=skew",
-      "+test=skew_limit",
-      "+test=corrupt",
-      "+test=lane_reset",
-      "+test=core_reset",
-      "+test=lock",
-      "+test=credit",
-      "+test=config",
-      "+test=stall_dup",
-      "+test=status",
-      "+test=align"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/d2d_model.py",
-  "macros": [],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/d2d_lane/config.mk",
-    "sdc": [
-      "build/eco1/src/constraints/d2d_lane.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "cells",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "Jefferson Lab VXS L1 Trigger Protocol"
-    ]
-  }
-}

@@ -1,106 +1,0 @@
-include = ["signoff/d2d_rx_eco1.limits.toml", "signoff/d2d_rx.power.toml"]
-design = "designs/d2d_rx_eco1.json"
-
-# The top's database is release 1.0's, copied. Its GDS merges the partition of the ECO. The frozen start
-# is release 1.0's DEF, since sign-off refuses a start that is the final database itself.
-[files]
-synth = "build/d2d_rx/results/asap7/d2d_rx/base/1_2_yosys.v"
-odb = "build/d2d_rx/results/asap7/d2d_rx/eco1/6_final.odb"
-gds = "build/d2d_rx/results/asap7/d2d_rx/eco1/6_final.gds"
-
-# RELEASED LAYOUT
-[frozen]
-start = "build/d2d_rx/results/asap7/d2d_rx/eco/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the partition changes inside its own outline, so nothing of the top's own layout may change"
-
-# ECO TARGETS
-# The top takes the ECO through its partition's GDS and views alone.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/d2d_rx.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/d2d_rx.shift.sdc"]
-
-# MACROS
-# The kit's model of the SRAM has other ports, so our own stands in.
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
-
-# The partition keeps its released LEF. Its GDS and timing views are the ECO's.
-[[macro]]
-name = "d2d_lane"
-lef = "build/d2d_lane/views/d2d_lane.lef"
-gds = "build/d2d_lane/views_eco1/d2d_lane.gds"
-lib = { slow = "build/d2d_lane/views_eco1/d2d_lane_slow.lib", typical = "build/d2d_lane/views_eco1/d2d_lane_typical.lib", fast = "build/d2d_lane/views_eco1/d2d_lane_fast.lib" }
-report = "build/signoff/d2d_lane_eco1/report.json"
-
-# SHIFT MODE PORTS
-# Every register shifts on scan_clk, and 40 % of its cycle is left outside on either side.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 3.0
-
-# OTHER PORTS
-# In the functional mode, clock, reset, test and scan ports get a driver and load, and 100 ps outside
-# where they are timed.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 3.0
-
-# SUSTAINED OVERFLOWS
-# The thirteenth run of the testbench, beside the twelve of release 1.0.
-[[extra_bench]]
-top = "d2d_rx_tb"
-files = ["build/eco1/src/tb/models/fakeregfile_64x64.sv", "build/eco1/src/tb/d2d_rx_tb_pkg.sv", "build/eco1/src/tb/d2d_rx_tb.sv"]
-plusargs = ["+test=overflow"]
-timescale = "1ns/1ps"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by location after placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["core_rst_n"]
-to = ["u_core_reset_sync.release_stage"]
-reason = "asserted asynchronously, released through the top's core reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["core_rst_n", "lane*_rst_n"]
-to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
-reason = "each partition releases both resets through its own reset synchronizers, which the partition's own crossings check covers"

@@ -33,9 +33,9 @@ each of their 13 mutants.
 
 ## Release 1.0
 
-Release 1.0 is commit df51cac. `make handoff-1.0` builds everything of it that
-chip integration takes into `build/handoff_1.0/` (`make handoff` did so at
-df51cac), with a manifest of each file and the
+Release 1.0 is commit df51cac. In a checkout of that commit, `make handoff`
+builds everything of it that chip integration takes into `build/handoff/`
+(`make handoff-1.0` does the same at commit 0989108), with a manifest of each file and the
 commit that built it, and `doc/integration.rst` says what the chiplet must
 provide and may assume. `make signoff` from a clean checkout of df51cac took
 1 hour 33 minutes and rebuilt both levels byte for byte as recorded, with
@@ -84,8 +84,9 @@ that they need.
   derived from both netlists and gives exactly those 16. The stage now adds
   368 cells and sweeps 315, with goals derived again from that size, and the
   parity proof that stood in for the check is gone.
-- `make handoff` builds release 1.2 into `build/handoff/`, and `make
-  handoff-1.0` builds release 1.0 into `build/handoff_1.0/`.
+- In a checkout of commit 0989108, `make handoff` builds release 1.2 into
+  `build/handoff/`, and `make signoff` rebuilds and signs off releases 1.0
+  and 1.2. The paths of this section are those of that commit.
 - The record of the ECO is `runs/eco1.rst`, and the review of the change is
   rows E1 to E12 of `doc/design_review.rst`.
 
@@ -117,6 +118,25 @@ A figure that release 1.2 shares with release 1.0 is in the table further down.
 | no control output unknown after reset | four-state run | passes on the patched RTL | `make checks-eco1` |
 | DRC, LVS, IR drop, power | as release 1.0 | pass; partition 0.354 %, 5.267 mW; top 1.46 %, 141.43 mW | sign-off of both ECO configurations |
 | mutants, coverage | as release 1.0 | partition 29 of 30 and 19 of 20, 100 % and 99.0 %; top 27 of 30 and 19 of 20, 98.7 % and 97.4 % | `d2d_lane_eco1`, `d2d_rx_eco1` |
+
+## ECO 1 in the source
+
+After release 1.2, ECO 1 is folded into the source: `eco/eco1.patch` is
+applied to `rtl/`, `tb/`, `constraints/` and `tests/`, and its crossing
+testbench is now the unit test `tests/test_unit_overflow_crossing.py`. That
+test fails on release 1.0's RTL (11 overflows lost with the lane clock 300 ppm
+fast), which is the reason for the RTL change. The locked testbench is the
+folded one, and it passes at both levels (12 runs and the extra overflow run,
+63.958 GB/s).
+
+The ECO stage, its configurations and `make eco1` have left the main line.
+They patch and rebuild release 1.0's routed partition, which the next full
+build no longer makes, and keeping them would mean building release 1.0 from
+sources in the history beside the folded RTL. Releases 1.0 and 1.2 therefore
+build from their own commits, as the sections above say. Their `signoff run`
+compares the testbench with today's locked one, so the lock item fails there,
+while every other item stands as recorded. The locked limits of the ECO
+configurations stay in `signoff/`, because the lock holds them.
 
 ## RTL freeze
 
