@@ -47,19 +47,20 @@ ci-rx-function:
 	$(SIGNOFF) run signoff/d2d_rx.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_rx
 
 # From an empty build the flow's own chain stops at the floorplan's constraints, so the stages are
-# called one by one.
+# called one by one. The flow runs through the clock tree, after which the scan chains are stitched.
 ci-lane-layout:
 	$(MAKE) lane-synth
 	$(MAKE) lane-floorplan
 	$(MAKE) lane-place
+	$(MAKE) lane-cts
 	$(MAKE) lane-check-floorplan
 	$(MAKE) lane-check-floorplan-bad
 	$(MAKE) lane-early
 
-# The floorplan check must refuse a copy of the placed partition with one PHY pin on the wrong edge.
+# The floorplan check must refuse a copy of the partition with one PHY pin on the wrong edge.
 lane-check-floorplan-bad:
 	mkdir -p $(BUILD)/check_bad
-	IN_ODB=$(abspath $(BUILD))/d2d_lane/results/asap7/d2d_lane/base/3_place.odb OUT_ODB=$(abspath $(BUILD))/check_bad/moved_pin.odb \
+	IN_ODB=$(abspath $(LANE_CHECK_ODB)) OUT_ODB=$(abspath $(BUILD))/check_bad/moved_pin.odb \
 	  openroad -exit -no_init tests/cases/floorplan/move_pin.tcl > $(BUILD)/check_bad/move_pin.log
 	if $(MAKE) lane-check-floorplan LANE_CHECK_ODB=$(BUILD)/check_bad/moved_pin.odb > $(BUILD)/check_bad/check.log 2>&1; then \
 	  echo "floorplan check passed a pin on the wrong edge"; exit 1; fi

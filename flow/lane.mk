@@ -92,8 +92,9 @@ lane-views:
 	test -s $(LANE_VIEWS)/d2d_lane_fast.lib
 
 # FLOORPLAN CHECK
-# The check reads the flow's settings as ORFS writes them with make vars, and the locked limits.
-LANE_CHECK_ODB ?= $(LANE_RESULTS)/3_place.odb
+# The check reads the flow's settings as ORFS writes them with make vars, and the locked limits. Its
+# database is the clock tree stage's, the first with the scan chains.
+LANE_CHECK_ODB ?= $(LANE_RESULTS)/4_cts.odb
 
 lane-check-floorplan:
 	$(LANE_ORFS) vars >/dev/null

@@ -62,7 +62,7 @@ driver = "BUFx4_ASAP7_75t_R"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by location after placement"
+reason = "scan flops are swapped in at the floorplan and the chains stitched in the clock tree's leaf order after it is built"
 
 # SUSTAINED OVERFLOWS
 # A thirteenth run of the testbench, beside its twelve.

@@ -52,7 +52,7 @@ load_ff = 3.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by location after placement"
+reason = "scan flops are swapped in at the floorplan and the chains stitched in the clock tree's leaf order after it is built"
 
 # SUSTAINED OVERFLOWS
 # A thirteenth run of the testbench, beside its twelve.

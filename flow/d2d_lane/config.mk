@@ -56,9 +56,9 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 # The placer spreads the cells close to the core's utilization. At 0.68 the flop arrays ended at 85 to
 # 96 % in places once the tree and hold buffers were in, and detailed routing was slowest there.
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/scan_stitch.tcl
 
 # CLOCK TREE
+# The chains are stitched in the tree's leaf order after it is built, ahead of hold repair (post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SHARED_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)

@@ -76,11 +76,7 @@ export PDN_TCL = $(RX_FLOW)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# The top's own registers form chains 16 to 19, all on core_clk.
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/scan_stitch.tcl
-export SCAN_CHAINS = core_clk core_clk core_clk core_clk
-export SCAN_CHAIN_FIRST = 16
 
 # CLOCK TREE
 # Both clocks reach the partitions and the top's column taps over placed trunks (clock_trunk.tcl), and the
@@ -89,6 +85,10 @@ export SCAN_CHAIN_FIRST = 16
 export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
+# The top's own registers form chains 16 to 19, all on core_clk, stitched in the tree's leaf order after it
+# is built (flow/scripts/post_cts.tcl).
+export SCAN_CHAINS = core_clk core_clk core_clk core_clk
+export SCAN_CHAIN_FIRST = 16
 # Mean arrival of core_clk at the partition's registers from its clock pin, in ps at the slow corner with
 # 5 % OCV and an ideal edge at the pin, which a trunk buffer drives, from the routed partition with a hold
 # margin of 14 ps: the top's register tree is brought to the partitions' pins plus this (balance.tcl).

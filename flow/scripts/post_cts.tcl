@@ -1,3 +1,6 @@
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # TIMING AFTER THE CLOCK TREE
 # Port budgets count from the mean clock arrival, which exists only now. The constraints are read again
 # with the tree built, then setup and hold are repaired and the placement legalized. FLOW_SDC names the

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] scan_rules.tcl]
 set block [ord::get_db_block]
 set chain_clocks $::env(SCAN_CHAINS)
 set first_chain [expr {[info exists ::env(SCAN_CHAIN_FIRST)] ? $::env(SCAN_CHAIN_FIRST) : 0}]
-set column_width [expr {[info exists ::env(SCAN_COLUMN_WIDTH)] ? $::env(SCAN_COLUMN_WIDTH) : 6.0}]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 
@@ -24,70 +23,147 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER
-# The registers of a clock are ordered one clock gate at a time. A shift hop from one gated branch of
-# the tree to another sees the skew between them and needs a hold buffer, and the entries of a FIFO lie
-# interleaved bit by bit, so ordering by location alone would make nearly every hop such a crossing.
-# Within a gate's group the order follows a serpentine of upright columns, down the first and up the
-# next, and the groups follow each other west to east, each in the direction opposite to the last.
+# The chains are stitched after the clock tree, in the order of its leaves, so that a shift hop joins two
+# registers on one leaf, or on leaves that part as low in the tree as can be. A hop between distant branches
+# sees their skew and would need hold buffers. The tree is walked from the root, each cell's branches in
+# the order of their sinks' mean x, and within a leaf each register follows its nearest unvisited neighbour.
 # A clock with several chains has its order cut into equal runs.
 
-# The clock gate, or other cell that is not a buffer, that drives the register's clock.
-proc clock_group {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver [scan::driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set source [$driver getInst]
-    set inputs [scan::inputs $source]
-    if {[scan::is_clock_gate $source] || [llength $inputs] != 1} {
-      return [$source getName]
-    }
-    set net [[lindex $inputs 0] getNet]
+# The cell whose clock output drives a tree cell's clock input, or "" at the root
+proc tree_parent {inst} {
+  set input [$inst findITerm [expr {[scan::is_clock_gate $inst] ? "CLK" : "A"}]]
+  if {$input eq "NULL" || [llength [scan::inputs $inst]] != 1 && ![scan::is_clock_gate $inst]} {
+    return ""
   }
-  return ""
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [scan::driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  return [$driver getInst]
 }
 
-proc serpentine {insts core columns reverse} {
-  set width [expr {[$core dx] / double($columns)}]
-  set keys {}
-  foreach inst $insts {
+proc nearest_path {insts x y} {
+  set remaining $insts
+  set path {}
+  while {[llength $remaining]} {
+    set best 0
+    set best_distance ""
+    for {set index 0} {$index < [llength $remaining]} {incr index} {
+      lassign [[lindex $remaining $index] getLocation] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set inst [lindex $remaining $best]
+    lappend path $inst
     lassign [$inst getLocation] x y
-    set column [expr {min($columns - 1, int(($x - [$core xMin]) / $width))}]
-    if {$reverse} {
-      set column [expr {$columns - 1 - $column}]
-    }
-    set height [expr {$column % 2 ? $y : -$y}]
-    lappend keys [list $column $height [$inst getName] $inst]
+    set remaining [lreplace $remaining $best $best]
   }
-  set sorted {}
-  foreach key [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keys]]] {
-    lappend sorted [lindex $key 3]
-  }
-  return $sorted
+  return $path
 }
 
-set columns [expr {max(2, 2 * round(([$core dx] / $micron) / (2.0 * $column_width)))}]
-set ordered [dict create]
-dict for {clock insts} $members {
-  set groups [dict create]
-  foreach inst $insts {
-    dict lappend groups [clock_group $inst] $inst
+# Sum of x and count of the registers below a tree cell, kept in the table for every cell on the way
+proc subtree_sum {node children table_name} {
+  upvar $table_name table
+  set name [$node getName]
+  set sum 0.0
+  set count 0
+  if {[dict exists $table $name]} {
+    lassign [dict get $table $name] sum count
   }
-  set centres {}
-  dict for {group group_insts} $groups {
+  if {[dict exists $children $name]} {
+    foreach child [dict get $children $name] {
+      lassign [subtree_sum $child $children table] child_sum child_count
+      set sum [expr {$sum + $child_sum}]
+      incr count $child_count
+    }
+  }
+  dict set table $name [list $sum $count]
+  return [list $sum $count]
+}
+
+set ordered [dict create]
+set leaf_counts [dict create]
+dict for {clock insts} $members {
+  # Tree above the registers: each cell's children, and the registers on each leaf
+  set children [dict create]
+  set leaves [dict create]
+  set roots {}
+  foreach inst $insts {
+    set driver [scan::driver [[$inst findITerm CLK] getNet]]
+    if {$driver eq ""} {
+      error "scan register [$inst getName] has no clock driver"
+    }
+    set node [$driver getInst]
+    if {![dict exists $leaves [$node getName]]} {
+      set child $node
+      set parent [tree_parent $child]
+      while {$parent ne "" && ![dict exists $children [$parent getName]]} {
+        dict set children [$parent getName] [list $child]
+        set child $parent
+        set parent [tree_parent $child]
+      }
+      if {$parent eq ""} {
+        lappend roots $child
+      } elseif {[lsearch -exact [dict get $children [$parent getName]] $child] < 0} {
+        dict lappend children [$parent getName] $child
+      }
+    }
+    dict lappend leaves [$node getName] $inst
+  }
+  dict set leaf_counts $clock [dict size $leaves]
+
+  # Mean x of the registers below each tree cell
+  set sums [dict create]
+  dict for {leaf leaf_insts} $leaves {
     set sum 0.0
-    foreach inst $group_insts {
+    foreach inst $leaf_insts {
       set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
     }
-    lappend centres [list [expr {$sum / [llength $group_insts]}] $group]
+    dict set sums $leaf [list $sum [llength $leaf_insts]]
   }
+  set root_keys {}
+  foreach root [lsort -unique $roots] {
+    lassign [subtree_sum $root $children sums] sum count
+    lappend root_keys [list [expr {$sum / $count}] [$root getName] $root]
+  }
+
+  # Depth-first walk; a leaf's registers come out nearest first from the last one placed
   set sorted {}
-  set reverse 0
-  foreach centre [lsort -real -index 0 [lsort -index 1 $centres]] {
-    lappend sorted {*}[serpentine [dict get $groups [lindex $centre 1]] $core $columns $reverse]
-    set reverse [expr {!$reverse}]
+  set x [$core xMin]
+  set y [$core yMin]
+  set stack {}
+  foreach key [lsort -decreasing -real -index 0 [lsort -decreasing -index 1 $root_keys]] {
+    lappend stack [lindex $key 2]
+  }
+  while {[llength $stack]} {
+    set node [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set name [$node getName]
+    if {[dict exists $leaves $name]} {
+      set path [nearest_path [dict get $leaves $name] $x $y]
+      lappend sorted {*}$path
+      lassign [[lindex $path end] getLocation] x y
+    }
+    if {[dict exists $children $name]} {
+      set keys {}
+      foreach child [dict get $children $name] {
+        lassign [dict get $sums [$child getName]] sum count
+        lappend keys [list [expr {$sum / $count}] [$child getName] $child]
+      }
+      foreach key [lsort -decreasing -real -index 0 [lsort -decreasing -index 1 $keys]] {
+        lappend stack [lindex $key 2]
+      }
+    }
+  }
+  if {[llength $sorted] != [llength $insts]} {
+    error "the walk of the $clock tree reached [llength $sorted] of [llength $insts] scan registers"
   }
   dict set ordered $clock $sorted
 }
@@ -167,7 +243,7 @@ foreach clock $clocks {
       }
     }
     puts $report "chain $number\t$clock\t[llength $links]\t[[lindex $links 0] getName]\t[[lindex $links end] getName]"
-    puts "Scan chain $number on $clock: [llength $links] registers"
+    puts "Scan chain $number on $clock: [llength $links] registers on [dict get $leaf_counts $clock] leaves of the tree"
   }
 }
 close $report

@@ -1,6 +1,6 @@
 # SCAN FLOPS
 # scan_replace crashes on this kit, so each DFFHQN register that joins a chain is rebuilt as its SDFH twin
-# under the same name and nets, with SE on scan_en. SI is left open until the chains are stitched by location.
+# under the same name and nets, with SE on scan_en. SI is left open until the chains are stitched after the clock tree.
 source [file join [file dirname [info script]] scan_rules.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
