@@ -111,6 +111,23 @@ rx-views:
 	  sed -i '0,/^  comment *: "";$$/s//  comment                        : "$(RX_VIEW_NOTE)";/' $(RX_VIEWS)/d2d_rx_$$corner.lib && \
 	  grep -q '^  comment *: "SRAM timing rests' $(RX_VIEWS)/d2d_rx_$$corner.lib || { echo "no note in d2d_rx_$$corner.lib"; exit 1; }; done
 
+# OUTLINE TRIAL
+# The top with RX_TRIAL_ROWS more rows above the partition row, from the synthesized netlist through the clock
+# tree, as a flow variant of its own that the release does not build. The clock trunk and the rest of the
+# floorplan are placed from the outline, so the variant shows how they follow it.
+RX_TRIAL_ROWS ?= 15
+RX_TRIAL_RESULTS = $(RX_WORK)/results/asap7/d2d_rx/tall
+RX_TRIAL = $(RX_ORFS) FLOW_VARIANT=tall RX_EXTRA_ROWS=$(RX_TRIAL_ROWS)
+
+.PHONY: rx-trial-tall
+rx-trial-tall:
+	test -s $(RX_RESULTS)/1_synth.odb
+	mkdir -p $(RX_TRIAL_RESULTS)
+	cp $(RX_RESULTS)/1_synth.odb $(RX_RESULTS)/1_synth.sdc $(RX_TRIAL_RESULTS)/
+	$(RX_TRIAL) do-floorplan
+	$(RX_TRIAL) do-place
+	$(RX_TRIAL) do-cts
+
 # Restart from one stage, e.g. make rx-redo-place after a change to a placement hook
 rx-redo-%:
 	$(RX_ORFS) clean_$* $*

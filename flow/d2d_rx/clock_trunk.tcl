@@ -8,12 +8,6 @@ set rx_trunk_buffer BUFx16f_ASAP7_75t_L
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Lines of the trees, in um. The partitions' trees run in the band just above the row, the top's tree
-# between the SRAMs' north halos and the port band, where nothing else is placed in its way.
-set lane_line 91.3
-set top_line 124.7
-set tap_line 108.0
-
 # The input pins on a net, split into the partitions' pins and the rest
 proc rx_trunk_loads {net} {
     set partitions {}
@@ -64,6 +58,20 @@ proc rx_trunk_tree {name columns line leaf_line input_net} {
         [rx_trunk_tree ${name}_1 [lrange $columns $half end] $line $leaf_line $net]]
 }
 
+# The lower of the middle rows that lie wholly between two heights in dbu, as a height in um
+proc rx_trunk_row {low high} {
+    set block [ord::get_db_block]
+    set row [lindex [$block getRows] 0]
+    set origin [lindex [$row getOrigin] 1]
+    set height [[$row getSite] getHeight]
+    set first [expr {($low - $origin + $height - 1) / $height}]
+    set last [expr {($high - $origin) / $height - 1}]
+    if {$last < $first} {
+        error "no row between [ord::dbu_to_microns $low] and [ord::dbu_to_microns $high] um for the clock trunk"
+    }
+    return [ord::dbu_to_microns [expr {$origin + ($first + $last) / 2 * $height}]]
+}
+
 # PORTS AND CLOCK CELLS
 set core_port [$block findBTerm core_clk]
 set scan_port [$block findBTerm scan_clk]
@@ -92,16 +100,58 @@ if {$mux_output eq ""} {
     error "the test clock mux [$mux getName] drives no net"
 }
 
-# The mux and its scan gate sit at the centre under the port band, where both trunks start
+# FLOORPLAN
+# Each line of the trees is a row found between the floorplan's own objects, so the trunk follows the
+# outline. The partitions' trees run in the band just above the row, which ends at the SRAMs' south halos
+# or at the top of the lane slice band, whichever is lower. The taps stand halfway up the region above the
+# row. The top's tree runs under the port registers, in the lower half of the band between the SRAMs'
+# north halos and the core's north edge, and the roots stand between that line and the north edge.
 set die [$block getDieArea]
+set core [$block getCoreArea]
+set buffer_master [$db findMaster $rx_trunk_buffer]
+set partitions {}
+set row_top [$core yMin]
+foreach pin $core_pins {
+    set inst [$pin getInst]
+    lappend partitions [$inst getName]
+    set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+}
+set sram_halo_south [$core yMax]
+set sram_halo_north [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" || [$inst getName] in $partitions} {
+        continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        error "macro [$inst getName] has no halo"
+    }
+    set sram_halo_south [expr {min($sram_halo_south, [$box yMin] - [$halo yMin])}]
+    set sram_halo_north [expr {max($sram_halo_north, [$box yMax] + [$halo yMax])}]
+}
+if {$sram_halo_north <= $sram_halo_south} {
+    error "the top has no macro besides its partitions"
+}
+set slice_top [expr {$row_top + [ord::microns_to_dbu $::env(RX_SLICE_BAND)]}]
+set lane_line [rx_trunk_row $row_top [expr {min($sram_halo_south, $slice_top)}]]
+set tap_line [rx_trunk_row $row_top [$core yMax]]
+set top_line [rx_trunk_row $sram_halo_north [expr {($sram_halo_north + [$core yMax]) / 2}]]
+set root_line [rx_trunk_row [expr {[ord::microns_to_dbu $top_line] + [$buffer_master getHeight]}] [$core yMax]]
+puts "Clock trunk lines in um: partitions $lane_line, taps $tap_line, top $top_line, roots $root_line"
+
+# The mux sits at the centre on the top's line, where both trunks start. The core clock's root stands above
+# it at the port, the scan clock's root just west of that, and the scan gate under the scan clock's root.
 set centre [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+lassign [rx_trunk_pin_centre $core_port] port_x port_y
+set scan_root_x [ord::dbu_to_microns [expr {$port_x - [$buffer_master getWidth]}]]
 $mux setLocation [ord::microns_to_dbu $centre] [ord::microns_to_dbu $top_line]
-$scan_gate setLocation [ord::microns_to_dbu [expr {$centre - 1.0}]] [ord::microns_to_dbu $top_line]
+$scan_gate setLocation [ord::microns_to_dbu $scan_root_x] [ord::microns_to_dbu $top_line]
 
 # PARTITION PINS
 # A root buffer at each port feeds the mux and the tree to the partitions' pins. The scan clock enters at
 # the west edge, so a chain of repeaters brings it to the centre first.
-proc rx_trunk_partition_tree {name port_net pins mux_pin root_x root_y} {
+proc rx_trunk_partition_tree {name port_net pins mux_pin root_x root_y line} {
     set root [rx_trunk_add_buffer ${name}_root $root_x $root_y $port_net]
     $mux_pin disconnect
     $mux_pin connect $root
@@ -115,29 +165,30 @@ proc rx_trunk_partition_tree {name port_net pins mux_pin root_x root_y} {
     foreach column $columns {
         lappend positions [lindex $column 0]
     }
-    set leaves [rx_trunk_tree ${name}_tree $positions $::rx_lane_line $::rx_lane_line $root]
+    set leaves [rx_trunk_tree ${name}_tree $positions $line $line $root]
     foreach column $columns leaf $leaves {
         set pin [lindex $column 1]
         $pin disconnect
         $pin connect $leaf
     }
 }
-set ::rx_lane_line $lane_line
 
-lassign [rx_trunk_pin_centre $core_port] port_x port_y
 rx_trunk_partition_tree clock_trunk_core $core_net $core_pins [lindex $core_others 0] \
-    [ord::dbu_to_microns $port_x] [expr {$top_line + 1.5}]
+    [ord::dbu_to_microns $port_x] $root_line $lane_line
 
+# The feed's repeater spacing is a design choice, short enough that no stage drives a long bare wire.
+set scan_feed_spacing 60.0
 set scan_feed $scan_net
+set west [ord::dbu_to_microns [$die xMin]]
 lassign [rx_trunk_pin_centre $scan_port] scan_x scan_y
 set scan_y [ord::dbu_to_microns $scan_y]
-set repeaters [expr {int(ceil($centre / 60.0)) - 1}]
+set repeaters [expr {int(ceil(($centre - $west) / $scan_feed_spacing)) - 1}]
 for {set index 1} {$index <= $repeaters} {incr index} {
-    set scan_feed [rx_trunk_add_buffer clock_trunk_scan_feed_$index [expr {$centre * $index / ($repeaters + 1)}] \
-        $scan_y $scan_feed]
+    set scan_feed [rx_trunk_add_buffer clock_trunk_scan_feed_$index \
+        [expr {$west + ($centre - $west) * $index / ($repeaters + 1)}] $scan_y $scan_feed]
 }
 rx_trunk_partition_tree clock_trunk_scan $scan_feed $scan_pins [lindex $scan_others 0] \
-    [expr {$centre - 2.0}] [expr {$top_line + 1.5}]
+    $scan_root_x $root_line $lane_line
 
 # TOP REGISTERS
 # The mux's clock goes over the same tree to one tap a partition column. Each register moves to the tap of

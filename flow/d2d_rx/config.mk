@@ -61,6 +61,8 @@ export RX_SRAM_HALO = 1.08
 export RX_PORT_BAND = 3.24
 export RX_SLICE_BAND = 5.4
 export RX_TOP_UTILIZATION = 0.45
+# Rows added to the region above the row, for outline trials only (make rx-trial-tall)
+export RX_EXTRA_ROWS = 0
 export PRE_FLOORPLAN_TCL = $(RX_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(RX_FLOW)/placement.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -44,6 +44,7 @@ set sram_area [expr {9 * ([microns [$sram_master getWidth]] + 2 * $::env(RX_SRAM
 set area_height [expr {($cell_area / $::env(RX_TOP_UTILIZATION) + $sram_area) / $row_width}]
 set sram_band [expr {$sram_height + 2 * $::env(RX_SRAM_HALO) + $::env(RX_PORT_BAND) + $::env(RX_SLICE_BAND)}]
 set top_height [snap_up [expr {max($area_height, $sram_band)}] $row_height]
+set top_height [expr {$top_height + $::env(RX_EXTRA_ROWS) * $row_height}]
 
 # OUTLINE
 set margin $::env(RX_CORE_MARGIN)
