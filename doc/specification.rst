@@ -580,7 +580,18 @@ FF:
   partition registers' mean (pin arrival plus the partition's own mean). It
   delays ``scan_clk`` alike, so the shift mode keeps the alignment.
 - The trunk's nets route at double width and spacing. The SRAMs' clock pins
-  hang on the register tree one stage above its leaves.
+  hang on the register tree at the taps, two stages above its leaves, because
+  their inputs need 50 ps of hold.
+- The trunk's lines are rows found from the floorplan: the partitions' trees
+  in the band between the row and the SRAMs' south halos (``scan_clk`` a few
+  rows above ``core_clk``), the taps halfway up the region above the row, and
+  the top's tree between the SRAMs' north halos and the north edge. Another
+  outline moves them with it.
+- In each partition, the registers that drive ``lane_word``, ``lane_word_ok``
+  and ``lane_head_seq`` hang on leaves one buffer later than the others
+  (about 30 ps at SS). The lane slices capture these ports on the top's
+  tree, which shares only the trunk's root with the partition's, so OCV on
+  both paths would otherwise call for a thousand hold buffers in the top.
 
 The mesh stop's and transmit bridge's budgets count from the block's mean
 ``core_clk`` arrival, so the registers at those ports must be clocked within
@@ -726,7 +737,11 @@ otherwise. Flops are swapped to ``SDFH*`` scan flops by an odb
 script. Chains do not cross clock domains and do not end on a synchronizer's
 first stage. The cleared stages of the reset synchronizers stay out of the
 chains, because ASAP7 has no scan flop with an asynchronous clear. The RTL ties
-``scan_out`` low, and the chains are stitched in the layout.
+``scan_out`` low, and the chains are stitched in the layout after the clock
+tree is built, in the order of its leaves. The tree is walked from its root,
+each branch's subtrees from the latest mean clock arrival to the earliest, so
+that a shift hop joins registers of one leaf or goes from a later leaf to an
+earlier one, which needs no hold buffer. Hold repair follows the stitch.
 
 Verification
 ------------

@@ -60,7 +60,13 @@ export PLACE_DENSITY = 0.62
 # CLOCK TREE
 # The chains are stitched in the tree's leaf order after it is built, ahead of hold repair (post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SHARED_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
+# The registers of the ports that the lane slices capture get a late leaf each (post_cts.tcl), to cover a
+# hold deficit of about 20 ps at FF at the slices. A BUFx2 added 32 ps at SS by the clock tree stage's
+# estimate, but 39 to 45 ps routed, which made these registers the partition's latest by 30 ps and pushed
+# the skew over both levels towards its 100 ps. A BUFx4f adds 23 ps by the estimate.
+export LANE_LATE_LEAF_PORTS = lane_word* lane_word_ok lane_head_seq*
+export LANE_LATE_LEAF_CELL = BUFx4f_ASAP7_75t_L
 export FLOW_SDC = $(SDC_FILE)
 
 # ROUTING

@@ -103,7 +103,8 @@ if {$mux_output eq ""} {
 # FLOORPLAN
 # Each line of the trees is a row found between the floorplan's own objects, so the trunk follows the
 # outline. The partitions' trees run in the band just above the row, which ends at the SRAMs' south halos
-# or at the top of the lane slice band, whichever is lower. The taps stand halfway up the region above the
+# or at the top of the lane slice band, whichever is lower. The scan clock's tree runs higher in that band
+# than the core clock's: on one line their double-spaced wires and the slices' inputs overflowed a gcell. The taps stand halfway up the region above the
 # row. The top's tree runs under the port registers, in the lower half of the band between the SRAMs'
 # north halos and the core's north edge, and the roots stand between that line and the north edge.
 set die [$block getDieArea]
@@ -134,11 +135,13 @@ if {$sram_halo_north <= $sram_halo_south} {
     error "the top has no macro besides its partitions"
 }
 set slice_top [expr {$row_top + [ord::microns_to_dbu $::env(RX_SLICE_BAND)]}]
-set lane_line [rx_trunk_row $row_top [expr {min($sram_halo_south, $slice_top)}]]
+set band_top [expr {min($sram_halo_south, $slice_top)}]
+set lane_line [rx_trunk_row $row_top $band_top]
+set scan_line [rx_trunk_row [expr {[ord::microns_to_dbu $lane_line] + 2 * [$buffer_master getHeight]}] $band_top]
 set tap_line [rx_trunk_row $row_top [$core yMax]]
 set top_line [rx_trunk_row $sram_halo_north [expr {($sram_halo_north + [$core yMax]) / 2}]]
 set root_line [rx_trunk_row [expr {[ord::microns_to_dbu $top_line] + [$buffer_master getHeight]}] [$core yMax]]
-puts "Clock trunk lines in um: partitions $lane_line, taps $tap_line, top $top_line, roots $root_line"
+puts "Clock trunk lines in um: partitions $lane_line (scan_clk $scan_line), taps $tap_line, top $top_line, roots $root_line"
 
 # The mux sits at the centre on the top's line, where both trunks start. The core clock's root stands above
 # it at the port, the scan clock's root just west of that, and the scan gate under the scan clock's root.
@@ -188,7 +191,7 @@ for {set index 1} {$index <= $repeaters} {incr index} {
         [expr {$west + ($centre - $west) * $index / ($repeaters + 1)}] $scan_y $scan_feed]
 }
 rx_trunk_partition_tree clock_trunk_scan $scan_feed $scan_pins [lindex $scan_others 0] \
-    $scan_root_x $root_line $lane_line
+    $scan_root_x $root_line $scan_line
 
 # TOP REGISTERS
 # The mux's clock goes over the same tree to one tap a partition column. Each register moves to the tap of

@@ -94,7 +94,10 @@ export SCAN_CHAIN_FIRST = 16
 # Mean arrival of core_clk at the partition's registers from its clock pin, in ps at the slow corner with
 # 5 % OCV and an ideal edge at the pin, which a trunk buffer drives, from the routed partition with a hold
 # margin of 14 ps: the top's register tree is brought to the partitions' pins plus this (balance.tcl).
-export RX_LANE_CORE_INSERTION = 261.8
+# Release 1.0's partition gave 261.8 ps. A development build of the partition with the late leaves (BUFx2)
+# and the chains in tree order read 8.5 ps later in the clock report's late mean at SS (279.1 against
+# 270.6 ps), of which the BUFx4f leaves should take back about 0.4 ps, so 269.9 ps.
+export RX_LANE_CORE_INSERTION = 269.9
 export PRE_CTS_TCL = $(RX_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(RX_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)

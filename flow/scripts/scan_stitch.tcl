@@ -25,9 +25,10 @@ foreach inst [$block getInsts] {
 # ORDER
 # The chains are stitched after the clock tree, in the order of its leaves, so that a shift hop joins two
 # registers on one leaf, or on leaves that part as low in the tree as can be. A hop between distant branches
-# sees their skew and would need hold buffers. The tree is walked from the root, each cell's branches in
-# the order of their sinks' mean x, and within a leaf each register follows its nearest unvisited neighbour.
-# A clock with several chains has its order cut into equal runs.
+# sees their skew and would need hold buffers. The tree is walked from the root, each cell's branches from
+# the latest mean clock arrival of their leaves to the earliest, so that a hop between leaves mostly goes
+# from a later clock to an earlier one, which holds. Within a leaf each register follows its nearest
+# unvisited neighbour. A clock with several chains has its order cut into equal runs.
 
 # The cell whose clock output drives a tree cell's clock input, or "" at the root
 proc tree_parent {inst} {
@@ -68,7 +69,17 @@ proc nearest_path {insts x y} {
   return $path
 }
 
-# Sum of x and count of the registers below a tree cell, kept in the table for every cell on the way
+# Latest rising clock arrival at a tree cell's output, in the session's time unit
+proc clock_arrival {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  error "tree cell [$inst getName] has no output"
+}
+
+# Sum of leaf arrivals and count of leaves below a tree cell, kept in the table for every cell on the way
 proc subtree_sum {node children table_name} {
   upvar $table_name table
   set name [$node getName]
@@ -87,6 +98,18 @@ proc subtree_sum {node children table_name} {
   dict set table $name [list $sum $count]
   return [list $sum $count]
 }
+
+# Arrivals through the built tree; a clock that the session holds ideal is set back afterwards
+set ideal_clocks {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_propagated]} {
+    lappend ideal_clocks $clock
+  }
+}
+if {[llength $ideal_clocks]} {
+  set_propagated_clock $ideal_clocks
+}
+estimate_parasitics -placement
 
 set ordered [dict create]
 set leaf_counts [dict create]
@@ -119,14 +142,10 @@ dict for {clock insts} $members {
   }
   dict set leaf_counts $clock [dict size $leaves]
 
-  # Mean x of the registers below each tree cell
+  # Mean clock arrival of the leaves below each tree cell
   set sums [dict create]
   dict for {leaf leaf_insts} $leaves {
-    set sum 0.0
-    foreach inst $leaf_insts {
-      set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
-    }
-    dict set sums $leaf [list $sum [llength $leaf_insts]]
+    dict set sums $leaf [list [clock_arrival [$block findInst $leaf]] 1]
   }
   set root_keys {}
   foreach root [lsort -unique $roots] {
@@ -139,7 +158,7 @@ dict for {clock insts} $members {
   set x [$core xMin]
   set y [$core yMin]
   set stack {}
-  foreach key [lsort -decreasing -real -index 0 [lsort -decreasing -index 1 $root_keys]] {
+  foreach key [lsort -real -index 0 [lsort -decreasing -index 1 $root_keys]] {
     lappend stack [lindex $key 2]
   }
   while {[llength $stack]} {
@@ -157,7 +176,7 @@ dict for {clock insts} $members {
         lassign [dict get $sums [$child getName]] sum count
         lappend keys [list [expr {$sum / $count}] [$child getName] $child]
       }
-      foreach key [lsort -decreasing -real -index 0 [lsort -decreasing -index 1 $keys]] {
+      foreach key [lsort -real -index 0 [lsort -decreasing -index 1 $keys]] {
         lappend stack [lindex $key 2]
       }
     }
@@ -166,6 +185,10 @@ dict for {clock insts} $members {
     error "the walk of the $clock tree reached [llength $sorted] of [llength $insts] scan registers"
   }
   dict set ordered $clock $sorted
+}
+
+if {[llength $ideal_clocks]} {
+  unset_propagated_clock $ideal_clocks
 }
 
 # PORT BUFFERS
