@@ -239,10 +239,11 @@ foreach tap $taps {
 puts "Clock trunk: [llength $registers] top registers on [llength $taps] taps, west to east: $counts"
 
 # WIRES
-# The trunk's nets route at double spacing, and at double width on M6 and M7. Double-width wires on M4 and
-# M5 left 117 rectangle-only violations that detailed routing could not clear in 20 iterations. Only the
-# trunk's taps get a tree from the builder.
-create_ndr -name clock_trunk -width {M4 0.024 M5 0.024 M6 0.064 M7 0.064} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# The trunk's nets route at double spacing, at three times the width on M6 and at double width on M7.
+# Double-width wires on M4 and M5 left 117 rectangle-only violations that detailed routing could not clear
+# in 20 iterations, and a double-width jog across M6 breaks the deck's rule against even multiples of the
+# width there (M6.W.3), which 8 jogs did. Only the trunk's taps get a tree from the builder.
+create_ndr -name clock_trunk -width {M4 0.024 M5 0.024 M6 0.096 M7 0.064} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach net [$block getNets] {
     if {[string match clock_trunk_* [$net getName]] && [$net getName] ni $rx_trunk_taps} {
         assign_ndr -ndr clock_trunk -net [$net getName]

@@ -1,9 +1,9 @@
 # SRAM CLOCKS
-# Each SRAM gets a clock buffer of its own on the register tree, near its clock pins. The buffer hangs three
-# levels above the nearest leaf, on the trunk's tap, so the SRAM is clocked about two stages before the
+# Each SRAM gets a clock buffer of its own on the register tree, near its clock pins. The buffer hangs on the
+# trunk's tap above the nearest leaf, so the SRAM is clocked about two stages before the
 # registers: its inputs need 50 ps of hold, and their setup paths have several hundred ps to spare. Two
 # levels up left about 900 hold buffers on the write data at FF.
-global rx_sram_clocks
+global rx_sram_clocks rx_trunk_taps
 set block [ord::get_db_block]
 
 # Leaf nets of the register tree and their drivers
@@ -69,7 +69,15 @@ foreach entry $rx_sram_clocks {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $best_master] ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [tree_parent [tree_parent [tree_parent [$block findNet $best]]]]
+    set tap [$block findNet $best]
+    while {[$tap getName] ni $rx_trunk_taps} {
+        set parent [tree_parent $tap]
+        if {$parent eq $tap} {
+            error "the leaf $best near [$inst getName] hangs on none of the trunk's taps"
+        }
+        set tap $parent
+    }
+    [$buffer findITerm A] connect $tap
     [$buffer findITerm Y] connect $net
     foreach sram_pin {wclk rclk} {
         [$inst findITerm $sram_pin] connect $net
