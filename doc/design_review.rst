@@ -10,7 +10,11 @@ S5, and model checking of the replay rules added P1 and P2. Every fix is in
 the specification and the interface. ECO 1 (release 1.1), which carries
 overflows across as a Gray count, was reviewed the same way by a reviewer who
 had no part in it and saw the requirements, the specification and the change.
-Its rows are E1 to E12.
+Its rows are E1 to E12. The clock and scan changes of release 2.0 (chains
+stitched in the tree's order, late leaves for the slice outputs, SRAM clocks
+on the trunk's taps, and the trunk placed by query) were reviewed the same way
+against the requirements, the specification and the change. Its rows are T1
+to T4.
 
 .. list-table::
    :header-rows: 1
@@ -278,11 +282,11 @@ Its rows are E1 to E12.
      - Each partition gains one ``rclk`` and three ``core_clk`` registers,
        which the chain lengths of the integration notes do not count.
      - low
-     - None in ECO 1. The new registers stay out of the chains, so the
-       chains keep their lengths and order. Their stuck-at faults and those
-       of the 6 gates that only they read, about 62 a partition, are left to
-       functional test (record of ECO 1, "Scan of the new registers").
-     - ``make checks-eco1`` (scan shift through every chain)
+     - None in ECO 1, whose new registers stayed out of the chains. Release
+       2.0 stitches them in with the rest, apart from the count's
+       synchronizer first stages.
+     - ``make check-scan``, ``make check-scan-block`` (scan shift through
+       every chain), the floorplan check's chain rules
    * - E8
      - Bursts of up to 5,000 overflows at 600 and 300 ppm fast, equal, and
        300 and 600 ppm slow, with capture windows of up to 0.49 ns. Every
@@ -292,7 +296,7 @@ Its rows are E1 to E12.
      - none
      - The count advances by 0 to 2 between samples, which two bits tell
        apart.
-     - ``eco/tests/test_overflow_crossing.py``, bench run ``overflow``
+     - ``tests/test_unit_overflow_crossing.py``, bench run ``overflow``
    * - E9
      - Lane and core resets in mid-burst at random phases, 3,000 of each
        with up to 0.5 ns between the reset inputs. No false overflow was
@@ -302,7 +306,7 @@ Its rows are E1 to E12.
      - none
      - Both sides take the combined reset through synchronizers of equal
        depth, so the destination clears before the cleared count reaches it.
-     - ``make eco1-unit-test`` (lane reset cases), bench run ``lane_reset``
+     - ``make unit-test`` (lane reset cases), bench run ``lane_reset``
    * - E10
      - A flush during a burst. The flush touches neither the crossing nor
        the count, the controller ignores ``lane_overflow`` while it holds the
@@ -317,7 +321,7 @@ Its rows are E1 to E12.
      - none
      - The sum is 5 bits wide and a clear keeps the cycle's difference, as
        the interface's collision table asks.
-     - ``make eco1-unit-test`` (status cases)
+     - ``make unit-test`` (status cases)
    * - E12
      - The Gray sequence, the conversion, reset values and latency. For
        events three or more lane cycles apart the count raised its event at
@@ -328,6 +332,50 @@ Its rows are E1 to E12.
      - The change keeps the toggle crossing's stages and widens only the
        count.
      - bench run ``status``, equivalence of ``d2d_lane_eco1``
+   * - T1
+     - The late leaf's buffer and its output net had one name. The layout's
+       netlist then declares a wire and a cell alike, which Yosys and
+       Icarus refuse, and the SPEF's pins of that net are not found, so
+       sign-off's netlist checks stop and its parasitics check fails.
+     - high
+     - The buffer is ``late_leaf_buffer_N`` and its net ``late_leaf_N``.
+     - ``signoff run`` on ``d2d_lane`` (parasitics, equivalence, gate-level
+       simulation)
+   * - T2
+     - The late leaf was sized by its delay at SS, while the hold deficit at
+       the slices is at FF. A BUFx4f gives 10 to 13 ps on the early clock
+       path at FF, about half the 20 ps deficit, and the later partition
+       insertion moves the slices 3 ps later at FF too. A cell that covers
+       all of it at FF adds about 40 ps at SS and makes these registers the
+       partition's latest, against the 100 ps skew over both levels.
+     - medium
+     - None in release 2.0: the leaf covers what the skew allows, and the
+       top's hold repair takes the rest. Delay on the data side ahead of the
+       output buffers, which have 283 ps of setup to spare, is the next step.
+     - hold buffers of the slice class (``scripts/repair_buffers.tcl``),
+       ``make check-clocks-flat``, ``make check-flat``
+   * - T3
+     - The walk gives a leaf's own registers before the leaves below it, and
+       a leaf hung on a leaf is always later. The chain then enters the late
+       leaves from an earlier clock: ``tail[12]`` to ``lane_head_seq[0]``
+       meets a clock 13.9 ps later at FF and takes a hold buffer. Of 367
+       hops between leaves in the partition, 148 go to a later clock.
+     - low
+     - None in release 2.0. Giving a cell's registers after its subtrees
+       removes these hops.
+     - shift hold at FF in sign-off, the scan class of
+       ``scripts/repair_buffers.tcl``
+   * - T4
+     - The SRAM's clock buffer hung three levels above the nearest leaf,
+       which is the trunk's tap only where the leaf is three levels deep.
+       Two taps also carry leaves two levels deep, within 15 and 17 um of
+       SRAMs 0 and 7. Had one of them been nearest, the SRAM would have hung
+       on the trunk above two taps, a stage earlier and with its buffer's
+       load on the trunk.
+     - low
+     - The buffer climbs from the leaf to a net of the trunk's taps and
+       stops the flow otherwise.
+     - the clock tree stage's log, sign-off ``slack`` at the SRAM pins
 
 The reviews also worked through the release loop, the D - 4 skew budget,
 back-to-back accepts, the ordering of SRAM reads and writes, the 320, 520 and

@@ -306,22 +306,18 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the four unit testbenches with the
-mutants that each must catch, the same on ECO 1's patched copy with the
-crossing testbench on both RTLs, `signoff run --only
-lock,design,bench,mutants,coverage` on both levels of both releases, the
-partition's flow through placement with the floorplan and scan check on its
-database, and `signoff run --early` on both levels.
+It runs the reference model's tests, the five unit testbenches with the
+mutants that each must catch, `signoff run --only
+lock,design,bench,mutants,coverage` on both levels, the partition's flow
+through the clock tree with the floorplan and scan check on its database, and
+`signoff run --early` on both levels.
 
 | target | what it does |
 |---|---|
-| `make` or `make handoff` | release 1.2: both levels from a clean checkout to GDS, ECO 1, and the hand-off in `build/handoff/` (each level's GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF, standalone SDC by mode with its check, pin orders) with `manifest.csv` of each file's stage and the commit that built it; a level or its views are redone when the content of their inputs changes. A stage built before commits were recorded fails the manifest unless `HANDOFF_COMMIT_UNKNOWN=1` |
+| `make` or `make handoff` | both levels from a clean checkout to GDS, and the hand-off in `build/handoff/` (each level's GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF, standalone SDC by mode with its check, pin orders) with `manifest.csv` of each file's stage and the commit that built it; a level or its views are redone when the content of their inputs changes. A stage built before commits were recorded fails the manifest unless `HANDOFF_COMMIT_UNKNOWN=1` |
 | `make handoff-sdc` | each level's standalone SDC of both modes from its routed database, checked against the project's constraints at SS and FF |
 | `make pin-order`, `make pin-order-check`, `make pin-order-check-bad` | the committed pin orders in `doc/pins/` from the routed databases; the check fails when they differ from a regeneration, and must fail on an altered copy |
-| `make signoff` | `make handoff`, then `signoff run` on both levels of both releases, `make checks` and `make checks-eco1` |
-| `make handoff-1.0` | release 1.0's hand-off into `build/handoff_1.0/` |
-| `make eco1`, `make eco1-source`, `make eco1-test` | ECO 1: the patched copy, its synthesis, the ECO stage on the routed partition, its views and the top's GDS and views; the unit tests of the patched copy and the crossing testbench on both RTLs |
-| `make checks-eco1` | the project's checks on release 1.2's layouts |
+| `make signoff` | `make handoff`, then `signoff run` on both levels and `make checks` |
 | `make checks`, `make checks-bad` | the project's own checks, and each of them on a bad input |
 | `make model` | the two Murphi models of the replay protocol and the accept pipeline (needs `rumur`; outside CI) |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | the partition flow into `build/d2d_lane/` |
@@ -329,6 +325,8 @@ database, and `signoff run --early` on both levels.
 | `make rx-synth`, `rx-place`, ... | the top flow into `build/d2d_rx/` |
 | `make rx-eco` | the ECO stage on the routed top, as the flow variant `eco`, whose results are the top's final layout; redone when its inputs' content changes |
 | `make rx-ir-trial` | sign-off's `ir` check on a copy of the power configuration with the bump array moved half a pitch north |
+| `make rx-trial-tall` | the top on an outline `RX_TRIAL_ROWS` rows taller (15 by default) through the clock tree, as the flow variant `tall`, which the release does not build |
+| `scripts/repair_buffers.tcl` | the repair buffers of a routed level by what they feed (`REPAIR_ODB=... openroad -no_init -exit scripts/repair_buffers.tcl`) |
 | `make picture PICTURE_ODB=... PICTURE_PNG=...` | a layout picture, cells coloured by unit |
 
 ## Tools
