@@ -81,7 +81,10 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
-set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set sizes {
+    BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
 set done {}
 foreach violation [eco_violators] {
     lassign $violation pin_name limit kind
@@ -97,11 +100,12 @@ foreach violation [eco_violators] {
     lappend done $inst_name
     set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $drivers 0]]]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
-        error "ECO: $kind miss at $pin_name is driven by $inst_name ($master), which is no buffer"
+    if {![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size function flavour]} {
+        error "ECO: $kind miss at $pin_name is driven by $inst_name ($master), which is no buffer or inverter"
     }
+    set ladder [dict get $sizes $function]
     set chosen ""
-    foreach candidate [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+    foreach candidate [lrange $ladder [expr {[lsearch $ladder $size] + 1}] end] {
         $inst swapMaster [[ord::get_db] findMaster ${candidate}_ASAP7_75t_$flavour]
         # A capacitance miss is judged on the driver's new limit, a slew miss on the net's worst pin.
         set misses [llength [lsearch -all -index 0 [eco_violators] [get_full_name [lindex $drivers 0]]]]
@@ -114,7 +118,7 @@ foreach violation [eco_violators] {
         }
     }
     if {$chosen eq ""} {
-        error "ECO: no buffer size mends the $kind miss at $pin_name within [expr {100 * $slew_fraction}] % of its limit"
+        error "ECO: no size of $master mends the $kind miss at $pin_name within [expr {100 * $slew_fraction}] % of its limit"
     }
 }
 set left [eco_violators]
