@@ -1,19 +1,19 @@
 name,figure,value
 d2d_lane,bench_cycles,23448
 d2d_lane,bench_throughput_gbytes_per_s,63.958
-d2d_lane,cell_area_um2,2206.77
+d2d_lane,cell_area_um2,2176.15
 d2d_lane,core_area_um2,3367.98
 d2d_lane,die_area_um2,3639.75
-d2d_lane,excepted_endpoints,3932
+d2d_lane,excepted_endpoints,3934
 d2d_lane,exceptions,16
-d2d_lane,hold_slack_ns,0.008589
+d2d_lane,hold_slack_ns,0.009565
 d2d_lane,max_delays_ns,1.3
 d2d_lane,period_ns,1
-d2d_lane,power_mw,5.22233
-d2d_lane,setup_slack_ns,0.038844
-d2d_lane,synth_cells,8602
-d2d_lane,timed_endpoints,15694
-d2d_lane,wire_length_um,69072.7
+d2d_lane,power_mw,5.25122
+d2d_lane,setup_slack_ns,0.037658
+d2d_lane,synth_cells,8579
+d2d_lane,timed_endpoints,15708
+d2d_lane,wire_length_um,74082.4
 d2d_lane_eco1,bench_cycles,23448
 d2d_lane_eco1,bench_throughput_gbytes_per_s,63.958
 d2d_lane_eco1,cell_area_um2,2212
