@@ -1,6 +1,33 @@
 Clean rebuild and sign-off
 ==========================
 
+Commits a89cf19, 75c7384 and 38dd980, release 2.0 candidate, not finished
+---------------------------------------------------------------------------
+
+``make signoff`` started at 21:03 in a fresh clone of commit a89cf19 beside the
+locked limits, with an empty ``build/``. The partition was built to GDS and
+its views by 21:40. The top's flow was stopped during its synthesis at 21:41,
+when a development top showed 8 ``M6.W.3`` markers on the trunk's wires, and
+the clone moved to commit 75c7384 with the top's folder emptied, so that the
+top started again from synthesis while the partition stood as built. The top
+routed with no violation by 22:20, and its ECO stage then stopped on a slew
+miss at an inverter (326 ps against 320 ps), which it could size only at a
+buffer. Commit 38dd980 sizes inverters too, and ``make signoff`` went on from
+the ECO stage at 22:22. The stage sized the inverter to INVx8 and routed the
+top again. Its detailed routing took 14.5 minutes for its first iteration
+(47 violations, M1 and M2 spacing and four shorts, on a top that the flow had
+left clean) and ended with none at 22:55. The hand-off's SDC checks and the pin
+order check passed (``doc/pins`` unchanged, the PHY and mesh stop orders of
+release 1.0), and the manifest lists 30 files. ``signoff run`` then gave
+``SIGNOFF PASS d2d_lane`` and ``SIGNOFF FAIL d2d_rx``, on ``record`` alone
+(release 1.2's recorded cell area) with the PHY hold ``tool:`` rows open, and
+``make checks`` passed. Since the build ran over three commits, it does not
+count as a clean build of one commit.
+
+``signoff run --record`` of the clone's partition (built from commit a89cf19;
+no later commit changes its inputs) gave the figures in the recovery record
+(``recovery.rst``).
+
 Commit 8695c26 and 0989108, release 1.2
 ---------------------------------------
 

@@ -11,7 +11,20 @@ dropped and replayed from the transmit bridge (go-back-N).
 
 <img src="runs/d2d_rx_final.png" width="600" alt="d2d_rx routed: eight partitions along the south edge, SRAMs above them, port registers at the north edge">
 
-**The design is not signed off.** In release 1.0 the partition passes
+**Release 2.0 is in progress and not signed off.** ECO 1 is folded into the
+source, the scan chains are stitched in the clock tree's order, the slice
+outputs hang on late leaves, the SRAMs on the trunk's taps, and the trunk is
+placed by query (`runs/recovery.rst`). A candidate build of both levels
+(partition from commit a89cf19, top from 75c7384 and 38dd980) gives
+`SIGNOFF PASS d2d_lane`, and the top fails only on its recorded figures with
+the PHY hold `tool:` rows open. It has 9,890 and 14,481 placed cells against
+release 1.2's 10,358 and 16,509, and 140.69 mW against 141.43 mW, and `make
+checks` passes on it. Open: the top's record, `--release` runs, the release
+2.0 hand-off and a clean build of one commit, the top's scan repair buffers
+(116 against fewer than 100) and the partition's shift hold at FF (+9.6 ps
+against +10 ps). The sections below describe releases 1.0 and 1.2.
+
+**Releases 1.0 and 1.2 are not signed off.** In release 1.0 the partition passes
 sign-off (`SIGNOFF PASS d2d_lane`). The top is routed to GDS and finished by a
 scripted ECO stage on its routed database, and every sign-off check passes but
 one: hold at the PHY pins, where the sign-off command's port budget helper
