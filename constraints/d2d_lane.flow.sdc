@@ -20,3 +20,8 @@ set_input_delay {*}$shift_clock -max 4000 -add_delay $shift_inputs
 set_input_delay {*}$shift_clock -min 0 -add_delay $shift_inputs
 set_output_delay {*}$shift_clock -max 4000 -add_delay $shift_outputs
 set_output_delay {*}$shift_clock -min 0 -add_delay $shift_outputs
+
+# Hold at the chain heads read about 4 ps less on the routed partition than in the flow, and the partition
+# keeps 10 ps of its own shift hold for what flat timing loses. The flow therefore repairs the scan inputs
+# against a budget 10 ps earlier than the shift constraints give.
+set_input_delay {*}$shift_clock -min -10 -add_delay [get_ports {scan_in[*]}]

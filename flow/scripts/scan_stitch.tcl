@@ -27,8 +27,10 @@ foreach inst [$block getInsts] {
 # registers on one leaf, or on leaves that part as low in the tree as can be. A hop between distant branches
 # sees their skew and would need hold buffers. The tree is walked from the root, each cell's branches from
 # the latest mean clock arrival of their leaves to the earliest, so that a hop between leaves mostly goes
-# from a later clock to an earlier one, which holds. Within a leaf each register follows its nearest
-# unvisited neighbour. A clock with several chains has its order cut into equal runs.
+# from a later clock to an earlier one, which holds. A tree cell that drives registers as well as further
+# tree cells is clocked before everything below it, so its own registers follow its subtrees. Within a leaf
+# each register follows its nearest unvisited neighbour. A clock with several chains has its order cut into
+# equal runs.
 
 # The cell whose clock output drives a tree cell's clock input, or "" at the root
 proc tree_parent {inst} {
@@ -117,6 +119,7 @@ dict for {clock insts} $members {
   # Tree above the registers: each cell's children, and the registers on each leaf
   set children [dict create]
   set leaves [dict create]
+  set register_leaf [dict create]
   set roots {}
   foreach inst $insts {
     set driver [scan::driver [[$inst findITerm CLK] getNet]]
@@ -139,13 +142,16 @@ dict for {clock insts} $members {
       }
     }
     dict lappend leaves [$node getName] $inst
+    dict set register_leaf [$inst getName] [$node getName]
   }
   dict set leaf_counts $clock [dict size $leaves]
 
   # Mean clock arrival of the leaves below each tree cell
   set sums [dict create]
+  set arrivals [dict create]
   dict for {leaf leaf_insts} $leaves {
-    dict set sums $leaf [list [clock_arrival [$block findInst $leaf]] 1]
+    dict set arrivals $leaf [clock_arrival [$block findInst $leaf]]
+    dict set sums $leaf [list [dict get $arrivals $leaf] 1]
   }
   set root_keys {}
   foreach root [lsort -unique $roots] {
@@ -159,16 +165,21 @@ dict for {clock insts} $members {
   set y [$core yMin]
   set stack {}
   foreach key [lsort -real -index 0 [lsort -decreasing -index 1 $root_keys]] {
-    lappend stack [lindex $key 2]
+    lappend stack [list [lindex $key 2] 0]
   }
   while {[llength $stack]} {
-    set node [lindex $stack end]
+    lassign [lindex $stack end] node emit
     set stack [lrange $stack 0 end-1]
     set name [$node getName]
-    if {[dict exists $leaves $name]} {
+    if {$emit} {
       set path [nearest_path [dict get $leaves $name] $x $y]
       lappend sorted {*}$path
       lassign [[lindex $path end] getLocation] x y
+      continue
+    }
+
+    if {[dict exists $leaves $name]} {
+      lappend stack [list $node 1]
     }
     if {[dict exists $children $name]} {
       set keys {}
@@ -177,13 +188,27 @@ dict for {clock insts} $members {
         lappend keys [list [expr {$sum / $count}] [$child getName] $child]
       }
       foreach key [lsort -real -index 0 [lsort -decreasing -index 1 $keys]] {
-        lappend stack [lindex $key 2]
+        lappend stack [list [lindex $key 2] 0]
       }
     }
   }
   if {[llength $sorted] != [llength $insts]} {
     error "the walk of the $clock tree reached [llength $sorted] of [llength $insts] scan registers"
   }
+
+  # Hops into a later clock
+  set later 0
+  set worst 0.0
+  set previous ""
+  foreach inst $sorted {
+    set arrival [dict get $arrivals [dict get $register_leaf [$inst getName]]]
+    if {$previous ne "" && $arrival > $previous} {
+      incr later
+      set worst [expr {max($worst, $arrival - $previous)}]
+    }
+    set previous $arrival
+  }
+  puts [format "Scan order on %s: %d of %d hops meet a later clock, by at most %.1f" $clock $later [expr {[llength $sorted] - 1}] $worst]
   dict set ordered $clock $sorted
 }
 
