@@ -127,6 +127,21 @@ rx-trial-tall:
 	$(RX_TRIAL) do-floorplan
 	$(RX_TRIAL) do-place
 	$(RX_TRIAL) do-cts
+	$(MAKE) rx-trial-clocks RX_TRIAL_ODB=$(RX_TRIAL_RESULTS)/4_cts.odb
+
+# Clock insertion and skew after the tree, flat with the routed partition and the top's placement estimate.
+# RX_TRIAL_ODB may name the release outline's 4_cts.odb too, for the same figures to compare with.
+RX_TRIAL_ODB ?= $(RX_RESULTS)/4_cts.odb
+RX_TRIAL_FLAT = $(dir $(RX_TRIAL_ODB))flat
+
+.PHONY: rx-trial-clocks
+rx-trial-clocks:
+	cd $(RX_ROOT) && VIEW_ODB=$(RX_TRIAL_ODB) VIEW_OUT=$(RX_TRIAL_FLAT) openroad -no_init -exit -threads 3 scripts/flat_views.tcl
+	cd $(RX_ROOT) && status=0 && for corner in ss ff; do \
+	  FLAT_TOP_NETLIST=$(RX_TRIAL_FLAT)/netlist.v FLAT_TOP_SPEF=$(RX_TRIAL_FLAT)/parasitics.spef \
+	  FLAT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v FLAT_LANE_SPEF=$(LANE_RESULTS)/6_final.spef CLOCK_CORNER=$$corner \
+	  sta -no_init -exit -threads 3 scripts/clock_report.tcl > $(RX_TRIAL_FLAT)/clocks_$$corner.rpt || status=1; \
+	  cat $(RX_TRIAL_FLAT)/clocks_$$corner.rpt; done; exit $$status
 
 # Restart from one stage, e.g. make rx-redo-place after a change to a placement hook
 rx-redo-%:

@@ -19,6 +19,15 @@ read_corner_liberty ss [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregf
 set out $::env(VIEW_OUT)
 file mkdir $out
 
+# Before the top's ECO stage its clock trunk's nets carry their buffers' names, and OpenSTA finds no
+# parasitics for them in a netlist and SPEF read apart from the database. They are renamed here, in this
+# session only.
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # Taps, fillers and decaps have no signal pins and no timing, so the netlist leaves them out.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
