@@ -361,8 +361,9 @@ to T4.
        meets a clock 13.9 ps later at FF and takes a hold buffer. Of 367
        hops between leaves in the partition, 148 go to a later clock.
      - low
-     - None in release 2.0. Giving a cell's registers after its subtrees
-       removes these hops.
+     - A cell's own registers now follow its subtrees. On the release
+       build's partition the stitch counts 42 hops into a later clock, by at
+       most 23.8 ps, where the review counted 148.
      - shift hold at FF in sign-off, the scan class of
        ``scripts/repair_buffers.tcl``
    * - T4

@@ -739,9 +739,15 @@ first stage. The cleared stages of the reset synchronizers stay out of the
 chains, because ASAP7 has no scan flop with an asynchronous clear. The RTL ties
 ``scan_out`` low, and the chains are stitched in the layout after the clock
 tree is built, in the order of its leaves. The tree is walked from its root,
-each branch's subtrees from the latest mean clock arrival to the earliest, so
-that a shift hop joins registers of one leaf or goes from a later leaf to an
-earlier one, which needs no hold buffer. Hold repair follows the stitch.
+each branch's subtrees from the latest mean clock arrival to the earliest, and
+a tree cell that drives registers as well as further tree cells gives its own
+registers after its subtrees, since they are clocked earlier. A shift hop then
+joins registers of one leaf or goes to a leaf that shares a parent with the
+last one. A hop between two leaves has the 5 % OCV of both leaf branches
+against it, so a hop of a few microns needs a hold buffer. Each leaf is
+therefore entered at its register nearest to the last one that is at least
+8 um away, and its registers then follow their nearest neighbours. Hold
+repair follows the stitch.
 
 Verification
 ------------

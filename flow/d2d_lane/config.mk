@@ -44,6 +44,7 @@ export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/outline.tcl
 export PIN_PLAN = $(LANE_FLOW)/pin_plan.tcl
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
 export SCAN_CHAINS = rclk core_clk
+export SCAN_LEAF_HOP = 8
 export MAX_ROUTING_LAYER = M5
 
 # POWER GRID

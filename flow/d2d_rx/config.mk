@@ -91,6 +91,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # is built (flow/scripts/post_cts.tcl).
 export SCAN_CHAINS = core_clk core_clk core_clk core_clk
 export SCAN_CHAIN_FIRST = 16
+export SCAN_LEAF_HOP = 8
 # Mean arrival of core_clk at the partition's registers from its clock pin, in ps at the slow corner with
 # 5 % OCV and an ideal edge at the pin, which a trunk buffer drives, from the routed partition with a hold
 # margin of 14 ps: the top's register tree is brought to the partitions' pins plus this (balance.tcl).

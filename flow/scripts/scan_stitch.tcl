@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set chain_clocks $::env(SCAN_CHAINS)
 set first_chain [expr {[info exists ::env(SCAN_CHAIN_FIRST)] ? $::env(SCAN_CHAIN_FIRST) : 0}]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
+set leaf_hop [expr {round($::env(SCAN_LEAF_HOP) * $micron)}]
 set core [$block getCoreArea]
 
 # MEMBERS
@@ -28,9 +29,10 @@ foreach inst [$block getInsts] {
 # sees their skew and would need hold buffers. The tree is walked from the root, each cell's branches from
 # the latest mean clock arrival of their leaves to the earliest, so that a hop between leaves mostly goes
 # from a later clock to an earlier one, which holds. A tree cell that drives registers as well as further
-# tree cells is clocked before everything below it, so its own registers follow its subtrees. Within a leaf
-# each register follows its nearest unvisited neighbour. A clock with several chains has its order cut into
-# equal runs.
+# tree cells is clocked before everything below it, so its own registers follow its subtrees. A hop into
+# another leaf has the OCV of both leaf branches against it, and one of a few microns took a hold buffer, so
+# each leaf is entered at least SCAN_LEAF_HOP um from the last register. A clock with several chains has its
+# order cut into equal runs.
 
 # The cell whose clock output drives a tree cell's clock input, or "" at the root
 proc tree_parent {inst} {
@@ -49,19 +51,31 @@ proc tree_parent {inst} {
   return [$driver getInst]
 }
 
-proc nearest_path {insts x y} {
+# A leaf's registers from its entry on, each followed by its nearest unvisited neighbour. The entry is the
+# register nearest to (x, y) at least min_hop away, or the farthest where none is.
+proc nearest_path {insts x y min_hop} {
   set remaining $insts
   set path {}
   while {[llength $remaining]} {
     set best 0
     set best_distance ""
+    set farthest 0
+    set farthest_distance -1
     for {set index 0} {$index < [llength $remaining]} {incr index} {
       lassign [[lindex $remaining $index] getLocation] ix iy
       set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$distance > $farthest_distance} {
+        set farthest $index
+        set farthest_distance $distance
+      }
+      if {[llength $path] == 0 && $distance < $min_hop} continue
       if {$best_distance eq "" || $distance < $best_distance} {
         set best $index
         set best_distance $distance
       }
+    }
+    if {$best_distance eq ""} {
+      set best $farthest
     }
     set inst [lindex $remaining $best]
     lappend path $inst
@@ -172,7 +186,7 @@ dict for {clock insts} $members {
     set stack [lrange $stack 0 end-1]
     set name [$node getName]
     if {$emit} {
-      set path [nearest_path [dict get $leaves $name] $x $y]
+      set path [nearest_path [dict get $leaves $name] $x $y $leaf_hop]
       lappend sorted {*}$path
       lassign [[lindex $path end] getLocation] x y
       continue
