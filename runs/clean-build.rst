@@ -1,6 +1,60 @@
 Clean rebuild and sign-off
 ==========================
 
+Commit dcafa7e, release 2.0
+---------------------------
+
+``make signoff`` ran in a fresh clone of commit dcafa7e beside the locked
+limits, with an empty ``build/``, from 03:55 at the pinned thread counts. It
+shared the machine with another clean build (of commit 389bcc4, below) until
+04:41, with an outline trial and with development runs of the partition. The
+partition's flow router ended with no violation, and the top's too, before and
+after its ECO stage, which found no slew miss to mend and changed nothing.
+The hand-off's SDC checks and the pin order check passed, with ``doc/pins``
+unchanged (the PHY and mesh stop orders of release 1.0), and the manifest
+lists 30 files, all built at dcafa7e but the pin orders, committed at 0964d4c.
+``signoff run`` gave ``SIGNOFF PASS d2d_lane`` at 05:06 and ``SIGNOFF FAIL
+d2d_rx`` at 05:18, on ``record`` alone (the cell area recorded for release
+1.2, 2,317.5 um2 against 2,147.5) with the PHY hold ``tool:`` rows open. That
+failure stopped ``make signoff`` before ``make checks``, so the record of both
+levels was renewed by ``signoff run --record``, and ``make checks`` ran on the
+same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - partition, synthesis to GDS
+     - 04:12
+   * - partition views
+     - 04:13
+   * - top, synthesis to GDS
+     - 04:53
+   * - top's ECO stage and GDS
+     - 04:56
+   * - top views, standalone SDC with checks, pin order check, manifest
+     - 04:59
+   * - ``signoff run`` of the partition; of the top
+     - 05:06; 05:18
+   * - ``signoff run --record`` of both levels; ``make checks``
+     - @RECORD@
+   * - ``signoff run --release`` of both levels
+     - @RELEASE@
+
+Commit 389bcc4, release 2.0 candidate
+-------------------------------------
+
+``make signoff`` of commit 389bcc4 in a fresh clone, from 02:53, rebuilt the
+candidate's partition and top as recorded: ``SIGNOFF PASS d2d_lane`` against
+the candidate's record, and the top's cells, power, setup and PHY hold rows to
+the last digit that the recovery record gives, with ``SIGNOFF FAIL d2d_rx`` on
+``record`` alone. Its ECO stage sized the same inverter to INVx8 and routed
+the top again with no violation. A clone of commit 2ee5c85, started at 03:22,
+was stopped during its top's placement, when commit dcafa7e changed the
+chains' order again.
+
+
 Commits a89cf19, 75c7384 and 38dd980, release 2.0 candidate, not finished
 ---------------------------------------------------------------------------
 

@@ -118,6 +118,42 @@ count's synchronizer first stages.
 - On the top of the development build, the scan class fell from 601 to 118 by
   the tree order alone, and to 116 with the other changes.
 
+That left the top's scan class at 116 against fewer than 100, and three more
+steps followed.
+
+- Review row T3: a tree cell that drives registers as well as further tree
+  cells gave its own registers first, although everything below it is clocked
+  later. Its registers now follow its subtrees. The stitch reports the hops
+  that go to a later leaf: on the partition 42 (25 on ``core_clk``, 17 on
+  ``rclk``), on the top 16. The scan class at the top's tree stage stayed at
+  88 (89 before), so these hops were not what cost the buffers.
+- Leaves taken by falling arrival within any subtree of 40 um or less, so that
+  no hop inside it meets a later clock. On the partition's tree stage the
+  scan class rose from 73 to 208. Consecutive leaves then rarely share a
+  parent, and the 5 % OCV on their longer unshared clock paths costs more than
+  the arrival order gains. This order was dropped.
+- The 62 hops with a repair buffer at the top's tree stage were read against
+  the tree: 57 join two leaves with one parent, 4 part higher and 1 stays on
+  one leaf. The buffered hops between sibling leaves were 0.5 to 7.1 um long
+  (mean 2.4 um), the 133 unbuffered ones 10.8 um on average, and the arrival
+  difference of both kinds lies within a few picoseconds. A short hop into
+  another leaf has only the QN pin's own wire, while the OCV of both leaf
+  branches stands against it, and it falls a few picoseconds under the flow's
+  15 ps hold margin. The other 26 buffers of the class sit behind the top's
+  four scan inputs, whose flow budget is 80 ps earlier (``constraints/d2d_rx.flow.sdc``).
+  Each leaf is now entered at the register nearest to the last one that is at
+  least 8 um away (``SCAN_LEAF_HOP``). At the top's tree stage the buffered
+  hops fell from 62 to 11 and the scan class from 88 to 36, with every other
+  class unchanged.
+
+The partition's own shift hold at FF was +9.6 ps on the candidate, from
+``scan_in[0]`` to the first register of the ``rclk`` chain, against the +10 ps
+kept for what flat timing loses. The routed partition read about 4 ps less
+there than the flow's estimate, so the partition's flow now repairs its scan
+inputs against a budget 10 ps earlier than the shift constraints
+(``constraints/d2d_lane.flow.sdc``). A development partition with that change
+and T3 gave +13.5 ps in both modes at FF in sign-off's timing.
+
 Late leaves for the slice outputs
 ---------------------------------
 
@@ -162,11 +198,14 @@ same trunk, connection for connection, with its lines snapped to rows and the
 scan clock's root 0.9 um east, and the flat clock reports after the tree stage
 came out line for line the same.
 
-``make rx-trial-tall`` runs the top on a die 15 rows taller through the tree
-stage. On that outline the taps moved from 108.0 to 109.89 um, the top's tree
-from 124.74 to 128.79 um and the roots with it, while the partitions' line
-stayed on the row. Clock figures of the trial, flat with the partition's
-routed views and the top's placement estimate:
+``make rx-trial-tall`` runs the top on a die 15 rows taller (384.372 x
+133.002 um) through the tree stage and reports its clocks flat, with the
+routed partition and the top's placement estimate (``make rx-trial-clocks``).
+The same report on the release outline's tree stage gives the figures to
+compare with. On the taller outline the taps moved from 108.0 to 109.89 um,
+the top's tree from 124.74 to 128.79 um and the roots with it, while the
+partitions' line stayed on the row. Both runs are of the release commit, the
+trial from the clean build's synthesized top and partition.
 
 .. list-table::
    :header-rows: 1
@@ -174,33 +213,41 @@ routed views and the top's placement estimate:
    * - outline, corner
      - ``core_clk`` insertion
      - skew
-     - port registers against the mean
+     - mesh stop registers against the mean
+     - transmit bridge registers
      - ``rclk`` insertion, skew
    * - release outline, SS
-     - 466.3 ps
-     - 65.0 ps
-     - -6.4 to +8.8 ps
-     - 274.8, 33.0 ps
+     - 515.2 ps
+     - 78.3 ps
+     - -9.1 to +18.1 ps
+     - -0.4 to +14.5 ps
+     - 282.9, 20.9 ps
    * - release outline, FF
-     - 283.1 ps
-     - 38.7 ps
-     - +2.8 to +14.9 ps
-     - 150.8, 15.7 ps
+     - 336.9 ps
+     - 55.0 ps
+     - -0.8 to +21.9 ps
+     - +5.5 to +20.2 ps
+     - 157.6, 14.0 ps
    * - 15 rows taller, SS
-     - 467.5 ps
-     - 65.0 ps
-     - -20.9 to +12.2 ps
-     - 274.8, 33.0 ps
+     - 517.0 ps
+     - 78.3 ps
+     - -28.6 to +23.3 ps
+     - +5.2 to +22.2 ps
+     - 282.9, 20.9 ps
    * - 15 rows taller, FF
-     - 286.5 ps
-     - 41.1 ps
-     - -6.0 to +16.6 ps
-     - 150.8, 15.7 ps
+     - 335.5 ps
+     - 51.8 ps
+     - -10.4 to +27.1 ps
+     - +9.6 to +27.4 ps
+     - 157.6, 14.0 ps
 
-The trial ran with the script before the two changes below, which move only
-the scan clock's partition tree and the trunk's M6 width, and it was not run
-again on the release commit. The trial's die (51,122 um2) is over the top's
-outline goal, which binds the release only.
+Every clock target holds on both outlines. The mesh stop's earliest register
+on the taller die comes within 1.4 ps of the 30 ps limit at SS (9.1 ps on the
+release outline), so a taller outline would need its port registers checked
+again once routed. The trial's die (51,122 um2) is over the top's
+outline goal, which binds the release only. These figures come after the tree
+on estimated wires, so they lie above the routed top's (see the results
+below).
 
 What failed on the way
 ----------------------
@@ -218,18 +265,18 @@ What failed on the way
   multiple of the width. The trunk's M6 width is now three times the
   minimum.
 
-Results of the release 2.0 candidate
-------------------------------------
+Results of release 2.0
+----------------------
 
-The candidate is the clean build described in ``clean-build.rst``: the
-partition from commit a89cf19, the top from 75c7384 and its ECO stage from
-38dd980. ``signoff run`` gives ``SIGNOFF PASS d2d_lane`` (after ``--record``)
-and ``SIGNOFF FAIL d2d_rx``, failed on ``record`` alone (its recorded figures
-are release 1.2's) and open on the PHY hold ``tool:`` rows. ``make checks``
-passed on both levels (four-state, release latency, scan shift through every
-chain of both levels, all Gray buses at SS and FF, clocks of the partition
-and of both levels flat, floorplan metrics, flat timing in both modes at SS and
-FF). The top's ``--record`` was not run.
+Release 2.0 is the clean ``make signoff`` of commit dcafa7e
+(``clean-build.rst``). ``signoff run`` gives ``SIGNOFF PASS d2d_lane`` and, for
+the top, fails on ``record`` alone (release 1.2's recorded cell area) with the
+PHY hold ``tool:`` rows open. After ``--record`` of both levels, ``--release``
+gives the outcomes in ``clean-build.rst``. The candidate column is the earlier
+build of the partition from commit a89cf19 and the top from 75c7384 and
+38dd980, whose partition and top the clean build of commit 389bcc4 reproduced
+(``SIGNOFF PASS d2d_lane`` against the candidate's record, and the top's
+figures to the last digit shown).
 
 .. list-table::
    :header-rows: 1
@@ -237,42 +284,66 @@ FF). The top's ``--record`` was not run.
    * - figure
      - release 1.2
      - release 2.0 candidate
+     - release 2.0
    * - partition placed cells
      - 10,358
      - 9,890
+     - 9,877
    * - top placed cells
      - 16,509
      - 14,481
+     - 14,187
    * - partition repair buffers (scan class)
      - 1,318 (573)
      - 899 (76)
+     - 887 (62)
    * - top repair buffers (scan, behind partition outputs, SRAM)
      - 3,366 (601, 1,066, 447)
      - 1,340 (116, 411, 107)
+     - 1,049 (81, 162, 113)
    * - partition power: clock, registers, logic, total (mW)
      - 1.574, 2.367, 1.326, 5.267
      - 1.588, 2.366, 1.297, 5.251
+     - 1.587, 2.367, 1.295, 5.249
    * - top's own power: clock, registers, logic (mW)
      - 4.908, 4.539, 4.122
      - 4.869, 4.591, 3.495
+     - 4.868, 4.602, 3.375
    * - block power (mW)
      - 141.43
      - 140.69
-   * - partition setup at SS, hold at FF (functional, shift)
-     - +38.4, +8.5 ps
+     - 140.56
+   * - partition setup at SS; hold at FF (functional, shift)
+     - +38.4 ps; +8.5 ps
      - +37.7 ps; +13.4 and +9.6 ps
+     - +33.4 ps; +9.4 and +9.4 ps
    * - top setup at SS; PHY hold under the tool rows
      - +38.5 ps; -107.2 ps (SS), -15.9 ps (FF, shift)
      - +21.1 ps; -102.5 ps (SS), -13.3 ps (FF, shift)
+     - +42.1 ps; -103.2 ps (SS), -12.2 ps (FF, shift)
+   * - flat timing: setup at SS; hold at FF (functional, shift)
+     - +21.8 ps; +8.4 and +8.4 ps
+     - passed
+     - @FLAT@
+   * - ``core_clk`` over both levels: insertion and skew at SS, skew at FF
+     - 463.2 and 77.1 ps, 44.7 ps
+     - passed
+     - @CLOCKS@
    * - IR drop, partition and top
      - 0.354 %, 1.46 %
      - 0.476 %, 1.57 %
+     - 0.475 %, 1.61 %
 
-Both cell counts and the block's power are below release 1.2's. The power
-saving is 0.74 mW, most of it the top's combinational logic, whose hold
-buffers fell by about 2,000. The scan class of the top (116 against fewer than
-100) and the partition's own shift hold (+9.6 ps against +10 ps) miss their
-targets and stand in ``signoff/pending``. Not done yet: the top's
-``--record``, ``signoff run --release`` of both levels, the hand-off as release
-2.0, a complete clean ``make signoff`` of one commit, the outline trial on the
-release commit, and the Vt recovery of leakage.
+Both cell counts and the block's power are below release 1.2's: 481 fewer
+placed cells in each partition, 2,322 fewer in the top, and 0.87 mW less for
+the block. Most of the saving is the top's combinational logic (0.75 mW), whose
+repair buffers fell from 3,366 to 1,049. The top's scan class is 81, under the
+100 aimed for, so its pending row is gone. The partition's own hold at FF is
++9.4 ps in both modes, at one scan hop whose leaf is 43 ps later than the
+launching one, against the +10 ps kept for flat timing. A flow hold margin of
+16 ps gave +14.0 ps functional and +10.6 ps shift on a development partition,
+with 818 hold buffers at the tree stage against 572 and 5.274 mW against
+5.249 mW, above release 1.2's partition. That costs a quarter of the hold
+buffer recovery for one endpoint, so release 2.0 does not carry it, and the
+item stays in ``signoff/pending`` (``d2d_lane_hold_alone``). Not done: the Vt
+recovery of leakage, and a partition ECO stage for that endpoint.

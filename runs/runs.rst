@@ -254,3 +254,82 @@ and the fix are in the files named in the last column.
      - 0
      - databases byte for byte as the development build, GDS geometry equal
      - ``clean-build.rst``
+   * - both levels
+     - release 2.0 candidate, partition of a89cf19, top of 75c7384 with the
+       ECO stage of 38dd980: partition PASS, top FAIL on its record with the
+       tool rows open
+     - +37.7 (partition), +21.1 (top)
+     - 0
+     - +9.6 FF (partition, shift); -102.5 SS and -13.3 FF (shift) at PHY
+       pins (tool rows)
+     - 0
+     - 0
+     - 9,890 and 14,481 cells
+     - ``recovery.rst``
+   * - ``d2d_lane``
+     - ``4_cts``, leaves by falling arrival within 40 um
+     -
+     -
+     - scan class 208 buffers against 73
+     -
+     -
+     -
+     - ``recovery.rst``
+   * - ``d2d_lane``
+     - GDS, development: own registers after subtrees, scan inputs repaired
+       10 ps early; sign-off timing only
+     - +34.6
+     - 0
+     - +13.5 FF (both modes)
+     -
+     -
+     -
+     - ``recovery.rst``
+   * - ``d2d_rx``
+     - ``4_cts``, leaves entered at least 8 um from the last register
+     -
+     -
+     - scan class 36 buffers against 88
+     -
+     -
+     -
+     - ``recovery.rst``
+   * - both levels
+     - clean rebuild of 389bcc4: the candidate reproduced
+     - +37.7 (partition), +21.1 (top)
+     - 0
+     - as the candidate
+     - 0
+     - 0
+     - 9,890 and 14,481 cells
+     - ``clean-build.rst``
+   * - both levels
+     - release 2.0, clean rebuild of dcafa7e, ``make signoff``: partition
+       PASS, top FAIL on its record with the tool rows open; after
+       ``--record``: @RUNSVERDICT@
+     - +33.4 (partition), +42.1 (top)
+     - 0
+     - +9.4 FF (partition, both modes); -103.2 SS and -12.2 FF (shift) at
+       PHY pins (tool rows)
+     - 0
+     - 0
+     - 9,877 and 14,187 cells; block 93,203
+     - ``clean-build.rst``, ``recovery.rst``
+   * - ``d2d_rx``
+     - ``4_cts`` on a die 15 rows taller (``make rx-trial-tall``)
+     -
+     -
+     -
+     -
+     -
+     - 51,122 um2 die; ``core_clk`` 517.0 ps, skew 78.3 ps at SS
+     - ``recovery.rst``
+   * - ``d2d_lane``
+     - GDS, development: flow hold margin 16 ps; sign-off timing and power
+     - +34.4
+     - 0
+     - +14.0 FF (functional), +10.6 FF (shift)
+     - 0
+     -
+     - 818 hold buffers at the tree stage against 572; 5.274 mW
+     - ``recovery.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 d2d_lane,bench_cycles,23448
 d2d_lane,bench_throughput_gbytes_per_s,63.958
-d2d_lane,cell_area_um2,2176.15
+d2d_lane,cell_area_um2,2175.2
 d2d_lane,core_area_um2,3367.98
 d2d_lane,die_area_um2,3639.75
 d2d_lane,excepted_endpoints,3934
 d2d_lane,exceptions,16
-d2d_lane,hold_slack_ns,0.009565
+d2d_lane,hold_slack_ns,0.00942
 d2d_lane,max_delays_ns,1.3
 d2d_lane,period_ns,1
-d2d_lane,power_mw,5.25122
-d2d_lane,setup_slack_ns,0.037658
+d2d_lane,power_mw,5.24853
+d2d_lane,setup_slack_ns,0.033445
 d2d_lane,synth_cells,8579
 d2d_lane,timed_endpoints,15708
-d2d_lane,wire_length_um,74082.4
+d2d_lane,wire_length_um,74313.7
 d2d_lane_eco1,bench_cycles,23448
 d2d_lane_eco1,bench_throughput_gbytes_per_s,63.958
 d2d_lane_eco1,cell_area_um2,2212
@@ -31,19 +31,19 @@ d2d_lane_eco1,timed_endpoints,15702
 d2d_lane_eco1,wire_length_um,71093.7
 d2d_rx,bench_cycles,23448
 d2d_rx,bench_throughput_gbytes_per_s,63.958
-d2d_rx,cell_area_um2,2317.48
+d2d_rx,cell_area_um2,2147.46
 d2d_rx,core_area_um2,48138.6
 d2d_rx,die_area_um2,49565.5
 d2d_rx,excepted_endpoints,72
 d2d_rx,exceptions,10
-d2d_rx,hold_slack_ns,-0.103797
+d2d_rx,hold_slack_ns,-0.103209
 d2d_rx,max_delays_ns,0.8
 d2d_rx,period_ns,1
-d2d_rx,power_mw,141.071
-d2d_rx,setup_slack_ns,0.03847
+d2d_rx,power_mw,140.56
+d2d_rx,setup_slack_ns,0.042078
 d2d_rx,synth_cells,11476
 d2d_rx,timed_endpoints,13982
-d2d_rx,wire_length_um,173300
+d2d_rx,wire_length_um,171184
 d2d_rx_eco1,bench_cycles,23448
 d2d_rx_eco1,bench_throughput_gbytes_per_s,63.958
 d2d_rx_eco1,cell_area_um2,2317.48
