@@ -8,21 +8,20 @@ requests and configuration answers to the transmit bridge at its east edge. The
 chiplet has four such ports. The ports and their rules are in the interface,
 and the floorplan and clocking in the specification.
 
-The layout figures in these notes come from both levels' final layouts as
-built by the flow of commit 3dad784, the top's through its ECO stage, in the
-runs of the record *Closure of the thin margins*. Each table names the check or
-run that gives its figures.
+The layout figures in these notes come from both levels' final layouts of
+release 2.0, built by the clean ``make signoff`` of commit dcafa7e, the top's
+through its ECO stage (records *Clean rebuild and sign-off* and *Release 2.0:
+recovery of area and power*). Each table names the check or run that gives its
+figures.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.2 from a clean checkout and
-gathers them in ``build/handoff/``. Release 1.2 is release 1.0 with the
-partition changed by ECO 1 (see the README). Its top keeps release 1.0's
-database, LEF and pin orders, and its partition keeps release 1.0's LEF,
-outline and pins, so only the partition's GDS, netlist, SPEF and Liberty, the
-top's GDS and Liberty and both levels' standalone SDC differ. ``make
-handoff-1.0`` builds release 1.0's views into ``build/handoff_1.0/``.
+``make handoff`` builds every view of release 2.0 from a clean checkout and
+gathers them in ``build/handoff/``. Release 2.0 rebuilds both levels from
+synthesis on release 1.0's outlines, so the block's outline and its PHY and
+mesh stop pins are where release 1.0 put them (``make pin-order-check``).
+Every other view is new.
 
 .. list-table::
    :header-rows: 1
@@ -128,28 +127,28 @@ each clock pin with 5 % OCV.
    * - ``core_clk``
      - the top's own registers
      - 2,444
-     - 386.5 to 447.2
-     - 241.2 to 282.8
+     - 420.0 to 448.2
+     - 257.9 to 283.6
    * - ``core_clk``
      - the partitions' registers
-     - 17,280
-     - 390.0 to 463.2
-     - 237.7 to 275.6
+     - 17,304
+     - 397.3 to 477.3
+     - 244.8 to 284.9
    * - ``core_clk``
      - the SRAMs
      - 9
-     - 388.6 to 401.7
-     - 239.3 to 248.9
+     - 370.5 to 379.7
+     - 227.6 to 234.6
    * - ``core_clk``
      - every register of both levels, and its skew
-     - 19,724
-     - 386.5 to 463.2, skew 76.7
-     - 237.7 to 282.8, skew 45.0
+     - 19,748
+     - 397.3 to 477.3, skew 80.0
+     - 244.8 to 284.9, skew 40.1
    * - ``rclkN``
      - partition N's registers, and their skew
-     - 1,696
-     - 240.4 to 273.5, skew 33.0
-     - 134.4 to 150.1, skew 15.7
+     - 1,697
+     - 260.7 to 281.6, skew 20.9
+     - 142.8 to 156.8, skew 14.0
 
 These are the lines of ``make check-clocks-flat``, on both levels' final
 netlists and SPEF. Every ``rclkN`` gives the same figures. The mean
@@ -229,16 +228,16 @@ The means that the budgets count from, with their reference pins, are these.
    * - top, sign-off
      - ``core_clk``
      - the top's own 2,444
-     - ``u_config.replays[22]$_SDFF_PP0_/CLK`` at SS,
-       ``g_slice[4].u_slice.crc_part[2]$_DFF_P_/CLK`` at FF
-     - 394.8
-     - 246.0
+     - ``u_config.accepted[14]$_SDFF_PP0_/CLK`` at SS,
+       ``u_mesh_port.mesh_line[383]$_DFF_P_/CLK`` at FF
+     - 404.0
+     - 251.5
    * - top, sign-off
      - ``scan_clk``
      - the top's own 2,444
-     - the same
-     - 517.4
-     - 322.4
+     - chosen afresh at each corner
+     - 524.3
+     - 325.9
    * - top, sign-off
      - ``rclkN``
      - none, the partitions are left out
@@ -247,36 +246,36 @@ The means that the budgets count from, with their reference pins, are these.
      - 0
    * - partition
      - ``rclk``
-     - 1,696
-     - ``u_fifo.g_entry[9].word[38]$_DFF_P_/CLK`` at SS,
-       ``u_rx.input_word[25]$_DFF_P_/CLK`` at FF
-     - 236.9
-     - 132.2
+     - 1,697
+     - ``u_rx.locked$_SDFFE_PP0P_/CLK`` at SS,
+       ``u_fifo.g_entry[15].word[12]$_DFF_P_/CLK`` at FF
+     - 244.8
+     - 136.3
    * - partition
      - ``core_clk``
-     - 2,160
-     - ``u_deskew.g_entry[9].word[0]$_DFF_P_/CLK`` at SS,
-       ``u_deskew.g_entry[5].word[10]$_DFF_P_/CLK`` at FF
-     - 245.4
-     - 137.4
+     - 2,163
+     - ``u_deskew.g_entry[10].word[61]$_DFF_P_/CLK`` at SS,
+       ``u_deskew.g_entry[18].word[43]$_DFF_P_/CLK`` at FF
+     - 251.9
+     - 141.0
    * - partition
      - ``scan_clk``
-     - 3,856
+     - 3,860
      - chosen afresh at each corner
-     - 331.3
-     - 185.3
+     - 336.9
+     - 188.4
    * - flat timing
      - ``core_clk``
-     - both levels' 19,724
+     - both levels' 19,748
      - chosen in the flat session
-     - 404.7
-     - 243.8
+     - 410.6
+     - 248.3
    * - flat timing
      - ``rclkN``
-     - partition N's 1,696
+     - partition N's 1,697
      - chosen in the flat session
-     - 237.9
-     - 132.7
+     - 245.8
+     - 136.8
 
 The sign-off rows are the mean arrivals of sign-off's ``clocks`` check, with
 the reference pins that the standalone SDC files name, for the top from its
@@ -285,8 +284,8 @@ rows are the means of ``make check-clocks-flat``, each register taken midway
 between its early and late arrival as the budgets take it. Note that a timer
 that stops ``scan_clk`` at the clock gates while ``scan_en`` holds their test
 enable, as plain OpenSTA does, counts the partition's ``scan_clk`` mean from
-fewer registers (307.5 ps at SS in the standalone SDC, against sign-off's
-331.3 ps).
+fewer registers (323.7 ps at SS in the standalone SDC, against sign-off's
+336.9 ps).
 
 PHY
 ~~~
@@ -296,10 +295,10 @@ registers, and every register on ``rclkN`` lies inside the partition.
 Sign-off's port budget helper leaves hardened partitions out at the top, so
 there it finds no register on ``rclkN`` and counts the budget from the port's
 ideal edge, while the partition views' hold arcs hold the partitions' own
-``rclk`` trees. Sign-off therefore reports hold of -103.8 ps at SS on all 648
+``rclk`` trees. Sign-off therefore reports hold of -103.2 ps at SS on all 648
 PHY pins, and that item stays open under a ``tool:`` row in
 ``signoff/pending``. In the shift mode the helper counts the PHY inputs' budget
-from the top's own registers instead, and the same checks miss by 15.5 ps at
+from the top's own registers instead, and the same checks miss by 12.2 ps at
 FF, under a second ``tool:`` row. The project's flat timing of both levels counts the PHY
 budget from the partitions' own registers and stands in for it (see `What is
 not signed off`_).
@@ -318,13 +317,13 @@ settle them no later than 400 ps after that arrival. Counted from the
      - earliest change at the pins
      - latest settling at the pins
    * - SS
-     - 237.9 ps
-     - 237.9 ps
-     - 637.9 ps
+     - 245.8 ps
+     - 245.8 ps
+     - 645.8 ps
    * - FF
-     - 132.7 ps
-     - 132.7 ps
-     - 532.7 ps
+     - 136.8 ps
+     - 136.8 ps
+     - 536.8 ps
 
 The arrivals are those of the flat rows above. A PHY that launches its word on the edge that it drives out on
 ``rclkN``, with the two wires matched, brings the word to the registers about
@@ -444,12 +443,12 @@ must hold ``core_rst_n`` and every ``laneN_rst_n`` high throughout test mode.
      - clock in the functional mode
    * - 2N
      - lane N's ``rclk`` registers
-     - 1,683
-     - inverted
+     - 1,684
+     - not inverted
      - ``rclkN``
    * - 2N + 1
      - lane N's ``core_clk`` registers
-     - 2,143
+     - 2,145
      - inverted
      - ``core_clk``
    * - 16 to 19
@@ -459,11 +458,11 @@ must hold ``core_rst_n`` and every ``laneN_rst_n`` high throughout test mode.
      - ``core_clk``
 
 The lengths come from ``make check-scan-block``, which shifts through all 20
-chains of the final netlists (record *Project checks*). Release 1.2 keeps
-them: ECO 1 adds four registers to each partition (bit 1 of the overflow
-count, of its two synchronizer stages and of the count seen), which are not
-scanned. An inverted chain
-returns the complement of the bits shifted in. All chains shift on
+chains of the final netlists. ECO 1's registers are in the chains, apart from
+the overflow count's synchronizer first stages, so each partition's chains
+are one and two registers longer than release 1.0's. The order follows the
+clock tree and changes with every build. An inverted chain returns the
+complement of the bits shifted in. All chains shift on
 ``scan_clk`` at 100 MHz with ``test_mode`` and ``scan_en`` high, through
 ``scan_in[19:0]`` and ``scan_out[19:0]`` at the west edge next to ``scan_clk``,
 ``scan_en`` and ``test_mode``. Shift is timed at 100 MHz in the scan shift
@@ -513,14 +512,14 @@ workload's power, the partition from its own M5 pins.
      - worst place
    * - ``d2d_lane``
      - 1 %
-     - 0.35 %, 2.42 mV
-     - 0.35 %, 2.45 mV
-     - ``core_clk`` tree buffers
+     - 0.47 %, 3.32 mV
+     - 0.37 %, 2.58 mV
+     - the ``core_clk`` tree's root buffer
    * - ``d2d_rx``
      - 2 %
-     - 1.46 %, 10.2 mV
-     - 1.22 %, 8.6 mV
-     - SRAM 7 (VDD), the lane slices' first rows above lane 3 (VSS)
+     - 1.45 %, 10.2 mV
+     - 1.61 %, 11.3 mV
+     - SRAM 7 (VDD), a cell of the top at (170.6, 89.9) um (VSS)
 
 The power is sign-off's ``power`` check on the bench run ``workload`` at TT
 (0.7 V), from the final netlist, its extracted parasitics and the activity of
@@ -535,10 +534,10 @@ the run.
      - power
    * - functional
      - the block
-     - 141.1 mW
+     - 140.6 mW
    * - functional
-     - eight partitions at 5.22 mW each, from the partition's own run
-     - 41.8 mW
+     - eight partitions at 5.25 mW each, from the partition's own run
+     - 42.0 mW
    * - scan shift
      - the block
      - not estimated
@@ -568,28 +567,26 @@ of both levels stands in for that item.
      - hold WNS
      - worst hold endpoint
    * - func, SS
-     - +21.9 ps
-     - +32.8 ps
-     - ``g_slice[7].u_slice.word_ok``
+     - +28.1 ps
+     - +36.1 ps
+     - ``u_release.head_sample[13]``
    * - func, FF
-     - +180.5 ps
-     - +8.4 ps
-     - ``u_line_buffer.u_sram8.u_macro/wdata_in[51]``
+     - +183.0 ps
+     - +9.4 ps
+     - ``u_lane0/u_deskew.g_entry[12].word[71]`` (SI)
    * - shift, SS
-     - +276.5 ps
-     - +33.2 ps
-     - ``u_lane4/u_deskew.lane_word[51]`` (SI)
+     - +289.0 ps
+     - +36.2 ps
+     - ``u_lane0/u_rx_reset_sync.rst``
    * - shift, FF
-     - +497.1 ps
-     - +8.4 ps
-     - ``u_line_buffer.u_sram8.u_macro/wdata_in[51]``
+     - +510.7 ps
+     - +9.4 ps
+     - ``u_lane0/u_deskew.g_entry[12].word[71]`` (SI)
 
-These are the results of ``make check-flat`` (record *Closure of the thin
-margins*). Release 1.2 gives the same figures within 0.3 ps (``make
-checks-eco1``, record *ECO 1*). Its partition ends ``SIGNOFF PASS
-d2d_lane_eco1``, and its top ends ``SIGNOFF OPEN d2d_rx_eco1`` on the PHY hold
-rows alone. Beyond
-the open item, the following are outside sign-off or rest on estimates:
+These are the results of ``make check-flat`` on release 2.0. ``signoff run
+--release`` passes the partition and fails the top on the PHY hold item
+alone. Beyond the open item, the following are outside sign-off or rest on
+estimates:
 
 - SRAM timing and power rest on the kit's typical-only view, with the 10 %
   derate on timing and the 4 mW per SRAM on power.
@@ -598,5 +595,6 @@ the open item, the following are outside sign-off or rest on estimates:
   from the project's own checks.
 - No at-speed test mode is signed off, and the scan shift mode has no power
   figure.
-- The partition alone has +8.6 ps of hold at FF in the shift mode, short of the
-  +10 ps kept for what flat timing can lose, and listed in ``signoff/pending``.
+- The partition alone has +9.4 ps of hold at FF in both modes, at one scan
+  hop, short of the +10 ps kept for what flat timing can lose, and listed in
+  ``signoff/pending``. Flat timing reads the same +9.4 ps there.

@@ -38,9 +38,21 @@ same build.
    * - ``signoff run`` of the partition; of the top
      - 05:06; 05:18
    * - ``signoff run --record`` of both levels; ``make checks``
-     - @RECORD@
+     - 05:36 and 05:40; 06:07
    * - ``signoff run --release`` of both levels
-     - @RELEASE@
+     - 05:59 and 06:03
+
+``make signoff`` took 1 hour 23 minutes up to the top's sign-off. ``signoff
+run --record`` gave ``SIGNOFF PASS d2d_lane`` and ``SIGNOFF OPEN d2d_rx``,
+open on the PHY hold ``tool:`` rows alone, and its ``runs/signoff.csv`` was
+committed as 22ed9e9. The clone then moved to that commit, which changes
+records and documents only, and ``signoff run --release`` gave ``SIGNOFF PASS
+d2d_lane`` and ``SIGNOFF FAIL d2d_rx``, failed on ``slack`` alone, since a
+release run lets no item stay open. ``make checks`` passed every check: the
+four-state run, the release latency, scan shift through all 20 chains, the
+Gray buses at SS and FF, the clocks of the partition and of both levels flat,
+the floorplan metrics, and flat timing in both modes at SS and FF. A CI run of
+dcafa7e in a fresh clone with an empty home passed in 19 minutes beside it.
 
 Commit 389bcc4, release 2.0 candidate
 -------------------------------------

@@ -246,8 +246,8 @@ on the taller die comes within 1.4 ps of the 30 ps limit at SS (9.1 ps on the
 release outline), so a taller outline would need its port registers checked
 again once routed. The trial's die (51,122 um2) is over the top's
 outline goal, which binds the release only. These figures come after the tree
-on estimated wires, so they lie above the routed top's (see the results
-below).
+on estimated wires. The routed release top's insertion is lower (477.3 ps at
+SS, ``make check-clocks-flat``) and its skew about the same (80.0 ps).
 
 What failed on the way
 ----------------------
@@ -324,11 +324,11 @@ figures to the last digit shown).
    * - flat timing: setup at SS; hold at FF (functional, shift)
      - +21.8 ps; +8.4 and +8.4 ps
      - passed
-     - @FLAT@
-   * - ``core_clk`` over both levels: insertion and skew at SS, skew at FF
-     - 463.2 and 77.1 ps, 44.7 ps
-     - passed
-     - @CLOCKS@
+     - +28.1 ps; +9.4 and +9.4 ps
+   * - ``core_clk`` skew over both levels at SS and FF
+     - 77.1 and 44.7 ps
+     - within limits
+     - 80.0 and 40.1 ps (latest arrival 477.3 ps at SS)
    * - IR drop, partition and top
      - 0.354 %, 1.46 %
      - 0.476 %, 1.57 %

@@ -306,7 +306,8 @@ and the fix are in the files named in the last column.
    * - both levels
      - release 2.0, clean rebuild of dcafa7e, ``make signoff``: partition
        PASS, top FAIL on its record with the tool rows open; after
-       ``--record``: @RUNSVERDICT@
+       ``--record``: partition PASS, top OPEN on the tool rows; ``--release``:
+       partition PASS, top FAIL on ``slack`` alone
      - +33.4 (partition), +42.1 (top)
      - 0
      - +9.4 FF (partition, both modes); -103.2 SS and -12.2 FF (shift) at

@@ -11,254 +11,173 @@ dropped and replayed from the transmit bridge (go-back-N).
 
 <img src="runs/d2d_rx_final.png" width="600" alt="d2d_rx routed: eight partitions along the south edge, SRAMs above them, port registers at the north edge">
 
-**Release 2.0 is in progress and not signed off.** ECO 1 is folded into the
-source, the scan chains are stitched in the clock tree's order, the slice
-outputs hang on late leaves, the SRAMs on the trunk's taps, and the trunk is
-placed by query (`runs/recovery.rst`). A candidate build of both levels
-(partition from commit a89cf19, top from 75c7384 and 38dd980) gives
-`SIGNOFF PASS d2d_lane`, and the top fails only on its recorded figures with
-the PHY hold `tool:` rows open. It has 9,890 and 14,481 placed cells against
-release 1.2's 10,358 and 16,509, and 140.69 mW against 141.43 mW, and `make
-checks` passes on it. Open: the top's record, `--release` runs, the release
-2.0 hand-off and a clean build of one commit, the top's scan repair buffers
-(116 against fewer than 100) and the partition's shift hold at FF (+9.6 ps
-against +10 ps). The sections below describe releases 1.0 and 1.2.
+**Release 2.0 is not signed off.** Its build is commit dcafa7e. The partition
+passes sign-off (`SIGNOFF PASS d2d_lane`). The top passes every sign-off check
+but hold at the PHY pins, where the sign-off command's port budget helper
+cannot serve this design. That item stays open under `tool:` rows in
+`signoff/pending`, and the project's flat timing of both levels, which stands
+in for it, passes in both modes at SS and FF. The figures below come from the
+clean `make signoff` of commit dcafa7e (`runs/clean-build.rst`), its `signoff
+run --record` of both levels and `make checks` on that build, unless a row
+names another run.
 
-**Releases 1.0 and 1.2 are not signed off.** In release 1.0 the partition passes
-sign-off (`SIGNOFF PASS d2d_lane`). The top is routed to GDS and finished by a
-scripted ECO stage on its routed database, and every sign-off check passes but
-one: hold at the PHY pins, where the sign-off command's port budget helper
-cannot serve this design, stays open under `tool:` rows in `signoff/pending`.
-The project's own flat timing of both levels, which stands in for that item,
-passes in both modes at SS and FF. Release 1.2 (below) changes the partition
-by a functional ECO. Its partition passes sign-off (`SIGNOFF PASS
-d2d_lane_eco1`), and its top ends `SIGNOFF OPEN d2d_rx_eco1` on the same PHY
-hold rows alone.
+## Release 2.0
 
-The layout figures below come from the build of commit 3dad784, whose flow
-rebuilt both levels from synthesis (`runs/closure.rst`): the partition with
-its crossing exceptions bound to their clocks and 14 ps of hold margin, and
-the top with its clock trunk, its supply pair above the partition row and the
-ECO stage. The bench, mutant and coverage figures come from `signoff run` on
-the RTL of commit 65c60a1, which is the frozen RTL, in the same build. The
-four unit testbenches, on the same RTL, pass at commit dc781fd and fail on
-each of their 13 mutants.
+Release 2.0 rebuilds both levels from synthesis with ECO 1 folded into the
+source, on release 1.0's outlines and pin orders, to take back the area and
+power that release 1.2's layout had left behind (`runs/recovery.rst`).
 
-## Release 1.0
+- ECO 1's patch is part of `rtl/`, `tb/`, `constraints/` and `tests/`. Its
+  crossing testbench is the unit test `tests/test_unit_overflow_crossing.py`,
+  which fails on release 1.0's RTL (11 overflows lost with the lane clock 300
+  ppm fast). ECO 1's registers are scanned now, apart from the count's
+  synchronizer first stages.
+- Both levels stitch their scan chains after the clock tree and before hold
+  repair, in the order of the tree's leaves (`flow/scripts/scan_stitch.tcl`),
+  with the chain counts, ports and balanced lengths of release 1.0. A tree
+  cell's own registers follow its subtrees, and each leaf is entered at least
+  8 um from the last register, since a shorter hop into another leaf has the
+  OCV of both leaf branches against it. The top's scan repair buffers fell
+  from 601 to 81.
+- The 79 registers that drive each partition's `lane_word`, `lane_word_ok`
+  and `lane_head_seq` hang one buffer below their leaf, and each SRAM's clock
+  on the trunk's tap above its leaf. The buffers between partition outputs and
+  the slice registers fell from 1,066 to 162, and those on SRAM inputs from
+  447 to 113.
+- The top's clock trunk (`flow/d2d_rx/clock_trunk.tcl`) finds its lines, taps
+  and roots from the partition pins, the register columns, the SRAM halos and
+  the core area by query, and holds no coordinate. `make rx-trial-tall` runs
+  the top through the tree on a die 15 rows taller, where every clock target
+  holds (`runs/recovery.rst`).
+- The partition's flow repairs its scan inputs' hold against a budget 10 ps
+  earlier than the shift constraints, since the routed partition read about
+  4 ps less there than the flow.
 
-Release 1.0 is commit df51cac. In a checkout of that commit, `make handoff`
-builds everything of it that chip integration takes into `build/handoff/`
-(`make handoff-1.0` does the same at commit 0989108), with a manifest of each file and the
-commit that built it, and `doc/integration.rst` says what the chiplet must
-provide and may assume. `make signoff` from a clean checkout of df51cac took
-1 hour 33 minutes and rebuilt both levels byte for byte as recorded, with
-every figure below unchanged (`runs/clean-build.rst`). `signoff run
---release` gives `SIGNOFF PASS d2d_lane` and `SIGNOFF FAIL d2d_rx`, since the
-top's PHY hold stays open under the `tool:` rows above. **Release 1.0 is not
-signed off**, and flat timing of both levels stands in for that item. Later
-commits change records and documents only, none of which the build reads.
+The block's placed cells fell from 99,373 to 93,203 and its power from 141.43
+to 140.56 mW. Open: the top's PHY hold (`tool:` rows), and the partition's own
+hold at FF, +9.4 ps against the +10 ps kept for what flat timing can lose, at
+one scan hop (`d2d_lane_hold_alone`). `signoff run --release` gives
+`SIGNOFF PASS d2d_lane` and `SIGNOFF FAIL d2d_rx` on the PHY hold item alone.
 
-## Release 1.2: ECO 1
+In a checkout of commit dcafa7e or later, `make handoff` builds release 2.0
+into `build/handoff/` with its manifest, and `make signoff` rebuilds and signs
+off both levels. `doc/integration.rst` says what the chiplet must provide and
+may assume.
 
-Release 1.2 is commit 0989108, release 1.0 with one functional ECO on the
-partition. Its build inputs are those of commit 8695c26, and it adds the
-records. Later commits change records and documents only, none of which the
-build reads. Release 1.1 (commit 458b973) was
-the first cut of the same ECO, and builds from its commit.
+## Earlier releases
 
-In release 1.0 each lane's FIFO overflows crossed to `core_clk` through a toggle
-synchronizer, which loses a pair of events when two overflows fall between two
-core edges or a change is captured one edge late. A lane that runs ahead in
-RUN can overflow on every lane cycle, so its overflow count (`LANE_STATUS`
-bits 23:20) and the `lane_overflow` pulses that the release controller acts on
-could read low. ECO 1 carries overflows as a 2-bit Gray count, whose width the
-specification derives in its section "Event crossings", and the status counter
-adds up to two overflows a cycle. The marker and lane CRC error crossings keep
-their toggles, and every run of the testbench asserts the three-cycle spacing
-that they need.
+Releases 1.0 and 1.2 build from their own commits. The ECO stage, its
+configurations and `make eco1` left the main line with the fold, because they
+patch release 1.0's routed partition, which the folded source no longer
+builds. Their locked limits stay in `signoff/`, because the lock holds them.
+Both releases end `SIGNOFF PASS` on the partition and open on the same PHY
+hold `tool:` rows at the top, so neither is signed off. Their `signoff run`
+at today's commit fails the lock item, since the locked testbench is now the
+folded one.
 
-- The change is the patch `eco/eco1.patch` to the RTL, testbench, unit tests
-  and constraints, which `make eco1-source` applies to a copy in
-  `build/eco1/src`. Nothing under `rtl/`, `tb/` or `constraints/` changed, and
-  the RTL stays equal to the locked release 1.0 files.
-- `make eco1` synthesizes the patched RTL as the partition was synthesized,
-  finds the registers whose fan-in changed by comparing both synthesized
-  netlists by function (`eco/eco_cones.py`), and copies their cones into the
-  routed partition of release 1.0 (`eco/lane_eco.tcl`). Gates left without a
-  load are swept, only new cells are placed, and only the nets whose pins
-  changed, with those of the cells beside the new ones, are routed again. The
-  partition keeps its outline, pins and LEF, so the top keeps its database and
-  only its GDS and Liberty views change.
-- What changed against release 1.1: the stage also copies the cones of the 16
-  lane CRC registers (`u_rx.stage_word_crc`) whose parity trees the patched
-  synthesis built otherwise than release 1.0's. Release 1.1 kept release
-  1.0's trees there, and sign-off's equivalence check could not decide 7 of
-  them against the patched synthesis. The rule that picks these registers is
-  derived from both netlists and gives exactly those 16. The stage now adds
-  368 cells and sweeps 315, with goals derived again from that size, and the
-  parity proof that stood in for the check is gone.
-- In a checkout of commit 0989108, `make handoff` builds release 1.2 into
-  `build/handoff/`, and `make signoff` rebuilds and signs off releases 1.0
-  and 1.2. The paths of this section are those of that commit.
-- The record of the ECO is `runs/eco1.rst`, and the review of the change is
-  rows E1 to E12 of `doc/design_review.rst`.
-
-`signoff run` gives `SIGNOFF PASS d2d_lane_eco1` and `SIGNOFF OPEN
-d2d_rx_eco1`, open on the PHY hold `tool:` rows alone. `signoff run --release`
-passes the partition and fails the top on that item alone, so **release 1.2
-is not signed off**, for the same reason as release 1.0.
-
-The figures of release 1.2 come from the build of commit 8695c26 through its
-ECO stages, `signoff run --record` of both ECO configurations and `make
-checks-eco1` on that build (`runs/eco1.rst`). `make signoff` from a clean
-checkout rebuilt release 1.0 and ECO 1 as that build, with GDS geometry
-equal and every recorded figure reproduced, in 3 hours (`runs/clean-build.rst`).
-A figure that release 1.2 shares with release 1.0 is in the table further down.
-
-| target | limit | release 1.2 | from |
+| release | commit | build | records |
 |---|---|---|---|
-| every overflow counted, lanes 300 ppm fast and slow, a change in the capture window taken one edge late | no loss | passes; release 1.0 loses 11 and 14 | `eco/tests/test_overflow_crossing.py` |
-| sustained overflows at a double edge, per-lane counts against the reference | exact | passes, seeds 1 to 12; release 1.0 reads 6 for 8 | bench run `overflow` (extra bench) |
-| marker and lane CRC error events | >= 3 `rclk` cycles apart | asserted in every run, 1024 apart | every bench run |
-| equivalence with the resynthesized patched RTL | proved | 3,860 of 3,860 registers (release 1.1: 7 undecided) | `d2d_lane_eco1` equiv |
-| ECO cells added, removed, moved, resized; nets routed again | <= 457, <= 323, 0, 0; <= 4,570 (from the ECO's size) | 377, 323, 0, 0; 1,667 | goals of `d2d_lane_eco1` |
-| top database, LEF, pins and pin order | unchanged | frozen 8 of 8; LEF and pin orders equal | `d2d_rx_eco1` frozen, `make eco1-rx-views`, `make pin-order-check` |
-| setup at SS | >= 0 | partition +38.4 ps; top +38.5 ps; flat +21.8 ps | sign-off, `make checks-eco1` |
-| hold at SS and FF | >= 0 | partition +8.5 ps (FF); top PHY pins -107.2 ps (functional, SS) and -15.9 ps (shift, FF) under the `tool:` rows; flat +33.2 ps (functional, SS), +8.4 ps (FF, both modes), +33.2 ps (shift, SS) | sign-off, `make checks-eco1` |
-| Gray buses, all 24 | skew <= 200 ps, delay < 800 ps | worst skew 55.6 ps (overflow count), worst delay 161.5 ps (SS) | `make checks-eco1` |
-| `core_clk` skew, all levels; port registers | <= 100 ps; within 30 ps | 77.1 ps SS, 44.7 ps FF; -21.2 to +0.6 ps SS, -6.7 to +11.6 ps FF | `make checks-eco1` |
-| scan shift through every chain | all 20 chains | 20 of 20, lengths as release 1.0 | `make checks-eco1` |
-| no control output unknown after reset | four-state run | passes on the patched RTL | `make checks-eco1` |
-| DRC, LVS, IR drop, power | as release 1.0 | pass; partition 0.354 %, 5.267 mW; top 1.46 %, 141.43 mW | sign-off of both ECO configurations |
-| mutants, coverage | as release 1.0 | partition 29 of 30 and 19 of 20, 100 % and 99.0 %; top 27 of 30 and 19 of 20, 98.7 % and 97.4 % | `d2d_lane_eco1`, `d2d_rx_eco1` |
+| 1.0 | df51cac | `make handoff` or `make signoff` in a checkout of df51cac (1 hour 33 minutes clean) | `runs/closure.rst`, `runs/clean-build.rst` |
+| 1.2, ECO 1 on release 1.0's layout | 0989108 (build inputs of 8695c26) | `make handoff` in a checkout of 0989108 builds 1.2, `make handoff-1.0` there builds 1.0, `make signoff` rebuilds and signs off both (3 hours clean) | `runs/eco1.rst`, `runs/clean-build.rst` |
 
-## ECO 1 in the source
+ECO 1 carries the lane's FIFO overflows to the core clock as a 2-bit Gray
+count, where release 1.0's toggle synchronizer could lose a pair of events
+between two core edges. The change and its proof are in `runs/eco1.rst` and
+rows E1 to E12 of `doc/design_review.rst`.
 
-After release 1.2, ECO 1 is folded into the source: `eco/eco1.patch` is
-applied to `rtl/`, `tb/`, `constraints/` and `tests/`, and its crossing
-testbench is now the unit test `tests/test_unit_overflow_crossing.py`. That
-test fails on release 1.0's RTL (11 overflows lost with the lane clock 300 ppm
-fast), which is the reason for the RTL change. The locked testbench is the
-folded one, and it passes at both levels (12 runs and the extra overflow run,
-63.958 GB/s).
+## RTL
 
-The ECO stage, its configurations and `make eco1` have left the main line.
-They patch and rebuild release 1.0's routed partition, which the next full
-build no longer makes, and keeping them would mean building release 1.0 from
-sources in the history beside the folded RTL. Releases 1.0 and 1.2 therefore
-build from their own commits, as the sections above say. Their `signoff run`
-compares the testbench with today's locked one, so the lock item fails there,
-while every other item stands as recorded. The locked limits of the ECO
-configurations stay in `signoff/`, because the lock holds them.
-
-## RTL freeze
-
-The RTL is frozen at commit 65c60a1. Nothing under `rtl/` has changed since,
-and the routing and sign-off runs of both levels called for no RTL change.
-Releases 1.1 and 1.2 change the partition's RTL only through the ECO's patch,
-whose reason is the lost overflows above.
+The RTL was frozen at commit 65c60a1. ECO 1's patch is its only change since,
+and its reason is the crossing test above. The testbench is locked with ECO 1
+folded in, and its twelve runs and the overflow run pass at both levels
+(63.958 GB/s).
 
 ## Targets and results
 
-| target | limit | measured | from |
+| target | limit | release 2.0 | from |
 |---|---|---|---|
-| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +38.8 ps; top +38.5 ps; flat +21.9 ps | sign-off of each level, `make check-flat` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +8.6 ps (shift, FF), +12.5 ps (functional, FF); top apart from the PHY pins +8.4 ps (FF); PHY pins -103.8 ps (functional, SS) and -15.5 ps (shift, FF) at the top (see open items); flat +32.8 ps (functional, SS), +8.4 ps (functional, FF), +33.2 ps (shift, SS), +8.4 ps (shift, FF) | sign-off, `make check-flat` |
+| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +33.4 ps; top +42.1 ps; flat +28.1 ps | sign-off of each level, `make check-flat` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +9.4 ps (FF, both modes; see open items); top apart from the PHY pins +18.0 ps (SS), +0.7 ps (FF); PHY pins -103.2 ps (functional, SS) and -12.2 ps (shift, FF) under the `tool:` rows; flat +36.1 ps (functional, SS), +9.4 ps (functional, FF), +36.2 ps (shift, SS), +9.4 ps (shift, FF) | sign-off, `make check-flat` |
 | release to the mesh stop port | <= 10 cycles | 7 cycles on each of 1,175 lines | `make check-release-latency` (RTL, credits never short) |
 | throughput, sustained workload | >= 63.85 GB/s | 63.958 GB/s | bench run `workload` |
 | lanes skewed across the deskew range, 300 ppm apart | no loss, no duplicate, every corrupted line replayed | passes | bench runs `skew`, `corrupt` |
+| every overflow counted, lanes 300 ppm fast and slow | no loss | passes; release 1.0's RTL loses 11 and 14 | `tests/test_unit_overflow_crossing.py`, bench run `overflow` |
 | deskew depth | 16 to 24, nearest 20,000 cells | 24 | `runs/lane-first-synthesis.rst` |
-| partition cells | 20,000 planned, 40,000 ceiling | 8,602 synthesized, 10,304 placed | sign-off `size`, `make check-floorplan-metrics` |
-| top's own cells | 15,000 planned, 30,000 ceiling | 11,476 synthesized, 16,509 placed and routed | same |
-| block cells | about 175,000 placed | 98,941 placed | `make check-floorplan-metrics` |
+| partition cells | 20,000 planned, 40,000 ceiling | 8,579 synthesized, 9,877 placed (release 1.2: 10,358) | sign-off `size` |
+| top's own cells | 15,000 planned, 30,000 ceiling | 11,476 synthesized, 14,187 placed (release 1.2: 16,509) | sign-off `size` |
+| block cells | about 175,000 placed | 93,203 placed | `make check-floorplan-metrics` |
+| block power, workload at TT | below release 1.2's 141.43 mW | 140.56 mW | sign-off `power` |
 | outline | goal: 3,700 um2 partition, 50,200 um2 top | 3,639.75 and 49,565.5 um2 | sign-off `goals` |
-| partition starting utilization | 58 % | 58.2 % (66.2 % routed) | `make lane-check-floorplan`, metrics |
+| partition starting utilization | 58 % | 58 % set in the flow; 65.2 % after the tree, 65.3 % routed | `make lane-check-floorplan`, metrics |
 | channels between partitions | <= 12 um | 4.43 um | `make check-floorplan-metrics` |
-| SLVT share | <= 35 % | partition 9.5 %, top 5.2 % | `make check-floorplan-metrics` |
-| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 386.5 to 463.2 ps, skew 76.7 ps at SS; 237.7 to 282.8 ps, skew 45.0 ps at FF | `make check-clocks-flat` |
-| mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | -21.1 to +0.7 ps at SS, -6.6 to +11.7 ps at FF | `make check-clocks-flat` |
-| `rclk` insertion and skew | <= 350 ps, <= 80 ps | 240.4 to 273.5 ps, skew 33.0 ps at SS | `make check-clocks-flat` |
-| Gray pointer buses, all 16 | skew <= 200 ps, delay < 800 ps | worst bus 34.7 ps skew, 161.6 ps delay (SS) | `make check-gray` on the routed partition |
-| static IR drop | 1 % partition, 2 % top | partition 0.35 %; top VDD 1.46 %, VSS 1.22 % (1.02 % and 1.09 % with the bumps moved half a pitch north) | sign-off `ir`, `make rx-ir-trial` |
+| SLVT share | <= 35 % | partition 9.9 %, top 6.0 %, block 9.3 % | `make check-floorplan-metrics` |
+| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 397.3 to 477.3 ps, skew 80.0 ps at SS; 244.8 to 284.9 ps, skew 40.1 ps at FF | `make check-clocks-flat` |
+| mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | mesh stop -17.5 to +5.9 ps, transmit bridge -10.3 to +5.0 ps at SS; -5.2 to +13.6 and -1.2 to +12.6 ps at FF | `make check-clocks-flat` |
+| `rclk` insertion and skew | <= 350 ps, <= 80 ps | 260.7 to 281.6 ps, skew 20.9 ps at SS; 142.8 to 156.8 ps, skew 14.0 ps at FF | `make check-clocks-flat` |
+| Gray pointer buses, all 24 | skew <= 200 ps, delay < 800 ps | worst skew 41.8 ps, worst delay 178.2 ps (read pointer, SS) | `make check-gray` on the routed partition |
+| static IR drop | 1 % partition, 2 % top | partition 0.475 %; top 1.61 % | sign-off `ir` |
 | DRC, LVS | no class beyond a stock block's | both levels pass | sign-off `drc`, `lvs` |
-| scan shift through every chain | all 20 chains | 20 of 20 | `make check-scan-block` |
+| scan shift through every chain | all 20 chains | 20 of 20 (1,684, 2,145 and 610 registers) | `make check-scan-block` |
+| top's scan repair buffers | < 100 (release 1.2: 601) | 81 | `scripts/repair_buffers.tcl` |
 | no control output unknown after reset | four-state run | passes | `make check-four-state` |
 | mutants | 85 % of 30, 70 % of 20 in control | top 27 of 30 and 19 of 20; partition 29 of 30 and 19 of 20; every survivor fails a unit testbench | sign-off `mutants`, `make unit-test` |
-| coverage | 90 % of lines and branches | top 98.7 % and 97.3 %; partition 100 % and 99 % | sign-off `coverage` |
+| coverage | 90 % of lines and branches | top 98.7 % and 97.4 %; partition 100 % and 99.0 % | sign-off `coverage` |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, the interface and the review table, with the findings of
-  the design review, a second review of the plan (S1 to S5) and model checking
-  (P1, P2) in `doc/design_review.rst`.
+  the design review, a second review of the plan (S1 to S5), model checking
+  (P1, P2), ECO 1 (E1 to E12) and release 2.0's changes (T1 to T4) in
+  `doc/design_review.rst`.
 - Both Murphi models pass under `make model` (`doc/protocol_model.rst`).
 - The Python reference model with 36 passing tests (`tests/test_model.py`).
-- Four unit testbenches (`tb/unit/`, `tests/test_unit_*.py`) for what the
+- Five unit testbenches (`tb/unit/`, `tests/test_unit_*.py`) for what the
   top's runs cannot reach: the lane status counters and the 16-bit latency
   timer run into saturation, the SRAM wrapper with inputs valid only around
-  the rising edge, the clock gate against its latch, and the partition's
-  reports during each reset, by the rule of the interface's section "Resets".
-  Each fails on its mutants (13 in all), among them every mutant that
-  survives sign-off's mutant run at either level.
-- The RTL of both levels at full size, frozen, and the testbench: twelve runs
-  pass at both levels, with mutants and coverage above their bars.
-- The partition: routed, finished and signed off in both modes
-  (`runs/lane-signoff.rst`, rebuilt in `runs/closure.rst`).
-- The top: routed to M7 with its M8 and M9 grid, finished by the ECO stage
-  (`make rx-eco`, `flow/d2d_rx/eco.tcl`), GDS written, and a whole sign-off
-  run in both modes (`runs/closure.rst`). DRC, LVS, equivalence, crossings,
-  routing, IR drop, electrical, power, clocks, bench, coverage, mutants and
-  gate-level simulation pass.
-- The top's clock distribution (`flow/d2d_rx/clock_trunk.tcl`): `core_clk`
-  and `scan_clk` reach the partition pins and eight column taps of the top
-  over placed H-trees, so both levels' clock delay is mostly cell delay and
-  tracks from SS to FF. The skew over both levels fell from 83.6 to 76.7 ps at
-  SS and from 79.2 to 45.0 ps at FF, the port registers lie within 30 ps of
-  the block's mean arrival at both corners, the mesh stop's input window is
-  met by the flow's own repair, and the top's repair buffers fell from 7,455
-  to 3,366.
-- The project's own checks for what sign-off does not measure, run on the
-  routed levels (`runs/checks.rst`, `runs/closure.rst`), each seen to fail on
-  a bad input (`make checks-bad`). Flat timing of both levels passes in both
-  modes at SS and FF, the shift mode now with every scan input timed.
-- The hand-off (`make handoff`): views of both levels, standalone SDC checked
-  against the project's constraints, pin orders in `doc/pins/` with their
-  check, and a manifest; the integration notes in `doc/integration.rst`.
-- `make signoff` from a clean checkout of release 1.2 (commit 8695c26, moved
-  to 0989108 before its sign-off step), of release 1.1's commit 458b973, of
-  release 1.0's commit df51cac, and earlier of 0538749 and 7c8ceb4, rebuilt
-  both levels byte for byte and reproduced every recorded figure
-  (`runs/clean-build.rst`).
+  the rising edge, the clock gate against its latch, the partition's reports
+  during each reset, by the rule of the interface's section "Resets", and the
+  overflow count's crossing with the lanes 300 ppm apart. Each fails on its
+  mutants, among them every mutant that survives sign-off's mutant run at
+  either level.
+- The RTL of both levels at full size with ECO 1 folded in, and the locked
+  testbench: twelve runs and the overflow run pass at both levels, with
+  mutants and coverage above their bars.
+- Release 2.0: both levels rebuilt from synthesis by a clean `make signoff` of
+  one commit, the partition signed off in both modes, the top passing every
+  sign-off check but the PHY hold item, the project's own checks passing
+  (`make checks`, each seen to fail on a bad input under `make checks-bad`),
+  the hand-off with its manifest, and the records of `--record` and
+  `--release` (`runs/clean-build.rst`, `runs/recovery.rst`).
+- The scan chains in the order of the clock tree at both levels, with the
+  top's scan repair buffers at 81 (release 1.2: 601).
+- The top's clock trunk found by query, with the outline trial on a taller die.
+- Placed cells of both levels and the block's power below release 1.2's.
+- Releases 1.0 and 1.2, each rebuilt byte for byte by a clean `make signoff`
+  of its commit (`runs/clean-build.rst`).
 - Each level's flow and views are redone only when the content of their inputs
   changes, so a checkout laid anew over a kept `build/` rebuilds nothing.
 
-- ECO 1: the patch, the crossing testbench that fails on release 1.0
-  and passes on the patch (in CI), the overflow run and the spacing assertion,
-  the review rows E1 to E12, the ECO stage in `make`, both ECO configurations
-  with a whole `signoff run` and their records, and the hand-off of 1.2
-  (`runs/eco1.rst`). In release 1.2 the partition passes sign-off, its
-  equivalence with the resynthesized patched RTL included.
-
 Open, with a row in `signoff/pending`:
 
-- Hold at the top's PHY pins: -103.8 ps at SS on all 648 PHY pins in the
-  functional mode, and -15.5 ps at FF on 580 of them in the shift mode (signoff
-  1.6d, 2026-12-22). Sign-off's port budget helper leaves hardened blocks out,
-  so at the top it counts the PHY budget from the port's ideal edge in the
-  functional mode and from the top's own registers in the shift mode, while
-  the registers that take the PHY word sit inside the partitions. This is a
-  fault of the sign-off command for this design, not of the layout. Flat
-  timing of both levels, which counts the budget from the partitions' own
-  registers, stands in and passes in both modes at SS and FF.
-- The top's PHY hold rows stand for release 1.2 as for release 1.0:
-  -107.2 ps at SS in the functional mode and -15.9 ps at FF in the shift mode with the partition views of release 1.2.
-- The partition alone has +8.6 ps of hold at FF in the shift mode, against the
-  +10 ps kept for what flat timing can lose. Its four worst scan inputs came
-  out of routing 5.4 ps worse than the repair at the tree left them, and a
-  larger hold margin stopped the tree stage on its buffer limit
-  (`runs/closure.rst`).
+- Hold at the top's PHY pins: -103.2 ps at SS on all 648 PHY pins in the
+  functional mode, and -12.2 ps at FF on 401 of them in the shift mode (signoff
+  1.6d, 2026-12-24, as on 2026-12-22 and 2026-12-23). Sign-off's port budget
+  helper leaves hardened blocks out, so at the top it counts the PHY budget
+  from the port's ideal edge in the functional mode and from the top's own
+  registers in the shift mode, while the registers that take the PHY word sit
+  inside the partitions. This is a fault of the sign-off command for this
+  design, not of the layout. Flat timing of both levels, which counts the
+  budget from the partitions' own registers, stands in and passes in both
+  modes at SS and FF.
+- The partition alone has +9.4 ps of hold at FF in both modes, against the
+  +10 ps kept for what flat timing can lose, at one scan hop into a leaf 43 ps
+  later than its launch. Three attempts are in the row
+  (`d2d_lane_hold_alone`). A flow hold margin of 16 ps closed it on a
+  development partition, but with 246 more hold buffers a partition, so
+  release 2.0 does not carry it. A hold buffer on that endpoint in a
+  partition ECO stage is the next step.
 
 Weaknesses:
 
@@ -266,52 +185,39 @@ Weaknesses:
   plan's 20,000 per partition, and no logic was added (the specification's
   section "Sizes").
 - Sign-off's mutant run counts the top's testbench alone, so it still reports
-  the survivors that the testbench cannot reach within its 40 s: three that
+  the survivors that the testbench cannot reach within its 40 s: mutants that
   need the latency timer to saturate (65,535 cycles), an SRAM write clock
   inverted (the interface rules out the read that would show it), a clock
   gate's test enable inverted on a register read only when it is defined, and
   the reset value of `lane_overflow`, seen only while the lane is in reset.
   Each of these faults fails a unit testbench (`make unit-test`), outside
   sign-off's count.
-- In release 1.0 the deskew overflow count crosses to the core clock through
-  a toggle synchronizer, so two overflows on consecutive lane cycles can count
-  as none. ECO 1 mends it. The crossing testbench's failures on release
-  1.0 come from its capture model alone: without it, the phase slip at 300 ppm
-  did not put a double edge into a burst at seed 1.
-- The four registers that ECO 1 adds to each partition are not scanned, so
-  the chains keep release 1.0's lengths and order, and about 62 stuck-at
-  faults a partition are left to functional test (`runs/eco1.rst`).
-- The router ends ECO 1's stage with 65 markers, 24 more than it finds on
-  release 1.0's database routed again. Three rounds of routing their 17 nets
-  again gave the same markers back. Sign-off's routing check, LVS and DRC
-  find nothing there, and the DEF shows no short, but the 7 end-of-line and
-  cut spacing markers follow LEF rules that the deck does not have
-  (`runs/eco1.rst`).
-- The overflow run of ECO 1 expects 8 overflows a burst, where the flush was
-  measured to free space after 9 or 10, so a slow lane keeps one word of
-  margin.
-- The bench's twelve runs took 17.4 to 22.4 s of simulation at each level in
-  the clean sign-off runs, but 33 to 45 s in earlier runs that shared a
-  loaded machine, against their 40 s guide.
-- The mesh stop's port registers reach 21.1 ps before the block's mean arrival
+- The top's functional hold at the partitions' `rclk`-chain scan inputs is
+  +0.7 ps at FF in sign-off, whose helper counts that budget from the port's
+  ideal edge as it does the PHY's. Flat timing counts it from the partitions'
+  registers.
+- The overflow run expects 8 overflows a burst, where the flush was measured
+  to free space after 9 or 10, so a slow lane keeps one word of margin.
+- The mesh stop's port registers come 17.5 ps before the block's mean arrival
   at SS, of the 30 ps kept for them, since the flow balances the top at SS on
-  estimated wires.
+  estimated wires. On the trial's taller die the earliest came within 1.4 ps
+  of the limit after the tree.
 - In the shift mode, flat timing leaves out the D checks of scan flops whose
   scan enable is held at 1, proved from the flops' next state in the Liberty;
   sign-off still times those checks at the top.
 - The clock trunk's nets carry their driving buffers' names until the ECO
-  stage renames them, so the top's `base` netlist and SPEF, before the ECO
-  stage, leave those nets without parasitics in a separate OpenSTA session.
-  Only the ECO stage's files are handed off and timed.
+  stage renames them. The flat views of an earlier stage rename them in their
+  own session, and only the ECO stage's files are handed off and timed.
 - The ECO stage is a script that `make` applies to whatever routed top the
   flow builds: it sizes the drivers of the slew misses that it finds and
   changes the hold buffers on the ports that its configuration names (none
-  now). On the current top it found nothing to repair.
+  now). On the release top it found nothing to repair.
 - SRAM timing and power rest on the kit's typical-only view and the 4 mW per
   SRAM of the specification, so those figures are estimates. Sign-off's power
   check adds the 4 mW to the power that the kit's view gives for each SRAM
   rather than replacing it, so the top's power and drop figures are likely
   high.
+- No Vt recovery of leakage was tried in release 2.0.
 
 ## Building and testing
 
@@ -338,7 +244,8 @@ through the clock tree with the floorplan and scan check on its database, and
 | `make rx-synth`, `rx-place`, ... | the top flow into `build/d2d_rx/` |
 | `make rx-eco` | the ECO stage on the routed top, as the flow variant `eco`, whose results are the top's final layout; redone when its inputs' content changes |
 | `make rx-ir-trial` | sign-off's `ir` check on a copy of the power configuration with the bump array moved half a pitch north |
-| `make rx-trial-tall` | the top on an outline `RX_TRIAL_ROWS` rows taller (15 by default) through the clock tree, as the flow variant `tall`, which the release does not build |
+| `make rx-trial-tall` | the top on an outline `RX_TRIAL_ROWS` rows taller (15 by default) through the clock tree, as the flow variant `tall`, which the release does not build, with its clocks reported flat |
+| `make rx-trial-clocks` | clock insertion and skew of a top's tree stage (`RX_TRIAL_ODB`, by default the release outline's), flat with the routed partition |
 | `scripts/repair_buffers.tcl` | the repair buffers of a routed level by what they feed (`REPAIR_ODB=... openroad -no_init -exit scripts/repair_buffers.tcl`) |
 | `make picture PICTURE_ODB=... PICTURE_PNG=...` | a layout picture, cells coloured by unit |
 
@@ -355,7 +262,6 @@ off. Rumur runs the protocol models.
 
 - [doc/specification.rst](doc/specification.rst): the specification, with floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, formats, rules, registers and collisions
-- [doc/integration.rst](doc/integration.rst): integration notes for the chiplet
 - [doc/pins/](doc/pins/): PHY and mesh stop pin orders, generated from the routed layouts
 - [doc/protocol_model.rst](doc/protocol_model.rst): the Murphi models and what they found
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers them
