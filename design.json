@@ -162,6 +162,7 @@
   "flow": {
     "config": "flow/d2d_rx/config.mk",
     "sdc": [
+      "constraints/speed_16g.sdc",
       "constraints/d2d_rx.func.sdc"
     ]
   },

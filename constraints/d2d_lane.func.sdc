@@ -1,6 +1,6 @@
 # CLOCKS
-create_clock -name rclk -period 999.7 [get_ports rclk]
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name rclk -period $::lane_period [get_ports rclk]
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -72,17 +72,17 @@ proc first_stage_inputs {clock pattern} {
   return $pins
 }
 
-# The Gray write pointer crosses into its two-flop synchronizer within the specification's 800 ps.
+# The Gray write pointer crosses into its two-flop synchronizer within the specification's bound of 0.8 of the core period.
 # Its bit-to-bit skew is measured on the routed layout. Each pointer exception names its launching clock,
 # because the flow also times these registers on scan_clk, where the path is an ordinary one and needs
 # hold repair.
 set write_pointer_sync [first_stage_inputs core_clk {u_fifo.u_write_pointer_sync.first_stage*/D}]
-set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk] -to $write_pointer_sync
+set_max_delay $::crossing_bound -ignore_clock_latency -from [get_clocks rclk] -to $write_pointer_sync
 set_false_path -hold -from [get_clocks rclk] -to $write_pointer_sync
 
 # The Gray read pointer crosses back to the lane clock under the same bound.
 set read_pointer_sync [first_stage_inputs rclk {u_fifo.u_read_pointer_sync.first_stage*/D}]
-set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
+set_max_delay $::crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
 
 # Lock state, the toggles of the event synchronizers and the Gray overflow count enter their first
@@ -91,11 +91,11 @@ set event_sync [concat \
   [first_stage_inputs core_clk {u_locked_sync.first_stage*/D}] \
   [first_stage_inputs core_clk {u_*_sync.u_toggle_sync.first_stage*/D}] \
   [first_stage_inputs core_clk {u_overflow_sync.u_count_sync.first_stage*/D}]]
-set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk] -to $event_sync
+set_max_delay $::crossing_bound -ignore_clock_latency -from [get_clocks rclk] -to $event_sync
 set_false_path -hold -from [get_clocks rclk] -to $event_sync
 
 # FIFO entries are read at least two core edges after the write pointer that covers them has left its
 # register, so the data path only needs the same bound as the pointer.
 set fifo_entries [get_cells {u_fifo.g_entry*.word*}]
-set_max_delay 800 -ignore_clock_latency -from $fifo_entries -to [get_clocks core_clk]
+set_max_delay $::crossing_bound -ignore_clock_latency -from $fifo_entries -to [get_clocks core_clk]
 set_false_path -hold -from $fifo_entries -to [get_clocks core_clk]

@@ -1,3 +1,5 @@
+# The flow closes at the 18 Gb/s grade, and the 16 Gb/s grade is signed off on the same layout.
+source constraints/speed_18g.sdc
 source constraints/d2d_rx.func.sdc
 
 # FLOW ONLY

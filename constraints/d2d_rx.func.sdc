@@ -1,7 +1,7 @@
 # CLOCKS
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 foreach lane {0 1 2 3 4 5 6 7} {
-    create_clock -name rclk$lane -period 999.7 [get_ports rclk$lane]
+    create_clock -name rclk$lane -period $::lane_period [get_ports rclk$lane]
 }
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -75,5 +75,5 @@ foreach chain {1 3 5 7 9 11 13 15 16 17 18 19} {
 # Both resets are asserted asynchronously and released through reset synchronizers on every clock,
 # so their paths get a bound for the assertion and no hold check
 set resets [get_ports {core_rst_n lane*_rst_n}]
-set_max_delay 800 -ignore_clock_latency -from $resets
+set_max_delay $::crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

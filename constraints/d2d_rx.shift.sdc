@@ -42,5 +42,5 @@ set_output_delay {*}$shift_clock -min 0 $outputs
 # Both resets are asserted asynchronously and released through reset synchronizers,
 # so their paths get a bound for the assertion and no hold check
 set resets [get_ports {core_rst_n lane*_rst_n}]
-set_max_delay 800 -ignore_clock_latency -from $resets
+set_max_delay $::crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

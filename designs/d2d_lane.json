@@ -90,6 +90,7 @@
   "flow": {
     "config": "flow/d2d_lane/config.mk",
     "sdc": [
+      "constraints/speed_16g.sdc",
       "constraints/d2d_lane.func.sdc"
     ]
   },

@@ -19,7 +19,7 @@ LANE_ORFS = cd $(LANE_ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)
   $(LANE_ORFS_ARGS)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract lane-views
-.PHONY: lane-pin-order lane-check-floorplan lane-early lane-run
+.PHONY: lane-pin-order lane-check-floorplan lane-early lane-run lane-path-classes
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -41,7 +41,7 @@ lane-route:
 
 # The stages to GDS, when the content of the flow's inputs has changed
 LANE_FLOW_INPUTS = $(sort $(wildcard $(LANE_ROOT)/rtl/*.sv) $(wildcard $(LANE_ROOT)/flow/d2d_lane/*)) \
-  $(LANE_ROOT)/constraints/d2d_lane.func.sdc $(LANE_ROOT)/constraints/d2d_lane.flow.sdc \
+  $(addprefix $(LANE_ROOT)/constraints/,speed_18g.sdc d2d_lane.func.sdc d2d_lane.flow.sdc) \
   $(addprefix $(LANE_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_rules.tcl post_cts.tcl)
 
 lane-final:
@@ -73,7 +73,7 @@ LANE_VIEW = $(LANE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/scripts/write_views.tc
   VIEW_SDC=constraints/d2d_lane.flow.sdc VIEW_OUT=$(LANE_VIEWS)
 
 LANE_VIEW_INPUTS = $(LANE_VIEW_ODB) $(wildcard $(basename $(LANE_VIEW_ODB)).spef $(basename $(LANE_VIEW_ODB)).gds) \
-  $(LANE_ROOT)/flow/scripts/write_views.tcl $(LANE_ROOT)/constraints/d2d_lane.func.sdc $(LANE_ROOT)/constraints/d2d_lane.flow.sdc
+  $(LANE_ROOT)/flow/scripts/write_views.tcl $(addprefix $(LANE_ROOT)/constraints/,speed_18g.sdc d2d_lane.func.sdc d2d_lane.flow.sdc)
 
 lane-abstract:
 	$(call by_content,$(LANE_WORK)/views.sha1,$(LANE_VIEW_INPUTS),$(LANE_VIEWS)/d2d_lane_fast.lib,$(MAKE) lane-views)
@@ -110,3 +110,10 @@ lane-early:
 # A script of one's own in the flow's environment, e.g. make lane-run LANE_SCRIPT=build/d2d_lane/report.tcl
 lane-run:
 	$(LANE_ORFS) run RUN_SCRIPT=$(abspath $(LANE_SCRIPT))
+
+# Worst functional setup at SS by class of paths, e.g. make lane-path-classes CLASS_SPEED=16g
+CLASS_SPEED ?= 18g
+LANE_CLASS_ODB ?= $(LANE_RESULTS)/3_place.odb
+lane-path-classes:
+	$(LANE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/scripts/path_classes.tcl CLASS_LEVEL=d2d_lane CLASS_SPEED=$(CLASS_SPEED) \
+	  CLASS_ODB=$(abspath $(LANE_CLASS_ODB)) CLASS_REPORT=$(abspath $(LANE_WORK))/path_classes_$(CLASS_SPEED).csv

@@ -23,7 +23,7 @@ RX_ORFS = cd $(RX_ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Mak
   DONT_USE_CELLS='$(RX_PLATFORM_DONT_USE) DFFHQx4_ASAP7*' \
   $(RX_ORFS_ARGS)
 
-.PHONY: rx-synth rx-floorplan rx-place rx-cts rx-route rx-final
+.PHONY: rx-synth rx-floorplan rx-place rx-cts rx-route rx-final rx-path-classes
 
 rx-synth:
 	$(RX_ORFS) synth
@@ -43,7 +43,7 @@ rx-route:
 # The stages to GDS, when the content of the flow's inputs or of the partition's views has changed
 RX_FLOW_INPUTS = $(sort $(wildcard $(RX_ROOT)/rtl/*.sv)) \
   $(filter-out %/eco.tcl %/power_sources.tcl,$(sort $(wildcard $(RX_ROOT)/flow/d2d_rx/*))) \
-  $(RX_ROOT)/constraints/d2d_rx.func.sdc $(RX_ROOT)/constraints/d2d_rx.flow.sdc \
+  $(addprefix $(RX_ROOT)/constraints/,speed_18g.sdc d2d_rx.func.sdc d2d_rx.flow.sdc) \
   $(addprefix $(RX_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_rules.tcl post_cts.tcl) \
   $(addprefix $(LANE_VIEWS)/,d2d_lane.lef d2d_lane_slow.lib d2d_lane_fast.lib) $(LANE_RESULTS)/6_final.gds
 
@@ -86,7 +86,7 @@ RX_VIEW = $(RX_ORFS) run RUN_SCRIPT=$(RX_ROOT)/flow/scripts/write_views.tcl \
   VIEW_SDC=constraints/d2d_rx.views.sdc VIEW_OUT=$(RX_VIEWS)
 
 RX_VIEW_INPUTS = $(addprefix $(RX_ECO_RESULTS)/,6_final.odb 6_final.spef) $(RX_ROOT)/flow/scripts/write_views.tcl \
-  $(addprefix $(RX_ROOT)/constraints/,d2d_rx.views.sdc d2d_rx.flow.sdc d2d_rx.func.sdc) \
+  $(addprefix $(RX_ROOT)/constraints/,d2d_rx.views.sdc d2d_rx.flow.sdc d2d_rx.func.sdc speed_18g.sdc) \
   $(addprefix $(LANE_VIEWS)/,d2d_lane_slow.lib d2d_lane_typical.lib d2d_lane_fast.lib)
 
 # Each Liberty view carries a note in its library group's comment, which write_timing_model leaves empty.
@@ -176,3 +176,9 @@ rx-ir-trial:
 	  RX_BUMP_SHIFT_Y=$(RX_BUMP_TRIAL_SHIFT) RX_SUPPLY=0.7 openroad -exit -no_init flow/d2d_rx/power_sources.tcl
 	sed -e 's|signoff/d2d_rx.power.toml|$(RX_IR_TRIAL)/power_sources.toml|' $(RX_ROOT)/signoff/d2d_rx.toml > $(RX_IR_TRIAL)/d2d_rx.toml
 	cd $(RX_ROOT) && signoff run $(RX_IR_TRIAL)/d2d_rx.toml --only ir --out $(RX_IR_TRIAL)/signoff
+
+# Worst functional setup at SS by class of paths, e.g. make rx-path-classes CLASS_SPEED=16g
+RX_CLASS_ODB ?= $(RX_RESULTS)/3_place.odb
+rx-path-classes:
+	$(RX_ORFS) run RUN_SCRIPT=$(RX_ROOT)/scripts/path_classes.tcl CLASS_LEVEL=d2d_rx CLASS_SPEED=$(CLASS_SPEED) \
+	  CLASS_ODB=$(abspath $(RX_CLASS_ODB)) CLASS_REPORT=$(abspath $(RX_WORK))/path_classes_$(CLASS_SPEED).csv

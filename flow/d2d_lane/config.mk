@@ -13,7 +13,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/d2d_lane.flow.sdc
 
 # The flow's constraints only source the functional file, where the flow looks for no period.
-export ABC_CLOCK_PERIOD_IN_PS = 999.7
+export ABC_CLOCK_PERIOD_IN_PS = 888.5
 
 # Mapping for delay needs the plain adder cells and the fast flavours. The first flavour gives the
 # flops and the clock tree.

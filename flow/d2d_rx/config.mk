@@ -27,7 +27,7 @@ LANE_RTL = d2d_lane.sv d2d_lane_rx.sv d2d_lane_fifo.sv d2d_lane_deskew.sv d2d_la
 export VERILOG_FILES ?= $(filter-out $(addprefix $(PROJECT_ROOT)/rtl/,$(LANE_RTL)),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/d2d_rx.flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
 export CORNER = WC
 
 # The plain adder cells map for delay, and the first flavour gives the flops and the clock buffers.
