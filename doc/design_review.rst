@@ -14,7 +14,8 @@ Its rows are E1 to E12. The clock and scan changes of release 2.0 (chains
 stitched in the tree's order, late leaves for the slice outputs, SRAM clocks
 on the trunk's taps, and the trunk placed by query) were reviewed the same way
 against the requirements, the specification and the change. Its rows are T1
-to T4.
+to T4. The register on ``stat_clear`` for the 18 Gb/s grade was reviewed the
+same way in its first version. Its row is G1.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +378,26 @@ to T4.
      - The buffer climbs from the leaf to a net of the trunk's taps and
        stops the flow otherwise.
      - the clock tree stage's log, sign-off ``slack`` at the SRAM pins
+   * - G1
+     - The first version registered the clear inside the status unit, while
+       the configuration block still raised ``stat_clear`` in the cycle after
+       the access. The counters then cleared one cycle later than the
+       interface states. A lane has counted six sequence mismatches, and a
+       write to its LANE_STATUS register is followed on the next line by a
+       read. The read answers 32'h00060000 where the interface asks for 0,
+       and an event in the cycle after the write's access is cleared instead
+       of counted. The top's testbench passed, since it reads a lane's
+       counters only well after a clear. The status unit's own testbench
+       failed.
+     - medium
+     - The register sits at the partition's edge in front of the unchanged
+       status unit, and the configuration block raises ``stat_clear`` with
+       the access, from the accept and the captured request. The counters
+       clear at the same edge as before the register (interface, section
+       "Status clear timing").
+     - ``make unit-test`` (LANE_STATUS accesses through the configuration
+       block into eight partitions, and the status unit's cases). With the
+       configuration block's earlier timing, 872 of 6,726 answers differ.
 
 The reviews also worked through the release loop, the D - 4 skew budget,
 back-to-back accepts, the ordering of SRAM reads and writes, the 320, 520 and

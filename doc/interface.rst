@@ -459,9 +459,11 @@ Partition reports during a reset
   after it rises, the partition registers reports of a lane that is down and
   empty: ``lane_up``, ``lane_count``, ``lane_head_seq``, ``lane_overflow`` and
   ``lane_word_ok`` are 0. At the same edges ``lane_status`` is 0 during a core
-  reset and holds its value during a lane reset. ``lane_word`` is undefined.
-  After a core reset alone a locked lane reports ``lane_up`` again without a
-  new marker, because lock is kept.
+  reset and holds its value during a lane reset, unless ``stat_clear`` clears
+  it. ``lane_word`` is undefined. After a core reset alone a locked lane
+  reports ``lane_up`` again without a new marker, because lock is kept. The
+  partition takes ``stat_clear`` from edge 6 after ``core_rst_n`` rises, and
+  a clear taken at edge 6 acts at edge 7 (see `Status clear timing`_).
 
 Collisions
 ----------
@@ -555,9 +557,16 @@ Deskew and lane status
 
    * - case
      - outcome
-   * - ``stat_clear`` in a cycle in which the partition counts an event
+   * - event in the cycle in which ``stat_clear`` is high
+     - The event is counted and then cleared in the next cycle with the
+       rest. A latency measurement that completes in that cycle is cleared
+       too.
+   * - event in the cycle after ``stat_clear``
      - The counters clear and then count the event. A latency measurement
        that completes in that cycle is kept, and one in progress goes on.
+   * - ``stat_clear`` in two consecutive cycles
+     - The counters clear in each of the two cycles that follow, and only
+       the events of the second of them remain.
    * - marker event in the cycle in which the first DATA word after the
        previous marker is released
      - The measurement completes and a new one starts.
@@ -655,7 +664,7 @@ release ports are registered inside it at both ends.
      - in
      - 1
      - ``core_clk``
-     - clear the status counters
+     - clear the status counters in the next cycle
    * - ``lane_up``
      - out
      - 1
@@ -710,3 +719,20 @@ registers ``rel_*`` at edge 1, pops its head and registers ``lane_word`` and
 ``lane_word_ok`` at edge 2, and its reports at edge 3 show the pop. The
 controller's decision at edge 4 is the first to see it, so three strobes can be
 in flight. ``lane_word`` is undefined in a cycle after a strobe-free edge 1.
+
+Status clear timing
+~~~~~~~~~~~~~~~~~~~
+
+The partition registers ``stat_clear`` once at its edge before it reaches the
+counters. Take ``stat_clear`` to be high in cycle C, so that the partition
+registers it at the edge that ends C. The counters then clear in cycle C + 1:
+
+- The edge that ends C + 1 loads each event counter with the events of
+  C + 1 alone.
+- The same edge sets the latency field to 0, unless a measurement completes
+  in C + 1, which is then kept. A measurement in progress goes on.
+- Events of cycle C are counted at its end and cleared with the rest.
+
+The top raises ``stat_clear`` of lane N in the access cycle of a write to
+LANE_STATUSN. The counters therefore clear in the cycle after the access, as
+`Configuration accesses`_ states.

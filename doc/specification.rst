@@ -78,6 +78,15 @@ side in its northern half.
   of one side leaves no false event on the other.
 - The status counters (interface, "Lane status") and the registers of the
   release ports sit on the ``core_clk`` side at the north edge.
+- ``stat_clear`` passes through one register at the north edge before it
+  fans out to the 32 counter bits. Its port budget leaves 500 ps outside the
+  partition, and the rest of the 18 Gb/s grade's 888.8 ps cycle is too short
+  for that fan-out. The counters therefore act on the pin at the second core
+  edge after it (interface, "Status clear timing").
+- The configuration block raises ``stat_clear`` with the access of a write to
+  LANE_STATUS rather than one cycle after it. The counters clear at the same
+  edge as they did without the register, so the LANE_STATUS timing at the
+  top is unchanged.
 
 The diagnostics follow *Jefferson Lab VXS L1 Trigger Protocol*. Our lane CRC
 over each marker interval takes the place of its CRC over each SYNC period
@@ -674,6 +683,11 @@ inside the block.
      - one cycle each way
      - At most 230 um at an estimated 0.7 ps/um for a repeated wire is
        160 ps.
+   * - ``stat_clear`` to the status counters
+     - one cycle to the pin, one inside
+     - A register of the configuration block drives the pin within the
+       port's 500 ps, and the partition's register next to the pin gives the
+       fan-out to the 32 counter bits a cycle of its own.
    * - CRC parts to the combined check
      - about 650 ps of 920
      - The parts travel up to 230 um (160 ps) and are xored, compared and
@@ -779,13 +793,19 @@ Verification
   asserts the three-cycle spacing of each lane's markers at the PHY inputs.
 - Sign-off runs the testbench on the RTL and the netlists, with mutants from the
   first landing whose testbench passes and coverage from RTL freeze on.
-- Unit testbenches (``tb/unit/``) run under Icarus in CI and cover what the
-  top's runs cannot reach. Each must fail on the mutants that the top's runs
-  leave alive in its unit.
+- Unit testbenches (``tb/unit/`` and ``tests/cases/``) run under Icarus in CI
+  and cover what the top's runs cannot reach. Each must fail on the mutants
+  that the top's runs leave alive in its unit.
 
   * The lane status counters run every counter and the latency timer into
     saturation (65,535 cycles, far beyond the testbench's runs) against their
     own reference.
+  * LANE_STATUS accesses pass from the configuration block through eight
+    lane partitions, with lines back to back, and every answer is checked
+    against the interface's timing of a write's clear and a read's sample.
+    The top's runs read the counters only well after a clear. The bench fails
+    with the clear raised after the access or with the partition's register
+    left out.
   * The SRAM wrapper is driven with inputs that are valid only in a short
     window around the rising edge, so that a port sampling at any other time
     fails.

@@ -182,12 +182,14 @@ module d2d_config (
   end
 
   // LANE STATUS CLEAR
+  // Each partition registers its clear once more before its counters, so the clear is raised with the
+  // access rather than after it.
   always_ff @(posedge clk) begin
     if (rst) begin
       stat_clear <= '0;
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
-        stat_clear[lane] <= write_access & (request_address == 4'(lane));
+        stat_clear[lane] <= config_accept & captured_write & (captured_address == 4'(lane));
       end
     end
   end
@@ -210,9 +212,9 @@ module d2d_config (
   end
 
   // RESPONSES
-  // A lane clears its counters one edge after stat_clear. LANE_STATUS is therefore sampled one
-  // cycle after the access, so a read right after a clearing write sees the clear. Every response
-  // takes the same two stages to stay in order.
+  // A lane clears its counters two edges after stat_clear, one edge after the access. LANE_STATUS
+  // is therefore sampled one cycle after the access, so a read right after a clearing write sees the
+  // clear. Every response takes the same two stages to stay in order.
   logic        response_valid;
   logic [3:0]  response_address;
   logic [31:0] response_data;

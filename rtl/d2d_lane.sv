@@ -219,12 +219,25 @@ module d2d_lane #(
     .first_event    (first_event)
   );
 
+  // STATUS CLEAR
+  // The clear is registered at the partition's edge before it fans out to every counter, because its
+  // budget from the top leaves too little of the 18 Gb/s cycle for that fan-out. The top raises it one
+  // cycle earlier to keep the counters' timing at the configuration interface.
+  logic clear_request;
+
+  always_ff @(posedge core_clk_root) begin
+    if (status_reset)
+      clear_request <= 1'b0;
+    else
+      clear_request <= stat_clear;
+  end
+
   // STATUS
   d2d_lane_status u_status (
     .clk             (core_clk_root),
     .rst             (status_reset),
     .abandon         (read_reset | flush),
-    .stat_clear      (stat_clear),
+    .stat_clear      (clear_request),
     .crc_error_event (crc_error_event),
     .overflow_events (overflow_events),
     .mismatch_event  (mismatch_event),

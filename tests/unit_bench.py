@@ -6,6 +6,7 @@ ROOT = Path(__file__).resolve().parents[1]
 RTL = ROOT / "rtl"
 UNIT = ROOT / "tb" / "unit"
 MODELS = ROOT / "tb" / "models"
+CASES = ROOT / "tests" / "cases"
 
 
 def tool(name):
