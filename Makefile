@@ -27,17 +27,17 @@ endef
 # FLOW TARGETS
 -include flow/*.mk
 
-.PHONY: all release handoff-views ci unit-test lane-check-floorplan-bad ci-lane-function ci-rx-function ci-lane-layout ci-rx-early test model model-test signoff handoff clean
+.PHONY: all release handoff-views ci unit-test lane-check-floorplan-bad ci-lane-function ci-rx-function ci-lane-function-18g ci-rx-function-18g ci-lane-layout ci-rx-early test model model-test signoff handoff clean
 
 all: handoff
 
 # CI
-# Function checks of both levels, the partition flow through placement with its floorplan check and
-# early sign-off, and the top's early sign-off on its synthesized netlist.
+# Function checks of both levels at both speed grades, the partition flow through placement with its
+# floorplan check and early sign-off, and the top's early sign-off on its synthesized netlist.
 ci:
 	$(MAKE) model-test
 	$(MAKE) unit-test
-	$(MAKE) -j 3 ci-lane-function ci-rx-function ci-lane-layout
+	$(MAKE) -j 5 ci-lane-function ci-rx-function ci-lane-function-18g ci-rx-function-18g ci-lane-layout
 	$(MAKE) ci-rx-early
 
 ci-lane-function:
@@ -45,6 +45,14 @@ ci-lane-function:
 
 ci-rx-function:
 	$(SIGNOFF) run signoff/d2d_rx.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_rx
+
+# The 18 Gb/s grade runs the same testbench at its own periods. Mutants and coverage do not depend on the
+# period, so the 16 Gb/s runs above serve both grades.
+ci-lane-function-18g:
+	$(SIGNOFF) run signoff/d2d_lane_18g.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lane_18g
+
+ci-rx-function-18g:
+	$(SIGNOFF) run signoff/d2d_rx_18g.toml --only lock,design,bench --out $(BUILD)/signoff/ci_rx_18g
 
 # From an empty build the flow's own chain stops at the floorplan's constraints, so the stages are
 # called one by one. The flow runs through the clock tree, after which the scan chains are stitched.
@@ -112,15 +120,18 @@ handoff-views:
 	  --rx-work $(RX_WORK) $(if $(filter 1,$(HANDOFF_COMMIT_UNKNOWN)),--commit-unknown)
 
 # STANDALONE SDC
-# Each level's constraints of each mode, read on its routed database (the ECO stage's for the top) as sign-off
-# reads them and written into the hand-off without project paths or the sign-off helper, then checked against
-# the project's own constraints at SS and FF (flow/scripts/handoff_sdc.py). Redone when their inputs change.
+# Each level's constraints of each mode at each speed grade (LEVEL.MODE.GRADE.sdc), read on its routed database (the
+# ECO stage's for the top) after the grade's speed file, as sign-off reads them, and written into the hand-off without
+# project paths or the sign-off helper, then checked against the project's own constraints at SS and FF
+# (flow/scripts/handoff_sdc.py). Every grade that has a speed file is handed off. Redone when their inputs change.
+HANDOFF_GRADES = $(patsubst constraints/speed_%.sdc,%,$(sort $(wildcard constraints/speed_*.sdc)))
+HANDOFF_SPEED_SDC = $(foreach grade,$(HANDOFF_GRADES),constraints/speed_$(grade).sdc)
 HANDOFF_SDC_SCRIPTS = $(addprefix flow/scripts/,handoff_sdc.py handoff_sdc.tcl handoff_sdc_check.tcl) /opt/signoff/sdc.tcl
 LANE_SDC_INPUTS = $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.spef 6_final.v) \
-  constraints/d2d_lane.func.sdc constraints/d2d_lane.shift.sdc $(HANDOFF_SDC_SCRIPTS)
+  constraints/d2d_lane.func.sdc constraints/d2d_lane.shift.sdc $(HANDOFF_SPEED_SDC) $(HANDOFF_SDC_SCRIPTS)
 RX_SDC_INPUTS = $(addprefix $(RX_ECO_RESULTS)/,6_final.odb 6_final.spef 6_final.v) \
   $(addprefix $(LANE_VIEWS)/,d2d_lane.lef d2d_lane_slow.lib d2d_lane_typical.lib d2d_lane_fast.lib) \
-  constraints/d2d_rx.func.sdc constraints/d2d_rx.shift.sdc $(HANDOFF_SDC_SCRIPTS)
+  constraints/d2d_rx.func.sdc constraints/d2d_rx.shift.sdc $(HANDOFF_SPEED_SDC) $(HANDOFF_SDC_SCRIPTS)
 HANDOFF_SDC_JOBS ?= 6
 
 .PHONY: handoff-sdc lane-handoff-sdc rx-handoff-sdc
@@ -129,13 +140,14 @@ handoff-sdc: lane-handoff-sdc rx-handoff-sdc
 lane-handoff-sdc:
 	$(call by_content,$(LANE_WORK)/handoff_sdc.sha1,$(LANE_SDC_INPUTS),$(HANDOFF)/d2d_lane/d2d_lane.sdc_check.txt,\
 	  $(PYTHON) flow/scripts/handoff_sdc.py --level d2d_lane --odb $(LANE_RESULTS)/6_final.odb --spef $(LANE_RESULTS)/6_final.spef \
-	  --netlist $(LANE_RESULTS)/6_final.v --out $(HANDOFF)/d2d_lane --work $(LANE_WORK)/handoff_sdc --jobs $(HANDOFF_SDC_JOBS))
+	  --netlist $(LANE_RESULTS)/6_final.v --grades $(HANDOFF_GRADES) --out $(HANDOFF)/d2d_lane --work $(LANE_WORK)/handoff_sdc \
+	  --jobs $(HANDOFF_SDC_JOBS))
 
 rx-handoff-sdc:
 	$(call by_content,$(RX_WORK)/handoff_sdc.sha1,$(RX_SDC_INPUTS),$(HANDOFF)/d2d_rx/d2d_rx.sdc_check.txt,\
 	  $(PYTHON) flow/scripts/handoff_sdc.py --level d2d_rx --odb $(RX_ECO_RESULTS)/6_final.odb --spef $(RX_ECO_RESULTS)/6_final.spef \
-	  --netlist $(RX_ECO_RESULTS)/6_final.v --lane-views $(LANE_VIEWS) --out $(HANDOFF)/d2d_rx --work $(RX_WORK)/handoff_sdc \
-	  --jobs $(HANDOFF_SDC_JOBS))
+	  --netlist $(RX_ECO_RESULTS)/6_final.v --lane-views $(LANE_VIEWS) --grades $(HANDOFF_GRADES) --out $(HANDOFF)/d2d_rx \
+	  --work $(RX_WORK)/handoff_sdc --jobs $(HANDOFF_SDC_JOBS))
 
 # PIN ORDERS
 # Committed under doc/pins, from the routed databases: each PHY's 81 pins on the top's south edge under its
@@ -183,9 +195,15 @@ pin-order-check-bad:
 	  $(MAKE) --no-print-directory pin-order-check PIN_ORDER_DIR=$(PIN_ORDER_BAD)/pins PIN_ORDER_CHECK=$(PIN_ORDER_BAD)/regenerated)
 	grep 'phy3_word,17,' $(PIN_ORDER_BAD)/result.log
 
+# Each level is signed off at both speed grades on the one layout, the two grades side by side.
+SIGNOFF_CONFIGS = d2d_lane d2d_lane_18g d2d_rx d2d_rx_18g
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml
+
 signoff: handoff
-	$(SIGNOFF) run signoff/d2d_lane.toml
-	$(SIGNOFF) run signoff/d2d_rx.toml
+	$(MAKE) -j 2 signoff-d2d_lane signoff-d2d_lane_18g
+	$(MAKE) -j 2 signoff-d2d_rx signoff-d2d_rx_18g
 	$(MAKE) checks
 
 clean:

@@ -1,11 +1,12 @@
 # PROJECT CHECKS
-# Targets that signoff does not measure. Each database defaults to the latest stage that exists, and any
-# of them can be named on the command line, e.g. make check-gray CHECK_LANE_ODB=build/.../4_cts.odb.
+# Targets that signoff does not measure. Each database defaults to the latest stage that exists in the levels'
+# work folders (LANE_WORK, RX_WORK), and any of them can be named on the command line, e.g. make check-gray
+# CHECK_LANE_ODB=build/.../4_cts.odb. Reports go to BUILD's checks folder.
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CHECKS_OUT = $(CHECKS_ROOT)/build/checks
-CHECK_LANE_RESULTS = $(CHECKS_ROOT)/build/d2d_lane/results/asap7/d2d_lane/base
-CHECK_RX_RESULTS = $(CHECKS_ROOT)/build/d2d_rx/results/asap7/d2d_rx/base
-CHECK_RX_ECO = $(CHECKS_ROOT)/build/d2d_rx/results/asap7/d2d_rx/eco
+CHECKS_OUT = $(abspath $(BUILD))/checks
+CHECK_LANE_RESULTS = $(LANE_RESULTS)
+CHECK_RX_RESULTS = $(RX_RESULTS)
+CHECK_RX_ECO = $(RX_ECO_RESULTS)
 CHECK_STAGES = 6_final 5_3_fillcell 5_2_route 5_1_grt 4_cts 3_place
 
 latest_odb = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(1)/$(stage).odb)) $(1)/6_final.odb)
@@ -14,20 +15,35 @@ final_spef = $(if $(findstring 6_final.odb,$(1)),$(wildcard $(dir $(1))6_final.s
 CHECK_LANE_ODB = $(call latest_odb,$(CHECK_LANE_RESULTS))
 # The top's final layout is the ECO stage's once it exists.
 CHECK_RX_ODB = $(firstword $(wildcard $(CHECK_RX_ECO)/6_final.odb) $(call latest_odb,$(CHECK_RX_RESULTS)))
-FLAT_TOP = FLAT_TOP_NETLIST=$(dir $(CHECK_RX_ODB))6_final.v FLAT_TOP_SPEF=$(dir $(CHECK_RX_ODB))6_final.spef
+FLAT_FINAL = FLAT_TOP_NETLIST=$(dir $(CHECK_RX_ODB))6_final.v FLAT_TOP_SPEF=$(dir $(CHECK_RX_ODB))6_final.spef \
+  FLAT_LANE_NETLIST=$(dir $(CHECK_LANE_ODB))6_final.v FLAT_LANE_SPEF=$(dir $(CHECK_LANE_ODB))6_final.spef
 CHECK_LANE_SPEF = $(call final_spef,$(CHECK_LANE_ODB))
 CHECK_CORNERS = ss ff
 CHECK_OPENROAD = openroad -no_init -exit -threads 3
 CHECK_STA = sta -no_init -exit -threads 3
 
+# SPEED GRADES
+# The checks that depend on the period run at each grade of CHECK_GRADES, with the grade's speed file
+# (constraints/speed_GRADE.sdc) read first. Each of them has a target per grade as well, e.g. make check-flat-18g,
+# and make check-flat CHECK_GRADES=18g runs that grade alone. The others run once.
+CHECK_GRADES = 16g 18g
+graded = $(foreach grade,$(CHECK_GRADES),$(1)-$(grade))
+GRADED_CHECKS = check-gray check-flat check-flat-estimated check-gray-bad check-flat-bad check-flat-shift-bad
+
+# An empty list would leave the graded checks nothing to run, and they would pass.
+check-grades:
+	@test -n "$(strip $(CHECK_GRADES))" || { echo "CHECK FAIL: CHECK_GRADES names no speed grade"; exit 1; }
+
 .PHONY: checks checks-bad check-four-state check-four-state-bad check-release-latency check-release-latency-bad check-scan check-scan-block check-scan-bad
-.PHONY: check-gray check-gray-bad check-clocks check-clocks-flat check-clocks-bad
+.PHONY: check-gray check-gray-bad check-clocks check-clocks-flat check-clocks-bad check-grades check-grade-bad
 .PHONY: check-floorplan-metrics check-floorplan-metrics-bad check-flat check-flat-estimated check-flat-bad check-flat-shift-bad
+.PHONY: gray-bad-database flat-estimated-views flat-bad-views flat-shift-bad-constraints
+.PHONY: $(foreach check,$(GRADED_CHECKS),$(call graded,$(check)))
 
 checks: check-four-state check-release-latency check-scan check-scan-block check-gray check-clocks check-clocks-flat check-floorplan-metrics check-flat
 
 checks-bad: check-four-state-bad check-release-latency-bad check-scan-bad check-gray-bad check-clocks-bad check-floorplan-metrics-bad check-flat-bad \
-  check-flat-shift-bad
+  check-flat-shift-bad check-grade-bad
 
 # BAD INPUTS
 # Each check is seen to fail on a bad input: the target passes only when the check fails with the
@@ -41,7 +57,7 @@ endef
 
 # FOUR-STATE SIMULATION
 check-four-state:
-	cd $(CHECKS_ROOT) && scripts/four_state.sh
+	cd $(CHECKS_ROOT) && FOUR_STATE_OUT=$(CHECKS_OUT)/four_state scripts/four_state.sh
 
 # The expected tag loses its reset, so txb_tag stays unknown after the reset.
 FOUR_STATE_BAD = $(CHECKS_OUT)/four_state_bad
@@ -55,7 +71,7 @@ check-four-state-bad:
 
 # RELEASE TO MESH PORT
 check-release-latency:
-	cd $(CHECKS_ROOT) && scripts/release_latency.sh
+	cd $(CHECKS_ROOT) && RELEASE_LATENCY_OUT=$(CHECKS_OUT)/release_latency scripts/release_latency.sh
 
 # A mesh stop that grants two credits holds lines in the buffer, so they reach the port late.
 RELEASE_LATENCY_BAD = $(CHECKS_OUT)/release_latency_bad
@@ -83,19 +99,28 @@ check-scan-bad:
 	  SCAN_SHIFT_OUT=$(SCAN_BAD) scripts/scan_shift.sh $(SCAN_BAD)/d2d_lane.odb)
 
 # GRAY POINTER BUSES
-check-gray:
-	cd $(CHECKS_ROOT) && status=0 && for corner in $(CHECK_CORNERS); do \
-	  GRAY_ODB=$(CHECK_LANE_ODB) GRAY_SPEF=$(CHECK_LANE_SPEF) GRAY_CORNER=$$corner \
-	  $(CHECK_OPENROAD) scripts/gray_skew.tcl || status=1; done; exit $$status
+# Delay under the grade's crossing bound and skew within 200 ps, one report a grade and corner, e.g. gray_18g_ss.rpt.
+check-gray: check-grades $(call graded,check-gray)
 
-# Eight delay cells in front of one first stage.
+$(call graded,check-gray): check-gray-%:
+	mkdir -p $(CHECKS_OUT)
+	cd $(CHECKS_ROOT) && status=0 && for corner in $(CHECK_CORNERS); do rm -f $(CHECKS_OUT)/gray_$*_$$corner.rpt; \
+	  GRAY_ODB=$(CHECK_LANE_ODB) GRAY_SPEF=$(CHECK_LANE_SPEF) GRAY_CORNER=$$corner GRAY_SPEED_SDC=constraints/speed_$*.sdc \
+	  $(CHECK_OPENROAD) scripts/gray_skew.tcl >$(CHECKS_OUT)/gray_$*_$$corner.rpt 2>&1 || status=1; \
+	  cat $(CHECKS_OUT)/gray_$*_$$corner.rpt; done; exit $$status
+
+# Eight delay cells in front of one first stage, refused at each grade.
 GRAY_BAD = $(CHECKS_OUT)/gray_bad
-check-gray-bad:
+check-gray-bad: check-grades $(call graded,check-gray-bad)
+
+gray-bad-database:
 	mkdir -p $(GRAY_BAD)
 	cd $(CHECKS_ROOT) && GOOD_ODB=$(CHECK_LANE_ODB) BAD_ODB=$(GRAY_BAD)/d2d_lane.odb \
 	  $(CHECK_OPENROAD) tests/cases/checks/gray_slow_bit.tcl
-	$(call expect_failure,$(GRAY_BAD)/result.log,GRAY FAIL: write_pointer skew,cd $(CHECKS_ROOT) && \
-	  GRAY_ODB=$(GRAY_BAD)/d2d_lane.odb $(CHECK_OPENROAD) scripts/gray_skew.tcl)
+
+$(call graded,check-gray-bad): check-gray-bad-%: gray-bad-database
+	$(call expect_failure,$(GRAY_BAD)/result_$*.log,GRAY FAIL: write_pointer skew .* at grade $*,cd $(CHECKS_ROOT) && \
+	  GRAY_ODB=$(GRAY_BAD)/d2d_lane.odb GRAY_SPEED_SDC=constraints/speed_$*.sdc $(CHECK_OPENROAD) scripts/gray_skew.tcl)
 
 # CLOCK INSERTION AND SKEW
 # The partition alone from its clock tree on, and the whole block flat once both levels have final views.
@@ -106,7 +131,7 @@ check-clocks:
 
 check-clocks-flat:
 	cd $(CHECKS_ROOT) && status=0 && for corner in $(CHECK_CORNERS); do \
-	  $(FLAT_TOP) CLOCK_CORNER=$$corner $(CHECK_STA) scripts/clock_report.tcl || status=1; done; exit $$status
+	  $(FLAT_FINAL) CLOCK_CORNER=$$corner $(CHECK_STA) scripts/clock_report.tcl || status=1; done; exit $$status
 
 # Four delay cells in front of one register's clock pin.
 CLOCK_BAD = $(CHECKS_OUT)/clock_bad
@@ -133,51 +158,87 @@ check-floorplan-metrics-bad:
 	  $(CHECK_OPENROAD) scripts/floorplan_metrics.tcl)
 
 # FLAT TIMING
-# One mode and one corner a session, on each level's final netlist and parasitics.
+# One grade, mode and corner a session, on each level's final netlist and parasitics. Each session writes its
+# figures and worst paths to a report named by all three, e.g. flat_18g_func_ss.rpt.
 CHECK_MODES = func shift
-check-flat:
+check-flat: check-grades $(call graded,check-flat)
+
+$(call graded,check-flat): check-flat-%:
+	mkdir -p $(CHECKS_OUT)
 	cd $(CHECKS_ROOT) && status=0 && for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  $(FLAT_TOP) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CHECKS_OUT)/flat_$${mode}_$$corner.rpt \
+	  rm -f $(CHECKS_OUT)/flat_$*_$${mode}_$$corner.rpt; \
+	  $(FLAT_FINAL) FLAT_SPEED_SDC=constraints/speed_$*.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_REPORT=$(CHECKS_OUT)/flat_$*_$${mode}_$$corner.rpt \
 	  $(CHECK_STA) scripts/flat_timing.tcl || status=1; done; done; exit $$status
 
 # Before the final views exist: netlists and estimated parasitics of the latest databases, with ideal clocks
 # while the top has no clock tree.
 FLAT_ESTIMATED = $(CHECKS_OUT)/flat_estimated
 FLAT_IDEAL = $(if $(filter 3_place.odb,$(notdir $(CHECK_RX_ODB))),1,0)
-check-flat-estimated:
+check-flat-estimated: check-grades $(call graded,check-flat-estimated)
+
+flat-estimated-views:
 	cd $(CHECKS_ROOT) && VIEW_ODB=$(CHECK_LANE_ODB) VIEW_OUT=$(FLAT_ESTIMATED)/d2d_lane $(CHECK_OPENROAD) scripts/flat_views.tcl
 	cd $(CHECKS_ROOT) && VIEW_ODB=$(CHECK_RX_ODB) VIEW_OUT=$(FLAT_ESTIMATED)/d2d_rx $(CHECK_OPENROAD) scripts/flat_views.tcl
+
+$(call graded,check-flat-estimated): check-flat-estimated-%: flat-estimated-views
 	cd $(CHECKS_ROOT) && status=0 && for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  rm -f $(FLAT_ESTIMATED)/flat_$*_$${mode}_$$corner.rpt; \
 	  FLAT_TOP_NETLIST=$(FLAT_ESTIMATED)/d2d_rx/netlist.v FLAT_TOP_SPEF=$(FLAT_ESTIMATED)/d2d_rx/parasitics.spef \
 	  FLAT_LANE_NETLIST=$(FLAT_ESTIMATED)/d2d_lane/netlist.v FLAT_LANE_SPEF=$(FLAT_ESTIMATED)/d2d_lane/parasitics.spef \
-	  FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	  FLAT_REPORT=$(FLAT_ESTIMATED)/flat_$${mode}_$$corner.rpt \
+	  FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL) FLAT_SPEED_SDC=constraints/speed_$*.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_REPORT=$(FLAT_ESTIMATED)/flat_$*_$${mode}_$$corner.rpt \
 	  $(CHECK_STA) scripts/flat_timing.tcl || status=1; done; done; exit $$status
 
-# Eight delay cells in front of one Gray bit's first stage in the partition, well past the crossing bound.
+# Eight delay cells in front of one Gray bit's first stage in the partition, well past the crossing bound of
+# each grade.
 FLAT_BAD = $(CHECKS_OUT)/flat_bad
-check-flat-bad:
+check-flat-bad: check-grades $(call graded,check-flat-bad)
+
+flat-bad-views:
 	mkdir -p $(FLAT_BAD)
 	cd $(CHECKS_ROOT) && GOOD_ODB=$(CHECK_LANE_ODB) BAD_ODB=$(FLAT_BAD)/d2d_lane.odb \
 	  $(CHECK_OPENROAD) tests/cases/checks/gray_slow_bit.tcl
 	cd $(CHECKS_ROOT) && VIEW_ODB=$(FLAT_BAD)/d2d_lane.odb VIEW_OUT=$(FLAT_BAD)/d2d_lane $(CHECK_OPENROAD) scripts/flat_views.tcl
 	cd $(CHECKS_ROOT) && VIEW_ODB=$(CHECK_RX_ODB) VIEW_OUT=$(FLAT_BAD)/d2d_rx $(CHECK_OPENROAD) scripts/flat_views.tcl
-	$(call expect_failure,$(FLAT_BAD)/result.log,Worst setup path ends at u_lane./u_fifo.u_write_pointer_sync.first_stage\[0\],cd $(CHECKS_ROOT) && \
+
+$(call graded,check-flat-bad): check-flat-bad-%: flat-bad-views
+	$(call expect_failure,$(FLAT_BAD)/result_$*.log,Worst setup path ends at u_lane./u_fifo.u_write_pointer_sync.first_stage\[0\],cd $(CHECKS_ROOT) && \
 	  FLAT_TOP_NETLIST=$(FLAT_BAD)/d2d_rx/netlist.v FLAT_TOP_SPEF=$(FLAT_BAD)/d2d_rx/parasitics.spef \
 	  FLAT_LANE_NETLIST=$(FLAT_BAD)/d2d_lane/netlist.v FLAT_LANE_SPEF=$(FLAT_BAD)/d2d_lane/parasitics.spef \
-	  FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL) FLAT_MODE=func FLAT_CORNER=ss $(CHECK_STA) scripts/flat_timing.tcl)
+	  FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL) FLAT_SPEED_SDC=constraints/speed_$*.sdc FLAT_MODE=func FLAT_CORNER=ss \
+	  $(CHECK_STA) scripts/flat_timing.tcl)
 
 # The shift constraints without scan_en held at 1: the rule that leaves out the scan flops' D checks in the
 # shift mode must refuse to apply. With the clock gates' test enables held at 1 as well, the registers behind
-# them lose scan_clk, and the check must find their scan inputs untimed.
-check-flat-shift-bad:
+# them lose scan_clk, and the check must find their scan inputs untimed. Both are read after each grade's speed
+# file, since the shift constraints bound the resets by its crossing bound.
+check-flat-shift-bad: check-grades $(call graded,check-flat-shift-bad)
+
+flat-shift-bad-constraints:
 	mkdir -p $(FLAT_BAD)
 	sed '/set_case_analysis 1 \[get_ports scan_en\]/d' $(CHECKS_ROOT)/constraints/d2d_rx.shift.sdc >$(FLAT_BAD)/shift_enable_free.sdc
 	! cmp -s $(CHECKS_ROOT)/constraints/d2d_rx.shift.sdc $(FLAT_BAD)/shift_enable_free.sdc
-	$(call expect_failure,$(FLAT_BAD)/shift_result.log,no scan flop has SE at 1 in the shift mode,cd $(CHECKS_ROOT) && \
-	  $(FLAT_TOP) FLAT_SDC=$(FLAT_BAD)/shift_enable_free.sdc FLAT_MODE=shift FLAT_CORNER=ff $(CHECK_STA) scripts/flat_timing.tcl)
 	cp $(CHECKS_ROOT)/constraints/d2d_rx.shift.sdc $(FLAT_BAD)/shift_gates_held.sdc
 	echo 'set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]' \
 	  >>$(FLAT_BAD)/shift_gates_held.sdc
-	$(call expect_failure,$(FLAT_BAD)/shift_gates_result.log,scan inputs are timed in the shift mode,cd $(CHECKS_ROOT) && \
-	  $(FLAT_TOP) FLAT_SDC=$(FLAT_BAD)/shift_gates_held.sdc FLAT_MODE=shift FLAT_CORNER=ff $(CHECK_STA) scripts/flat_timing.tcl)
+
+$(call graded,check-flat-shift-bad): check-flat-shift-bad-%: flat-shift-bad-constraints
+	$(call expect_failure,$(FLAT_BAD)/shift_result_$*.log,no scan flop has SE at 1 in the shift mode,cd $(CHECKS_ROOT) && \
+	  $(FLAT_FINAL) FLAT_SPEED_SDC=constraints/speed_$*.sdc FLAT_SDC=$(FLAT_BAD)/shift_enable_free.sdc FLAT_MODE=shift FLAT_CORNER=ff \
+	  $(CHECK_STA) scripts/flat_timing.tcl)
+	$(call expect_failure,$(FLAT_BAD)/shift_gates_result_$*.log,scan inputs are timed in the shift mode,cd $(CHECKS_ROOT) && \
+	  $(FLAT_FINAL) FLAT_SPEED_SDC=constraints/speed_$*.sdc FLAT_SDC=$(FLAT_BAD)/shift_gates_held.sdc FLAT_MODE=shift FLAT_CORNER=ff \
+	  $(CHECK_STA) scripts/flat_timing.tcl)
+
+# SPEED FILE
+# A speed file without its crossing bound. The graded checks must refuse it before they load a design.
+GRADE_BAD = $(CHECKS_OUT)/grade_bad
+check-grade-bad:
+	mkdir -p $(GRADE_BAD)
+	sed '/crossing_bound/d' $(CHECKS_ROOT)/constraints/speed_18g.sdc >$(GRADE_BAD)/speed_18g.sdc
+	! cmp -s $(CHECKS_ROOT)/constraints/speed_18g.sdc $(GRADE_BAD)/speed_18g.sdc
+	$(call expect_failure,$(GRADE_BAD)/gray.log,GRAY FAIL: $(GRADE_BAD)/speed_18g.sdc sets no ::crossing_bound,cd $(CHECKS_ROOT) && \
+	  GRAY_ODB=$(CHECK_LANE_ODB) GRAY_SPEED_SDC=$(GRADE_BAD)/speed_18g.sdc $(CHECK_OPENROAD) scripts/gray_skew.tcl)
+	$(call expect_failure,$(GRADE_BAD)/flat.log,FLAT FAIL: $(GRADE_BAD)/speed_18g.sdc sets no ::crossing_bound,cd $(CHECKS_ROOT) && \
+	  $(FLAT_FINAL) FLAT_SPEED_SDC=$(GRADE_BAD)/speed_18g.sdc FLAT_MODE=func FLAT_CORNER=ss $(CHECK_STA) scripts/flat_timing.tcl)

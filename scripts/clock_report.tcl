@@ -25,7 +25,8 @@ if {[info exists ::env(CLOCK_ODB)] && $::env(CLOCK_ODB) ne ""} {
 
 # CLOCKS
 # The functional clocks on their ports, driven as the mode constraints drive them, with the test clock muxes
-# passing them. Only arrivals are read, so every clock gets one period.
+# passing them. Only arrivals are read, and they do not depend on the period, so one run serves both speed
+# grades. Every clock gets a period of 1000 ps at either grade, so that the timer needs no common multiple.
 set clocks {}
 foreach port [get_ports {core_clk rclk*}] {
   set name [get_full_name $port]
@@ -174,7 +175,7 @@ set level "the whole block, flat"
 if {!$flat} {
   set level "[[ord::get_db_block] getName] alone, from its own clock pins"
 }
-puts "Clock arrivals at [string toupper $corner] with 5 % OCV, $level"
+puts "Clock arrivals at [string toupper $corner] with 5 % OCV, $level, the same at both speed grades"
 puts "Source: $source"
 puts [format "%-10s %9s %12s %12s %9s %9s %14s %9s" clock registers "earliest ps" "latest ps" "mean ps" "skew ps" "insertion max" "skew max"]
 foreach row $rows {

@@ -6,15 +6,23 @@ proc fail {message} {
 source [file join [file dirname [info script]] timing_setup.tcl]
 
 # INPUTS
-# The partition's routed database, its SPEF (empty to extract or estimate from the database) and the corner.
-if {![info exists ::env(GRAY_ODB)]} {
-  fail "GRAY_ODB is not set"
+# The partition's routed database, its SPEF (empty to extract or estimate from the database), the corner and
+# the grade's speed file, which has no default.
+foreach name {GRAY_ODB GRAY_SPEED_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
 }
 set odb $::env(GRAY_ODB)
 set spef [expr {[info exists ::env(GRAY_SPEF)] ? $::env(GRAY_SPEF) : ""}]
 set corner [expr {[info exists ::env(GRAY_CORNER)] ? $::env(GRAY_CORNER) : "ss"}]
+set speed_sdc $::env(GRAY_SPEED_SDC)
+set grade [read_speed_grade $speed_sdc]
+
+# LIMITS
+# The skew limit is the same at every grade. Each bit's delay stays under the grade's crossing bound.
 set max_skew 200.0
-set max_delay 800.0
+set max_delay $::crossing_bound
 
 # DESIGN
 if {![file exists $odb]} {
@@ -24,10 +32,11 @@ read_db $odb
 read_corner_liberty $corner
 
 # CLOCKS
-# Only arrivals are read here, so both clocks get one period and the timer needs no common multiple. No
-# crossing exception is set, so that the early paths, which the mode constraints leave out, are timed too.
-create_clock -name rclk -period 1000 [get_ports rclk]
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# Only arrivals are read here, so both clocks get the grade's core period and the timer needs no common
+# multiple. No crossing exception is set, so that the early paths, which the mode constraints leave out, are
+# timed too.
+create_clock -name rclk -period $::core_period [get_ports rclk]
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {rclk core_clk}]
@@ -115,29 +124,31 @@ foreach bus $buses {
     lappend failures [format "%s skew %.1f ps is over %.0f ps" $name $skew $max_skew]
   }
   if {$delay >= $max_delay} {
-    lappend failures [format "%s delay %.1f ps is not under %.0f ps" $name $delay $max_delay]
+    lappend failures [format "%s delay %.1f ps is not under %s ps" $name $delay $max_delay]
   }
 }
 
 # REPORT
-puts "Gray pointer buses of [[ord::get_db_block] getName] at [string toupper $corner], $parasitics"
+puts "Gray pointer buses of [[ord::get_db_block] getName] at grade $grade, [string toupper $corner], $parasitics"
+puts "Speed file $speed_sdc: crossing bound $::crossing_bound ps"
 puts [format "%-14s %-44s %-52s %9s %9s" bus launch "first stage" "early ps" "late ps"]
 foreach row $rows {
   lassign $row name launch stage early late
   puts [format "%-14s %-44s %-52s %9.1f %9.1f" $name $launch $stage $early $late]
 }
 puts ""
-puts [format "%-14s %12s %12s %12s %14s" bus "skew ps" "limit ps" "delay ps" "limit ps"]
+puts [format "%-6s %-6s %-14s %12s %12s %12s %14s" grade corner bus "skew ps" "limit ps" "delay ps" "limit ps"]
 dict for {name figures} $summary {
   lassign $figures skew delay
-  puts [format "%-14s %12.1f %12.0f %12.1f %14s" $name $skew $max_skew $delay "under $max_delay"]
+  puts [format "%-6s %-6s %-14s %12.1f %12.0f %12.1f %14s" $grade [string toupper $corner] $name $skew $max_skew \
+    $delay "under $max_delay"]
 }
 puts "The partition is placed eight times, so these [llength $buses] buses stand for all [expr {8 * [llength $buses]}] of the block."
 
 if {[llength $failures]} {
   foreach failure $failures {
-    puts "GRAY FAIL: $failure"
+    puts "GRAY FAIL: $failure at grade $grade, [string toupper $corner]"
   }
   exit 1
 }
-puts "GRAY PASS"
+puts "GRAY PASS at grade $grade, [string toupper $corner]"

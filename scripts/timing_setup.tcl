@@ -108,3 +108,26 @@ proc clock_arrival {pin clock side} {
   $paths finish
   return $found
 }
+
+# SPEED GRADE
+# A grade's speed file (constraints/speed_16g.sdc or speed_18g.sdc) sets the periods and the crossing bound that
+# the mode constraints read, and is read before them. Returns the grade's name, taken from the file's.
+proc read_speed_grade {file} {
+  if {![regexp {^speed_(\w+)\.sdc$} [file tail $file] -> grade]} {
+    fail "$file is no speed file, whose name is speed_GRADE.sdc"
+  }
+  if {![file exists $file]} {
+    fail "missing speed file $file"
+  }
+  set names {core_period lane_period crossing_bound}
+  foreach name $names {
+    unset -nocomplain ::$name
+  }
+  source $file
+  foreach name $names {
+    if {![info exists ::$name] || ![string is double -strict [set ::$name]]} {
+      fail "$file sets no ::$name"
+    }
+  }
+  return $grade
+}

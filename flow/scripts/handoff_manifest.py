@@ -42,6 +42,13 @@ def main():
     handoff = pathlib.Path(args.handoff)
     pins = pathlib.Path(args.pins)
 
+    # SPEED GRADES
+    # The standalone SDC is written for every grade that has a speed file, as make handoff-sdc writes it.
+    root = pathlib.Path(__file__).resolve().parents[2]
+    grades = sorted(path.name[len("speed_"):-len(".sdc")] for path in (root / "constraints").glob("speed_*.sdc"))
+    if not grades:
+        fail(f"no speed file constraints/speed_GRADE.sdc in {root}")
+
     # STAGES: name, stamp (its record is STAMP.commit), the database its first input must be, if any
     stages = {
         "lane": ("partition flow (make lane-final) 6_final", lane_results / "inputs.sha1", None),
@@ -56,31 +63,35 @@ def main():
                    rx_work / "handoff_sdc.sha1", rx_eco / "6_final.odb"),
     }
 
-    # FILES: hand-off name, source (None: written there by its stage), level, corner or mode, stage
+    # FILES: hand-off name, source (None: written there by its stage), level, corner or mode, speed grade, stage
+    every_grade = " and ".join(grades)
     files = [
-        ("d2d_rx/d2d_rx.gds", rx_eco / "6_final.gds", "d2d_rx", "", "eco"),
-        ("d2d_rx/d2d_rx.v", rx_eco / "6_final.v", "d2d_rx", "", "eco"),
-        ("d2d_rx/d2d_rx.spef", rx_eco / "6_final.spef", "d2d_rx", "", "eco"),
-        ("d2d_rx/d2d_rx.lef", rx_work / "views/d2d_rx.lef", "d2d_rx", "", "rx-views"),
+        ("d2d_rx/d2d_rx.gds", rx_eco / "6_final.gds", "d2d_rx", "", "", "eco"),
+        ("d2d_rx/d2d_rx.v", rx_eco / "6_final.v", "d2d_rx", "", "", "eco"),
+        ("d2d_rx/d2d_rx.spef", rx_eco / "6_final.spef", "d2d_rx", "", "", "eco"),
+        ("d2d_rx/d2d_rx.lef", rx_work / "views/d2d_rx.lef", "d2d_rx", "", "", "rx-views"),
     ]
-    files += [(f"d2d_rx/d2d_rx_{view}.lib", rx_work / f"views/d2d_rx_{view}.lib", "d2d_rx", corner, "rx-views")
+    files += [(f"d2d_rx/d2d_rx_{view}.lib", rx_work / f"views/d2d_rx_{view}.lib", "d2d_rx", corner, "", "rx-views")
               for view, corner in CORNERS.items()]
-    files += [(f"d2d_rx/d2d_rx.{mode}.sdc", None, "d2d_rx", mode, "rx-sdc") for mode in ("func", "shift")]
-    files += [("d2d_rx/d2d_rx.sdc_check.txt", None, "d2d_rx", "func and shift at SS and FF", "rx-sdc")]
-    files += [(f"d2d_rx/d2d_rx_phy{lane}.csv", pins / f"d2d_rx_phy{lane}.csv", "d2d_rx", "", "pins")
+    files += [(f"d2d_rx/d2d_rx.{mode}.{grade}.sdc", None, "d2d_rx", mode, grade, "rx-sdc")
+              for mode in ("func", "shift") for grade in grades]
+    files += [("d2d_rx/d2d_rx.sdc_check.txt", None, "d2d_rx", "func and shift at SS and FF", every_grade, "rx-sdc")]
+    files += [(f"d2d_rx/d2d_rx_phy{lane}.csv", pins / f"d2d_rx_phy{lane}.csv", "d2d_rx", "", "", "pins")
               for lane in range(8)]
-    files += [("d2d_rx/d2d_rx_mesh.csv", pins / "d2d_rx_mesh.csv", "d2d_rx", "", "pins")]
+    files += [("d2d_rx/d2d_rx_mesh.csv", pins / "d2d_rx_mesh.csv", "d2d_rx", "", "", "pins")]
     files += [
-        ("d2d_lane/d2d_lane.gds", lane_results / "6_final.gds", "d2d_lane", "", "lane"),
-        ("d2d_lane/d2d_lane.v", lane_results / "6_final.v", "d2d_lane", "", "lane"),
-        ("d2d_lane/d2d_lane.spef", lane_results / "6_final.spef", "d2d_lane", "", "lane"),
-        ("d2d_lane/d2d_lane.lef", lane_work / "views/d2d_lane.lef", "d2d_lane", "", "lane-views"),
+        ("d2d_lane/d2d_lane.gds", lane_results / "6_final.gds", "d2d_lane", "", "", "lane"),
+        ("d2d_lane/d2d_lane.v", lane_results / "6_final.v", "d2d_lane", "", "", "lane"),
+        ("d2d_lane/d2d_lane.spef", lane_results / "6_final.spef", "d2d_lane", "", "", "lane"),
+        ("d2d_lane/d2d_lane.lef", lane_work / "views/d2d_lane.lef", "d2d_lane", "", "", "lane-views"),
     ]
-    files += [(f"d2d_lane/d2d_lane_{view}.lib", lane_work / f"views/d2d_lane_{view}.lib", "d2d_lane", corner,
+    files += [(f"d2d_lane/d2d_lane_{view}.lib", lane_work / f"views/d2d_lane_{view}.lib", "d2d_lane", corner, "",
                "lane-views") for view, corner in CORNERS.items()]
-    files += [(f"d2d_lane/d2d_lane.{mode}.sdc", None, "d2d_lane", mode, "lane-sdc") for mode in ("func", "shift")]
-    files += [("d2d_lane/d2d_lane.sdc_check.txt", None, "d2d_lane", "func and shift at SS and FF", "lane-sdc")]
-    files += [("d2d_lane/d2d_lane_phy.csv", pins / "d2d_lane_phy.csv", "d2d_lane", "", "pins")]
+    files += [(f"d2d_lane/d2d_lane.{mode}.{grade}.sdc", None, "d2d_lane", mode, grade, "lane-sdc")
+              for mode in ("func", "shift") for grade in grades]
+    files += [("d2d_lane/d2d_lane.sdc_check.txt", None, "d2d_lane", "func and shift at SS and FF", every_grade,
+               "lane-sdc")]
+    files += [("d2d_lane/d2d_lane_phy.csv", pins / "d2d_lane_phy.csv", "d2d_lane", "", "", "pins")]
 
     # COMMITS
     commits = {}
@@ -104,7 +115,7 @@ def main():
              "\n".join(missing) + "\nRebuild them, or write \"unknown\" for them with make handoff-views "
              "HANDOFF_COMMIT_UNKNOWN=1.")
     head = git("rev-parse", "HEAD")
-    for _, source, _, _, stage in files:
+    for _, source, _, _, _, stage in files:
         if stage == "pins":
             last = git("log", "-1", "--format=%H", "--", str(source))
             changed = git("status", "--porcelain", "--", str(source))
@@ -122,7 +133,7 @@ def main():
                 print(f"removed {path}, which is no longer part of the hand-off")
                 path.unlink()
     rows = []
-    for name, source, level, corner, stage in files:
+    for name, source, level, corner, grade, stage in files:
         target = handoff / name
         if source is not None:
             if not source.is_file():
@@ -131,13 +142,13 @@ def main():
         elif not target.is_file():
             fail(f"missing {target}, which its stage {stage} writes")
         commit = commits[str(source)] if stage == "pins" else commits[stage]
-        rows.append([name, level, corner, stages[stage][0], commit, sha1(target)])
+        rows.append([name, level, corner, grade, stages[stage][0], commit, sha1(target)])
 
     with open(handoff / "manifest.csv", "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["file", "level", "corner_or_mode", "stage", "commit", "sha1"])
+        writer.writerow(["file", "level", "corner_or_mode", "speed_grade", "stage", "commit", "sha1"])
         writer.writerows(rows)
-    unknown = sum(1 for row in rows if row[4] == "unknown")
+    unknown = sum(1 for row in rows if row[5] == "unknown")
     print(f"Wrote {handoff / 'manifest.csv'}: {len(rows)} files" +
           (f", {unknown} of them from stages whose commit is unknown" if unknown else ""))
 

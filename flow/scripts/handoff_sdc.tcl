@@ -378,8 +378,17 @@ proc ::hsdc::process {file out} {
   set candidates $saved
 }
 
+# HSDC_SDC lists the project's files in the order that sign-off reads them, the grade's speed file first.
 set body [open $::env(HSDC_OUT).body w]
-::hsdc::process $::env(HSDC_SDC) $body
+foreach file $::env(HSDC_SDC) {
+  if {![file exists $file]} {
+    fail "missing constraints $file"
+  }
+  puts $body "# From $file:"
+  ::hsdc::process $file $body
+  puts $body "# End of $file"
+  puts $body ""
+}
 close $body
 
 set refs [open $::env(HSDC_OUT).refs w]

@@ -1,9 +1,10 @@
 # HAND-OFF SDC CHECK, ONE SESSION
 # A level's netlist, parasitics and one corner's Liberty (an openroad session, with the LEF of the cells and
-# macros so that the sign-off helper knows the hardened blocks, as on the layout), with either the project's own constraints of a mode
-# (HSDC_KIND=project, read from the project's root with the tree built, as sign-off reads them) or the hand-off's
-# standalone SDC (HSDC_KIND=handoff, with sdc_corner set to the corner). Prints the worst slacks and writes the
-# constraints as the timer holds them (HSDC_WRITE), so that flow/scripts/handoff_sdc.py can compare the two.
+# macros so that the sign-off helper knows the hardened blocks, as on the layout), with either the project's own
+# constraints of a mode and grade (HSDC_KIND=project, the grade's speed file and the mode's constraints read in
+# that order from the project's root with the tree built, as sign-off reads them) or the hand-off's standalone
+# SDC (HSDC_KIND=handoff, with sdc_corner set to the corner). Prints the worst slacks and writes the constraints
+# as the timer holds them (HSDC_WRITE), so that flow/scripts/handoff_sdc.py can compare the two.
 proc fail {message} {
   puts "HANDOFF SDC CHECK FAIL: $message"
   exit 1
@@ -33,7 +34,9 @@ read_spef $::env(HSDC_SPEF)
 switch -- $::env(HSDC_KIND) {
   project {
     set ::clock_tree_built 1
-    read_sdc $::env(HSDC_SDC)
+    foreach file $::env(HSDC_SDC) {
+      read_sdc $file
+    }
   }
   handoff {
     set sdc_corner $::env(HSDC_CORNER)
