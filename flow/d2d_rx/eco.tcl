@@ -103,15 +103,26 @@ foreach violation [eco_violators] {
     if {![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size function flavour]} {
         error "ECO: $kind miss at $pin_name is driven by $inst_name ($master), which is no buffer or inverter"
     }
+    # A faster flavour of the same size comes first, because its layout is the same and its wires stay as
+    # they are. Sizing up moves the cell, and the whole top is then routed again.
     set ladder [dict get $sizes $function]
+    set faster [lrange {R L SL} [expr {[lsearch {R L SL} $flavour] + 1}] end]
+    set candidates {}
+    foreach other $faster {
+        lappend candidates [list $size $other]
+    }
+    foreach larger [lrange $ladder [expr {[lsearch $ladder $size] + 1}] end] {
+        lappend candidates [list $larger $flavour]
+    }
     set chosen ""
-    foreach candidate [lrange $ladder [expr {[lsearch $ladder $size] + 1}] end] {
-        $inst swapMaster [[ord::get_db] findMaster ${candidate}_ASAP7_75t_$flavour]
+    foreach entry $candidates {
+        lassign $entry candidate candidate_flavour
+        $inst swapMaster [[ord::get_db] findMaster ${candidate}_ASAP7_75t_$candidate_flavour]
         # A capacitance miss is judged on the driver's new limit, a slew miss on the net's worst pin.
         set misses [llength [lsearch -all -index 0 [eco_violators] [get_full_name [lindex $drivers 0]]]]
         set ratio [expr {$kind eq "slew" ? [eco_net_slew_ratio $net $limit] : 0.0}]
-        puts [format "ECO: %s %s -> %s, worst slew %.0f %% of the limit, %d misses at the driver" \
-                  $inst_name $master $candidate [expr {100 * $ratio}] $misses]
+        puts [format "ECO: %s %s -> %s_%s, worst slew %.0f %% of the limit, %d misses at the driver" \
+                  $inst_name $master $candidate $candidate_flavour [expr {100 * $ratio}] $misses]
         if {$ratio <= $slew_fraction && !$misses} {
             set chosen $candidate
             break
@@ -206,9 +217,15 @@ foreach port $window_ports {
 # Unchanged cells are locked while the new and resized ones are legalized around them.
 set changed {}
 set locked {}
+# A cell whose flavour alone changed keeps its layout and its wires.
+proc eco_footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint
+    return $footprint
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] ||
+        [eco_footprint [lindex [dict get $before $name] 0]] ne [eco_footprint [[$inst getMaster] getName]]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
