@@ -42,8 +42,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_FAST_LIB)
 # Hold is repaired with room for the extracted parasitics and for flat timing across the levels.
 export HOLD_SLACK_MARGIN = 15
 # Routed wires run longer than the placement's estimate: the net from the release controller to all eight
-# partitions reached 353 ps of slew against 320 ps. Slew and capacitance are repaired with 20 % to spare.
-export SLEW_MARGIN = 20
+# partitions reached 353 ps of slew against 320 ps. Slew is repaired with 30 % to spare, since at 18 Gb/s
+# rel_align's routed slew still came to 330 ps with 20 %, and sizing its driver on the routed top sent the
+# whole top through detailed routing again. Capacitance keeps 20 %.
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
