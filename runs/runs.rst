@@ -334,3 +334,62 @@ and the fix are in the files named in the last column.
      -
      - 818 hold buffers at the tree stage against 572; 5.274 mW
      - ``recovery.rst``
+   * - ``d2d_lane``
+     - ``4_cts`` at 18 Gb/s, trial from release 2.0's RTL
+     - -0.2 (flow), +3.3 at ``stat_clear``
+     - 0
+     - +14.2 FF (flow)
+     -
+     -
+     -
+     - ``speed-grade.rst``
+   * - ``d2d_lane``
+     - ``4_cts`` at 18 Gb/s, trial with a 25 ps setup margin in repair
+     - 0 (flow)
+     -
+     - -8.8 FF (flow, RSZ-0064)
+     -
+     -
+     -
+     - ``speed-grade.rst``
+   * - ``d2d_rx``
+     - ``4_cts`` at 18 Gb/s, trial on release 2.0's partition views
+     - 0 (flow)
+     -
+     - ``mesh_credit`` short of the 15 ps margin (RSZ-0064)
+     -
+     -
+     -
+     - ``speed-grade.rst``
+   * - ``d2d_lane``
+     - GDS at 18 Gb/s, development, ``stat_clear`` registered; sign-off
+     - +51.4 (18 Gb/s)
+     - 0
+     - +12.8 FF
+     - 0
+     - 0
+     - 10,006 cells; 5.244 mW at 1.0 GHz
+     - ``speed-grade.rst``
+   * - ``d2d_rx``
+     - ECO stage at 18 Gb/s, development: one inverter sized up, the
+       whole top routed again, stopped
+     - +18.8 (flow, before the ECO)
+     -
+     -
+     -
+     - 49 after two iterations, DRT-1231
+     -
+     - ``speed-grade.rst``
+   * - both levels
+     - release 3.0, build of f74759e (partition of 5d85b5f): after
+       ``--record``, partition PASS at both grades, top OPEN (16 Gb/s) and
+       FAIL (18 Gb/s) on hold
+     - +174.1 and +66.0 (partition), +141.3 and +30.1 (top), at 16 and
+       18 Gb/s
+     - 0
+     - +11.9 FF (partition); top -25.3 FF shift and -15.1 FF functional at
+       ``mesh_credit``, -98.0 SS at PHY pins (tool)
+     - 0
+     - 0
+     - 9,853 and 14,514 cells; block 93,338
+     - ``clean-build.rst``, ``speed-grade.rst``

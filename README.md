@@ -1,84 +1,88 @@
 # Mallee-D2DRX
 
 Mallee-D2DRX is the receive side of a lane-striped die-to-die bridge in ASAP7.
-Eight lanes arrive as 80-bit PHY words, each on its own recovered 1.0 GHz
-clock. Eight identical hardened partitions (`d2d_lane`) lock to their lane's
-markers, descramble it, check its lane CRC and carry its words into the 1.0 GHz
-core clock. The top (`d2d_rx`) releases the eight words of each line together,
-checks the line CRC and tag, keeps good lines in a 64-line buffer of nine
-SRAMs and sends them to the mesh stop against credits. A bad or missing line is
-dropped and replayed from the transmit bridge (go-back-N).
+Eight lanes arrive as 80-bit PHY words, each on its own recovered clock. Eight
+identical hardened partitions (`d2d_lane`) lock to their lane's markers,
+descramble it, check its lane CRC and carry its words into the core clock. The
+top (`d2d_rx`) releases the eight words of each line together, checks the line
+CRC and tag, keeps good lines in a 64-line buffer of nine SRAMs and sends them
+to the mesh stop against credits. A bad or missing line is dropped and
+replayed from the transmit bridge (go-back-N). One layout serves two speed
+grades: 16 Gb/s, with `core_clk` and each `rclk` at 1.0 GHz, and 18 Gb/s, at
+1.125 GHz.
 
 <img src="runs/d2d_rx_final.png" width="600" alt="d2d_rx routed: eight partitions along the south edge, SRAMs above them, port registers at the north edge">
 
-**Release 2.0 is not signed off.** Its build is commit dcafa7e. The partition
-passes sign-off (`SIGNOFF PASS d2d_lane`). The top passes every sign-off check
-but hold at the PHY pins, where the sign-off command's port budget helper
-cannot serve this design. That item stays open under `tool:` rows in
-`signoff/pending`, and the project's flat timing of both levels, which stands
-in for it, passes in both modes at SS and FF. The figures below come from the
-clean `make signoff` of commit dcafa7e (`runs/clean-build.rst`), its `signoff
-run --record` of both levels and `make checks` on that build, unless a row
-names another run.
+**Release 3.0 is not signed off.** Its build inputs are those of commit
+f74759e. The partition passes sign-off at both grades (`SIGNOFF PASS
+d2d_lane` and `d2d_lane_18g`). The top passes every sign-off check but hold,
+at both grades. Most of that item is the PHY pins, where the sign-off
+command's port budget helper cannot serve this design (`tool:` part of the
+rows in `signoff/pending`, with flat timing standing in). The rest is the
+design's own: hold at the two `mesh_credit` inputs misses by 25.3 ps in the
+shift mode and 15.1 ps in the functional mode at FF, because closing the
+18 Gb/s grade left their path no room for hold buffers
+(`d2d_rx_credit_hold`). The project's flat timing of both levels fails
+there too, and at 18 Gb/s also on setup from the release controller to the
+two western partitions, by 16.1 ps (`d2d_rx_flat_release_setup`), so `make
+checks` does not pass. The figures below come from the build of release
+3.0 (`runs/clean-build.rst`), its `signoff run --record` of all four
+configurations and `make checks` on that build, unless a row names another
+run.
 
-## Release 2.0
+## Release 3.0
 
-Release 2.0 rebuilds both levels from synthesis with ECO 1 folded into the
-source, on release 1.0's outlines and pin orders, to take back the area and
-power that release 1.2's layout had left behind (`runs/recovery.rst`).
+Release 3.0 closes both levels at 18 Gb/s on release 2.0's outlines and pin
+orders and signs the one layout off at both grades (`runs/speed-grade.rst`).
 
-- ECO 1's patch is part of `rtl/`, `tb/`, `constraints/` and `tests/`. Its
-  crossing testbench is the unit test `tests/test_unit_overflow_crossing.py`,
-  which fails on release 1.0's RTL (11 overflows lost with the lane clock 300
-  ppm fast). ECO 1's registers are scanned now, apart from the count's
-  synchronizer first stages.
-- Both levels stitch their scan chains after the clock tree and before hold
-  repair, in the order of the tree's leaves (`flow/scripts/scan_stitch.tcl`),
-  with the chain counts, ports and balanced lengths of release 1.0. A tree
-  cell's own registers follow its subtrees, and each leaf is entered at least
-  8 um from the last register, since a shorter hop into another leaf has the
-  OCV of both leaf branches against it. The top's scan repair buffers fell
-  from 601 to 81.
-- The 79 registers that drive each partition's `lane_word`, `lane_word_ok`
-  and `lane_head_seq` hang one buffer below their leaf, and each SRAM's clock
-  on the trunk's tap above its leaf. The buffers between partition outputs and
-  the slice registers fell from 1,066 to 162, and those on SRAM inputs from
-  447 to 113.
-- The top's clock trunk (`flow/d2d_rx/clock_trunk.tcl`) finds its lines, taps
-  and roots from the partition pins, the register columns, the SRAM halos and
-  the core area by query, and holds no coordinate. `make rx-trial-tall` runs
-  the top through the tree on a die 15 rows taller, where every clock target
-  holds (`runs/recovery.rst`).
-- The partition's flow repairs its scan inputs' hold against a budget 10 ps
-  earlier than the shift constraints, since the routed partition read about
-  4 ps less there than the flow.
+- Constraints by grade: `constraints/speed_16g.sdc` and `speed_18g.sdc` set
+  the periods (1000 and 999.7 ps, 888.8 and 888.5 ps) and the bound on
+  crossings and reset assertion (800 and 711 ps). Each mode's constraints are
+  read after one of them. The flow reads the 18 Gb/s file, sign-off has a
+  configuration of each level at each grade (`signoff/d2d_lane_18g.toml`,
+  `signoff/d2d_rx_18g.toml` with the locked 18 Gb/s limits), and `make
+  handoff` writes the standalone SDC of both grades.
+- A trial at placement and after the tree, with each class of paths timed at
+  both periods (`make lane-path-classes`, `make rx-path-classes`), found every
+  class within 1.125 GHz at placement. After the tree the classes that fell
+  were inputs whose hold buffers sat on their setup path.
+- The partition registers `stat_clear` at its edge before the fan-out to the
+  status counters, and the configuration block raises it in the access cycle
+  instead of the cycle after, so the counters clear at the same edge as
+  before (review row G1). The clear's class went from +3.3 ps after the tree
+  to +68.1 ps routed at 18 Gb/s.
+- The top's flow repairs slew with 30 % to spare, and the ECO stage tries a
+  faster flavour of a driver's size before sizing it up. On a development
+  build the routed `rel_align` net read 330 ps against 320 ps, and sizing its
+  driver on the routed top could not be routed again.
+- The project's checks run per grade where the period matters (flat timing,
+  Gray buses against 800 or 711 ps), and CI runs the testbench at both grades.
 
-The block's placed cells fell from 99,373 to 93,203 and its power from 141.43
-to 140.56 mW. Open: the top's PHY hold (`tool:` rows), and the partition's own
-hold at FF, +9.4 ps against the +10 ps kept for what flat timing can lose, at
-one scan hop (`d2d_lane_hold_alone`). `signoff run --release` gives
-`SIGNOFF PASS d2d_lane` and `SIGNOFF FAIL d2d_rx` on the PHY hold item alone.
+Against release 2.0, the block's power at 1.0 GHz fell from 140.56 to
+140.44 mW, and the partition's own hold at FF rose from +9.4 to +11.9 ps,
+which meets the +10 ps it keeps for flat timing. Open: the top's hold at the
+PHY pins (`tool:`) and at `mesh_credit` (the design's), and flat setup at
+18 Gb/s on the release strobe to partitions 0 and 1. `signoff run
+--release` gives `SIGNOFF PASS` for `d2d_lane` and `d2d_lane_18g` and
+`SIGNOFF FAIL` for `d2d_rx` and `d2d_rx_18g`, on the hold item alone.
 
-In a checkout of commit dcafa7e or later, `make handoff` builds release 2.0
+In a checkout of commit f74759e or later, `make handoff` builds release 3.0
 into `build/handoff/` with its manifest, and `make signoff` rebuilds and signs
-off both levels. `doc/integration.rst` says what the chiplet must provide and
-may assume.
+off both levels at both grades. `doc/integration.rst` says what the chiplet
+must provide and may assume, and which files serve which grade.
 
 ## Earlier releases
 
-Releases 1.0 and 1.2 build from their own commits. The ECO stage, its
-configurations and `make eco1` left the main line with the fold, because they
-patch release 1.0's routed partition, which the folded source no longer
-builds. Their locked limits stay in `signoff/`, because the lock holds them.
-Both releases end `SIGNOFF PASS` on the partition and open on the same PHY
-hold `tool:` rows at the top, so neither is signed off. Their `signoff run`
-at today's commit fails the lock item, since the locked testbench is now the
-folded one.
+Each release builds from its own commit. Release 2.0 signed off the partition
+and left the top open on the PHY hold `tool:` rows alone. Releases 1.0 and 1.2
+ended the same way. None of them is signed off. Their `signoff run` at today's
+commit fails the lock item where the locked testbench has changed since.
 
 | release | commit | build | records |
 |---|---|---|---|
 | 1.0 | df51cac | `make handoff` or `make signoff` in a checkout of df51cac (1 hour 33 minutes clean) | `runs/closure.rst`, `runs/clean-build.rst` |
 | 1.2, ECO 1 on release 1.0's layout | 0989108 (build inputs of 8695c26) | `make handoff` in a checkout of 0989108 builds 1.2, `make handoff-1.0` there builds 1.0, `make signoff` rebuilds and signs off both (3 hours clean) | `runs/eco1.rst`, `runs/clean-build.rst` |
+| 2.0, 16 Gb/s only | dcafa7e (records to 27cfa8e) | `make handoff` or `make signoff` in a checkout of dcafa7e (1 hour 23 minutes clean) | `runs/recovery.rst`, `runs/clean-build.rst` |
 
 ECO 1 carries the lane's FIFO overflows to the core clock as a 2-bit Gray
 count, where release 1.0's toggle synchronizer could lose a pair of events
@@ -87,41 +91,42 @@ rows E1 to E12 of `doc/design_review.rst`.
 
 ## RTL
 
-The RTL was frozen at commit 65c60a1. ECO 1's patch is its only change since,
-and its reason is the crossing test above. The testbench is locked with ECO 1
-folded in, and its twelve runs and the overflow run pass at both levels
-(63.958 GB/s).
+The RTL was frozen at commit 65c60a1. Since then ECO 1's patch and release
+3.0's register on `stat_clear` have changed it, each for the reason above.
+The testbench is locked, and its twelve runs and the overflow run pass at
+both levels and both grades (63.958 GB/s at 16 Gb/s, 71.96 GB/s at 18 Gb/s).
 
 ## Targets and results
 
-| target | limit | release 2.0 | from |
-|---|---|---|---|
-| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +33.4 ps; top +42.1 ps; flat +28.1 ps | sign-off of each level, `make check-flat` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +9.4 ps (FF, both modes; see open items); top apart from the PHY pins +18.0 ps (SS), +0.7 ps (FF); PHY pins -103.2 ps (functional, SS) and -12.2 ps (shift, FF) under the `tool:` rows; flat +36.1 ps (functional, SS), +9.4 ps (functional, FF), +36.2 ps (shift, SS), +9.4 ps (shift, FF) | sign-off, `make check-flat` |
-| release to the mesh stop port | <= 10 cycles | 7 cycles on each of 1,175 lines | `make check-release-latency` (RTL, credits never short) |
-| throughput, sustained workload | >= 63.85 GB/s | 63.958 GB/s | bench run `workload` |
-| lanes skewed across the deskew range, 300 ppm apart | no loss, no duplicate, every corrupted line replayed | passes | bench runs `skew`, `corrupt` |
-| every overflow counted, lanes 300 ppm fast and slow | no loss | passes; release 1.0's RTL loses 11 and 14 | `tests/test_unit_overflow_crossing.py`, bench run `overflow` |
-| deskew depth | 16 to 24, nearest 20,000 cells | 24 | `runs/lane-first-synthesis.rst` |
-| partition cells | 20,000 planned, 40,000 ceiling | 8,579 synthesized, 9,877 placed (release 1.2: 10,358) | sign-off `size` |
-| top's own cells | 15,000 planned, 30,000 ceiling | 11,476 synthesized, 14,187 placed (release 1.2: 16,509) | sign-off `size` |
-| block cells | about 175,000 placed | 93,203 placed | `make check-floorplan-metrics` |
-| block power, workload at TT | below release 1.2's 141.43 mW | 140.56 mW | sign-off `power` |
-| outline | goal: 3,700 um2 partition, 50,200 um2 top | 3,639.75 and 49,565.5 um2 | sign-off `goals` |
-| partition starting utilization | 58 % | 58 % set in the flow; 65.2 % after the tree, 65.3 % routed | `make lane-check-floorplan`, metrics |
-| channels between partitions | <= 12 um | 4.43 um | `make check-floorplan-metrics` |
-| SLVT share | <= 35 % | partition 9.9 %, top 6.0 %, block 9.3 % | `make check-floorplan-metrics` |
-| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 397.3 to 477.3 ps, skew 80.0 ps at SS; 244.8 to 284.9 ps, skew 40.1 ps at FF | `make check-clocks-flat` |
-| mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | mesh stop -17.5 to +5.9 ps, transmit bridge -10.3 to +5.0 ps at SS; -5.2 to +13.6 and -1.2 to +12.6 ps at FF | `make check-clocks-flat` |
-| `rclk` insertion and skew | <= 350 ps, <= 80 ps | 260.7 to 281.6 ps, skew 20.9 ps at SS; 142.8 to 156.8 ps, skew 14.0 ps at FF | `make check-clocks-flat` |
-| Gray pointer buses, all 24 | skew <= 200 ps, delay < 800 ps | worst skew 41.8 ps, worst delay 178.2 ps (read pointer, SS) | `make check-gray` on the routed partition |
-| static IR drop | 1 % partition, 2 % top | partition 0.475 %; top 1.61 % | sign-off `ir` |
-| DRC, LVS | no class beyond a stock block's | both levels pass | sign-off `drc`, `lvs` |
-| scan shift through every chain | all 20 chains | 20 of 20 (1,684, 2,145 and 610 registers) | `make check-scan-block` |
-| top's scan repair buffers | < 100 (release 1.2: 601) | 81 | `scripts/repair_buffers.tcl` |
-| no control output unknown after reset | four-state run | passes | `make check-four-state` |
-| mutants | 85 % of 30, 70 % of 20 in control | top 27 of 30 and 19 of 20; partition 29 of 30 and 19 of 20; every survivor fails a unit testbench | sign-off `mutants`, `make unit-test` |
-| coverage | 90 % of lines and branches | top 98.7 % and 97.4 %; partition 100 % and 99.0 % | sign-off `coverage` |
+Where a target does not depend on the period, one figure serves both grades.
+
+| target | limit | 16 Gb/s | 18 Gb/s | from |
+|---|---|---|---|---|
+| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +174.1 ps; top +141.3 ps; flat +95.1 ps | partition +66.0 ps; top +30.1 ps; flat -16.1 ps, from the release controller to partitions 0 and 1 (open) | sign-off of each configuration, `make check-flat` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +11.9 ps at FF in both modes. Top: `mesh_credit` -15.1 ps (functional, FF) and -25.3 ps (shift, FF), the design's miss; PHY pins -98.0 ps (functional, SS) and -8.1 ps (shift, FF), and one `rclk`-chain scan input -13.0 ps (functional, FF), under the `tool:` part; every other endpoint passes. Flat +9.7 ps (functional, SS), -21.3 ps (functional, FF, at `mesh_credit`), +35.0 ps (shift, SS), +11.9 ps (shift, FF), the same at 18 Gb/s | as at 16 Gb/s | sign-off, `make check-flat` |
+| release to the mesh stop port | <= 10 cycles | 7 cycles on each of 1,175 lines | the same, in cycles | `make check-release-latency` (RTL, credits never short) |
+| throughput, sustained workload | >= 63.85 and >= 71.83 GB/s | 63.958 GB/s | 71.96 GB/s | bench run `workload` |
+| lanes skewed across the deskew range, 300 ppm apart | no loss, no duplicate, every corrupted line replayed | passes | passes | bench runs `skew`, `corrupt` |
+| every overflow counted, lanes 300 ppm fast and slow | no loss | passes | passes | `tests/test_unit_overflow_crossing.py`, bench run `overflow` |
+| deskew depth | 16 to 24, nearest 20,000 cells | 24 | | `runs/lane-first-synthesis.rst` |
+| partition cells | 20,000 planned, 40,000 ceiling | 8,579 synthesized, 9,853 placed (release 2.0: 9,877) | | sign-off `size` |
+| top's own cells | 15,000 planned, 30,000 ceiling | 11,504 synthesized, 14,514 placed (release 2.0: 14,187) | | sign-off `size` |
+| block cells | about 175,000 placed | 93,338 placed | | sign-off `size` of both levels |
+| block power, workload at TT | at 1.0 GHz at most 143.37 mW (release 2.0 + 2 %) | 140.44 mW | 152.63 mW at 1.125 GHz | sign-off `power` |
+| outline | goal: 3,700 um2 partition, 50,200 um2 top | 3,639.75 and 49,565.5 um2 | | sign-off `goals` |
+| partition starting utilization | 58 % | 58 % set in the flow; 65.2 % routed | | `make lane-check-floorplan`, metrics |
+| channels between partitions | <= 12 um | 4.43 um | | `make check-floorplan-metrics` |
+| SLVT share | <= 35 % | partition 9.7 %, top 5.6 %, block 9.0 % | | `make check-floorplan-metrics` |
+| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 402.2 to 481.6 ps, skew 79.3 ps at SS; 244.0 to 295.7 ps, skew 51.7 ps at FF | | `make check-clocks-flat` |
+| mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | mesh stop -27.0 to +5.0 ps, transmit bridge -10.3 to +5.4 ps at SS; -5.8 to +15.2 and +0.9 to +13.3 ps at FF | | `make check-clocks-flat` |
+| `rclk` insertion and skew | <= 350 ps, <= 80 ps | 258.0 to 277.6 ps, skew 19.7 ps at SS; 142.9 to 161.5 ps, skew 18.6 ps at FF | | `make check-clocks-flat` |
+| Gray pointer buses, all 24 | skew <= 200 ps; delay < 800 and < 711 ps | worst skew 59.7 ps, worst delay 221.5 ps (read pointer, SS) | the same arrivals, under 711 ps | `make check-gray` on the routed partition |
+| static IR drop, SRAMs at 4 and 4.5 mW | 1 % partition, 2 % top | partition 0.353 %; top 1.45 % | partition 0.397 %; top 1.63 % | sign-off `ir` |
+| DRC, LVS | no class beyond a stock block's | both levels pass | | sign-off `drc`, `lvs` |
+| scan shift through every chain | all 20 chains | 20 of 20 (1,684, 2,146 and 610 registers) | | `make check-scan-block` |
+| no control output unknown after reset | four-state run | passes | | `make check-four-state` |
+| mutants | 85 % of 30, 70 % of 20 in control | top 27 of 30 and 19 of 20; partition 29 of 30 and 19 of 20; every survivor fails a unit testbench | | sign-off `mutants`, `make unit-test` |
+| coverage | 90 % of lines and branches | top 98.7 % and 97.4 %; partition 100 % and 99.1 % | | sign-off `coverage` |
 
 ## What is closed and what is open
 
@@ -129,55 +134,66 @@ Closed:
 
 - The specification, the interface and the review table, with the findings of
   the design review, a second review of the plan (S1 to S5), model checking
-  (P1, P2), ECO 1 (E1 to E12) and release 2.0's changes (T1 to T4) in
-  `doc/design_review.rst`.
+  (P1, P2), ECO 1 (E1 to E12), release 2.0's changes (T1 to T4) and release
+  3.0's register on `stat_clear` (G1) in `doc/design_review.rst`.
 - Both Murphi models pass under `make model` (`doc/protocol_model.rst`).
 - The Python reference model with 36 passing tests (`tests/test_model.py`).
-- Five unit testbenches (`tb/unit/`, `tests/test_unit_*.py`) for what the
-  top's runs cannot reach: the lane status counters and the 16-bit latency
-  timer run into saturation, the SRAM wrapper with inputs valid only around
-  the rising edge, the clock gate against its latch, the partition's reports
-  during each reset, by the rule of the interface's section "Resets", and the
-  overflow count's crossing with the lanes 300 ppm apart. Each fails on its
-  mutants, among them every mutant that survives sign-off's mutant run at
-  either level.
-- The RTL of both levels at full size with ECO 1 folded in, and the locked
-  testbench: twelve runs and the overflow run pass at both levels, with
-  mutants and coverage above their bars.
-- Release 2.0: both levels rebuilt from synthesis by a clean `make signoff` of
-  one commit, the partition signed off in both modes, the top passing every
-  sign-off check but the PHY hold item, the project's own checks passing
-  (`make checks`, each seen to fail on a bad input under `make checks-bad`),
-  the hand-off with its manifest, and the records of `--record` and
-  `--release` (`runs/clean-build.rst`, `runs/recovery.rst`).
-- The scan chains in the order of the clock tree at both levels, with the
-  top's scan repair buffers at 81 (release 1.2: 601).
-- The top's clock trunk found by query, with the outline trial on a taller die.
-- Placed cells of both levels and the block's power below release 1.2's.
-- Releases 1.0 and 1.2, each rebuilt byte for byte by a clean `make signoff`
-  of its commit (`runs/clean-build.rst`).
+- Six unit testbenches (`tb/unit/`, `tests/cases/`, `tests/test_unit_*.py`)
+  for what the top's runs cannot reach: the lane status counters and the
+  16-bit latency timer run into saturation, LANE_STATUS accesses through the
+  configuration block into eight partitions with lines back to back, the SRAM
+  wrapper with inputs valid only around the rising edge, the clock gate
+  against its latch, the partition's reports during each reset, by the rule
+  of the interface's section "Resets", and the overflow count's crossing with
+  the lanes 300 ppm apart. Each fails on its mutants, among them every mutant
+  that survives sign-off's mutant run at either level.
+- The RTL of both levels at full size, and the locked testbench at both
+  grades, with mutants and coverage above their bars.
+- Release 3.0: both levels closed at 18 Gb/s and rebuilt from synthesis, the
+  partition signed off at both grades in both modes, the top passing every
+  sign-off check but hold at both grades, the hand-off with the SDC of both
+  grades and its manifest, and the records of `--record` and `--release`
+  (`runs/clean-build.rst`, `runs/speed-grade.rst`). Of the project's own
+  checks at both grades, every one passes on the release build but flat
+  timing (below). Their bad inputs (`make checks-bad`) were run at both
+  grades on release 2.0's build, not again on release 3.0's.
+- The partition's own hold at FF, +11.9 ps in both modes against the +10 ps
+  kept for flat timing, open in release 2.0.
+- Releases 1.0, 1.2 and 2.0, each rebuilt by a clean `make signoff` of its
+  commit (`runs/clean-build.rst`).
 - Each level's flow and views are redone only when the content of their inputs
   changes, so a checkout laid anew over a kept `build/` rebuilds nothing.
 
-Open, with a row in `signoff/pending`:
+Open, with rows in `signoff/pending`:
 
-- Hold at the top's PHY pins: -103.2 ps at SS on all 648 PHY pins in the
-  functional mode, and -12.2 ps at FF on 401 of them in the shift mode (signoff
-  1.6d, 2026-12-24, as on 2026-12-22 and 2026-12-23). Sign-off's port budget
-  helper leaves hardened blocks out, so at the top it counts the PHY budget
-  from the port's ideal edge in the functional mode and from the top's own
-  registers in the shift mode, while the registers that take the PHY word sit
-  inside the partitions. This is a fault of the sign-off command for this
-  design, not of the layout. Flat timing of both levels, which counts the
-  budget from the partitions' own registers, stands in and passes in both
-  modes at SS and FF.
-- The partition alone has +9.4 ps of hold at FF in both modes, against the
-  +10 ps kept for what flat timing can lose, at one scan hop into a leaf 43 ps
-  later than its launch. Three attempts are in the row
-  (`d2d_lane_hold_alone`). A flow hold margin of 16 ps closed it on a
-  development partition, but with 246 more hold buffers a partition, so
-  release 2.0 does not carry it. A hold buffer on that endpoint in a
-  partition ECO stage is the next step.
+- Hold at the top's `mesh_credit` inputs, at both grades: -25.3 ps at FF in
+  the shift mode (-14.2 ps at SS) and -15.1 ps at FF in the functional mode,
+  against +52.1 ps of setup at SS at 18 Gb/s. This is the design's own miss.
+  The budget counts from the mean clock arrival, which sign-off derates like
+  a clock path, so at FF the launch is early against the register, and a hold
+  buffer costs 2.0 to 2.5 ps at SS for each ps it adds at FF. The flow's hold
+  repair stopped with one buffer (RSZ-0064). An ECO with super-low buffers,
+  held to 40 ps more at SS, gained only 13 ps at FF in its estimate and was
+  not carried. Clocking the credit registers earlier inside their 30 ps
+  window, with super-low buffers, is not yet tried (`d2d_rx_credit_hold`).
+- Flat timing of both levels at 18 Gb/s misses setup in the functional mode
+  at SS by 16.1 ps, from `u_release.rel_valid` to the strobe register of
+  partition 0 (and by 8.3 ps to partition 1's), where sign-off of the top
+  through the partitions' timing views reads +30.1 ps. The path carries
+  178 ps of wire to the west end of the row and five hold buffers inside the
+  partition. We have not traced the difference between the views and flat
+  timing, and a repeater stage on the strobe's west branch is not yet tried
+  (`d2d_rx_flat_release_setup`). At 16 Gb/s the path has +95.1 ps.
+- Hold at the top's PHY pins: -98.0 ps at SS on all 648 PHY pins in the
+  functional mode, and -8.1 ps at FF on 455 of them in the shift mode
+  (signoff 1.6d, 2026-12-24). Sign-off's port budget helper leaves hardened
+  blocks out, so at the top it counts the PHY budget from the port's ideal
+  edge in the functional mode and from the top's own registers in the shift
+  mode, while the registers that take the PHY word sit inside the partitions.
+  This part is a fault of the sign-off command for this design, not of the
+  layout, and the same helper gives -13.0 ps at FF at one `rclk`-chain scan
+  input. Flat timing of both levels, which counts those budgets from the
+  partitions' own registers, stands in for it.
 
 Weaknesses:
 
@@ -192,32 +208,28 @@ Weaknesses:
   the reset value of `lane_overflow`, seen only while the lane is in reset.
   Each of these faults fails a unit testbench (`make unit-test`), outside
   sign-off's count.
-- The top's functional hold at the partitions' `rclk`-chain scan inputs is
-  +0.7 ps at FF in sign-off, whose helper counts that budget from the port's
-  ideal edge as it does the PHY's. Flat timing counts it from the partitions'
-  registers.
+- The LANE_STATUS access testbench never locks its lanes, so its only events
+  are sequence mismatches. CRC errors and the latency field stay at 0 there,
+  though all 32 bits of each answer are compared.
 - The overflow run expects 8 overflows a burst, where the flush was measured
   to free space after 9 or 10, so a slow lane keeps one word of margin.
-- The mesh stop's port registers come 17.5 ps before the block's mean arrival
-  at SS, of the 30 ps kept for them, since the flow balances the top at SS on
-  estimated wires. On the trial's taller die the earliest came within 1.4 ps
-  of the limit after the tree.
+- The top's repair buffers rose from 1,049 to 1,337, most of them (437) on
+  register inputs behind partition outputs, against 162 in release 2.0.
 - In the shift mode, flat timing leaves out the D checks of scan flops whose
   scan enable is held at 1, proved from the flops' next state in the Liberty;
   sign-off still times those checks at the top.
-- The clock trunk's nets carry their driving buffers' names until the ECO
-  stage renames them. The flat views of an earlier stage rename them in their
-  own session, and only the ECO stage's files are handed off and timed.
 - The ECO stage is a script that `make` applies to whatever routed top the
   flow builds: it sizes the drivers of the slew misses that it finds and
   changes the hold buffers on the ports that its configuration names (none
-  now). On the release top it found nothing to repair.
-- SRAM timing and power rest on the kit's typical-only view and the 4 mW per
-  SRAM of the specification, so those figures are estimates. Sign-off's power
-  check adds the 4 mW to the power that the kit's view gives for each SRAM
-  rather than replacing it, so the top's power and drop figures are likely
-  high.
-- No Vt recovery of leakage was tried in release 2.0.
+  now). On the release top it found nothing to repair. When it does size a
+  cell up, the whole top is routed again, which did not converge on a
+  development build.
+- SRAM timing and power rest on the kit's typical-only view and the
+  specification's 4 mW (16 Gb/s) or 4.5 mW (18 Gb/s) per SRAM, so those
+  figures are estimates. Sign-off's power check adds that figure to the power
+  that the kit's view gives for each SRAM rather than replacing it, so the
+  top's power and drop figures are likely high.
+- No Vt recovery of leakage was tried.
 
 ## Building and testing
 
@@ -227,17 +239,19 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's tests, the five unit testbenches with the
 mutants that each must catch, `signoff run --only
-lock,design,bench,mutants,coverage` on both levels, the partition's flow
+lock,design,bench,mutants,coverage` on both levels, `signoff run --only
+lock,design,bench` on both levels' 18 Gb/s configurations, the partition's flow
 through the clock tree with the floorplan and scan check on its database, and
 `signoff run --early` on both levels.
 
 | target | what it does |
 |---|---|
-| `make` or `make handoff` | both levels from a clean checkout to GDS, and the hand-off in `build/handoff/` (each level's GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF, standalone SDC by mode with its check, pin orders) with `manifest.csv` of each file's stage and the commit that built it; a level or its views are redone when the content of their inputs changes. A stage built before commits were recorded fails the manifest unless `HANDOFF_COMMIT_UNKNOWN=1` |
-| `make handoff-sdc` | each level's standalone SDC of both modes from its routed database, checked against the project's constraints at SS and FF |
+| `make` or `make handoff` | both levels from a clean checkout to GDS, and the hand-off in `build/handoff/` (each level's GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF, standalone SDC by mode and speed grade with its check, pin orders) with `manifest.csv` of each file's stage and the commit that built it; a level or its views are redone when the content of their inputs changes. A stage built before commits were recorded fails the manifest unless `HANDOFF_COMMIT_UNKNOWN=1` |
+| `make handoff-sdc` | each level's standalone SDC of both modes and both grades (`LEVEL.MODE.GRADE.sdc`) from its routed database, checked against the project's constraints at SS and FF |
 | `make pin-order`, `make pin-order-check`, `make pin-order-check-bad` | the committed pin orders in `doc/pins/` from the routed databases; the check fails when they differ from a regeneration, and must fail on an altered copy |
-| `make signoff` | `make handoff`, then `signoff run` on both levels and `make checks` |
-| `make checks`, `make checks-bad` | the project's own checks, and each of them on a bad input |
+| `make signoff` | `make handoff`, then `signoff run` of both levels at both grades (`signoff/d2d_lane.toml`, `d2d_lane_18g.toml`, `d2d_rx.toml`, `d2d_rx_18g.toml`) and `make checks` |
+| `make checks`, `make checks-bad` | the project's own checks, those that depend on the period at each grade of `CHECK_GRADES` (e.g. `make check-flat-18g`), and each of them on a bad input |
+| `make lane-path-classes`, `make rx-path-classes` | worst functional setup at SS by class of paths from a stage's database (`LANE_CLASS_ODB`, `RX_CLASS_ODB`) at `CLASS_SPEED` (16g or 18g) |
 | `make model` | the two Murphi models of the replay protocol and the accept pipeline (needs `rumur`; outside CI) |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | the partition flow into `build/d2d_lane/` |
 | `make lane-abstract`, `make rx-abstract` | each level's LEF and Liberty views, one corner per session |
