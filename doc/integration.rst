@@ -9,19 +9,19 @@ chiplet has four such ports. The ports and their rules are in the interface,
 and the floorplan and clocking in the specification.
 
 The layout figures in these notes come from both levels' final layouts of
-release 2.0, built by the clean ``make signoff`` of commit dcafa7e, the top's
-through its ECO stage (records *Clean rebuild and sign-off* and *Release 2.0:
-recovery of area and power*). Each table names the check or run that gives its
-figures.
+release 3.0, the build of commit f74759e, whose partition was built at
+5d85b5f from the same build inputs, the top's through its ECO stage (records
+*Clean rebuild and sign-off* and *Release 3.0: the 18 Gb/s speed grade*). Each
+table names the check or run that gives its figures.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 2.0 from a clean checkout and
-gathers them in ``build/handoff/``. Release 2.0 rebuilds both levels from
-synthesis on release 1.0's outlines, so the block's outline and its PHY and
-mesh stop pins are where release 1.0 put them (``make pin-order-check``).
-Every other view is new.
+``make handoff`` builds every view of release 3.0 from a clean checkout and
+gathers them in ``build/handoff/``. Release 3.0 rebuilds both levels from
+synthesis on release 2.0's outlines and pin orders, so the block's outline and
+its PHY and mesh stop pins are where releases 1.0 and 2.0 put them
+(``make pin-order-check``). Every other view is new.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +48,10 @@ Every other view is new.
      - one each, since ASAP7 has one RC set
    * - SDC
      - ``d2d_rx``, ``d2d_lane``
-     - functional and scan shift, standalone (see below), with the check of
-       each against the project's own constraints (``LEVEL.sdc_check.txt``)
+     - functional and scan shift at each speed grade, standalone
+       (``LEVEL.MODE.16g.sdc`` and ``LEVEL.MODE.18g.sdc``, see below), with
+       the check of each against the project's own constraints
+       (``LEVEL.sdc_check.txt``)
    * - pin order
      - each PHY (``d2d_rx`` south edge), mesh stop (``d2d_rx`` north edge),
        the partition's PHY pins
@@ -57,8 +59,8 @@ Every other view is new.
        the die's lower left corner, in um; committed in ``doc/pins/``
    * - manifest
      - both
-     - ``manifest.csv``, one row for each file with its level, corner or mode,
-       flow stage and commit
+     - ``manifest.csv``, one row for each of its 34 files with its level,
+       corner or mode, speed grade, flow stage and commit
 
 Each Liberty view holds the arcs of its functional clocks and of
 ``scan_clk``, with the level's clock trees inside every arc. The top's
@@ -68,9 +70,22 @@ only its own arcs. The chiplet can place the block from its own LEF and
 Liberty views, or time it flat from the netlists and SPEF of both levels. Each
 view was written in a session that loaded only its own corner.
 
-The SDC files of the hand-off are written by ``make handoff`` from the project's
-constraints (``constraints/LEVEL.MODE.sdc``) read on each level's routed
-database, and need neither the project's files nor the sign-off command's
+The block has two speed grades on one layout. The 16 Gb/s grade runs
+``core_clk`` at 1000 ps and each ``rclkN`` at 999.7 ps, and the 18 Gb/s grade
+at 888.8 ps and 888.5 ps. A speed file (``constraints/speed_16g.sdc`` or
+``constraints/speed_18g.sdc``) sets the periods and the bound on clock
+crossings and reset assertion (800 ps or 711 ps), and each mode's constraints
+(``constraints/LEVEL.MODE.sdc``) are read after it. Budgets, uncertainty,
+derates and every other figure are the same at both grades. The flow closed
+both levels at 18 Gb/s, and sign-off judges the one layout at each grade.
+
+The Liberty views, LEF, GDS, netlists and SPEF serve both grades. A Liberty
+timing model holds delays and checks, which do not depend on the period, so
+the chiplet times the block at either grade from the same views with that
+grade's clocks. Only the SDC files differ by grade.
+
+The SDC files of the hand-off are written by ``make handoff`` from the speed
+file and the project's constraints read on each level's routed database, and need neither the project's files nor the sign-off command's
 helper for port budgets (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``). That
 helper counts a budget from the register clock pin nearest the mean clock
 arrival at the level's registers, and chooses it afresh at each corner, so the
@@ -101,11 +116,13 @@ Clocks
    * - clock
      - what the chiplet provides
    * - ``rclkN``
-     - PHY N's recovered clock, 1.0 GHz ±300 ppm (999.7 ps in the
-       constraints), at the south edge under partition N. It is asynchronous
+     - PHY N's recovered clock, 1.0 GHz or 1.125 GHz ±300 ppm by grade
+       (999.7 ps or 888.5 ps in the constraints), at the south edge under
+       partition N. It is asynchronous
        to every other clock.
    * - ``core_clk``
-     - The chiplet clock, 1.0 GHz, at the centre of the north edge.
+     - The chiplet clock, 1.0 GHz or 1.125 GHz by grade (1000 ps or
+       888.8 ps), at the centre of the north edge.
    * - ``scan_clk``
      - 100 MHz at the west edge, used only in test mode, and held low in the
        functional mode.
@@ -127,31 +144,32 @@ each clock pin with 5 % OCV.
    * - ``core_clk``
      - the top's own registers
      - 2,444
-     - 420.0 to 448.2
-     - 257.9 to 283.6
+     - 403.7 to 446.9
+     - 249.1 to 281.4
    * - ``core_clk``
      - the partitions' registers
-     - 17,304
-     - 397.3 to 477.3
-     - 244.8 to 284.9
+     - 17,312
+     - 402.2 to 481.6
+     - 244.0 to 295.7
    * - ``core_clk``
      - the SRAMs
      - 9
-     - 370.5 to 379.7
-     - 227.6 to 234.6
+     - 371.6 to 378.2
+     - 228.8 to 233.9
    * - ``core_clk``
      - every register of both levels, and its skew
-     - 19,748
-     - 397.3 to 477.3, skew 80.0
-     - 244.8 to 284.9, skew 40.1
+     - 19,756
+     - 402.2 to 481.6, skew 79.3
+     - 244.0 to 295.7, skew 51.7
    * - ``rclkN``
      - partition N's registers, and their skew
      - 1,697
-     - 260.7 to 281.6, skew 20.9
-     - 142.8 to 156.8, skew 14.0
+     - 258.0 to 277.6, skew 19.7
+     - 142.9 to 161.5, skew 18.6
 
 These are the lines of ``make check-clocks-flat``, on both levels' final
-netlists and SPEF. Every ``rclkN`` gives the same figures. The mean
+netlists and SPEF, and they are the same at both grades. Every ``rclkN``
+gives the same figures. The mean
 ``scan_clk`` arrival at the top's registers and at the partition's is given
 with the budget references below.
 
@@ -176,27 +194,27 @@ output.
      - ports
      - clock
      - budget outside
-     - left inside
+     - left inside, 16 and 18 Gb/s
    * - PHY
      - ``phyN_valid``, ``phyN_word``
      - ``rclkN``
      - input 400 ps
-     - about 550 ps
+     - about 550 and 458 ps
    * - mesh stop
      - ``mesh_valid``, ``mesh_line``
      - ``core_clk``
      - output 650 ps
-     - about 320 ps
+     - about 320 and 209 ps
    * - mesh stop
      - ``mesh_credit``
      - ``core_clk``
      - input 650 ps
-     - about 320 ps
+     - about 320 and 209 ps
    * - transmit bridge
      - ``txb_*``
      - ``core_clk``
      - output 450 ps
-     - about 520 ps
+     - about 520 and 409 ps
    * - scan, functional mode
      - ``scan_in``, ``scan_out``
      - the chain's clock
@@ -210,7 +228,8 @@ output.
    * - resets
      - ``core_rst_n``, ``laneN_rst_n``
      - none
-     - at most 800 ps to the reset synchronizers, no hold check
+     - at most 800 ps (16 Gb/s) or 711 ps (18 Gb/s) to the reset
+       synchronizers, no hold check
      -
 
 The means that the budgets count from, with their reference pins, are these.
@@ -228,16 +247,16 @@ The means that the budgets count from, with their reference pins, are these.
    * - top, sign-off
      - ``core_clk``
      - the top's own 2,444
-     - ``u_config.accepted[14]$_SDFF_PP0_/CLK`` at SS,
-       ``u_mesh_port.mesh_line[383]$_DFF_P_/CLK`` at FF
-     - 404.0
-     - 251.5
+     - ``u_mesh_port.mesh_line[334]$_DFF_P_/CLK`` at SS,
+       ``g_slice[3].u_slice.held_word[23]$_DFF_P_/CLK`` at FF
+     - 401.8
+     - 250.2
    * - top, sign-off
      - ``scan_clk``
      - the top's own 2,444
      - chosen afresh at each corner
-     - 524.3
-     - 325.9
+     - 521.3
+     - 323.8
    * - top, sign-off
      - ``rclkN``
      - none, the partitions are left out
@@ -247,45 +266,47 @@ The means that the budgets count from, with their reference pins, are these.
    * - partition
      - ``rclk``
      - 1,697
-     - ``u_rx.locked$_SDFFE_PP0P_/CLK`` at SS,
-       ``u_fifo.g_entry[15].word[12]$_DFF_P_/CLK`` at FF
-     - 244.8
-     - 136.3
+     - ``u_fifo.g_entry[6].word[37]$_DFF_P_/CLK`` at SS,
+       ``u_fifo.g_entry[12].word[69]$_DFF_P_/CLK`` at FF
+     - 243.5
+     - 136.0
    * - partition
      - ``core_clk``
-     - 2,163
-     - ``u_deskew.g_entry[10].word[61]$_DFF_P_/CLK`` at SS,
-       ``u_deskew.g_entry[18].word[43]$_DFF_P_/CLK`` at FF
-     - 251.9
-     - 141.0
+     - 2,164
+     - ``u_deskew.g_entry[1].word[61]$_DFF_P_/CLK`` at SS,
+       ``u_deskew.g_entry[17].word[53]$_DFF_P_/CLK`` at FF
+     - 253.9
+     - 141.6
    * - partition
      - ``scan_clk``
-     - 3,860
+     - 3,861
      - chosen afresh at each corner
-     - 336.9
-     - 188.4
+     - 342.0
+     - 190.8
    * - flat timing
      - ``core_clk``
-     - both levels' 19,748
+     - both levels' 19,756
      - chosen in the flat session
-     - 410.6
-     - 248.3
+     - 410.7
+     - 247.1
    * - flat timing
      - ``rclkN``
      - partition N's 1,697
      - chosen in the flat session
-     - 245.8
-     - 136.8
+     - 244.5
+     - 136.5
 
 The sign-off rows are the mean arrivals of sign-off's ``clocks`` check, with
 the reference pins that the standalone SDC files name, for the top from its
-``core_clk`` port and for the partition from its own clock pins. The flat
+``core_clk`` port and for the partition from its own clock pins. Means and
+reference pins are the same at both grades, since the period does not move a
+clock tree's arrivals. The flat
 rows are the means of ``make check-clocks-flat``, each register taken midway
 between its early and late arrival as the budgets take it. Note that a timer
 that stops ``scan_clk`` at the clock gates while ``scan_en`` holds their test
 enable, as plain OpenSTA does, counts the partition's ``scan_clk`` mean from
-fewer registers (323.7 ps at SS in the standalone SDC, against sign-off's
-336.9 ps).
+fewer registers (327.7 ps at SS in the standalone SDC, against sign-off's
+342.0 ps).
 
 PHY
 ~~~
@@ -295,13 +316,17 @@ registers, and every register on ``rclkN`` lies inside the partition.
 Sign-off's port budget helper leaves hardened partitions out at the top, so
 there it finds no register on ``rclkN`` and counts the budget from the port's
 ideal edge, while the partition views' hold arcs hold the partitions' own
-``rclk`` trees. Sign-off therefore reports hold of -103.2 ps at SS on all 648
-PHY pins, and that item stays open under a ``tool:`` row in
-``signoff/pending``. In the shift mode the helper counts the PHY inputs' budget
-from the top's own registers instead, and the same checks miss by 12.2 ps at
-FF, under a second ``tool:`` row. The project's flat timing of both levels counts the PHY
-budget from the partitions' own registers and stands in for it (see `What is
-not signed off`_).
+``rclk`` trees. Sign-off therefore reports hold of -98.0 ps at SS, -79.3 ps
+at TT and -75.6 ps at FF on all 648 PHY pins, at both grades, and that part
+stays open under the ``tool:`` part of a row in ``signoff/pending``. The same
+helper counts the functional budget of the partitions' ``rclk`` chain scan
+inputs from that ideal edge, so ``scan_in[8]`` into ``u_lane4`` misses hold by
+6.9 ps at SS and 13.0 ps at FF. In the shift mode the helper counts the PHY
+inputs' budget from the top's own registers instead, and 455 PHY pins miss by
+up to 8.1 ps at FF, under the ``tool:`` part of a second row. The project's
+flat timing of both levels counts the PHY and scan budgets from the
+partitions' own registers and stands in for these checks (see `What is not
+signed off`_).
 
 The PHY must change ``phyN_valid`` and ``phyN_word`` at the block's pins no
 earlier than the ``rclkN`` edge reaches partition N's registers, and must
@@ -317,13 +342,13 @@ settle them no later than 400 ps after that arrival. Counted from the
      - earliest change at the pins
      - latest settling at the pins
    * - SS
-     - 245.8 ps
-     - 245.8 ps
-     - 645.8 ps
+     - 244.5 ps
+     - 244.5 ps
+     - 644.5 ps
    * - FF
-     - 136.8 ps
-     - 136.8 ps
-     - 536.8 ps
+     - 136.5 ps
+     - 136.5 ps
+     - 536.5 ps
 
 The arrivals are those of the flat rows above. A PHY that launches its word on the edge that it drives out on
 ``rclkN``, with the two wires matched, brings the word to the registers about
@@ -448,8 +473,8 @@ must hold ``core_rst_n`` and every ``laneN_rst_n`` high throughout test mode.
      - ``rclkN``
    * - 2N + 1
      - lane N's ``core_clk`` registers
-     - 2,145
-     - inverted
+     - 2,146
+     - not inverted
      - ``core_clk``
    * - 16 to 19
      - the top's own registers
@@ -459,10 +484,13 @@ must hold ``core_rst_n`` and every ``laneN_rst_n`` high throughout test mode.
 
 The lengths come from ``make check-scan-block``, which shifts through all 20
 chains of the final netlists. ECO 1's registers are in the chains, apart from
-the overflow count's synchronizer first stages, so each partition's chains
-are one and two registers longer than release 1.0's. The order follows the
-clock tree and changes with every build. An inverted chain returns the
-complement of the bits shifted in. All chains shift on
+the overflow count's synchronizer first stages, and so is the register that
+release 3.0 adds on ``stat_clear`` at the partition's edge, which makes each
+partition's ``core_clk`` chain one register longer than release 2.0's. The
+order follows the clock tree and changes with every build, and so does
+whether a chain's output is inverted. Release 2.0 inverted each partition's
+``core_clk`` chain, and release 3.0 inverts none. An inverted chain returns
+the complement of the bits shifted in. All chains shift on
 ``scan_clk`` at 100 MHz with ``test_mode`` and ``scan_en`` high, through
 ``scan_in[19:0]`` and ``scan_out[19:0]`` at the west edge next to ``scan_clk``,
 ``scan_en`` and ``test_mode``. Shift is timed at 100 MHz in the scan shift
@@ -499,7 +527,8 @@ map must give the block at least these supply bumps.
 Static IR drop of 3 % per rail is shared out as 1 % in the partition and 2 %
 in the top, because the partition's drop adds to the drop of the top's grid
 that feeds it. Each level is measured by sign-off's ``ir`` check at the
-workload's power, the partition from its own M5 pins.
+workload's power of each grade, the partition from its own M5 pins. Each cell
+gives the drop at 16 Gb/s and then at 18 Gb/s.
 
 .. list-table::
    :header-rows: 1
@@ -512,18 +541,18 @@ workload's power, the partition from its own M5 pins.
      - worst place
    * - ``d2d_lane``
      - 1 %
-     - 0.47 %, 3.32 mV
-     - 0.37 %, 2.58 mV
+     - 0.267 % and 0.301 %, 1.87 and 2.11 mV
+     - 0.353 % and 0.397 %, 2.47 and 2.78 mV
      - the ``core_clk`` tree's root buffer
    * - ``d2d_rx``
      - 2 %
-     - 1.45 %, 10.2 mV
-     - 1.61 %, 11.3 mV
-     - SRAM 7 (VDD), a cell of the top at (170.6, 89.9) um (VSS)
+     - 1.45 % and 1.63 %, 10.2 and 11.4 mV
+     - 1.38 % and 1.55 %, 9.69 and 10.9 mV
+     - SRAM 7 (VDD), a cell of the top at (176.2, 89.9) um (VSS)
 
 The power is sign-off's ``power`` check on the bench run ``workload`` at TT
 (0.7 V), from the final netlist, its extracted parasitics and the activity of
-the run.
+the run, at 1.0 GHz for 16 Gb/s and at 1.125 GHz for 18 Gb/s.
 
 .. list-table::
    :header-rows: 1
@@ -534,67 +563,107 @@ the run.
      - power
    * - functional
      - the block
-     - 140.6 mW
+     - 140.44 mW at 16 Gb/s, 152.63 mW at 18 Gb/s
    * - functional
-     - eight partitions at 5.25 mW each, from the partition's own run
-     - 42.0 mW
+     - eight partitions at 5.222 mW each, from the partition's own run at
+       16 Gb/s
+     - 41.78 mW
+   * - functional
+     - one partition at 18 Gb/s, from its own run
+     - 5.872 mW
    * - scan shift
      - the block
      - not estimated
 
 The cells of both levels are computed, not estimated, although the activity
 comes from a run without cell delays, so glitch power is left out. The SRAMs
-are estimates. Sign-off adds the specification's 4 mW to each SRAM on top of
-the power that the kit's typical-only view gives it, and the top's IR drop
-rests on that figure. The bench has no workload in
+are estimates. Sign-off adds the specification's 4 mW at 16 Gb/s and 4.5 mW
+at 18 Gb/s to each SRAM on top of the power that the kit's typical-only view
+gives it, and the top's IR drop rests on that figure. The top's sign-off
+counts each partition with the 5.222 mW of its 16 Gb/s run at both grades, so
+the block's figure at 18 Gb/s leaves out the rise of the partitions' own power
+to 5.872 mW each. The bench has no workload in
 the scan shift mode, so that mode has no power figure.
 
 What is not signed off
 ----------------------
 
-The partition passes sign-off (``SIGNOFF PASS d2d_lane``). The top gives
-``SIGNOFF OPEN d2d_rx``, with every check passed except hold at the PHY pins,
-which stays open under the ``tool:`` rows of ``signoff/pending`` for the
-reason given under `PHY`_. The design is therefore not signed off. Flat timing
-of both levels stands in for that item.
+The partition passes sign-off at both grades (``SIGNOFF PASS d2d_lane`` and
+``SIGNOFF PASS d2d_lane_18g``). The top gives ``SIGNOFF OPEN d2d_rx`` at
+16 Gb/s, with every check passed except hold. At 18 Gb/s it passes the same
+checks and misses hold by the same figures, since hold does not depend on the
+period. The design is therefore not signed off. The hold item has two parts.
+
+- At the PHY pins and the partitions' ``rclk`` chain scan inputs the misses
+  are the sign-off helper's fault, for the reason given under `PHY`_. They
+  stay open under the ``tool:`` part of the rows in ``signoff/pending``, and
+  flat timing of both levels stands in for them.
+- At the two ``mesh_credit`` inputs into ``u_mesh_port.credit_return`` the
+  miss is the design's own, at both grades. Hold misses by 15.1 ps at FF and
+  7.7 ps at TT in the functional mode, and by 14.2 ps at SS, 20.2 ps at TT and
+  25.3 ps at FF in the shift mode. We found it because the 18 Gb/s closure
+  left that input's path no setup room for its hold buffers. Flat timing also
+  fails there, by 21.3 ps in the functional mode at FF. The row
+  ``d2d_rx_credit_hold`` of ``signoff/pending`` keeps the item open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 16 50
+   :widths: 24 14 14 48
 
-   * - mode, corner
+   * - grade, mode, corner
      - setup WNS
      - hold WNS
      - worst hold endpoint
-   * - func, SS
-     - +28.1 ps
-     - +36.1 ps
-     - ``u_release.head_sample[13]``
-   * - func, FF
-     - +183.0 ps
-     - +9.4 ps
-     - ``u_lane0/u_deskew.g_entry[12].word[71]`` (SI)
-   * - shift, SS
-     - +289.0 ps
-     - +36.2 ps
-     - ``u_lane0/u_rx_reset_sync.rst``
-   * - shift, FF
-     - +510.7 ps
-     - +9.4 ps
-     - ``u_lane0/u_deskew.g_entry[12].word[71]`` (SI)
+   * - 16 Gb/s, func, SS
+     - +95.1 ps
+     - +9.7 ps
+     - ``u_mesh_port.credit_return[1]``
+   * - 16 Gb/s, func, FF
+     - +232.7 ps
+     - -21.3 ps
+     - ``u_mesh_port.credit_return[0]``
+   * - 16 Gb/s, shift, SS
+     - +322.1 ps
+     - +35.0 ps
+     - ``u_lane0/u_read_reset_sync.rst``
+   * - 16 Gb/s, shift, FF
+     - +532.0 ps
+     - +11.9 ps
+     - ``u_lane0/u_deskew.g_entry[20].word[11]`` (SI)
+   * - 18 Gb/s, func, SS
+     - -16.1 ps
+     - +9.7 ps
+     - ``u_mesh_port.credit_return[1]``
+   * - 18 Gb/s, func, FF
+     - +121.5 ps
+     - -21.3 ps
+     - ``u_mesh_port.credit_return[0]``
+   * - 18 Gb/s, shift, SS
+     - +233.1 ps
+     - +35.0 ps
+     - ``u_lane0/u_read_reset_sync.rst``
+   * - 18 Gb/s, shift, FF
+     - +443.0 ps
+     - +11.9 ps
+     - ``u_lane0/u_deskew.g_entry[20].word[11]`` (SI)
 
-These are the results of ``make check-flat`` on release 2.0. ``signoff run
---release`` passes the partition and fails the top on the PHY hold item
-alone. Beyond the open item, the following are outside sign-off or rest on
+These are the results of ``make check-flat`` and ``make check-flat-18g`` on
+release 3.0. At 18 Gb/s flat timing misses setup at SS by 16.1 ps on
+``rel_valid`` from ``u_release`` into ``u_lane0/u_deskew.strobe``, and by
+8.3 ps into the same register of ``u_lane1``. Sign-off of the top, which
+times the partitions by their Liberty views, passes that path by 63.3 ps at
+``u_lane0/rel_valid``, so only flat timing shows the miss, and the path stays
+open at 18 Gb/s. The partition's own hold at FF, +11.9 ps in
+both modes at one scan hop, is above the +10 ps kept for what flat timing can
+lose, and flat timing reads the same +11.9 ps there in the shift mode at
+both grades.
+Beyond the open items, the following are outside sign-off or rest on
 estimates:
 
 - SRAM timing and power rest on the kit's typical-only view, with the 10 %
-  derate on timing and the 4 mW per SRAM on power.
+  derate on timing and 4 mW (16 Gb/s) or 4.5 mW (18 Gb/s) per SRAM on power.
 - Sign-off times ``core_clk`` at the top's own registers only. The insertion
   and skew across both levels, the Gray pointer buses and flat timing come
   from the project's own checks.
 - No at-speed test mode is signed off, and the scan shift mode has no power
   figure.
-- The partition alone has +9.4 ps of hold at FF in both modes, at one scan
-  hop, short of the +10 ps kept for what flat timing can lose, and listed in
-  ``signoff/pending``. Flat timing reads the same +9.4 ps there.

@@ -112,7 +112,7 @@ Where a target does not depend on the period, one figure serves both grades.
 | partition cells | 20,000 planned, 40,000 ceiling | 8,579 synthesized, 9,853 placed (release 2.0: 9,877) | | sign-off `size` |
 | top's own cells | 15,000 planned, 30,000 ceiling | 11,504 synthesized, 14,514 placed (release 2.0: 14,187) | | sign-off `size` |
 | block cells | about 175,000 placed | 93,338 placed | | sign-off `size` of both levels |
-| block power, workload at TT | at 1.0 GHz at most 143.37 mW (release 2.0 + 2 %) | 140.44 mW | 152.63 mW at 1.125 GHz | sign-off `power` |
+| block power, workload at TT | at 1.0 GHz at most 143.37 mW (release 2.0 + 2 %) | 140.44 mW | 152.63 mW at 1.125 GHz, which counts each partition at its 1.0 GHz 5.222 mW (5.872 mW at 1.125 GHz) | sign-off `power` |
 | outline | goal: 3,700 um2 partition, 50,200 um2 top | 3,639.75 and 49,565.5 um2 | | sign-off `goals` |
 | partition starting utilization | 58 % | 58 % set in the flow; 65.2 % routed | | `make lane-check-floorplan`, metrics |
 | channels between partitions | <= 12 um | 4.43 um | | `make check-floorplan-metrics` |
