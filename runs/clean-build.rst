@@ -1,6 +1,82 @@
 Clean rebuild and sign-off
 ==========================
 
+Release 3.0
+-----------
+
+Release 3.0 was built twice from its build inputs, which are the same from
+commit 5d85b5f (the partition's) and f74759e (the top's) to the records'
+commits.
+
+The build that the records come from started as ``make release`` in a fresh
+clone of 5d85b5f at 07:42. The partition was routed with no violation at 07:58, and its
+``signoff run --record`` at both grades gave ``SIGNOFF PASS d2d_lane`` and
+``SIGNOFF PASS d2d_lane_18g``. The top was stopped in detailed routing at
+08:19, when a development build had shown that its ECO stage could not route
+a sized driver. The clone moved to f74759e, which changes the top's slew
+margin and the ECO stage only, the top's folder was emptied, and ``make
+release`` rebuilt the top from synthesis while the partition stayed up to
+date by content. The top was routed with no violation at 08:57, its ECO stage
+found no miss, and ``make handoff`` passed the hand-off's SDC checks of both
+grades and the pin order check, with ``doc/pins`` unchanged, and wrote a
+manifest of 34 files. ``signoff run --record`` gave ``SIGNOFF OPEN d2d_rx``
+and ``SIGNOFF FAIL d2d_rx_18g`` on hold, before the 18 Gb/s rows were in
+``signoff/pending``. ``make checks`` passed every check but flat timing,
+which failed on hold at ``mesh_credit`` (-21.3 ps at FF, both grades) and on
+setup at 18 Gb/s (-16.1 ps at SS), and the 18 Gb/s flat timing then ran on
+its own target (``make check-flat-18g``).
+
+A clean ``make signoff`` then ran in a fresh clone of bb113af with an empty
+``build/`` from 09:03, at the pinned thread counts, beside the first build's
+sign-off runs and checks. The clone moved to 831757d, which changes records
+only, before the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - partition, synthesis to GDS
+     - 09:28
+   * - partition views
+     - 09:29
+   * - top, synthesis to GDS
+     - 10:17
+   * - top's ECO stage and GDS
+     - 10:20
+   * - top views, standalone SDC of both grades with checks, pin order
+       check, manifest
+     - 10:25
+   * - ``signoff run`` of the partition at both grades
+     - 10:36
+   * - ``signoff run`` of the top at both grades
+     - 11:13
+
+Both levels' final databases, the partition's views and both SPEF files
+apart from their date lines came out byte for byte those of the first build,
+and the two GDS files differ only in the dates of their library and cell
+records. ``make signoff`` took 2 hours 10 minutes up to the top's sign-off,
+sharing the machine with the first build's sign-off runs, checks and a CI run.
+It gave ``SIGNOFF PASS`` for ``d2d_lane`` and ``d2d_lane_18g``, against the
+first build's record, and ``SIGNOFF OPEN`` for ``d2d_rx`` and ``d2d_rx_18g``,
+open on the hold item alone, with the same figures. ``make checks`` then
+passed the four-state run, the release latency, scan shift through all 20
+chains, the Gray buses of both grades at SS and FF, the clocks of the
+partition and of both levels flat and the floorplan metrics, as on the first
+build, and flat timing failed as there, on hold at ``mesh_credit`` (-21.3 ps
+in the functional mode at FF), which ends ``make signoff`` with an error.
+The 18 Gb/s flat figures, with the setup miss of -16.1 ps at SS, come from
+the first build's ``make check-flat-18g``.
+
+``signoff run --release`` on the first build gave ``SIGNOFF PASS d2d_lane``
+and ``SIGNOFF PASS d2d_lane_18g``. Its runs of the top ran four top sign-offs
+at once, and the router of the ``routing`` check was killed (exit -9) as the
+memory ran out, so they ran again on the clean build, where they gave ``SIGNOFF FAIL d2d_rx``
+and ``SIGNOFF FAIL d2d_rx_18g`` on ``slack`` alone, since a release run lets no
+item stay open. CI runs in fresh clones with an empty home passed on f74759e
+in 585 s and on 135e359 in 1,351 s, the second beside both builds' sign-off
+runs.
+
 Commit dcafa7e, release 2.0
 ---------------------------
 
