@@ -93,5 +93,32 @@ estimate_parasitics -placement
 # CORE CLOCK AT THE PARTITIONS
 source [file join [file dirname [info script]] balance.tcl]
 
+# CREDIT REGISTERS
+# The mesh stop's credit inputs arrive from 0 ps after the block's mean clock arrival, so their hold needs a
+# path of about 53 ps at FF, while at 18 Gb/s their setup leaves about 47 ps at SS. A hold buffer costs about
+# 2.2 ps at SS for each ps it adds at FF, but a leaf clock buffer is nearly as slow at FF as at SS. Each
+# credit register is therefore taken off its leaf onto the net that feeds the leaf, one leaf stage (about
+# 30 ps) ahead of the mean and inside the 30 ps window of the port registers.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match {u_mesh_port.credit_return*} [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set parent [tree_parent $leaf]
+    if {$parent eq $leaf} {
+        error "the credit register [$inst getName] is clocked at the root of the tree"
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    puts "[$inst getName] moved from [$leaf getName] to [$parent getName]"
+    incr moved
+}
+if {$moved != 2} {
+    error "found $moved credit registers, not 2"
+}
+estimate_parasitics -placement
+
 # TIMING AFTER THE TREE
 source [file join [file dirname [info script]] .. scripts post_cts.tcl]
