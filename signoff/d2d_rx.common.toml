@@ -9,12 +9,6 @@ gds = "build/d2d_rx/results/asap7/d2d_rx/eco/6_final.gds"
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
-[[macro]]
-name = "d2d_lane"
-lef = "build/d2d_lane/views/d2d_lane.lef"
-gds = "build/d2d_lane/views/d2d_lane.gds"
-lib = { slow = "build/d2d_lane/views/d2d_lane_slow.lib", typical = "build/d2d_lane/views/d2d_lane_typical.lib", fast = "build/d2d_lane/views/d2d_lane_fast.lib" }
-
 # SHIFT MODE PORTS
 # Every register shifts on scan_clk, and 40 % of its cycle is left outside on either side.
 [[timing.port]]

@@ -1,6 +1,15 @@
 include = ["signoff/d2d_rx.limits.toml", "signoff/d2d_rx.power.toml", "signoff/d2d_rx.common.toml"]
 design = "design.json"
 
+# PARTITION
+# The partition's power is that of its own run at the same grade.
+[[macro]]
+name = "d2d_lane"
+lef = "build/d2d_lane/views/d2d_lane.lef"
+gds = "build/d2d_lane/views/d2d_lane.gds"
+lib = { slow = "build/d2d_lane/views/d2d_lane_slow.lib", typical = "build/d2d_lane/views/d2d_lane_typical.lib", fast = "build/d2d_lane/views/d2d_lane_fast.lib" }
+report = "build/signoff/d2d_lane/report.json"
+
 # MODES
 [[mode]]
 name = "func"
