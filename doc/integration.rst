@@ -9,8 +9,7 @@ chiplet has four such ports. The ports and their rules are in the interface,
 and the floorplan and clocking in the specification.
 
 The layout figures in these notes come from both levels' final layouts of
-release 3.0, the build of commit f74759e, whose partition was built at
-5d85b5f from the same build inputs, the top's through its ECO stage (records
+release 3.0, the build of commit 4c6b428, the top's through its ECO stage (records
 *Clean rebuild and sign-off* and *Release 3.0: the 18 Gb/s speed grade*). Each
 table names the check or run that gives its figures.
 
@@ -69,6 +68,14 @@ constraints hold ``core_clk`` and every ``rclkN`` low, so that each mode times
 only its own arcs. The chiplet can place the block from its own LEF and
 Liberty views, or time it flat from the netlists and SPEF of both levels. Each
 view was written in a session that loaded only its own corner.
+
+The views' checks and delays are scalars, taken at a sharp edge on each
+input, because the views are written without a driving cell. Each data input
+of both levels' views therefore carries a ``max_transition`` of 100 ps, and
+the level above must keep its edges within it. At a slower edge the view
+would understate the path behind the pin: the top's first build delivered
+the release strobe to partition 0 with 297 ps of slew, and flat timing read
+79 ps more than the view on that path.
 
 The block has two speed grades on one layout. The 16 Gb/s grade runs
 ``core_clk`` at 1000 ps and each ``rclkN`` at 999.7 ps, and the 18 Gb/s grade
@@ -144,23 +151,23 @@ each clock pin with 5 % OCV.
    * - ``core_clk``
      - the top's own registers
      - 2,444
-     - 403.7 to 446.9
-     - 249.1 to 281.4
+     - 407.7 to 448.4
+     - 253.0 to 282.0
    * - ``core_clk``
      - the partitions' registers
      - 17,312
-     - 402.2 to 481.6
-     - 244.0 to 295.7
+     - 405.6 to 484.5
+     - 246.8 to 297.8
    * - ``core_clk``
      - the SRAMs
      - 9
-     - 371.6 to 378.2
-     - 228.8 to 233.9
+     - 373.2 to 381.3
+     - 230.8 to 236.7
    * - ``core_clk``
      - every register of both levels, and its skew
      - 19,756
-     - 402.2 to 481.6, skew 79.3
-     - 244.0 to 295.7, skew 51.7
+     - 405.6 to 484.5, skew 78.9
+     - 246.8 to 297.8, skew 51.0
    * - ``rclkN``
      - partition N's registers, and their skew
      - 1,697
@@ -247,16 +254,16 @@ The means that the budgets count from, with their reference pins, are these.
    * - top, sign-off
      - ``core_clk``
      - the top's own 2,444
-     - ``u_mesh_port.mesh_line[334]$_DFF_P_/CLK`` at SS,
-       ``g_slice[3].u_slice.held_word[23]$_DFF_P_/CLK`` at FF
-     - 401.8
-     - 250.2
+     - ``u_mesh_port.mesh_line[322]$_DFF_P_/CLK`` at SS,
+       ``g_slice[6].u_slice.word[71]$_DFF_P_/CLK`` at FF
+     - 404.1
+     - 252.5
    * - top, sign-off
      - ``scan_clk``
      - the top's own 2,444
      - chosen afresh at each corner
-     - 521.3
-     - 323.8
+     - 526.1
+     - 327.4
    * - top, sign-off
      - ``rclkN``
      - none, the partitions are left out
@@ -287,8 +294,8 @@ The means that the budgets count from, with their reference pins, are these.
      - ``core_clk``
      - both levels' 19,756
      - chosen in the flat session
-     - 410.7
-     - 247.1
+     - 414.3
+     - 249.9
    * - flat timing
      - ``rclkN``
      - partition N's 1,697
@@ -316,14 +323,14 @@ registers, and every register on ``rclkN`` lies inside the partition.
 Sign-off's port budget helper leaves hardened partitions out at the top, so
 there it finds no register on ``rclkN`` and counts the budget from the port's
 ideal edge, while the partition views' hold arcs hold the partitions' own
-``rclk`` trees. Sign-off therefore reports hold of -98.0 ps at SS, -79.3 ps
+``rclk`` trees. Sign-off therefore reports hold of -98.0 ps at SS, -79.4 ps
 at TT and -75.6 ps at FF on all 648 PHY pins, at both grades, and that part
 stays open under the ``tool:`` part of a row in ``signoff/pending``. The same
 helper counts the functional budget of the partitions' ``rclk`` chain scan
-inputs from that ideal edge, so ``scan_in[8]`` into ``u_lane4`` misses hold by
-6.9 ps at SS and 13.0 ps at FF. In the shift mode the helper counts the PHY
-inputs' budget from the top's own registers instead, and 455 PHY pins miss by
-up to 8.1 ps at FF, under the ``tool:`` part of a second row. The project's
+inputs from that ideal edge, where they now pass (``scan_in[6]`` into
+``u_lane3`` has +6.4 ps at FF). In the shift mode the helper counts the PHY
+inputs' budget from the top's own registers instead, and 292 PHY pins miss
+by up to 5.9 ps at FF, under the ``tool:`` part of a second row. The project's
 flat timing of both levels counts the PHY and scan budgets from the
 partitions' own registers and stands in for these checks (see `What is not
 signed off`_).
@@ -547,8 +554,8 @@ gives the drop at 16 Gb/s and then at 18 Gb/s.
    * - ``d2d_rx``
      - 2 %
      - 1.45 % and 1.63 %, 10.2 and 11.4 mV
-     - 1.38 % and 1.55 %, 9.69 and 10.9 mV
-     - SRAM 7 (VDD), a cell of the top at (176.2, 89.9) um (VSS)
+     - 1.22 % and 1.37 %, 8.53 and 9.58 mV
+     - SRAM 7 (VDD), SRAM 0 (VSS)
 
 The power is sign-off's ``power`` check on the bench run ``workload`` at TT
 (0.7 V), from the final netlist, its extracted parasitics and the activity of
@@ -563,14 +570,10 @@ the run, at 1.0 GHz for 16 Gb/s and at 1.125 GHz for 18 Gb/s.
      - power
    * - functional
      - the block
-     - 140.44 mW at 16 Gb/s, 152.63 mW at 18 Gb/s
+     - 140.56 mW at 16 Gb/s, 157.97 mW at 18 Gb/s
    * - functional
-     - eight partitions at 5.222 mW each, from the partition's own run at
-       16 Gb/s
-     - 41.78 mW
-   * - functional
-     - one partition at 18 Gb/s, from its own run
-     - 5.872 mW
+     - eight partitions, from the partition's own run at each grade
+     - 8 x 5.222 mW at 16 Gb/s, 8 x 5.872 mW at 18 Gb/s
    * - scan shift
      - the block
      - not estimated
@@ -580,31 +583,35 @@ comes from a run without cell delays, so glitch power is left out. The SRAMs
 are estimates. Sign-off adds the specification's 4 mW at 16 Gb/s and 4.5 mW
 at 18 Gb/s to each SRAM on top of the power that the kit's typical-only view
 gives it, and the top's IR drop rests on that figure. The top's sign-off
-counts each partition with the 5.222 mW of its 16 Gb/s run at both grades, so
-the block's figure at 18 Gb/s leaves out the rise of the partitions' own power
-to 5.872 mW each. The bench has no workload in
+counts each partition with the power of its own run at the same grade. The bench has no workload in
 the scan shift mode, so that mode has no power figure.
 
 What is not signed off
 ----------------------
 
 The partition passes sign-off at both grades (``SIGNOFF PASS d2d_lane`` and
-``SIGNOFF PASS d2d_lane_18g``). The top gives ``SIGNOFF OPEN d2d_rx`` at
-16 Gb/s, with every check passed except hold. At 18 Gb/s it passes the same
-checks and misses hold by the same figures, since hold does not depend on the
-period. The design is therefore not signed off. The hold item has two parts.
+``SIGNOFF PASS d2d_lane_18g``). The top gives ``SIGNOFF OPEN d2d_rx`` and
+``SIGNOFF OPEN d2d_rx_18g``, with every check passed except hold, by the
+same figures at both grades, since hold does not depend on the period. The
+design is therefore not signed off. Three items are open.
 
-- At the PHY pins and the partitions' ``rclk`` chain scan inputs the misses
-  are the sign-off helper's fault, for the reason given under `PHY`_. They
-  stay open under the ``tool:`` part of the rows in ``signoff/pending``, and
-  flat timing of both levels stands in for them.
+- At the PHY pins the hold misses are the sign-off helper's fault, for the
+  reason given under `PHY`_. They stay open under the ``tool:`` part of the
+  rows in ``signoff/pending``, and flat timing of both levels stands in for
+  them.
 - At the two ``mesh_credit`` inputs into ``u_mesh_port.credit_return`` the
-  miss is the design's own, at both grades. Hold misses by 15.1 ps at FF and
-  7.7 ps at TT in the functional mode, and by 14.2 ps at SS, 20.2 ps at TT and
-  25.3 ps at FF in the shift mode. We found it because the 18 Gb/s closure
-  left that input's path no setup room for its hold buffers. Flat timing also
-  fails there, by 21.3 ps in the functional mode at FF. The row
-  ``d2d_rx_credit_hold`` of ``signoff/pending`` keeps the item open.
+  miss is the design's own. Sign-off meets functional hold (+1.5 ps at FF)
+  and misses shift hold by 9.7 ps at FF and 2.8 ps at TT, on the D pin of
+  registers that take ``scan_in`` in that mode. Flat timing misses
+  functional hold there by 4.0 ps at FF, with +4.1 ps of setup at SS at
+  18 Gb/s. A mesh stop whose ``mesh_credit`` changes no earlier than 10 ps
+  after the block's mean ``core_clk`` arrival, instead of the 0 ps of the
+  budget, covers both figures. The row
+  ``d2d_rx_credit_hold`` of ``signoff/pending`` keeps it open.
+- One mesh stop port register, ``u_mesh_port.mesh_line[48]``, is clocked
+  34.3 ps before the block's mean ``core_clk`` arrival at SS, over the
+  30 ps window (row ``d2d_rx_port_register_window``). Its output path still
+  meets both grades in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -615,48 +622,43 @@ period. The design is therefore not signed off. The hold item has two parts.
      - hold WNS
      - worst hold endpoint
    * - 16 Gb/s, func, SS
-     - +95.1 ps
-     - +9.7 ps
+     - +115.3 ps
+     - +30.0 ps
      - ``u_mesh_port.credit_return[1]``
    * - 16 Gb/s, func, FF
-     - +232.7 ps
-     - -21.3 ps
-     - ``u_mesh_port.credit_return[0]``
+     - +217.1 ps
+     - -4.0 ps
+     - ``u_mesh_port.credit_return[1]``
    * - 16 Gb/s, shift, SS
-     - +322.1 ps
+     - +303.4 ps
      - +35.0 ps
      - ``u_lane0/u_read_reset_sync.rst``
    * - 16 Gb/s, shift, FF
-     - +532.0 ps
+     - +524.4 ps
      - +11.9 ps
      - ``u_lane0/u_deskew.g_entry[20].word[11]`` (SI)
    * - 18 Gb/s, func, SS
-     - -16.1 ps
-     - +9.7 ps
+     - +4.1 ps
+     - +30.0 ps
      - ``u_mesh_port.credit_return[1]``
    * - 18 Gb/s, func, FF
-     - +121.5 ps
-     - -21.3 ps
-     - ``u_mesh_port.credit_return[0]``
+     - +105.9 ps
+     - -4.0 ps
+     - ``u_mesh_port.credit_return[1]``
    * - 18 Gb/s, shift, SS
-     - +233.1 ps
+     - +214.4 ps
      - +35.0 ps
      - ``u_lane0/u_read_reset_sync.rst``
    * - 18 Gb/s, shift, FF
-     - +443.0 ps
+     - +435.4 ps
      - +11.9 ps
      - ``u_lane0/u_deskew.g_entry[20].word[11]`` (SI)
 
 These are the results of ``make check-flat`` and ``make check-flat-18g`` on
-release 3.0. At 18 Gb/s flat timing misses setup at SS by 16.1 ps on
-``rel_valid`` from ``u_release`` into ``u_lane0/u_deskew.strobe``, and by
-8.3 ps into the same register of ``u_lane1``. Sign-off of the top, which
-times the partitions by their Liberty views, passes that path by 63.3 ps at
-``u_lane0/rel_valid``, so only flat timing shows the miss, and the path stays
-open at 18 Gb/s. The partition's own hold at FF, +11.9 ps in
-both modes at one scan hop, is above the +10 ps kept for what flat timing can
-lose, and flat timing reads the same +11.9 ps there in the shift mode at
-both grades.
+release 3.0. The partition's own hold at FF, +11.9 ps in both modes at one
+scan hop, is above the +10 ps kept for what flat timing can lose, and flat
+timing reads the same +11.9 ps there in the shift mode at both grades.
+
 Beyond the open items, the following are outside sign-off or rest on
 estimates:
 

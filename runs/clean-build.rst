@@ -4,9 +4,69 @@ Clean rebuild and sign-off
 Release 3.0
 -----------
 
-Release 3.0 was built twice from its build inputs, which are the same from
-commit 5d85b5f (the partition's) and f74759e (the top's) to the records'
-commits.
+Release 3.0 is the build of commit 4c6b428, whose partition is byte for byte
+the first build's below. A clean ``make signoff`` ran in a fresh clone of
+4c6b428 with an empty ``build/`` from 13:43, at the pinned thread counts,
+with a development build of the same commit beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - partition, synthesis to GDS
+     - 13:55
+   * - partition views, with the input slew limit
+     - 13:56
+   * - top, synthesis to GDS
+     - 14:23
+   * - top's ECO stage (nothing to repair) and GDS
+     - 14:25
+   * - top views, standalone SDC of both grades with checks, pin order
+       check, manifest of 34 files
+     - 14:28
+   * - ``signoff run`` of the partition at both grades
+     - 14:42
+   * - ``signoff run`` of the top at both grades
+     - 15:06
+
+The partition's database, views aside, came out byte for byte that of the
+first build of release 3.0, and the top's final database byte for byte that
+of the development build. ``make signoff`` took 1 hour 23 minutes to the
+end of the top's sign-off. It gave ``SIGNOFF PASS`` for ``d2d_lane`` and
+``d2d_lane_18g``. Both runs of the top failed the ``record`` item on power
+alone (145.76 mW against 140.44 mW recorded, and 157.97 mW against
+152.63 mW), which ended ``make signoff`` before ``make checks``. Each top had
+counted its partitions at the power of whichever partition run had ended
+last, here the 18 Gb/s one (8 x 5.872 mW) for both. Commit d872a8f names each
+grade's own partition run in the top's configuration and changes nothing
+else that the build reads. The clone moved to it, the top's sign-off at both
+grades ran again there with ``--record`` (commit 5b51305), and gave
+``SIGNOFF OPEN d2d_rx`` and ``SIGNOFF OPEN d2d_rx_18g`` on the hold item
+alone, with 140.56 mW at 1.0 GHz. ``make checks`` then ran in the same
+clone. It passed the four-state run, the release latency, scan shift
+through all 20 chains, the Gray buses of both grades at SS and FF and the
+partition's clocks, and failed the clocks of both levels flat at SS, where
+``u_mesh_port.mesh_line[48]`` is clocked 34.3 ps before the block's mean
+arrival (the limit is 30 ps), which stops ``make checks``. The rest ran
+with ``make -k`` on the development build: the floorplan metrics pass, and
+flat timing fails at both grades on hold at ``mesh_credit`` (-4.0 ps in the
+functional mode at FF), with every setup figure positive (+4.1 ps at SS at
+18 Gb/s, at the same input).
+
+``signoff run --release`` of all four configurations ran on this build, each
+into its own folder. It gave ``SIGNOFF PASS d2d_lane`` and ``SIGNOFF PASS
+d2d_lane_18g``, and ``SIGNOFF FAIL d2d_rx`` and ``SIGNOFF FAIL d2d_rx_18g``
+on ``slack`` alone, since a release run lets no item stay open. ``make
+checks-bad`` ran on the
+development build, whose layout is the same, and every one of its 15 bad
+inputs failed as expected.
+
+First build
+~~~~~~~~~~~
+
+The first build of release 3.0 had the build inputs of commit 5d85b5f (the
+partition's) and f74759e (the top's), and was built twice.
 
 The build that the records come from started as ``make release`` in a fresh
 clone of 5d85b5f at 07:42. The partition was routed with no violation at 07:58, and its

@@ -393,3 +393,15 @@ and the fix are in the files named in the last column.
      - 0
      - 9,853 and 14,514 cells; block 93,338
      - ``clean-build.rst``, ``speed-grade.rst``
+   * - ``d2d_rx``
+     - release 3.0, build of 4c6b428: views with an input slew limit, credit
+       registers one leaf stage early; GDS, ECO stage with nothing to repair,
+       ``--record`` OPEN at both grades on hold
+     - +133.8 and +22.6 (top), at 16 and 18 Gb/s; flat +4.1 at 18 Gb/s
+     - 0
+     - top -9.7 FF shift at ``mesh_credit``, +1.5 FF functional; -98.0 SS at
+       PHY pins (tool); flat -4.0 FF at ``mesh_credit``
+     - 0
+     - 0
+     - 14,686 cells; block 93,510
+     - ``clean-build.rst``, ``speed-grade.rst``

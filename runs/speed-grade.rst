@@ -245,75 +245,126 @@ routed net stays inside its limit, and the ECO stage tries a faster flavour
 of the same size before sizing up, since that keeps the wires. On the
 release top the ECO stage found nothing to repair.
 
+Second build: the views' input slew and the credit registers
+------------------------------------------------------------
+
+The first build of release 3.0 (build inputs of f74759e) left two misses of
+the design's own, and the release was built again from 4c6b428 with one fix
+for each.
+
+**Flat setup on the release strobe.** Flat timing at 18 Gb/s read -16.1 ps
+from ``u_release.rel_valid`` into ``u_lane0/u_deskew.strobe``, and sign-off
+through the partitions' views read +63.3 ps at ``u_lane0/rel_valid``. The
+view's check at that pin is a scalar:
+
+::
+
+    timing_type : setup_rising;
+    fall_constraint(scalar) { values("-4.11772"); }
+
+``write_timing_model`` takes each check at a sharp edge on the input, since
+the views are written without a driving cell. The top delivered the strobe
+with 297 ps of slew (the ASAP7 limit is 320 ps), and the partition's first
+hold buffer then took 82.6 ps instead of about 30 ps. The same reading at
+the top's routed database gave 102 partition input pins above 100 ps, among
+them every ``rel_*`` pin of all eight partitions (254 to 368 ps), ``scan_en``,
+``test_mode``, ``core_rst_n`` and ``stat_clear``. The views now carry a
+``max_transition`` of 100 ps on every data input
+(``flow/scripts/write_views.tcl``), so the top's repair buffers those nets
+near the pins and sign-off checks the limit at the top. The partition's
+layout is unchanged.
+
+**Hold at ``mesh_credit``.** The credit path holds one hold buffer, the port
+buffer and the AND that drops credits in reset, and every one of those cells
+is about 2.2 times slower at SS than at FF. A leaf clock buffer is 27.5 ps at
+FF (late) and 33.0 ps at SS (early). After the SRAMs are hung on the tree,
+both credit registers are taken off their leaf onto the net that feeds it
+(``flow/d2d_rx/post_cts.tcl``), so they are clocked one leaf stage ahead of
+the mean and inside the port registers' 30 ps window.
+
+.. list-table:: First and second build of release 3.0, ps
+   :header-rows: 1
+
+   * - figure
+     - f74759e
+     - 4c6b428
+   * - flat, 18 Gb/s, func, SS, setup WNS
+     - -16.1 (``rel_valid`` to ``u_lane0``)
+     - +4.1 (``mesh_credit[1]``)
+   * - flat, func, FF, hold WNS
+     - -21.3
+     - -4.0
+   * - sign-off, ``mesh_credit`` hold, func, FF
+     - -15.1
+     - +1.5
+   * - sign-off, ``mesh_credit`` hold, shift, FF
+     - -25.3
+     - -9.7
+   * - sign-off, ``mesh_credit`` setup, func, SS, 18 Gb/s
+     - +52.1
+     - +22.6
+   * - sign-off, top setup WNS, 18 Gb/s
+     - +30.1
+     - +22.6
+   * - sign-off, ``scan_in[8]`` hold, func, FF
+     - -13.0
+     - +10.0
+   * - sign-off, PHY pins failing shift hold at FF (worst)
+     - 455 (-8.1)
+     - 292 (-5.9)
+   * - top's placed cells
+     - 14,514
+     - 14,686
+
+The top's ECO stage found nothing to repair on the second build, and its
+placement and routing took about 30 minutes on an idle machine.
+
 What is still open
 ------------------
 
-Hold at the two ``mesh_credit`` inputs misses at both grades, since hold
-does not depend on the period. Sign-off reads -25.3 ps in the shift mode and
--15.1 ps in the functional mode at FF, with +52.1 ps of setup at SS at
-18 Gb/s. The path from the pin to ``u_mesh_port.credit_return`` holds one
-hold buffer, the port buffer and the AND that drops credits in reset:
+Hold at the two ``mesh_credit`` inputs is open after three attempts. Sign-off
+now meets functional hold at every corner, and misses shift hold by 9.7 ps at
+FF and 2.8 ps at TT, on the D pin of registers that take ``scan_in`` in that
+mode. Flat timing of both levels, which counts the budget from the mean
+arrival over both levels' registers, reads -4.0 ps of functional hold at FF
+and +4.1 ps of setup at SS at 18 Gb/s on the same path:
 
 ::
 
-    0.0    0.0   clock scan_clk (rise edge)
-  297.9  297.9   clock network delay (propagated)
-    0.5  298.4 v mesh_credit[0] (in)
-   11.9  310.3 v hold3857/Y (BUFx2_ASAP7_75t_R)
-    9.6  319.9 v input617/Y (BUFx2_ASAP7_75t_L)
-   15.1  335.0 v _12823_/Y (AND2x2_ASAP7_75t_R)
-  351.8  351.8   clock network delay (propagated)
-    4.5  364.3   library hold time
-         -28.7   slack (VIOLATED)
+    0.7  229.2 ^ u_lane7/u_deskew.g_entry[4].word[69]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.0  229.2 v input external delay
+   11.9  241.6 v hold4120/Y (BUFx2_ASAP7_75t_R)
+    9.5  251.1 v input618/Y (BUFx2_ASAP7_75t_L)
+   14.1  265.2 v _15917_/Y (AND2x2_ASAP7_75t_R)
+    7.9  255.1 ^ u_mesh_port.credit_return[1]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+    6.8  269.9   library hold time
+         -4.0   slack (VIOLATED)
 
-The budget counts from the mean ``scan_clk`` arrival, 323.8 ps at FF, but
-sign-off derates the reference pin like a clock path, so the launch comes at
-297.9 ps while the register's late arrival is 351.8 ps. At SS the functional
-setup path sees the same effect the other way. The regular hold buffer
-costs 29.9 ps at SS for 11.9 ps at FF, so the 28.7 ps missing at FF would
-cost about 70 ps of the 52 ps of setup. Two attempts did not close it:
+Between the two checks the path has no window left, so a hold buffer would
+cost more setup at SS than the hold it adds at FF. The budget counts from
+the mean clock arrival, which is derated like a clock path, so the launch
+comes 26 ps (flat) to 32 ps (sign-off) early at FF against the register. The attempts were the
+flow's hold repair (RSZ-0064), an ECO of super-low hold buffers (estimated
++13 ps at FF and not carried) and the credit registers' earlier clock above.
+Not tried: wire delay, which is the same at both corners, by placing the
+credit registers away from their pins. The row ``d2d_rx_credit_hold`` in
+``signoff/pending`` keeps the figures.
 
-- The flow's hold repair after the tree stopped short of its 15 ps margin
-  (RSZ-0064) with one buffer on each input, which gives the figures above.
-- An ECO on the routed top (``ECO_WINDOW_PORTS`` on both inputs, 40 ps more
-  at SS allowed) swapped that buffer to the super-low flavour and added two
-  super-low buffers. Its estimate raised the early arrival by only 13 ps at
-  FF for 24 to 30 ps at SS, which leaves about -12 ps, so it was neither
-  routed nor carried.
-
-Not yet tried: clocking the two credit registers earlier inside their 30 ps
-window, with super-low hold buffers. The cell delays put that near 0 ps of
-hold and setup at once, with no margin for routing. The row
-``d2d_rx_credit_hold`` in ``signoff/pending`` keeps the figures.
-
-Flat timing of both levels at 18 Gb/s adds one more miss. Setup in the
-functional mode at SS is -16.1 ps from ``u_release.rel_valid`` to
-``u_lane0/u_deskew.strobe`` and -8.3 ps to partition 1's, while sign-off of
-the top through the partitions' views reads +30.1 ps on that class (+63.3 ps
-by ``make rx-path-classes`` at the partition's pin). The path carries 178 ps
-of wire from a BUFx3 at the centre into partition 0's pin, and then five hold
-buffers inside the partition ahead of its input register, which the
-partition's own repair placed against its release budget:
-
-::
-
-   81.8  861.8 v place3419/Y (BUFx3_ASAP7_75t_L)
-  178.1 1039.9 v u_lane0/hold2016/Y (BUFx2_ASAP7_75t_R)
-   32.9 1072.8 v u_lane0/hold1657/Y (BUFx2_ASAP7_75t_R)
-  ...
-   29.7 1211.1 v u_lane0/hold1659/Y (BUFx2_ASAP7_75t_R)
-        -16.1   slack (VIOLATED)
-
-We have not traced the 46 ps between the views and flat timing, and no fix
-was tried in this release. A repeater stage on the strobe's west branch is
-the first candidate. The row ``d2d_rx_flat_release_setup`` keeps the
-figures. At 16 Gb/s the path has +95.1 ps.
+The second build also opened a clock item. ``make check-clocks-flat`` finds
+``u_mesh_port.mesh_line[48]`` 34.3 ps before the block's mean ``core_clk``
+arrival of 414.3 ps at SS, over the 30 ps window, where the first build had
+the mesh stop registers from -27.0 to +5.0 ps. The clock tree builder hung
+it on a leaf of 7 registers (7.2 fF) under the root buffer of the
+north-west subtree, lighter than the leaves beside it, after the buffers for
+the slew limit changed the top's placement. Sign-off's clocks check, which
+counts the top's own registers only, passes with 24.1 ps. No fix was tried
+in this release (``d2d_rx_port_register_window``).
 
 Release 3.0 against release 2.0
 -------------------------------
 
 Release 2.0 is the clean build of dcafa7e at 16 Gb/s. Release 3.0 is the
-build of f74759e, with both grades signed off on one layout. Slack is in ps,
+build of 4c6b428, with both grades signed off on one layout. Slack is in ps,
 setup at SS and hold at FF unless named.
 
 .. list-table::
@@ -333,23 +384,23 @@ setup at SS and hold at FF unless named.
      - +11.9, +11.9
    * - top setup (functional, shift)
      - +42.1 (functional)
-     - +141.3, +563.9
-     - +30.1, +474.9
+     - +133.8, +542.2
+     - +22.6, +453.2
    * - top hold at ``mesh_credit`` (functional, shift)
      - passed
-     - -15.1, -25.3
-     - -15.1, -25.3
+     - +1.5, -9.7
+     - +1.5, -9.7
    * - top hold at the PHY pins under the ``tool:`` rows
      - -103.2 (SS), -12.2 (shift)
-     - -98.0 (SS), -8.1 (shift)
-     - -98.0 (SS), -8.1 (shift)
+     - -98.0 (SS), -5.9 (shift)
+     - -98.0 (SS), -5.9 (shift)
    * - flat timing, setup; hold (functional, shift)
      - +28.1; +9.4, +9.4
-     - +95.1; -21.3 at ``mesh_credit``, +11.9
-     - -16.1 at the strobe to partition 0; -21.3, +11.9
+     - +115.3; -4.0 at ``mesh_credit``, +11.9
+     - +4.1 at ``mesh_credit``; -4.0, +11.9
    * - ``core_clk`` insertion and skew over both levels, SS and FF
      - 397.3 to 477.3, 80.0; 244.8 to 284.9, 40.1
-     - 402.2 to 481.6, 79.3; 244.0 to 295.7, 51.7
+     - 405.6 to 484.5, 78.9; 246.8 to 297.8, 51.0
      - as at 16 Gb/s
    * - ``rclk`` insertion and skew, SS
      - 260.7 to 281.6, 20.9
@@ -361,7 +412,7 @@ setup at SS and hold at FF unless named.
      - the same (limit 711)
    * - placed cells, partition and top
      - 9,877 and 14,187
-     - 9,853 and 14,514
+     - 9,853 and 14,686
      - the same
    * - repair buffers, partition (scan class)
      - 887 (62)
@@ -369,7 +420,7 @@ setup at SS and hold at FF unless named.
      - the same
    * - repair buffers, top (scan, behind partition outputs, SRAM)
      - 1,049 (81, 162, 113)
-     - 1,337 (63, 437, 99)
+     - 1,495 (70, 505, 101), and 122 into partition inputs
      - the same
    * - SLVT share, partition, top, block
      - 9.9, 6.0, 9.3 %
@@ -381,12 +432,12 @@ setup at SS and hold at FF unless named.
      - 1.770, 2.663, 1.439, 5.872
    * - top's own power: clock, registers, logic (mW)
      - 4.868, 4.602, 3.375
-     - 4.862, 4.611, 3.460
-     - 5.470, 5.187, 3.891
+     - 4.922, 4.610, 3.521
+     - 5.537, 5.186, 3.960
    * - block power (mW)
      - 140.56
-     - 140.44
-     - 152.63
+     - 140.56
+     - 157.97
    * - IR drop, partition and top
      - 0.475 %, 1.61 %
      - 0.353 %, 1.45 %
@@ -398,8 +449,9 @@ setup at SS and hold at FF unless named.
 
 Power is sign-off's figure at TT with the workload's activity, at each
 grade's clock, with each SRAM taken at 4 mW at 16 Gb/s and 4.5 mW at
-18 Gb/s. The block's power at 1.0 GHz is 0.12 mW below release 2.0's, inside
-the 143.37 mW allowed. The top's repair buffers rose by 288, most of them
-on the slice registers' inputs behind the partitions' outputs (437 against
-162). We have not traced that rise to its cause.
-Not done: Vt recovery of leakage, and the credit registers' clock.
+18 Gb/s and each partition at its own run's figure at the same grade. The
+block's power at 1.0 GHz is release 2.0's, inside the 143.37 mW allowed. The
+top's repair buffers rose by 446, most of them on the slice registers' inputs
+behind the partitions' outputs (505 against 162) and 122 on the nets into the
+partitions' inputs for their slew limit. We have not traced the first rise
+to its cause. Not done: Vt recovery of leakage.
