@@ -591,6 +591,11 @@ FF:
 - The trunk's nets route at double width and spacing. The SRAMs' clock pins
   hang on the register tree at the taps, two stages above its leaves, because
   their inputs need 50 ps of hold.
+- The two ``mesh_credit`` registers hang on the net that feeds their leaf,
+  one stage (about 30 ps at SS) ahead of the other top registers. Their
+  input's budget allows 0 ps of hold from the block's mean arrival, and a
+  clock stage costs about as much at SS as it gains at FF, where a hold
+  buffer costs 2.2 times as much.
 - The trunk's lines are rows found from the floorplan: the partitions' trees
   in the band between the row and the SRAMs' south halos (``scan_clk`` a few
   rows above ``core_clk``), the taps halfway up the region above the row, and
