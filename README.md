@@ -22,8 +22,11 @@ budget helper cannot serve this design (`tool:` part of the rows in
 `signoff/pending`, with flat timing standing in). In the shift mode the
 design's own miss remains: hold at the two `mesh_credit` inputs misses by
 9.7 ps at FF (`d2d_rx_credit_hold`), and the project's flat timing of both
-levels misses functional hold there by 4.0 ps at FF, so `make checks` does
-not pass. The figures below come from the clean build of release 3.0
+levels misses functional hold there by 4.0 ps at FF. The project's clock
+check also finds one mesh stop port register 34.3 ps before the block's mean
+clock arrival at SS, over its 30 ps window
+(`d2d_rx_port_register_window`), so `make checks` does not pass. The
+records of this build run to commit 5b51305. The figures below come from the clean build of release 3.0
 (`runs/clean-build.rst`), its `signoff run --record` of the top at both
 grades (the partition's records come from the first build of release 3.0,
 whose partition is byte for byte this one) and the project's checks on that
