@@ -60,7 +60,8 @@ d2d_lane_18g``, and ``SIGNOFF FAIL d2d_rx`` and ``SIGNOFF FAIL d2d_rx_18g``
 on ``slack`` alone, since a release run lets no item stay open. ``make
 checks-bad`` ran on the
 development build, whose layout is the same, and every one of its 15 bad
-inputs failed as expected.
+inputs failed as expected. CI in a fresh clone with an empty home passed on
+5b51305 in 639 s, beside the release runs.
 
 First build
 ~~~~~~~~~~~
