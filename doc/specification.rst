@@ -587,15 +587,23 @@ FF:
   builder grows only the leaf trees below the taps.
 - The chain behind the mux brings the top registers' mean arrival to the
   partition registers' mean (pin arrival plus the partition's own mean). It
-  delays ``scan_clk`` alike, so the shift mode keeps the alignment.
+  delays ``scan_clk`` alike, so the shift mode keeps the alignment. Its
+  buffers are regular-Vt, like the partitions' clock gates and test clock
+  mux, so that the two levels slow down alike from FF to SS: with low-Vt
+  buffers the top's registers met the block's mean at SS and came 13 ps
+  later than it at FF.
 - The trunk's nets route at double width and spacing. The SRAMs' clock pins
   hang on the register tree at the taps, two stages above its leaves, because
   their inputs need 50 ps of hold.
-- The two ``mesh_credit`` registers hang on the net that feeds their leaf,
-  one stage (about 30 ps at SS) ahead of the other top registers. Their
-  input's budget allows 0 ps of hold from the block's mean arrival, and a
-  clock stage costs about as much at SS as it gains at FF, where a hold
-  buffer costs 2.2 times as much.
+- The two ``mesh_credit`` registers take their clock from the tap of their
+  column through a chain of three regular-Vt buffers of their own, in place
+  of the three stages of the tree below the tap. Their input's budget allows
+  0 ps of hold from the block's mean arrival, so they are clocked ahead of
+  the mean at FF (16 ps in release 3.0), and the chain, about 1.9 times as
+  slow at SS as at FF, keeps them near it at SS (8 ps ahead) for the input's
+  setup and the port registers' 30 ps window. A hold buffer would cost 2.2 ps
+  at SS for each ps it gains at FF, and moving up a stage of the low-Vt tree
+  costs about 1.4 ps at SS for each ps it gains at FF.
 - The trunk's lines are rows found from the floorplan: the partitions' trees
   in the band between the row and the SRAMs' south halos (``scan_clk`` a few
   rows above ``core_clk``), the taps halfway up the region above the row, and

@@ -209,10 +209,17 @@ puts [format "Balanced the partitions' core_clk pins with %d buffers to a spread
 # The top's registers, and the SRAMs hung on their tree, take both clocks through the top's test clock mux and
 # the trunk's tree to their column taps, which is shorter than a partition's own tree. Buffers between the mux
 # and the trunk bring the top registers' mean arrival to the partitions' registers', which is the mean of the
-# pins plus the partition's own mean insertion (RX_LANE_CORE_INSERTION). Behind the mux they delay scan_clk
-# alike, so the shift mode keeps the same alignment.
-global rx_balance_top_rounds
+# pins plus the partition's own mean insertion (RX_LANE_CORE_INSERTION), and RX_TOP_ESTIMATE_LATE later,
+# since the placement estimate puts the top's tree later than extraction does. Behind the mux they delay
+# scan_clk alike, so the shift mode keeps the same alignment.
+# The buffers are of the regular-Vt flavour, as are the partitions' clock gates and test clock mux. With
+# low-Vt buffers here, the build of 4c6b428 had the top's registers 10.2 ps before the block's mean at SS and
+# 2.6 ps after it at FF (flat, extracted): its chain of five was 1.46 times slower at SS than at FF, and the
+# block's mean 1.66 times. The same chain in regular-Vt is 1.68 times slower, so that the top keeps to the
+# block's mean at both corners once it meets it at SS.
+global rx_balance_top_rounds rx_balance_top_flavour
 set rx_balance_top_rounds 14
+set rx_balance_top_flavour R
 
 proc rx_top_register_pins {} {
     set pins {}
@@ -227,10 +234,10 @@ proc rx_top_register_pins {} {
     return $pins
 }
 
-proc rx_top_register_mean {pins} {
+proc rx_top_register_mean {pins {corner slow}} {
     set sum 0.0
     foreach pin $pins {
-        set sum [expr {$sum + [rx_clock_arrival $pin slow]}]
+        set sum [expr {$sum + [rx_clock_arrival $pin $corner]}]
     }
     return [expr {$sum / [llength $pins]}]
 }
@@ -272,20 +279,22 @@ proc rx_mux_output {mux} {
 
 set top_pins [rx_top_register_pins]
 set mux [rx_clock_mux $top_pins]
-set lane_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] + $::env(RX_LANE_CORE_INSERTION)}]
+set top_target [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] + $::env(RX_LANE_CORE_INSERTION) \
+    + $::env(RX_TOP_ESTIMATE_LATE)}]
 set top_mean [rx_top_register_mean $top_pins]
-puts [format "core_clk mean arrival, slow corner: partitions' registers %.1f ps, top's registers %.1f ps, behind %s" \
-    $lane_mean $top_mean [$mux getName]]
+puts [format "core_clk mean arrival, slow corner: target %.1f ps, top's registers %.1f ps, behind %s" \
+    $top_target $top_mean [$mux getName]]
 lassign [$mux getLocation] mux_x mux_y
-for {set round 1} {$round <= $rx_balance_top_rounds && $lane_mean - $top_mean > $rx_balance_tolerance} {incr round} {
-    set before [expr {$lane_mean - $top_mean}]
+for {set round 1} {$round <= $rx_balance_top_rounds && $top_target - $top_mean > $rx_balance_tolerance} {incr round} {
+    set before [expr {$top_target - $top_mean}]
     set loads {}
     foreach iterm [[[rx_mux_output $mux] getNet] getITerms] {
         if {![$iterm isOutputSignal]} {
             lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
-    set master [[[[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getInst] getMaster] getName]
+    set master [string map [list _75t_L _75t_$rx_balance_top_flavour _75t_SL _75t_$rx_balance_top_flavour] \
+        [[[[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getInst] getMaster] getName]]
     set name top_core_clk_balance_$round
     insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
         -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]] -buffer_name $name -net_name $name
@@ -296,12 +305,11 @@ for {set round 1} {$round <= $rx_balance_top_rounds && $lane_mean - $top_mean > 
             set buffer [$iterm getInst]
         }
     }
-    regexp {_75t_(\S+)$} [[$buffer getMaster] getName] -> flavour
     set best ""
-    foreach master [rx_buffer_sizes $flavour] {
+    foreach master [rx_buffer_sizes $rx_balance_top_flavour] {
         $buffer swapMaster $master
         estimate_parasitics -placement
-        set error [expr {abs($lane_mean - [rx_top_register_mean $top_pins])}]
+        set error [expr {abs($top_target - [rx_top_register_mean $top_pins])}]
         if {$best eq "" || $error < $best_error} {
             set best $master
             set best_error $error
@@ -316,8 +324,8 @@ for {set round 1} {$round <= $rx_balance_top_rounds && $lane_mean - $top_mean > 
     $buffer swapMaster $best
     estimate_parasitics -placement
     set top_mean [rx_top_register_mean $top_pins]
-    puts [format "top's registers: %s, mean %.1f ps, %.1f ps from the partitions'" [$best getName] $top_mean \
-        [expr {$lane_mean - $top_mean}]]
+    puts [format "top's registers: %s, mean %.1f ps, %.1f ps from the target" [$best getName] $top_mean \
+        [expr {$top_target - $top_mean}]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -101,6 +101,11 @@ export SCAN_LEAF_HOP = 8
 # and the chains in tree order read 8.5 ps later in the clock report's late mean at SS (279.1 against
 # 270.6 ps), of which the BUFx4f leaves should take back about 0.4 ps, so 269.9 ps.
 export RX_LANE_CORE_INSERTION = 269.9
+# The placement estimate puts the top's register tree later than extraction does: in the build of 4c6b428
+# the flow brought the top's registers to 0.2 ps of the partitions' mean on the estimate, and flat timing of
+# the extracted block had them 10.2 ps before the block's mean at SS (404.1 against 414.3 ps), which took
+# three mesh stop port registers 34.3 ps before it. The top's registers are aimed this much later, in ps.
+export RX_TOP_ESTIMATE_LATE = 10
 export PRE_CTS_TCL = $(RX_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(RX_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)

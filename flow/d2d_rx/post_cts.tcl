@@ -94,31 +94,95 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] balance.tcl]
 
 # CREDIT REGISTERS
-# The mesh stop's credit inputs arrive from 0 ps after the block's mean clock arrival, so their hold needs a
-# path of about 53 ps at FF, while at 18 Gb/s their setup leaves about 47 ps at SS. A hold buffer costs about
-# 2.2 ps at SS for each ps it adds at FF, but a leaf clock buffer is nearly as slow at FF as at SS. Each
-# credit register is therefore taken off its leaf onto the net that feeds the leaf, one leaf stage (about
-# 30 ps) ahead of the mean and inside the 30 ps window of the port registers.
-set moved 0
+# The mesh stop's credit inputs arrive from 0 ps after the block's mean clock arrival, so their hold needs
+# their registers clocked early at FF, while at 18 Gb/s their setup and the port registers' 30 ps window need
+# them near the mean at SS. A hold buffer costs about 2.2 ps at SS for each ps it adds at FF, and moving up a
+# stage of the tree (low-Vt buffers and wires) costs 1.35 to 1.4 ps at SS for each ps it gains at FF. The two
+# credit registers therefore take their clock from the trunk's tap of their column, like the SRAMs, through a
+# chain of their own: three regular-Vt buffers, about 1.9 times slower at SS than at FF, in place of the
+# tree's three stages below the tap. The flow prints where they land against the top registers' mean.
+set credit_chain {BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set credits {}
 foreach inst [$block getInsts] {
-    if {![string match {u_mesh_port.credit_return*} [$inst getName]]} {
-        continue
+    if {[string match {u_mesh_port.credit_return*} [$inst getName]]} {
+        lappend credits $inst
     }
+}
+if {[llength $credits] != 2} {
+    error "found [llength $credits] credit registers, not 2"
+}
+set credit_tap ""
+set credit_x 0
+set credit_y 0
+foreach inst $credits {
+    set tap [[$inst findITerm CLK] getNet]
+    while {[$tap getName] ni $rx_trunk_taps} {
+        set parent [tree_parent $tap]
+        if {$parent eq $tap} {
+            error "the credit register [$inst getName] hangs on none of the trunk's taps"
+        }
+        set tap $parent
+    }
+    if {$credit_tap ne "" && $tap ne $credit_tap} {
+        error "the credit registers hang on two taps, [$credit_tap getName] and [$tap getName]"
+    }
+    set credit_tap $tap
+    lassign [$inst getLocation] x y
+    incr credit_x [expr {$x / 2}]
+    incr credit_y [expr {$y / 2}]
+}
+
+# The chain runs from the tap's driver to the registers, one buffer at each quarter of the way.
+set tap_driver [[rx_net_driver $credit_tap] getInst]
+lassign [$tap_driver getLocation] tap_x tap_y
+set input $credit_tap
+set stage 0
+foreach master_name $credit_chain {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no cell $master_name for the credit registers' clock"
+    }
+    incr stage
+    set buffer [odb::dbInst_create $block $master credit_clock_buffer_$stage]
+    set net [odb::dbNet_create $block credit_clock_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    set fraction [expr {double($stage) / ([llength $credit_chain] + 1)}]
+    $buffer setLocation [expr {round($tap_x + $fraction * ($credit_x - $tap_x))}] \
+        [expr {round($tap_y + $fraction * ($credit_y - $tap_y))}]
+    $buffer setPlacementStatus PLACED
+    set input $net
+}
+foreach inst $credits {
     set clock_pin [$inst findITerm CLK]
     set leaf [$clock_pin getNet]
-    set parent [tree_parent $leaf]
-    if {$parent eq $leaf} {
-        error "the credit register [$inst getName] is clocked at the root of the tree"
-    }
     $clock_pin disconnect
-    $clock_pin connect $parent
-    puts "[$inst getName] moved from [$leaf getName] to [$parent getName]"
-    incr moved
+    $clock_pin connect $input
+    puts "[$inst getName] moved from [$leaf getName] to a chain of [llength $credit_chain] on [$credit_tap getName]"
 }
-if {$moved != 2} {
-    error "found $moved credit registers, not 2"
-}
+global_connect
+detailed_placement
 estimate_parasitics -placement
+set top_pins [rx_top_register_pins]
+set credit_pins {}
+foreach pin $top_pins {
+    if {[[sta::sta_to_db_pin $pin] getInst] in $credits} {
+        lappend credit_pins $pin
+    }
+}
+if {[llength $credit_pins] != 2} {
+    error "the timer finds [llength $credit_pins] credit register clock pins, not 2"
+}
+foreach corner {slow fast} {
+    set mean [rx_top_register_mean $top_pins $corner]
+    set offsets {}
+    foreach pin $credit_pins {
+        lappend offsets [format %+.1f [expr {[rx_clock_arrival $pin $corner] - $mean}]]
+    }
+    puts [format "credit registers at the %s corner: %s ps from the top registers' mean of %.1f ps" $corner \
+        [join $offsets {, }] $mean]
+}
 
 # TIMING AFTER THE TREE
 source [file join [file dirname [info script]] .. scripts post_cts.tcl]
