@@ -9,7 +9,7 @@ chiplet has four such ports. The ports and their rules are in the interface,
 and the floorplan and clocking in the specification.
 
 The layout figures in these notes come from both levels' final layouts of
-release 3.0, the build of commit 4c6b428, the top's through its ECO stage (records
+release 3.0, the build of commit 402a20d, the top's through its ECO stage (records
 *Clean rebuild and sign-off* and *Release 3.0: the 18 Gb/s speed grade*). Each
 table names the check or run that gives its figures.
 
@@ -151,23 +151,23 @@ each clock pin with 5 % OCV.
    * - ``core_clk``
      - the top's own registers
      - 2,444
-     - 407.7 to 448.4
-     - 253.0 to 282.0
+     - 420.6 to 462.4
+     - 248.3 to 280.4
    * - ``core_clk``
      - the partitions' registers
      - 17,312
-     - 405.6 to 484.5
-     - 246.8 to 297.8
+     - 401.5 to 481.2
+     - 243.9 to 294.7
    * - ``core_clk``
      - the SRAMs
      - 9
-     - 373.2 to 381.3
-     - 230.8 to 236.7
+     - 381.9 to 395.3
+     - 224.5 to 235.0
    * - ``core_clk``
      - every register of both levels, and its skew
      - 19,756
-     - 405.6 to 484.5, skew 78.9
-     - 246.8 to 297.8, skew 51.0
+     - 401.5 to 481.2, skew 79.7
+     - 243.9 to 294.7, skew 50.8
    * - ``rclkN``
      - partition N's registers, and their skew
      - 1,697
@@ -254,16 +254,16 @@ The means that the budgets count from, with their reference pins, are these.
    * - top, sign-off
      - ``core_clk``
      - the top's own 2,444
-     - ``u_mesh_port.mesh_line[322]$_DFF_P_/CLK`` at SS,
-       ``g_slice[6].u_slice.word[71]$_DFF_P_/CLK`` at FF
-     - 404.1
-     - 252.5
+     - ``g_slice[1].u_slice.word[53]$_DFF_P_/CLK`` at SS,
+       ``g_slice[1].u_slice.word[10]$_DFF_P_/CLK`` at FF
+     - 412.4
+     - 247.9
    * - top, sign-off
      - ``scan_clk``
      - the top's own 2,444
      - chosen afresh at each corner
-     - 526.1
-     - 327.4
+     - 534.7
+     - 323.1
    * - top, sign-off
      - ``rclkN``
      - none, the partitions are left out
@@ -294,8 +294,8 @@ The means that the budgets count from, with their reference pins, are these.
      - ``core_clk``
      - both levels' 19,756
      - chosen in the flat session
-     - 414.3
-     - 249.9
+     - 412.2
+     - 246.9
    * - flat timing
      - ``rclkN``
      - partition N's 1,697
@@ -554,7 +554,7 @@ gives the drop at 16 Gb/s and then at 18 Gb/s.
    * - ``d2d_rx``
      - 2 %
      - 1.45 % and 1.63 %, 10.2 and 11.4 mV
-     - 1.22 % and 1.37 %, 8.53 and 9.58 mV
+     - 1.22 % and 1.37 %, 8.52 and 9.58 mV
      - SRAM 7 (VDD), SRAM 0 (VSS)
 
 The power is sign-off's ``power`` check on the bench run ``workload`` at TT
@@ -570,7 +570,7 @@ the run, at 1.0 GHz for 16 Gb/s and at 1.125 GHz for 18 Gb/s.
      - power
    * - functional
      - the block
-     - 140.56 mW at 16 Gb/s, 157.97 mW at 18 Gb/s
+     - 140.44 mW at 16 Gb/s, 157.83 mW at 18 Gb/s
    * - functional
      - eight partitions, from the partition's own run at each grade
      - 8 x 5.222 mW at 16 Gb/s, 8 x 5.872 mW at 18 Gb/s
@@ -593,25 +593,22 @@ The partition passes sign-off at both grades (``SIGNOFF PASS d2d_lane`` and
 ``SIGNOFF PASS d2d_lane_18g``). The top gives ``SIGNOFF OPEN d2d_rx`` and
 ``SIGNOFF OPEN d2d_rx_18g``, with every check passed except hold, by the
 same figures at both grades, since hold does not depend on the period. The
-design is therefore not signed off. Three items are open.
+design is therefore not signed off. Two items are open.
 
-- At the PHY pins the hold misses are the sign-off helper's fault, for the
-  reason given under `PHY`_. They stay open under the ``tool:`` part of the
-  rows in ``signoff/pending``, and flat timing of both levels stands in for
-  them.
+- At the PHY pins, and at ``scan_in[6]`` into ``u_lane3`` (-2.8 ps at FF in
+  the functional mode), the hold misses are the sign-off helper's fault, for
+  the reason given under `PHY`_: it counts those budgets from the port's
+  ideal edge. They stay open under the ``tool:`` part of the rows in
+  ``signoff/pending``, and flat timing of both levels stands in for them and
+  passes.
 - At the two ``mesh_credit`` inputs into ``u_mesh_port.credit_return`` the
-  miss is the design's own. Sign-off meets functional hold (+1.5 ps at FF)
-  and misses shift hold by 9.7 ps at FF and 2.8 ps at TT, on the D pin of
-  registers that take ``scan_in`` in that mode. Flat timing misses
-  functional hold there by 4.0 ps at FF, with +4.1 ps of setup at SS at
-  18 Gb/s. A mesh stop whose ``mesh_credit`` changes no earlier than 10 ps
-  after the block's mean ``core_clk`` arrival, instead of the 0 ps of the
-  budget, covers both figures. The row
-  ``d2d_rx_credit_hold`` of ``signoff/pending`` keeps it open.
-- One mesh stop port register, ``u_mesh_port.mesh_line[48]``, is clocked
-  34.3 ps before the block's mean ``core_clk`` arrival at SS, over the
-  30 ps window (row ``d2d_rx_port_register_window``). Its output path still
-  meets both grades in flat timing.
+  miss is the design's own, in the shift mode only. Sign-off meets
+  functional hold at every corner (+6.1 ps at FF) and misses shift hold by
+  5.5 ps at SS, 3.8 ps at TT and 4.9 ps at FF, on the D pins of those
+  registers, which take ``scan_in`` in that mode. Flat timing meets
+  functional hold there (+2.8 ps at FF) with +24.1 ps of setup at SS at
+  18 Gb/s. The row ``d2d_rx_credit_hold`` of ``signoff/pending`` keeps it
+  open.
 
 .. list-table::
    :header-rows: 1
@@ -622,42 +619,43 @@ design is therefore not signed off. Three items are open.
      - hold WNS
      - worst hold endpoint
    * - 16 Gb/s, func, SS
-     - +115.3 ps
-     - +30.0 ps
+     - +135.3 ps
+     - +6.5 ps
      - ``u_mesh_port.credit_return[1]``
    * - 16 Gb/s, func, FF
-     - +217.1 ps
-     - -4.0 ps
+     - +212.6 ps
+     - +2.8 ps
      - ``u_mesh_port.credit_return[1]``
    * - 16 Gb/s, shift, SS
-     - +303.4 ps
+     - +306.5 ps
      - +35.0 ps
      - ``u_lane0/u_read_reset_sync.rst``
    * - 16 Gb/s, shift, FF
-     - +524.4 ps
-     - +11.9 ps
-     - ``u_lane0/u_deskew.g_entry[20].word[11]`` (SI)
+     - +526.0 ps
+     - +9.4 ps
+     - ``g_slice[7].u_slice.crc_part[5]`` (SI)
    * - 18 Gb/s, func, SS
-     - +4.1 ps
-     - +30.0 ps
+     - +24.1 ps
+     - +6.5 ps
      - ``u_mesh_port.credit_return[1]``
    * - 18 Gb/s, func, FF
-     - +105.9 ps
-     - -4.0 ps
+     - +101.4 ps
+     - +2.8 ps
      - ``u_mesh_port.credit_return[1]``
    * - 18 Gb/s, shift, SS
-     - +214.4 ps
+     - +217.5 ps
      - +35.0 ps
      - ``u_lane0/u_read_reset_sync.rst``
    * - 18 Gb/s, shift, FF
-     - +435.4 ps
-     - +11.9 ps
-     - ``u_lane0/u_deskew.g_entry[20].word[11]`` (SI)
+     - +437.0 ps
+     - +9.4 ps
+     - ``g_slice[7].u_slice.crc_part[5]`` (SI)
 
 These are the results of ``make check-flat`` and ``make check-flat-18g`` on
 release 3.0. The partition's own hold at FF, +11.9 ps in both modes at one
-scan hop, is above the +10 ps kept for what flat timing can lose, and flat
-timing reads the same +11.9 ps there in the shift mode at both grades.
+scan hop, is above the +10 ps kept for what flat timing can lose. In the
+shift mode at FF flat timing's worst hold is +9.4 ps, at a scan input of the
+top's own slice registers.
 
 Beyond the open items, the following are outside sign-off or rest on
 estimates:

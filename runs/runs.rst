@@ -405,3 +405,28 @@ and the fix are in the files named in the last column.
      - 0
      - 14,686 cells; block 93,510
      - ``clean-build.rst``, ``speed-grade.rst``
+   * - ``d2d_rx``
+     - release 3.0, build of 402a20d: regular-Vt balance buffers aimed 10 ps
+       past the estimate, credit registers on a regular-Vt chain from their
+       tap; GDS, ECO stage with nothing to repair, OPEN at both grades on
+       hold
+     - +130.4 and +19.2 (top), at 16 and 18 Gb/s; flat +24.1 at 18 Gb/s
+     - 0
+     - top -5.5 SS, -3.8 TT, -4.9 FF shift at the ``mesh_credit`` registers'
+       D pins, +6.1 FF functional; -98.0 SS at PHY pins and -2.8 FF at
+       ``scan_in[6]`` (tool); flat +2.8 FF
+     - 0
+     - 0
+     - 14,418 cells; block 93,242
+     - ``clean-build.rst``, ``speed-grade.rst``
+   * - ``d2d_rx``
+     - trial, not released: the credit chain one trunk stage higher, four
+       regular-Vt buffers, from the same placement
+     - flat +18.9 at 18 Gb/s
+     - 0
+     - top -2.1 SS shift at the ``mesh_credit`` registers' D pins, +1.9 TT,
+       +2.8 FF; +13.7 FF functional; flat +11.0 FF
+     - 0
+     - not judged
+     - 
+     - ``speed-grade.rst``

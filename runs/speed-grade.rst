@@ -319,52 +319,170 @@ the mean and inside the port registers' 30 ps window.
 The top's ECO stage found nothing to repair on the second build, and its
 placement and routing took about 30 minutes on an idle machine.
 
+Third build: the top's clock against the block's mean
+------------------------------------------------------
+
+The second build left three misses of the design's own: flat hold at
+``mesh_credit`` (-4.0 ps at FF), sign-off's shift hold there (-9.7 ps at FF),
+and the project's clock check, with mesh stop port registers up to 34.3 ps
+before the block's mean arrival at SS. One cause lies under all three. Flat
+timing of the extracted second build put the top's registers 10.2 ps before
+the block's mean ``core_clk`` arrival at SS and 2.6 ps after it at FF (404.1
+against 414.3 ps, 252.5 against 249.9 ps), so the top and the partitions did
+not move together from one corner to the other:
+
+- A partition's tree runs through regular-Vt cells, its test clock mux
+  (60.2 ps at SS against 24.0 ps at FF) and its clock gates (36.7 against
+  16.0 ps), and the block's mean is 1.66 times later at SS than at FF. The
+  top's tree is low-Vt buffers and long trunk wires: the five balance
+  buffers behind the top's mux took 113.5 ps at SS and 77.6 ps at FF, 1.46
+  times.
+- The flow aims the top's registers at the partitions' mean on the
+  placement estimate, which it met within 0.2 ps, while extraction put the
+  top's tree about 10 ps earlier.
+- The mesh stop's earliest registers hang on the north-west column tap,
+  whose tree the builder made one stage shallower than the others (its
+  registers 20 ps before the other taps' at SS). This build does not change
+  that.
+
+Each fix was first timed on the second build's extracted netlist, with the
+cells swapped or added in the timer and their new nets left without
+parasitics (``make check-flat``'s script with the edit read after the
+design):
+
+- The balance buffers are regular-Vt (``flow/d2d_rx/balance.tcl``). The same
+  five buffers in regular Vt are 1.68 times slower at SS than at FF (+35.4 ps
+  at SS and +10.8 ps at FF on the second build), about as the block's mean.
+- The flow aims the top's registers 10 ps past the partitions' mean on its
+  estimate (``RX_TOP_ESTIMATE_LATE`` in ``flow/d2d_rx/config.mk``).
+- The two credit registers take their clock from their column's tap through
+  a chain of three regular-Vt buffers of their own (BUFx4f, BUFx2, BUFx2),
+  in place of the tree's three stages below the tap
+  (``flow/d2d_rx/post_cts.tcl``). Each regular-Vt stage was about 2.0 times
+  slower at SS than at FF, where a stage of the low-Vt tree is 1.35 to 1.4
+  times. Of the chains timed (one to three BUFx2, two BUFx3, two BUFx4f,
+  BUFx4f with one or two BUFx2), this one came nearest the middle of the
+  window: 24.4 ps before the top registers' mean at SS and 25.6 ps before it
+  at FF on the unannotated nets. The build placed the three buffers along
+  the 40 um from the tap's driver to the registers, and its wires put the
+  registers 7.9 ps before the top's mean at SS and 15.9 ps before it at FF,
+  about where the flow's own estimate had them (7.9 and 17.7 ps).
+
+The placement is the second build's; the top was built again from the tree
+on.
+
+.. list-table:: Second and third build of release 3.0, ps
+   :header-rows: 1
+
+   * - figure
+     - 4c6b428
+     - 402a20d
+   * - top's registers against the block's mean, flat, SS and FF
+     - -10.2, +2.6
+     - +0.2, +1.0
+   * - mesh stop port registers against the block's mean, SS
+     - -34.3 to +1.0
+     - -21.9 to +12.5
+   * - mesh stop port registers against the block's mean, FF
+     - -13.5 to +11.4
+     - -14.9 to +10.7
+   * - sign-off port registers against the top's mean (worst)
+     - 24.1
+     - 22.1
+   * - flat, 18 Gb/s, func, SS, setup WNS
+     - +4.1 (``mesh_credit[1]``)
+     - +24.1 (``mesh_credit[0]``)
+   * - flat, func, FF, hold WNS
+     - -4.0 (``mesh_credit[1]``)
+     - +2.8 (``mesh_credit[1]``)
+   * - flat, shift, FF, hold WNS
+     - +11.9
+     - +9.4
+   * - sign-off, ``mesh_credit`` hold, func, SS, TT, FF
+     - +28.0, passed, +1.5
+     - +12.5, +9.8, +6.1
+   * - sign-off, ``mesh_credit`` hold, shift, SS, TT, FF
+     - +9.6, -2.8, -9.7
+     - -5.5, -3.8, -4.9
+   * - sign-off, ``mesh_credit`` setup, func, SS, 18 Gb/s
+     - +22.6
+     - +29.7
+   * - sign-off, top setup WNS, 16 and 18 Gb/s
+     - +133.8, +22.6
+     - +130.4, +19.2 (``scan_out[10]``)
+   * - sign-off, functional hold misses at FF besides the PHY pins
+     - none (``scan_in[6]`` +6.4)
+     - ``scan_in[6]`` into ``u_lane3``, -2.8
+   * - sign-off, PHY pins failing shift hold at FF (worst)
+     - 292 (-5.9)
+     - 504 (-10.9)
+   * - top's repair buffers (behind partition outputs)
+     - 1,495 (505)
+     - 1,229 (238)
+   * - top's placed cells
+     - 14,686
+     - 14,418
+
+The top's repair buffers behind the partitions' outputs fell from 505 to
+238: with its registers late at FF, the second build's top captured the
+partitions' outputs late, and its flow repaired their hold. That accounts
+for the rise against release 2.0 (162) that the second build left untraced.
+
+The credit registers' functional hold now passes in sign-off and in flat
+timing at every corner. In the shift mode, sign-off still misses on their
+D pins at every corner. There the budget counts from a reference register
+whose clock is derated early against the credit register's late, with no
+common-path credit between them, and ``scan_clk`` reaches the top's mux over
+the feed from the west edge, so the shared path, and the 5 % spread on it,
+is longer than ``core_clk``'s: the shift check reads 18 ps less than the
+functional one at SS and 11 ps less at FF. Those D pins capture nothing in
+that mode (flat timing shows it from the Liberty's next state and drops
+them), but sign-off times them, and this record does not call the miss the
+tool's.
+
+The PHY pins' shift hold at FF, the part under the ``tool:`` rows, grew from
+292 misses (-5.9 ps) to 504 (-10.9 ps), since the top's registers, whose mean
+scan_clk arrival sign-off counts those budgets from, now come earlier at FF
+against the partitions' rclk-side registers. ``scan_in[6]``, a partition's
+rclk-chain scan input whose functional budget the same helper counts from
+the ideal edge, now misses by 2.8 ps at FF in sign-off. Flat timing of both
+levels passes both.
+
 What is still open
 ------------------
 
-Hold at the two ``mesh_credit`` inputs is open after three attempts. Sign-off
-now meets functional hold at every corner, and misses shift hold by 9.7 ps at
-FF and 2.8 ps at TT, on the D pin of registers that take ``scan_in`` in that
-mode. Flat timing of both levels, which counts the budget from the mean
-arrival over both levels' registers, reads -4.0 ps of functional hold at FF
-and +4.1 ps of setup at SS at 18 Gb/s on the same path:
+Hold at the two ``mesh_credit`` inputs in the shift mode is open after four
+attempts: sign-off misses on the credit registers' D pins by 5.5 ps at SS,
+3.8 ps at TT and 4.9 ps at FF, at both grades. Functional hold there passes
+in sign-off at every corner (+6.1 ps at FF) and in flat timing (+2.8 ps at
+FF), with +29.7 ps (sign-off) and +24.1 ps (flat) of setup at SS at 18 Gb/s.
+The attempts were the flow's hold repair (RSZ-0064), an ECO of super-low
+hold buffers (estimated +13 ps at FF and not carried), the credit registers
+on the net above their leaf (second build), and the top's clock against the
+block's mean with the credit registers' own chain (third build). To pass,
+the registers need a few ps earlier at every corner at once.
 
-::
+A trial build, not carried into the release, hung the chain one trunk stage
+higher, on the net that feeds the tap's driver, as four regular-Vt buffers
+(BUFx4f, BUFx4f, BUFx2, BUFx2), from the same placement. Sign-off's shift hold
+at the credit registers came to -2.1 and -0.1 ps at SS, +1.9 ps at TT and
++2.8 ps at FF, functional hold to +13.7 ps at FF, and flat timing to +11.0 ps
+of hold at FF and +18.9 ps of setup at SS at 18 Gb/s, with the registers
+12.6 ps before the block's mean at SS and the clock check passing (mesh stop
+registers -27.7 to +8.5 ps at SS). So about 3 ps more at SS, inside the
+window, would close the shift check at every corner; that needs a build of
+its own and a clean build after it, which this release does not have. The
+row ``d2d_rx_credit_hold`` in ``signoff/pending`` keeps the figures.
 
-    0.7  229.2 ^ u_lane7/u_deskew.g_entry[4].word[69]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-    0.0  229.2 v input external delay
-   11.9  241.6 v hold4120/Y (BUFx2_ASAP7_75t_R)
-    9.5  251.1 v input618/Y (BUFx2_ASAP7_75t_L)
-   14.1  265.2 v _15917_/Y (AND2x2_ASAP7_75t_R)
-    7.9  255.1 ^ u_mesh_port.credit_return[1]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
-    6.8  269.9   library hold time
-         -4.0   slack (VIOLATED)
-
-Between the two checks the path has no window left, so a hold buffer would
-cost more setup at SS than the hold it adds at FF. The budget counts from
-the mean clock arrival, which is derated like a clock path, so the launch
-comes 26 ps (flat) to 32 ps (sign-off) early at FF against the register. The attempts were the
-flow's hold repair (RSZ-0064), an ECO of super-low hold buffers (estimated
-+13 ps at FF and not carried) and the credit registers' earlier clock above.
-Not tried: wire delay, which is the same at both corners, by placing the
-credit registers away from their pins. The row ``d2d_rx_credit_hold`` in
-``signoff/pending`` keeps the figures.
-
-The second build also opened a clock item. ``make check-clocks-flat`` finds
-``u_mesh_port.mesh_line[48]`` 34.3 ps before the block's mean ``core_clk``
-arrival of 414.3 ps at SS, over the 30 ps window, where the first build had
-the mesh stop registers from -27.0 to +5.0 ps. The clock tree builder hung
-it on a leaf of 7 registers (7.2 fF) under the root buffer of the
-north-west subtree, lighter than the leaves beside it, after the buffers for
-the slew limit changed the top's placement. Sign-off's clocks check, which
-counts the top's own registers only, passes with 24.1 ps. No fix was tried
-in this release (``d2d_rx_port_register_window``).
+The mesh stop port registers' window (``d2d_rx_port_register_window`` in
+the second build) is closed: ``make check-clocks-flat`` passes at both
+corners.
 
 Release 3.0 against release 2.0
 -------------------------------
 
 Release 2.0 is the clean build of dcafa7e at 16 Gb/s. Release 3.0 is the
-build of 4c6b428, with both grades signed off on one layout. Slack is in ps,
+clean build of 402a20d, with both grades signed off on one layout. Slack is in ps,
 setup at SS and hold at FF unless named.
 
 .. list-table::
@@ -384,23 +502,27 @@ setup at SS and hold at FF unless named.
      - +11.9, +11.9
    * - top setup (functional, shift)
      - +42.1 (functional)
-     - +133.8, +542.2
-     - +22.6, +453.2
+     - +130.4, +542.5
+     - +19.2, +453.5
    * - top hold at ``mesh_credit`` (functional, shift)
      - passed
-     - +1.5, -9.7
-     - +1.5, -9.7
-   * - top hold at the PHY pins under the ``tool:`` rows
+     - +6.1, -4.9 (-5.5 at SS)
+     - +6.1, -4.9 (-5.5 at SS)
+   * - top hold under the ``tool:`` rows (PHY pins; ``scan_in[6]``)
      - -103.2 (SS), -12.2 (shift)
-     - -98.0 (SS), -5.9 (shift)
-     - -98.0 (SS), -5.9 (shift)
+     - -98.0 (SS), -10.9 (shift); -2.8
+     - -98.0 (SS), -10.9 (shift); -2.8
    * - flat timing, setup; hold (functional, shift)
      - +28.1; +9.4, +9.4
-     - +115.3; -4.0 at ``mesh_credit``, +11.9
-     - +4.1 at ``mesh_credit``; -4.0, +11.9
+     - +135.3; +2.8 at ``mesh_credit``, +9.4
+     - +24.1 at ``mesh_credit``; +2.8, +9.4
    * - ``core_clk`` insertion and skew over both levels, SS and FF
      - 397.3 to 477.3, 80.0; 244.8 to 284.9, 40.1
-     - 405.6 to 484.5, 78.9; 246.8 to 297.8, 51.0
+     - 401.5 to 481.2, 79.7; 243.9 to 294.7, 50.8
+     - as at 16 Gb/s
+   * - port registers against the block's mean, SS and FF
+     - within 30
+     - -21.9 to +12.5; -14.9 to +10.7
      - as at 16 Gb/s
    * - ``rclk`` insertion and skew, SS
      - 260.7 to 281.6, 20.9
@@ -412,7 +534,7 @@ setup at SS and hold at FF unless named.
      - the same (limit 711)
    * - placed cells, partition and top
      - 9,877 and 14,187
-     - 9,853 and 14,686
+     - 9,853 and 14,418
      - the same
    * - repair buffers, partition (scan class)
      - 887 (62)
@@ -420,7 +542,7 @@ setup at SS and hold at FF unless named.
      - the same
    * - repair buffers, top (scan, behind partition outputs, SRAM)
      - 1,049 (81, 162, 113)
-     - 1,495 (70, 505, 101), and 122 into partition inputs
+     - 1,229 (64, 238, 101), and 121 into partition inputs
      - the same
    * - SLVT share, partition, top, block
      - 9.9, 6.0, 9.3 %
@@ -432,12 +554,12 @@ setup at SS and hold at FF unless named.
      - 1.770, 2.663, 1.439, 5.872
    * - top's own power: clock, registers, logic (mW)
      - 4.868, 4.602, 3.375
-     - 4.922, 4.610, 3.521
-     - 5.537, 5.186, 3.960
+     - 4.909, 4.609, 3.414
+     - 5.522, 5.185, 3.840
    * - block power (mW)
      - 140.56
-     - 140.56
-     - 157.97
+     - 140.44
+     - 157.83
    * - IR drop, partition and top
      - 0.475 %, 1.61 %
      - 0.353 %, 1.45 %
@@ -450,8 +572,7 @@ setup at SS and hold at FF unless named.
 Power is sign-off's figure at TT with the workload's activity, at each
 grade's clock, with each SRAM taken at 4 mW at 16 Gb/s and 4.5 mW at
 18 Gb/s and each partition at its own run's figure at the same grade. The
-block's power at 1.0 GHz is release 2.0's, inside the 143.37 mW allowed. The
-top's repair buffers rose by 446, most of them on the slice registers' inputs
-behind the partitions' outputs (505 against 162) and 122 on the nets into the
-partitions' inputs for their slew limit. We have not traced the first rise
-to its cause. Not done: Vt recovery of leakage.
+block's power at 1.0 GHz is 0.12 mW under release 2.0's, inside the
+143.37 mW allowed. The top's repair buffers rose by 180 against release
+2.0: 121 of them on the nets into the partitions' inputs for their slew
+limit, and 76 more behind the partitions' outputs. Not done: Vt recovery of leakage.

@@ -14,23 +14,19 @@ grades: 16 Gb/s, with `core_clk` and each `rclk` at 1.0 GHz, and 18 Gb/s, at
 <img src="runs/d2d_rx_final.png" width="600" alt="d2d_rx routed: eight partitions along the south edge, SRAMs above them, port registers at the north edge">
 
 **Release 3.0 is not signed off.** Its build inputs are those of commit
-4c6b428. The partition passes sign-off at both grades (`SIGNOFF PASS
+402a20d. The partition passes sign-off at both grades (`SIGNOFF PASS
 d2d_lane` and `d2d_lane_18g`). The top passes every sign-off check but hold,
 at both grades (`SIGNOFF OPEN d2d_rx` and `d2d_rx_18g`). In the functional
-mode hold misses at the PHY pins alone, where the sign-off command's port
-budget helper cannot serve this design (`tool:` part of the rows in
-`signoff/pending`, with flat timing standing in). In the shift mode the
-design's own miss remains: hold at the two `mesh_credit` inputs misses by
-9.7 ps at FF (`d2d_rx_credit_hold`), and the project's flat timing of both
-levels misses functional hold there by 4.0 ps at FF. The project's clock
-check also finds one mesh stop port register 34.3 ps before the block's mean
-clock arrival at SS, over its 30 ps window
-(`d2d_rx_port_register_window`), so `make checks` does not pass. The
-records of this build run to commit 5b51305. The figures below come from the clean build of release 3.0
-(`runs/clean-build.rst`), its `signoff run --record` of the top at both
-grades (the partition's records come from the first build of release 3.0,
-whose partition is byte for byte this one) and the project's checks on that
-layout, unless a row names another run.
+mode hold misses at the PHY pins and one partition scan input alone, where
+the sign-off command's port budget helper cannot serve this design (`tool:`
+part of the rows in `signoff/pending`, with flat timing standing in). In the
+shift mode the design's own miss remains: sign-off times the D pins of the
+two `mesh_credit` registers, which take `scan_in` in that mode, and misses
+hold there by up to 5.5 ps (`d2d_rx_credit_hold`). Every project check
+passes, flat timing and the port registers' clock window included. The
+figures below come from the clean build of release 3.0
+(`runs/clean-build.rst`), its sign-off at both grades and the project's
+checks on that layout, unless a row names another run.
 
 ## Release 3.0
 
@@ -62,31 +58,38 @@ orders and signs the one layout off at both grades (`runs/speed-grade.rst`).
   release 3.0 (f74759e) delivered the release strobe to partition 0 with
   297 ps of slew, and flat timing read 79 ps more than the view there
   (-16.1 ps of setup at 18 Gb/s). The top now buffers those nets near the
-  pins, and flat setup at 18 Gb/s is +4.1 ps, its worst path being the credit
-  input.
-- The two credit registers are clocked from the net that feeds their leaf,
-  one leaf stage ahead of the block's mean and inside the port registers'
-  30 ps window. Their functional hold went from -15.1 to +1.5 ps at FF and
-  their shift hold from -25.3 to -9.7 ps, with +22.6 ps of setup left at
-  18 Gb/s.
+  pins.
+- The top's clock keeps to the block's mean at both corners: the balance
+  buffers behind its test clock mux are regular-Vt, like the partitions'
+  clock gates and mux, and the flow aims them 10 ps past its estimate of the
+  partitions' mean. The second build had the top's registers 10.2 ps early
+  at SS and 2.6 ps late at FF; now +0.2 and +1.0 ps. The mesh stop port
+  registers came back into their 30 ps window (-21.9 to +12.5 ps at SS,
+  were -34.3 ps), and the top's repair buffers behind the partitions'
+  outputs fell from 505 to 238.
+- The two credit registers take their clock from their column's tap through
+  a chain of three regular-Vt buffers of their own. Flat hold at
+  `mesh_credit` went from -4.0 to +2.8 ps at FF, with +24.1 ps of flat setup
+  at 18 Gb/s. Sign-off's functional hold there is +6.1 ps at FF.
 - Sign-off of the top counts each partition at its own grade's power
   (5.222 mW at 1.0 GHz, 5.872 mW at 1.125 GHz).
 - The project's checks run per grade where the period matters (flat timing,
   Gray buses against 800 or 711 ps), and CI runs the testbench at both grades.
 
-Against release 2.0, the block's power at 1.0 GHz is 140.56 mW, the same as
-release 2.0's, and the partition's own hold at FF rose from +9.4 to +11.9 ps,
-which meets the +10 ps it keeps for flat timing. Open: the top's hold at the
-PHY pins (`tool:`) and at `mesh_credit` in the shift mode (the design's),
-flat hold at `mesh_credit`, and one mesh stop port register outside its
-clock window in the project's clock check. `signoff run --release` gives `SIGNOFF PASS`
+Against release 2.0, the block's power at 1.0 GHz is 140.44 mW, inside the
+143.37 mW allowed, and the partition's own hold at FF rose from +9.4 to
++11.9 ps, which meets the +10 ps it keeps for flat timing. Open: the top's
+hold at the PHY pins (`tool:`) and at the `mesh_credit` registers' D pins in
+the shift mode (the design's). `signoff run --release` gives `SIGNOFF PASS`
 for `d2d_lane` and `d2d_lane_18g` and `SIGNOFF FAIL` for `d2d_rx` and
 `d2d_rx_18g`, on the hold item alone.
 
-In a checkout of commit 4c6b428 or later, `make handoff` builds release 3.0
+In a checkout of commit 402a20d or later, `make handoff` builds release 3.0
 into `build/handoff/` with its manifest, and `make signoff` rebuilds and signs
-off both levels at both grades. `doc/integration.rst` says what the chiplet
-must provide and may assume, and which files serve which grade.
+off both levels at both grades. The second build of release 3.0, from
+4c6b428, is kept in the records (`runs/speed-grade.rst`). `doc/integration.rst`
+says what the chiplet must provide and may assume, and which files serve
+which grade.
 
 ## Earlier releases
 
@@ -119,23 +122,23 @@ Where a target does not depend on the period, one figure serves both grades.
 
 | target | limit | 16 Gb/s | 18 Gb/s | from |
 |---|---|---|---|---|
-| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +174.1 ps; top +133.8 ps; flat +115.3 ps | partition +66.0 ps; top +22.6 ps; flat +4.1 ps, at `mesh_credit` | sign-off of each configuration, `make check-flat` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +11.9 ps at FF in both modes. Top: `mesh_credit` +1.5 ps (functional, FF) and -9.7 ps (shift, FF), the design's miss in the shift mode; PHY pins -98.0 ps (functional, SS) and -5.9 ps (shift, FF) under the `tool:` part; every other endpoint passes. Flat +30.0 ps (functional, SS), -4.0 ps (functional, FF, at `mesh_credit`), +35.0 ps (shift, SS), +11.9 ps (shift, FF), the same at 18 Gb/s | as at 16 Gb/s | sign-off, `make check-flat` |
+| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +174.1 ps; top +130.4 ps; flat +135.3 ps | partition +66.0 ps; top +19.2 ps; flat +24.1 ps, at `mesh_credit` | sign-off of each configuration, `make check-flat` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +11.9 ps at FF in both modes. Top: `mesh_credit` +6.1 ps (functional, FF); shift -5.5 ps (SS), -3.8 ps (TT), -4.9 ps (FF) on the credit registers' D pins, the design's miss; PHY pins -98.0 ps (functional, SS) and -10.9 ps (shift, FF) and `scan_in[6]` -2.8 ps (functional, FF) under the `tool:` part; every other endpoint passes. Flat +6.5 ps (functional, SS), +2.8 ps (functional, FF), +35.0 ps (shift, SS), +9.4 ps (shift, FF), the same at 18 Gb/s | as at 16 Gb/s | sign-off, `make check-flat` |
 | release to the mesh stop port | <= 10 cycles | 7 cycles on each of 1,175 lines | the same, in cycles | `make check-release-latency` (RTL, credits never short) |
 | throughput, sustained workload | >= 63.85 and >= 71.83 GB/s | 63.958 GB/s | 71.96 GB/s | bench run `workload` |
 | lanes skewed across the deskew range, 300 ppm apart | no loss, no duplicate, every corrupted line replayed | passes | passes | bench runs `skew`, `corrupt` |
 | every overflow counted, lanes 300 ppm fast and slow | no loss | passes | passes | `tests/test_unit_overflow_crossing.py`, bench run `overflow` |
 | deskew depth | 16 to 24, nearest 20,000 cells | 24 | | `runs/lane-first-synthesis.rst` |
 | partition cells | 20,000 planned, 40,000 ceiling | 8,579 synthesized, 9,853 placed (release 2.0: 9,877) | | sign-off `size` |
-| top's own cells | 15,000 planned, 30,000 ceiling | 11,504 synthesized, 14,686 placed (release 2.0: 14,187) | | sign-off `size` |
-| block cells | about 175,000 placed | 93,510 placed | | sign-off `size` of both levels |
-| block power, workload at TT | at 1.0 GHz at most 143.37 mW (release 2.0 + 2 %) | 140.56 mW | 157.97 mW at 1.125 GHz, with each partition at its 5.872 mW | sign-off `power` |
+| top's own cells | 15,000 planned, 30,000 ceiling | 11,504 synthesized, 14,418 placed (release 2.0: 14,187) | | sign-off `size` |
+| block cells | about 175,000 placed | 93,242 placed | | sign-off `size` of both levels |
+| block power, workload at TT | at 1.0 GHz at most 143.37 mW (release 2.0 + 2 %) | 140.44 mW | 157.83 mW at 1.125 GHz, with each partition at its 5.872 mW | sign-off `power` |
 | outline | goal: 3,700 um2 partition, 50,200 um2 top | 3,639.75 and 49,565.5 um2 | | sign-off `goals` |
 | partition starting utilization | 58 % | 58 % set in the flow; 65.2 % routed | | `make lane-check-floorplan`, metrics |
 | channels between partitions | <= 12 um | 4.43 um | | `make check-floorplan-metrics` |
 | SLVT share | <= 35 % | partition 9.7 %, top 5.6 %, block 9.0 % | | `make check-floorplan-metrics` |
-| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 405.6 to 484.5 ps, skew 78.9 ps at SS; 246.8 to 297.8 ps, skew 51.0 ps at FF | | `make check-clocks-flat` |
-| mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | mesh stop -34.3 to +1.0 ps (open, `mesh_line[48]`), transmit bridge -12.3 to -0.9 ps at SS; -13.5 to +11.4 and -0.8 to +9.3 ps at FF; sign-off, the top's own registers: 24.1 ps | | `make check-clocks-flat`, sign-off `clocks` |
+| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 401.5 to 481.2 ps, skew 79.7 ps at SS; 243.9 to 294.7 ps, skew 50.8 ps at FF | | `make check-clocks-flat` |
+| mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | mesh stop -21.9 to +12.5 ps, transmit bridge -4.1 to +10.5 ps at SS; -14.9 to +10.7 and -4.2 to +8.6 ps at FF; sign-off, the top's own registers: 22.1 ps | | `make check-clocks-flat`, sign-off `clocks` |
 | `rclk` insertion and skew | <= 350 ps, <= 80 ps | 258.0 to 277.6 ps, skew 19.7 ps at SS; 142.9 to 161.5 ps, skew 18.6 ps at FF | | `make check-clocks-flat` |
 | Gray pointer buses, all 24 | skew <= 200 ps; delay < 800 and < 711 ps | worst skew 59.7 ps, worst delay 221.5 ps (read pointer, SS) | the same arrivals, under 711 ps | `make check-gray` on the routed partition |
 | static IR drop, SRAMs at 4 and 4.5 mW | 1 % partition, 2 % top | partition 0.353 %; top 1.45 % | partition 0.397 %; top 1.63 % | sign-off `ir` |
@@ -170,13 +173,16 @@ Closed:
   partition signed off at both grades in both modes, the top passing every
   sign-off check but hold at both grades, the hand-off with the SDC of both
   grades and its manifest, and the records of `--record` and `--release`
-  (`runs/clean-build.rst`, `runs/speed-grade.rst`). Of the project's own
-  checks at both grades, every one passes on the release build but flat
-  timing and the port registers' clock window (below). Their bad inputs
-  (`make checks-bad`) all failed as they must on the same layout.
+  (`runs/clean-build.rst`, `runs/speed-grade.rst`). Every one of the
+  project's own checks passes at both grades on the release build, flat
+  timing of both levels and the port registers' clock window included.
 - Flat setup at 18 Gb/s from the release controller to the western
   partitions, -16.1 ps in the first build of release 3.0, now that the
   partition's views carry an input slew limit.
+- Flat hold at `mesh_credit` (-4.0 ps at FF in the second build, +2.8 ps
+  now) and the mesh stop port registers' clock window (`mesh_line[48]`
+  34.3 ps early at SS in the second build, the earliest now 21.9 ps), with
+  the top's clock kept to the block's mean at both corners.
 - The partition's own hold at FF, +11.9 ps in both modes against the +10 ps
   kept for flat timing, open in release 2.0.
 - Releases 1.0, 1.2 and 2.0, each rebuilt by a clean `make signoff` of its
@@ -186,25 +192,20 @@ Closed:
 
 Open, with rows in `signoff/pending`:
 
-- Hold at the top's `mesh_credit` inputs, at both grades, the design's own
-  miss. Sign-off meets functional hold (+1.5 ps at FF) and misses shift hold
-  by 9.7 ps at FF, on the D pin of registers that take `scan_in` in that
-  mode. Flat timing of both levels misses functional hold by 4.0 ps at FF,
-  with +4.1 ps of setup at SS at 18 Gb/s on the same path, so no hold buffer
-  fits. The budget counts from the mean clock arrival, which is derated like
-  a clock path, so at FF the launch is 26 to 32 ps early against the
-  register. Three attempts: the flow's hold repair, an ECO of super-low hold
-  buffers (not carried), and the credit registers clocked one leaf stage
-  early, which gave these figures. Not tried: wire delay, by placing the
-  registers away from their pins (`d2d_rx_credit_hold`).
-- One mesh stop port register, `mesh_line[48]`, is clocked 34.3 ps before
-  the block's mean `core_clk` arrival at SS in `make check-clocks-flat`,
-  over the 30 ps window, on a light leaf of 7 registers that the clock tree
-  builder made after the top's placement changed. Sign-off's own clocks
-  check passes (24.1 ps over the top's registers). Not yet attempted
-  (`d2d_rx_port_register_window`).
+- Hold at the top's `mesh_credit` registers in the shift mode, at both
+  grades, the design's own miss. Sign-off times their D pins, which take
+  `scan_in` in that mode, and misses by 5.5 ps at SS, 3.8 ps at TT and
+  4.9 ps at FF. Their functional hold passes in sign-off (+6.1 ps at FF) and
+  in flat timing (+2.8 ps at FF). The budget counts from a reference
+  register whose clock is derated early against the credit register's late,
+  and `scan_clk`'s longer feed makes that spread 18 ps larger at SS than in
+  the functional mode. Four attempts in the release builds; a fifth, a trial
+  with the credit registers' chain one trunk stage higher, read -2.1 ps at
+  SS and passed at TT and FF, and was not carried into the release
+  (`d2d_rx_credit_hold`, `runs/speed-grade.rst`).
 - Hold at the top's PHY pins: -98.0 ps at SS on all 648 PHY pins in the
-  functional mode, and -5.9 ps at FF on 292 of them in the shift mode
+  functional mode, and -10.9 ps at FF on 504 of them in the shift mode, and
+  -2.8 ps at FF at `scan_in[6]`, a partition's rclk-chain scan input
   (signoff 1.6d, 2026-12-24, measured again on release 3.0). Sign-off's port budget helper leaves hardened
   blocks out, so at the top it counts the PHY budget from the port's ideal
   edge in the functional mode and from the top's own registers in the shift
@@ -231,10 +232,15 @@ Weaknesses:
   though all 32 bits of each answer are compared.
 - The overflow run expects 8 overflows a burst, where the flush was measured
   to free space after 9 or 10, so a slow lane keeps one word of margin.
-- The top's repair buffers rose from 1,049 in release 2.0 to 1,495, most of
-  them (505) on register inputs behind partition outputs, against 162 in
-  release 2.0, and 122 on the nets into the partitions' inputs for their
-  slew limit. We have not traced the first rise to its cause.
+- The top's repair buffers rose from 1,049 in release 2.0 to 1,229, of them
+  238 on register inputs behind partition outputs (162 in release 2.0) and
+  121 on the nets into the partitions' inputs for their slew limit.
+- The north-west column tap's tree is one stage shallower than the others,
+  so its registers come about 20 ps before the other taps' at SS; the mesh
+  stop's earliest port registers sit there, 8 ps inside their window.
+- The flow aims the top's clock 10 ps past its own estimate, a figure
+  measured on one build; a placement that moves the estimate's error would
+  move the top's registers against the block's mean with it.
 - The views' input slew limit of 100 ps bounds how far their sharp-edge
   checks can be off, but does not remove that error.
 - In the shift mode, flat timing leaves out the D checks of scan flops whose
