@@ -4,7 +4,60 @@ Clean rebuild and sign-off
 Release 3.0
 -----------
 
-Release 3.0 is the build of commit 4c6b428, whose partition is byte for byte
+Release 3.0 is the build of commit 402a20d. A clean ``make signoff`` ran in a
+fresh clone of 402a20d with an empty ``build/`` from 18:12, at the pinned
+thread counts, beside a development trial of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - partition, synthesis to GDS
+     - 18:30
+   * - partition views, with the input slew limit
+     - 18:31
+   * - top, synthesis to GDS
+     - 19:03
+   * - top's ECO stage (nothing to repair) and GDS
+     - 19:05
+   * - top views, standalone SDC of both grades with checks, pin order
+       check, manifest of 34 files
+     - 19:10
+   * - ``signoff run`` of the partition at both grades
+     - 19:21
+   * - ``signoff run`` of the top at both grades
+     - 19:39
+   * - ``make checks``
+     - 20:27
+
+The partition's database and netlist came out byte for byte those of the
+second build (4c6b428), and the top's final database byte for byte that of
+the development build of the same flow. ``make signoff`` gave ``SIGNOFF PASS``
+for ``d2d_lane`` and ``d2d_lane_18g``, and ``SIGNOFF OPEN d2d_rx`` and
+``SIGNOFF OPEN d2d_rx_18g`` on the hold item alone; the top's figures stayed
+within the records of 5b51305 (140.44 mW against 140.56 mW at 1.0 GHz), so
+its ``record`` item passed.
+
+``make checks`` then ran in the same clone and passed every check at both
+grades: the four-state run, the release latency, scan shift through the
+partition's chains and all 20 of the block, the Gray buses of both grades at
+SS and FF, the partition's clocks, the clocks of both levels flat at SS and
+FF (mesh stop port registers -21.9 to +12.5 ps and -14.9 to +10.7 ps from the
+block's mean), the floorplan metrics and flat timing of both levels in both
+modes at SS and FF at both grades. ``make signoff`` exited 0 after 2 hours
+14 minutes.
+
+``signoff run --release`` of all four configurations ran on this build, each
+into its own folder, while ``make checks`` ran. It gave ``SIGNOFF PASS
+d2d_lane`` and ``SIGNOFF PASS d2d_lane_18g``, and ``SIGNOFF FAIL d2d_rx``
+and ``SIGNOFF FAIL d2d_rx_18g`` on ``slack`` alone, since a release run lets
+no item stay open. CHECKS_BAD_TEXT
+
+Second build
+~~~~~~~~~~~~
+
+The second build of release 3.0 had the build inputs of commit 4c6b428, whose partition is byte for byte
 the first build's below. A clean ``make signoff`` ran in a fresh clone of
 4c6b428 with an empty ``build/`` from 13:43, at the pinned thread counts,
 with a development build of the same commit beside it.

@@ -368,8 +368,11 @@ design):
   registers 7.9 ps before the top's mean at SS and 15.9 ps before it at FF,
   about where the flow's own estimate had them (7.9 and 17.7 ps).
 
-The placement is the second build's; the top was built again from the tree
-on.
+The development build restarted the top from the second build's placement,
+since nothing before the tree had changed; the clean build of 402a20d
+(``runs/clean-build.rst``) rebuilt both levels from synthesis and came out
+with the same top database byte for byte. The figures below are the clean
+build's.
 
 .. list-table:: Second and third build of release 3.0, ps
    :header-rows: 1
@@ -546,7 +549,7 @@ setup at SS and hold at FF unless named.
      - the same
    * - SLVT share, partition, top, block
      - 9.9, 6.0, 9.3 %
-     - 9.7, 5.6, 9.0 %
+     - 9.7, 5.7, 9.1 %
      - the same
    * - partition power: clock, registers, logic, total (mW)
      - 1.587, 2.367, 1.295, 5.249

@@ -24,9 +24,10 @@ shift mode the design's own miss remains: sign-off times the D pins of the
 two `mesh_credit` registers, which take `scan_in` in that mode, and misses
 hold there by up to 5.5 ps (`d2d_rx_credit_hold`). Every project check
 passes, flat timing and the port registers' clock window included. The
-figures below come from the clean build of release 3.0
-(`runs/clean-build.rst`), its sign-off at both grades and the project's
-checks on that layout, unless a row names another run.
+figures below come from the clean `make signoff` of 402a20d (2 hours
+14 minutes, `runs/clean-build.rst`), its sign-off at both grades, whose
+`record` item passed against the records of 5b51305 in `runs/signoff.csv`,
+and the project's checks on that layout, unless a row names another run.
 
 ## Release 3.0
 
@@ -136,7 +137,7 @@ Where a target does not depend on the period, one figure serves both grades.
 | outline | goal: 3,700 um2 partition, 50,200 um2 top | 3,639.75 and 49,565.5 um2 | | sign-off `goals` |
 | partition starting utilization | 58 % | 58 % set in the flow; 65.2 % routed | | `make lane-check-floorplan`, metrics |
 | channels between partitions | <= 12 um | 4.43 um | | `make check-floorplan-metrics` |
-| SLVT share | <= 35 % | partition 9.7 %, top 5.6 %, block 9.0 % | | `make check-floorplan-metrics` |
+| SLVT share | <= 35 % | partition 9.7 %, top 5.7 %, block 9.1 % | | `make check-floorplan-metrics` |
 | `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 401.5 to 481.2 ps, skew 79.7 ps at SS; 243.9 to 294.7 ps, skew 50.8 ps at FF | | `make check-clocks-flat` |
 | mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | mesh stop -21.9 to +12.5 ps, transmit bridge -4.1 to +10.5 ps at SS; -14.9 to +10.7 and -4.2 to +8.6 ps at FF; sign-off, the top's own registers: 22.1 ps | | `make check-clocks-flat`, sign-off `clocks` |
 | `rclk` insertion and skew | <= 350 ps, <= 80 ps | 258.0 to 277.6 ps, skew 19.7 ps at SS; 142.9 to 161.5 ps, skew 18.6 ps at FF | | `make check-clocks-flat` |
