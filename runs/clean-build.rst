@@ -52,7 +52,9 @@ modes at SS and FF at both grades. ``make signoff`` exited 0 after 2 hours
 into its own folder, while ``make checks`` ran. It gave ``SIGNOFF PASS
 d2d_lane`` and ``SIGNOFF PASS d2d_lane_18g``, and ``SIGNOFF FAIL d2d_rx``
 and ``SIGNOFF FAIL d2d_rx_18g`` on ``slack`` alone, since a release run lets
-no item stay open. CHECKS_BAD_TEXT
+no item stay open. ``make -k checks-bad`` ran in the same clone after
+``make signoff``, from 20:31 to 20:47, and every one of its 15 bad inputs
+failed as expected.
 
 Second build
 ~~~~~~~~~~~~
