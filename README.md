@@ -176,7 +176,9 @@ Closed:
   grades and its manifest, and the records of `--record` and `--release`
   (`runs/clean-build.rst`, `runs/speed-grade.rst`). Every one of the
   project's own checks passes at both grades on the release build, flat
-  timing of both levels and the port registers' clock window included.
+  timing of both levels and the port registers' clock window included, and
+  each of their 15 bad inputs (`make checks-bad`) failed as it must on the
+  same layout.
 - Flat setup at 18 Gb/s from the release controller to the western
   partitions, -16.1 ps in the first build of release 3.0, now that the
   partition's views carry an input slew limit.
