@@ -54,7 +54,8 @@ d2d_lane`` and ``SIGNOFF PASS d2d_lane_18g``, and ``SIGNOFF FAIL d2d_rx``
 and ``SIGNOFF FAIL d2d_rx_18g`` on ``slack`` alone, since a release run lets
 no item stay open. ``make -k checks-bad`` ran in the same clone after
 ``make signoff``, from 20:31 to 20:47, and every one of its 15 bad inputs
-failed as expected.
+failed as expected. CI in a fresh clone with an empty home passed on 52d784e in
+10 minutes.
 
 Second build
 ~~~~~~~~~~~~
