@@ -152,8 +152,8 @@ $mux setLocation [ord::microns_to_dbu $centre] [ord::microns_to_dbu $top_line]
 $scan_gate setLocation [ord::microns_to_dbu $scan_root_x] [ord::microns_to_dbu $top_line]
 
 # PARTITION PINS
-# A root buffer at each port feeds the mux and the tree to the partitions' pins. The scan clock enters at
-# the west edge, so a chain of repeaters brings it to the centre first.
+# A root buffer at each port feeds the mux and the tree to the partitions' pins. Both ports sit side by side
+# at the north edge's centre.
 proc rx_trunk_partition_tree {name port_net pins mux_pin root_x root_y line} {
     set root [rx_trunk_add_buffer ${name}_root $root_x $root_y $port_net]
     $mux_pin disconnect
@@ -179,18 +179,7 @@ proc rx_trunk_partition_tree {name port_net pins mux_pin root_x root_y line} {
 rx_trunk_partition_tree clock_trunk_core $core_net $core_pins [lindex $core_others 0] \
     [ord::dbu_to_microns $port_x] $root_line $lane_line
 
-# The feed's repeater spacing is a design choice, short enough that no stage drives a long bare wire.
-set scan_feed_spacing 60.0
-set scan_feed $scan_net
-set west [ord::dbu_to_microns [$die xMin]]
-lassign [rx_trunk_pin_centre $scan_port] scan_x scan_y
-set scan_y [ord::dbu_to_microns $scan_y]
-set repeaters [expr {int(ceil(($centre - $west) / $scan_feed_spacing)) - 1}]
-for {set index 1} {$index <= $repeaters} {incr index} {
-    set scan_feed [rx_trunk_add_buffer clock_trunk_scan_feed_$index \
-        [expr {$west + ($centre - $west) * $index / ($repeaters + 1)}] $scan_y $scan_feed]
-}
-rx_trunk_partition_tree clock_trunk_scan $scan_feed $scan_pins [lindex $scan_others 0] \
+rx_trunk_partition_tree clock_trunk_scan $scan_net $scan_pins [lindex $scan_others 0] \
     $scan_root_x $root_line $scan_line
 
 # TOP REGISTERS

@@ -149,6 +149,12 @@ set centre_span [expr {([llength $centre_pins] - 1) * $centre_step}]
 set centre_start [expr {round(($centre - $centre_span / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
 place_on_edge $centre_pins north M5 $centre_start $centre_step
 
+# The scan clock enters between mesh_credit[1] and core_clk, so that both clocks share the same short path to
+# the test clock mux. From the west edge, its feed's early-late spread cost the shift mode's hold at
+# mesh_credit 12 ps at SS and 9 ps at FF.
+set core_clk_x [expr {$centre_start + [lsearch -exact $centre_pins core_clk] * $centre_step}]
+place_on_edge [list scan_clk] north M5 [expr {$core_clk_x - $centre_step / 2}] 0
+
 # Mesh stop payload of lane k above partition k, kept clear of the centre group
 set payload_step 0.48
 set payload_span [expr {63 * $payload_step}]
@@ -164,13 +170,13 @@ foreach lane {0 1 2 3 4 5 6 7} {
     place_on_edge [bus mesh_line [expr {64 * $lane}] [expr {64 * $lane + 63}]] north M5 $start $payload_step
 }
 
-# Transmit bridge on the east edge, test and core reset on the west edge, both beside the top region
+# Transmit bridge on the east edge, test pins and core reset on the west edge, both beside the top region
 set side_step 0.48
 set side_start [expr {round(($core_top - 2.0 - 0.012) / 0.048) * 0.048 + 0.012}]
 set transmit_pins [concat txb_replay txb_restart [bus txb_tag 0 7] txb_cfg_valid [bus txb_cfg_addr 0 3] [bus txb_cfg_data 0 31]]
 place_on_edge $transmit_pins east M4 $side_start -$side_step
 
-set test_pins [list core_rst_n scan_clk test_mode scan_en]
+set test_pins [list core_rst_n test_mode scan_en]
 for {set chain 0} {$chain < 20} {incr chain} {
     lappend test_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }

@@ -90,6 +90,75 @@ puts "Hung $count SRAMs on the register tree"
 global_connect
 estimate_parasitics -placement
 
+# TAP DEPTH
+# The tree builder grows one level fewer below a tap with few registers: in the build of 402a20d the north-west
+# tap's 192 registers had two levels and came about 17 ps before the other taps' at SS. Each tap whose tree
+# is shallower than the deepest gets a buffer of its tree's own root size in front of that tree for each
+# level it lacks. Stages are counted in buffers from the tap to the registers, and the SRAMs' own buffers
+# on the tap are left as they are.
+proc tree_depth {net} {
+    set depth 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            set depth [expr {max($depth, 1 + [tree_depth [$output getNet]])}]
+        }
+    }
+    return $depth
+}
+
+proc tree_roots {tap} {
+    set roots {}
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set feeds_sram 0
+        foreach load [[$output getNet] getITerms] {
+            if {[[[$load getInst] getMaster] getType] eq "BLOCK"} {
+                set feeds_sram 1
+            }
+        }
+        if {!$feeds_sram} {
+            lappend roots $iterm
+        }
+    }
+    return $roots
+}
+
+set depths {}
+foreach name $rx_trunk_taps {
+    dict set depths $name [tree_depth [$block findNet $name]]
+}
+set deepest [tcl::mathfunc::max {*}[dict values $depths]]
+dict for {name depth} $depths {
+    for {set level $depth} {$level < $deepest} {incr level} {
+        set roots [tree_roots [$block findNet $name]]
+        if {[llength $roots] != 1} {
+            error "the tap $name feeds [llength $roots] trees, not 1"
+        }
+        set root [lindex $roots 0]
+        lassign [[$root getInst] getLocation] x y
+        set buffer_name ${name}_depth_$level
+        insert_buffer -buffer_cell [[[$root getInst] getMaster] getName] \
+            -load_pins [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $buffer_name -net_name $buffer_name
+        [[[$root getInst] findITerm A] getNet] setSigType CLOCK
+    }
+    puts "Tap $name: [dict get $depths $name] levels, now [tree_depth [$block findNet $name]]"
+}
+estimate_parasitics -placement
+
 # CORE CLOCK AT THE PARTITIONS
 source [file join [file dirname [info script]] balance.tcl]
 
