@@ -151,9 +151,9 @@ rx-handoff-sdc:
 
 # PIN ORDERS
 # Committed under doc/pins, from the routed databases: each PHY's 81 pins on the top's south edge under its
-# partition, the mesh stop's 579 pins on the top's north edge, and the partition's own 81 PHY pins. The pins are
-# fixed by the floorplan scripts. make pin-order writes the files; make pin-order-check writes them again into
-# the build and fails when the committed ones differ.
+# partition, the mesh stop's 579 pins and the two clock pins on the top's north edge, and the partition's own 81
+# PHY pins. The pins are fixed by the floorplan scripts. make pin-order writes the files; make pin-order-check
+# writes them again into the build and fails when the committed ones differ.
 PIN_ORDER_DIR ?= doc/pins
 PIN_ORDER_CHECK = $(BUILD)/pin_order_check
 LANES = 0 1 2 3 4 5 6 7
@@ -164,7 +164,9 @@ define pin_orders
 	  ports {phy$(n)_valid phy$(n)_word*} count 81 edge south under u_lane$(n) \
 	  title {PHY $(n): phy$(n)_valid and phy$(n)_word[79:0] on the south edge of d2d_rx under partition u_lane$(n)}}) \
 	  {out $(1)/d2d_rx_mesh.csv ports {mesh_valid mesh_line* mesh_credit*} count 579 edge north \
-	  title {mesh stop: mesh_valid, mesh_line[575:0] and mesh_credit[1:0] on the north edge of d2d_rx}}" \
+	  title {mesh stop: mesh_valid, mesh_line[575:0] and mesh_credit[1:0] on the north edge of d2d_rx}} \
+	  {out $(1)/d2d_rx_clocks.csv ports {core_clk scan_clk} count 2 edge north \
+	  title {clock pins: scan_clk and core_clk side by side at the centre of the north edge of d2d_rx}}" \
 	  openroad -exit -no_init flow/scripts/pin_order.tcl
 	PIN_ORDER_ODB=$(LANE_RESULTS)/6_final.odb PIN_ORDER_SOURCE=build/d2d_lane/results/asap7/d2d_lane/base/6_final.odb \
 	  PIN_ORDER_TARGET='make pin-order' PIN_ORDER_TABLES="{out $(1)/d2d_lane_phy.csv ports {phy_valid phy_word*} count 81 \

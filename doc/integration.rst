@@ -9,18 +9,21 @@ chiplet has four such ports. The ports and their rules are in the interface,
 and the floorplan and clocking in the specification.
 
 The layout figures in these notes come from both levels' final layouts of
-release 3.0, the build of commit 402a20d, the top's through its ECO stage (records
-*Clean rebuild and sign-off* and *Release 3.0: the 18 Gb/s speed grade*). Each
-table names the check or run that gives its figures.
+release 3.1, the build of commit ee0d882, the top's through its ECO stage (records
+*Clean rebuild and sign-off* and *Release 3.1: shift-mode hold at mesh_credit*).
+Each table names the check or run that gives its figures.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 3.0 from a clean checkout and
-gathers them in ``build/handoff/``. Release 3.0 rebuilds both levels from
-synthesis on release 2.0's outlines and pin orders, so the block's outline and
-its PHY and mesh stop pins are where releases 1.0 and 2.0 put them
-(``make pin-order-check``). Every other view is new.
+``make handoff`` builds every view of release 3.1 from a clean checkout and
+gathers them in ``build/handoff/``. Release 3.1 keeps release 3.0's partition
+and rebuilds the top from its floorplan on release 2.0's outlines and pin
+orders, so the block's outline and its PHY and mesh stop pins are where
+releases 1.0 to 3.0 put them (``make pin-order-check``). Only ``scan_clk`` has
+moved, to the centre of the north edge beside ``core_clk``, so that the two
+clocks share the same short path to the top's test clock mux. The top's
+views are new, and the partition's are release 3.0's.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +55,8 @@ its PHY and mesh stop pins are where releases 1.0 and 2.0 put them
        the check of each against the project's own constraints
        (``LEVEL.sdc_check.txt``)
    * - pin order
-     - each PHY (``d2d_rx`` south edge), mesh stop (``d2d_rx`` north edge),
-       the partition's PHY pins
+     - each PHY (``d2d_rx`` south edge), mesh stop and clock pins (``d2d_rx``
+       north edge), the partition's PHY pins
      - one table each: port, bit, direction, layer and the pin centre from
        the die's lower left corner, in um; committed in ``doc/pins/``
    * - manifest
@@ -131,8 +134,9 @@ Clocks
      - The chiplet clock, 1.0 GHz or 1.125 GHz by grade (1000 ps or
        888.8 ps), at the centre of the north edge.
    * - ``scan_clk``
-     - 100 MHz at the west edge, used only in test mode, and held low in the
-       functional mode.
+     - 100 MHz at the centre of the north edge, between ``mesh_credit[1]``
+       and ``core_clk``, used only in test mode, and held low in the
+       functional mode. Release 3.0 and earlier took it at the west edge.
 
 The specification limits the insertion of ``core_clk`` to 595 ps with 100 ps
 of skew across both levels, and that of ``rclkN`` to 350 ps with 80 ps of skew.
@@ -151,23 +155,23 @@ each clock pin with 5 % OCV.
    * - ``core_clk``
      - the top's own registers
      - 2,444
-     - 420.6 to 462.4
-     - 248.3 to 280.4
+     - 428.7 to 456.3
+     - 243.5 to 275.9
    * - ``core_clk``
      - the partitions' registers
      - 17,312
-     - 401.5 to 481.2
-     - 243.9 to 294.7
+     - 402.1 to 481.2
+     - 244.5 to 295.5
    * - ``core_clk``
      - the SRAMs
      - 9
-     - 381.9 to 395.3
-     - 224.5 to 235.0
+     - 380.6 to 391.3
+     - 223.9 to 231.7
    * - ``core_clk``
      - every register of both levels, and its skew
      - 19,756
-     - 401.5 to 481.2, skew 79.7
-     - 243.9 to 294.7, skew 50.8
+     - 402.1 to 481.2, skew 79.1
+     - 243.5 to 295.5, skew 52.0
    * - ``rclkN``
      - partition N's registers, and their skew
      - 1,697
@@ -254,16 +258,16 @@ The means that the budgets count from, with their reference pins, are these.
    * - top, sign-off
      - ``core_clk``
      - the top's own 2,444
-     - ``g_slice[1].u_slice.word[53]$_DFF_P_/CLK`` at SS,
-       ``g_slice[1].u_slice.word[10]$_DFF_P_/CLK`` at FF
-     - 412.4
-     - 247.9
+     - ``g_slice[6].u_slice.crc_part[12]$_DFF_P_/CLK`` at SS,
+       ``u_config.request_data[0]$_DFF_P_/CLK`` at FF
+     - 411.7
+     - 246.8
    * - top, sign-off
      - ``scan_clk``
      - the top's own 2,444
      - chosen afresh at each corner
-     - 534.7
-     - 323.1
+     - 436.6
+     - 259.3
    * - top, sign-off
      - ``rclkN``
      - none, the partitions are left out
@@ -294,8 +298,8 @@ The means that the budgets count from, with their reference pins, are these.
      - ``core_clk``
      - both levels' 19,756
      - chosen in the flat session
-     - 412.2
-     - 246.9
+     - 411.6
+     - 246.6
    * - flat timing
      - ``rclkN``
      - partition N's 1,697
@@ -323,13 +327,13 @@ registers, and every register on ``rclkN`` lies inside the partition.
 Sign-off's port budget helper leaves hardened partitions out at the top, so
 there it finds no register on ``rclkN`` and counts the budget from the port's
 ideal edge, while the partition views' hold arcs hold the partitions' own
-``rclk`` trees. Sign-off therefore reports hold of -98.0 ps at SS, -79.4 ps
+``rclk`` trees. Sign-off therefore reports hold of -98.0 ps at SS, -79.3 ps
 at TT and -75.6 ps at FF on all 648 PHY pins, at both grades, and that part
 stays open under the ``tool:`` part of a row in ``signoff/pending``. The same
 helper counts the functional budget of the partitions' ``rclk`` chain scan
-inputs from that ideal edge, where they now pass (``scan_in[6]`` into
-``u_lane3`` has +6.4 ps at FF). In the shift mode the helper counts the PHY
-inputs' budget from the top's own registers instead, and 292 PHY pins miss
+inputs from that ideal edge, where they pass (``scan_in[6]`` into
+``u_lane3`` has +17.3 ps at FF). In the shift mode the helper counts the PHY
+inputs' budget from the top's own registers instead, and 355 PHY pins miss
 by up to 5.9 ps at FF, under the ``tool:`` part of a second row. The project's
 flat timing of both levels counts the PHY and scan budgets from the
 partitions' own registers and stands in for these checks (see `What is not
@@ -496,12 +500,12 @@ release 3.0 adds on ``stat_clear`` at the partition's edge, which makes each
 partition's ``core_clk`` chain one register longer than release 2.0's. The
 order follows the clock tree and changes with every build, and so does
 whether a chain's output is inverted. Release 2.0 inverted each partition's
-``core_clk`` chain, and release 3.0 inverts none. An inverted chain returns
+``core_clk`` chain, and releases 3.0 and 3.1 invert none. An inverted chain returns
 the complement of the bits shifted in. All chains shift on
 ``scan_clk`` at 100 MHz with ``test_mode`` and ``scan_en`` high, through
-``scan_in[19:0]`` and ``scan_out[19:0]`` at the west edge next to ``scan_clk``,
-``scan_en`` and ``test_mode``. Shift is timed at 100 MHz in the scan shift
-mode, and no at-speed mode is signed off.
+``scan_in[19:0]`` and ``scan_out[19:0]`` at the west edge next to ``scan_en``
+and ``test_mode``, while ``scan_clk`` enters beside ``core_clk``. Shift is
+timed at 100 MHz in the scan shift mode, and no at-speed mode is signed off.
 
 Power
 -----
@@ -570,7 +574,7 @@ the run, at 1.0 GHz for 16 Gb/s and at 1.125 GHz for 18 Gb/s.
      - power
    * - functional
      - the block
-     - 140.44 mW at 16 Gb/s, 157.83 mW at 18 Gb/s
+     - 140.39 mW at 16 Gb/s, 157.77 mW at 18 Gb/s
    * - functional
      - eight partitions, from the partition's own run at each grade
      - 8 x 5.222 mW at 16 Gb/s, 8 x 5.872 mW at 18 Gb/s
@@ -593,22 +597,20 @@ The partition passes sign-off at both grades (``SIGNOFF PASS d2d_lane`` and
 ``SIGNOFF PASS d2d_lane_18g``). The top gives ``SIGNOFF OPEN d2d_rx`` and
 ``SIGNOFF OPEN d2d_rx_18g``, with every check passed except hold, by the
 same figures at both grades, since hold does not depend on the period. The
-design is therefore not signed off. Two items are open.
+design is therefore not signed off. One item is open.
 
-- At the PHY pins, and at ``scan_in[6]`` into ``u_lane3`` (-2.8 ps at FF in
-  the functional mode), the hold misses are the sign-off helper's fault, for
-  the reason given under `PHY`_: it counts those budgets from the port's
-  ideal edge. They stay open under the ``tool:`` part of the rows in
-  ``signoff/pending``, and flat timing of both levels stands in for them and
-  passes.
-- At the two ``mesh_credit`` inputs into ``u_mesh_port.credit_return`` the
-  miss is the design's own, in the shift mode only. Sign-off meets
-  functional hold at every corner (+6.1 ps at FF) and misses shift hold by
-  5.5 ps at SS, 3.8 ps at TT and 4.9 ps at FF, on the D pins of those
-  registers, which take ``scan_in`` in that mode. Flat timing meets
-  functional hold there (+2.8 ps at FF) with +24.1 ps of setup at SS at
-  18 Gb/s. The row ``d2d_rx_credit_hold`` of ``signoff/pending`` keeps it
-  open.
+- At the PHY pins the hold misses are the sign-off helper's fault, for the
+  reason given under `PHY`_: it counts those budgets from the port's ideal
+  edge in the functional mode and from the top's own registers in the shift
+  mode. They stay open under the ``tool:`` rows in ``signoff/pending``, and
+  flat timing of both levels stands in for them and passes.
+
+Every other hold endpoint passes at every corner. At the two ``mesh_credit``
+inputs, open in release 3.0 in the shift mode, sign-off now meets hold by
++15.1, +12.0 and +8.7 ps at SS, TT and FF in that mode and by +10.5 ps at FF
+in the functional mode, with +23.2 ps of setup at SS at 18 Gb/s, the top's
+worst path at that grade. Flat timing of both levels, which stands in for
+the PHY checks, gives these figures.
 
 .. list-table::
    :header-rows: 1
@@ -619,43 +621,43 @@ design is therefore not signed off. Two items are open.
      - hold WNS
      - worst hold endpoint
    * - 16 Gb/s, func, SS
-     - +135.3 ps
-     - +6.5 ps
+     - +128.9 ps
+     - +13.0 ps
      - ``u_mesh_port.credit_return[1]``
    * - 16 Gb/s, func, FF
-     - +212.6 ps
-     - +2.8 ps
+     - +207.6 ps
+     - +7.8 ps
      - ``u_mesh_port.credit_return[1]``
    * - 16 Gb/s, shift, SS
-     - +306.5 ps
+     - +303.9 ps
      - +35.0 ps
      - ``u_lane0/u_read_reset_sync.rst``
    * - 16 Gb/s, shift, FF
-     - +526.0 ps
-     - +9.4 ps
-     - ``g_slice[7].u_slice.crc_part[5]`` (SI)
+     - +525.8 ps
+     - +11.8 ps
+     - ``u_mesh_port.mesh_line[448]`` (SI)
    * - 18 Gb/s, func, SS
-     - +24.1 ps
-     - +6.5 ps
+     - +17.7 ps
+     - +13.0 ps
      - ``u_mesh_port.credit_return[1]``
    * - 18 Gb/s, func, FF
-     - +101.4 ps
-     - +2.8 ps
+     - +96.4 ps
+     - +7.8 ps
      - ``u_mesh_port.credit_return[1]``
    * - 18 Gb/s, shift, SS
-     - +217.5 ps
+     - +214.9 ps
      - +35.0 ps
      - ``u_lane0/u_read_reset_sync.rst``
    * - 18 Gb/s, shift, FF
-     - +437.0 ps
-     - +9.4 ps
-     - ``g_slice[7].u_slice.crc_part[5]`` (SI)
+     - +436.8 ps
+     - +11.8 ps
+     - ``u_mesh_port.mesh_line[448]`` (SI)
 
 These are the results of ``make check-flat`` and ``make check-flat-18g`` on
-release 3.0. The partition's own hold at FF, +11.9 ps in both modes at one
+release 3.1. The partition's own hold at FF, +11.9 ps in both modes at one
 scan hop, is above the +10 ps kept for what flat timing can lose. In the
-shift mode at FF flat timing's worst hold is +9.4 ps, at a scan input of the
-top's own slice registers.
+shift mode at FF flat timing's worst hold is +11.8 ps, at a scan input of
+the top's mesh stop port registers.
 
 Beyond the open items, the following are outside sign-off or rest on
 estimates:

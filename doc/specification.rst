@@ -334,7 +334,7 @@ Clocks and resets
      - the top, the SRAMs, and each partition's FIFO read side, deskew buffer,
        status and release registers
    * - ``scan_clk``
-     - test pin, west edge
+     - test pin, north edge at the centre, beside ``core_clk``
      - every flop in test mode, through the test clock muxes
 
 Both resets are asserted asynchronously and are taken into each clock domain by
@@ -576,15 +576,18 @@ from its pin to the mean register at SS, 147 ps at FF). The top's clock
 distribution is built to the same kind, so that the two levels track from SS to
 FF:
 
-- ``core_clk`` and ``scan_clk`` each have a root buffer at the centre of the
-  north edge (``scan_clk`` reaches it from the west edge over repeaters). Each
-  root feeds the top's test clock mux and a four-level H-tree of BUFx16f
-  buffers along the band above the row, whose last level drives the eight
+- ``core_clk`` and ``scan_clk`` enter side by side at the centre of the north
+  edge, and each has a root buffer there, so that the shift mode's clock path
+  to the test clock mux is as short as the functional one's. Each root feeds
+  the top's test clock mux and a four-level H-tree of BUFx16f buffers along
+  the band above the row, whose last level drives the eight
   partition pins of that clock. The H-tree's wires are equal on every branch.
 - Behind the mux, a chain of buffers and the same H-tree along the band under
   the port registers lead to eight taps, one above each partition column.
   Every register of the top hangs on the tap of its column, and the tree
-  builder grows only the leaf trees below the taps.
+  builder grows only the leaf trees below the taps. A tap with few registers
+  gets one level fewer from the builder, so a buffer in front of its tree
+  brings it to the other taps' depth.
 - The chain behind the mux brings the top registers' mean arrival to the
   partition registers' mean (pin arrival plus the partition's own mean). It
   delays ``scan_clk`` alike, so the shift mode keeps the alignment. Its
@@ -599,8 +602,8 @@ FF:
   column through a chain of three regular-Vt buffers of their own, in place
   of the three stages of the tree below the tap. Their input's budget allows
   0 ps of hold from the block's mean arrival, so they are clocked ahead of
-  the mean at FF (16 ps in release 3.0), and the chain, about 1.9 times as
-  slow at SS as at FF, keeps them near it at SS (8 ps ahead) for the input's
+  the mean at FF (19 ps in release 3.1), and the chain, about 1.9 times as
+  slow at SS as at FF, keeps them near it at SS (13 ps ahead) for the input's
   setup and the port registers' 30 ps window. A hold buffer would cost 2.2 ps
   at SS for each ps it gains at FF, and moving up a stage of the low-Vt tree
   costs about 1.4 ps at SS for each ps it gains at FF.
