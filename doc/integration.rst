@@ -61,7 +61,7 @@ views are new, and the partition's are release 3.0's.
        the die's lower left corner, in um; committed in ``doc/pins/``
    * - manifest
      - both
-     - ``manifest.csv``, one row for each of its 34 files with its level,
+     - ``manifest.csv``, one row for each of its 35 files with its level,
        corner or mode, speed grade, flow stage and commit
 
 Each Liberty view holds the arcs of its functional clocks and of

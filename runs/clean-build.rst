@@ -1,6 +1,67 @@
 Clean rebuild and sign-off
 ==========================
 
+Release 3.1
+-----------
+
+Release 3.1 is the build of commit ee0d882. A clean ``make signoff`` ran in a
+fresh clone of ee0d882 with an empty ``build/`` from 22:01, at the pinned
+thread counts, beside a development build of the same flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - partition, synthesis to GDS
+     - 22:19
+   * - partition views, with the input slew limit
+     - 22:20
+   * - top, synthesis to GDS
+     - 22:54
+   * - top's ECO stage (nothing to repair) and GDS
+     - 22:57
+   * - top views, standalone SDC of both grades with checks, pin order
+       check, manifest of 34 files
+     - 23:01
+   * - ``signoff run`` of the partition at both grades
+     - 23:11
+   * - ``signoff run`` of the top at both grades
+     - 23:29
+   * - ``make checks``
+     - 00:25
+
+The partition's database, netlist and views came out byte for byte those of
+release 3.0, and the top's final database byte for byte that of the
+development build. The pin order check passed, so no PHY or mesh stop pin
+moved. ``make signoff`` gave ``SIGNOFF PASS`` for ``d2d_lane`` and
+``d2d_lane_18g``, and ``SIGNOFF OPEN d2d_rx`` and ``SIGNOFF OPEN d2d_rx_18g``
+on the hold item alone, at the PHY pins; the top's figures stayed within the
+records of 5b51305 (140.39 mW against 140.56 mW at 1.0 GHz), so its
+``record`` item passed.
+
+``make checks`` then ran in the same clone and passed every check at both
+grades: the four-state run, the release latency, scan shift through the
+partition's chains and all 20 of the block (none inverted), the Gray buses of
+both grades at SS and FF, the partition's clocks, the clocks of both levels
+flat at SS and FF (mesh stop port registers -12.5 to +10.4 ps and -19.1 to
++8.9 ps from the block's mean), the floorplan metrics and flat timing of both
+levels in both modes at SS and FF at both grades. ``make signoff`` exited 0
+after 2 hours 24 minutes.
+
+``signoff run --release`` of all four configurations ran on this build, each
+into its own folder, while ``make checks`` ran. It gave ``SIGNOFF PASS
+d2d_lane`` and ``SIGNOFF PASS d2d_lane_18g``, and ``SIGNOFF FAIL d2d_rx``
+and ``SIGNOFF FAIL d2d_rx_18g`` on ``slack`` alone, the PHY pins' hold, since
+a release run lets no item stay open. ``make -k checks-bad`` ran in the same
+clone after ``make signoff``, from 00:26 to 00:38, and every one of its 15
+bad inputs failed as expected.
+
+The clock pins' table in ``doc/pins/`` and its line in the manifest came
+after ee0d882 and change nothing that the flow reads. In the same clone,
+moved to them, ``make handoff`` rebuilt nothing, passed the pin order check
+with the new table, and wrote the manifest of 35 files.
+
 Release 3.0
 -----------
 
@@ -57,8 +118,8 @@ no item stay open. ``make -k checks-bad`` ran in the same clone after
 failed as expected. CI in a fresh clone with an empty home passed on 52d784e in
 10 minutes.
 
-Second build
-~~~~~~~~~~~~
+Second build of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The second build of release 3.0 had the build inputs of commit 4c6b428, whose partition is byte for byte
 the first build's below. A clean ``make signoff`` ran in a fresh clone of
@@ -119,8 +180,8 @@ development build, whose layout is the same, and every one of its 15 bad
 inputs failed as expected. CI in a fresh clone with an empty home passed on
 5b51305 in 639 s, beside the release runs.
 
-First build
-~~~~~~~~~~~
+First build of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first build of release 3.0 had the build inputs of commit 5d85b5f (the
 partition's) and f74759e (the top's), and was built twice.

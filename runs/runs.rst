@@ -430,3 +430,18 @@ and the fix are in the files named in the last column.
      - not judged
      - 
      - ``speed-grade.rst``
+   * - ``d2d_rx``
+     - release 3.1, build of ee0d882: ``scan_clk`` beside ``core_clk`` at the
+       north edge's centre, the north-west tap's tree one level deeper; top
+       from its floorplan on release 3.0's partition, GDS, ECO stage with
+       nothing to repair, OPEN at both grades on the PHY pins' hold alone
+     - +134.4 and +23.2 (top, ``mesh_credit[0]``), at 16 and 18 Gb/s; flat
+       +17.7 at 18 Gb/s
+     - 0
+     - top +15.1 SS, +12.0 TT, +8.7 FF shift at the ``mesh_credit``
+       registers' D pins, +10.5 FF functional; -98.0 SS functional and -5.9
+       FF shift at PHY pins (tool); flat +7.8 FF
+     - 0
+     - 0
+     - 14,352 cells; block 93,176
+     - ``clean-build.rst``, ``shift-hold.rst``

@@ -475,7 +475,9 @@ of hold at FF and +18.9 ps of setup at SS at 18 Gb/s, with the registers
 registers -27.7 to +8.5 ps at SS). So about 3 ps more at SS, inside the
 window, would close the shift check at every corner; that needs a build of
 its own and a clean build after it, which this release does not have. The
-row ``d2d_rx_credit_hold`` in ``signoff/pending`` keeps the figures.
+row ``d2d_rx_credit_hold`` in ``signoff/pending`` kept the figures until
+release 3.1 closed the miss at its cause, the scan clock's feed from the west
+edge (*Release 3.1: shift-mode hold at mesh_credit*).
 
 The mesh stop port registers' window (``d2d_rx_port_register_window`` in
 the second build) is closed: ``make check-clocks-flat`` passes at both

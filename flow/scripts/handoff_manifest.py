@@ -79,6 +79,7 @@ def main():
     files += [(f"d2d_rx/d2d_rx_phy{lane}.csv", pins / f"d2d_rx_phy{lane}.csv", "d2d_rx", "", "", "pins")
               for lane in range(8)]
     files += [("d2d_rx/d2d_rx_mesh.csv", pins / "d2d_rx_mesh.csv", "d2d_rx", "", "", "pins")]
+    files += [("d2d_rx/d2d_rx_clocks.csv", pins / "d2d_rx_clocks.csv", "d2d_rx", "", "", "pins")]
     files += [
         ("d2d_lane/d2d_lane.gds", lane_results / "6_final.gds", "d2d_lane", "", "", "lane"),
         ("d2d_lane/d2d_lane.v", lane_results / "6_final.v", "d2d_lane", "", "", "lane"),

@@ -13,21 +13,54 @@ grades: 16 Gb/s, with `core_clk` and each `rclk` at 1.0 GHz, and 18 Gb/s, at
 
 <img src="runs/d2d_rx_final.png" width="600" alt="d2d_rx routed: eight partitions along the south edge, SRAMs above them, port registers at the north edge">
 
-**Release 3.0 is not signed off.** Its build inputs are those of commit
-402a20d. The partition passes sign-off at both grades (`SIGNOFF PASS
+**Release 3.1 is not signed off.** Its build inputs are those of commit
+ee0d882. The partition passes sign-off at both grades (`SIGNOFF PASS
 d2d_lane` and `d2d_lane_18g`). The top passes every sign-off check but hold,
-at both grades (`SIGNOFF OPEN d2d_rx` and `d2d_rx_18g`). In the functional
-mode hold misses at the PHY pins and one partition scan input alone, where
-the sign-off command's port budget helper cannot serve this design (`tool:`
-part of the rows in `signoff/pending`, with flat timing standing in). In the
-shift mode the design's own miss remains: sign-off times the D pins of the
-two `mesh_credit` registers, which take `scan_in` in that mode, and misses
-hold there by up to 5.5 ps (`d2d_rx_credit_hold`). Every project check
-passes, flat timing and the port registers' clock window included. The
-figures below come from the clean `make signoff` of 402a20d (2 hours
-14 minutes, `runs/clean-build.rst`), its sign-off at both grades, whose
-`record` item passed against the records of 5b51305 in `runs/signoff.csv`,
-and the project's checks on that layout, unless a row names another run.
+at both grades (`SIGNOFF OPEN d2d_rx` and `d2d_rx_18g`), and misses hold
+only at the PHY pins, where the sign-off command's port budget helper cannot
+serve this design (`tool:` rows in `signoff/pending`, with flat timing
+standing in). The design's own shift-mode hold miss at `mesh_credit` of
+release 3.0 is closed. Every project check passes, flat timing and the port
+registers' clock window included. The figures below come from the clean
+`make signoff` of ee0d882 (2 hours 24 minutes, `runs/clean-build.rst`), its
+sign-off at both grades, whose `record` item passed against the records of
+5b51305 in `runs/signoff.csv`, and the project's checks on that layout,
+unless a row names another run.
+
+## Release 3.1
+
+Release 3.1 changes only the top's clock entry and tree, on release 3.0's
+partition and outlines (`runs/shift-hold.rst`).
+
+- `scan_clk` enters at the centre of the north edge, between
+  `mesh_credit[1]` and `core_clk`, where release 3.0 took it at the west
+  edge over three repeaters. Sign-off's shift-mode budget at `mesh_credit`
+  counts from a register whose clock it derates early against the credit
+  register's late, so the shared feed cost that check 12 ps at SS and 9 ps
+  at FF. Shift hold at the credit registers went from -5.5, -3.8 and
+  -4.9 ps at SS, TT and FF to +15.1, +12.0 and +8.7 ps, and the PHY pins'
+  shift misses under the `tool:` row from 504 (-10.9 ps) to 355 (-5.9 ps)
+  at FF. No PHY or mesh stop pin moved (`make pin-order-check`), and the
+  clock pins have a table of their own in `doc/pins/`.
+- The north-west trunk tap's tree, one level shallower than the others,
+  gets a buffer in front of it, found by query in `flow/d2d_rx/post_cts.tcl`.
+  Its registers moved 18 ps later at SS, inside the other taps' spread, and
+  the mesh stop port registers now sit from -12.5 to +10.4 ps of the
+  block's mean at SS (release 3.0: -21.9 to +12.5 ps).
+- The top's clock aim past the flow's estimate (10 ps) was measured again
+  and read 10.0 ps, so it stays a constant.
+- The credit input's functional setup at 18 Gb/s fell from +29.7 to
+  +23.2 ps in sign-off and is now the top's worst path there. Its functional
+  hold rose from +6.1 to +10.5 ps at FF.
+
+`signoff run --release` gives `SIGNOFF PASS` for `d2d_lane` and
+`d2d_lane_18g` and `SIGNOFF FAIL` for `d2d_rx` and `d2d_rx_18g`, on the hold
+item alone (`runs/clean-build.rst`).
+
+In a checkout of commit ee0d882 or later, `make handoff` builds release 3.1
+into `build/handoff/` with its manifest, and `make signoff` rebuilds and signs
+off both levels at both grades. `doc/integration.rst` says what the chiplet
+must provide and may assume, and which files serve which grade.
 
 ## Release 3.0
 
@@ -85,25 +118,26 @@ the shift mode (the design's). `signoff run --release` gives `SIGNOFF PASS`
 for `d2d_lane` and `d2d_lane_18g` and `SIGNOFF FAIL` for `d2d_rx` and
 `d2d_rx_18g`, on the hold item alone.
 
-In a checkout of commit 402a20d or later, `make handoff` builds release 3.0
-into `build/handoff/` with its manifest, and `make signoff` rebuilds and signs
-off both levels at both grades. The second build of release 3.0, from
-4c6b428, is kept in the records (`runs/speed-grade.rst`). `doc/integration.rst`
-says what the chiplet must provide and may assume, and which files serve
-which grade.
+Release 3.0's build inputs are those of 402a20d (records to d912422), and
+its second build, from 4c6b428, is kept in the records
+(`runs/speed-grade.rst`).
 
 ## Earlier releases
 
-Each release builds from its own commit. Release 2.0 signed off the partition
-and left the top open on the PHY hold `tool:` rows alone. Releases 1.0 and 1.2
-ended the same way. None of them is signed off. Their `signoff run` at today's
-commit fails the lock item where the locked testbench has changed since.
+Each release builds from its own commit. Release 3.0 signed off the
+partition at both grades and left the top open on hold at the PHY pins
+(`tool:`) and at the `mesh_credit` registers in the shift mode. Release 2.0
+signed off the partition and left the top open on the PHY hold `tool:` rows
+alone. Releases 1.0 and 1.2 ended the same way. None of them is signed off.
+Their `signoff run` at today's commit fails the lock item where the locked
+testbench has changed since.
 
 | release | commit | build | records |
 |---|---|---|---|
 | 1.0 | df51cac | `make handoff` or `make signoff` in a checkout of df51cac (1 hour 33 minutes clean) | `runs/closure.rst`, `runs/clean-build.rst` |
 | 1.2, ECO 1 on release 1.0's layout | 0989108 (build inputs of 8695c26) | `make handoff` in a checkout of 0989108 builds 1.2, `make handoff-1.0` there builds 1.0, `make signoff` rebuilds and signs off both (3 hours clean) | `runs/eco1.rst`, `runs/clean-build.rst` |
 | 2.0, 16 Gb/s only | dcafa7e (records to 27cfa8e) | `make handoff` or `make signoff` in a checkout of dcafa7e (1 hour 23 minutes clean) | `runs/recovery.rst`, `runs/clean-build.rst` |
+| 3.0, 16 and 18 Gb/s | 402a20d (records to d912422) | `make handoff` or `make signoff` in a checkout of 402a20d (2 hours 14 minutes clean) | `runs/speed-grade.rst`, `runs/clean-build.rst` |
 
 ECO 1 carries the lane's FIFO overflows to the core clock as a 2-bit Gray
 count, where release 1.0's toggle synchronizer could lose a pair of events
@@ -123,23 +157,23 @@ Where a target does not depend on the period, one figure serves both grades.
 
 | target | limit | 16 Gb/s | 18 Gb/s | from |
 |---|---|---|---|---|
-| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +174.1 ps; top +130.4 ps; flat +135.3 ps | partition +66.0 ps; top +19.2 ps; flat +24.1 ps, at `mesh_credit` | sign-off of each configuration, `make check-flat` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +11.9 ps at FF in both modes. Top: `mesh_credit` +6.1 ps (functional, FF); shift -5.5 ps (SS), -3.8 ps (TT), -4.9 ps (FF) on the credit registers' D pins, the design's miss; PHY pins -98.0 ps (functional, SS) and -10.9 ps (shift, FF) and `scan_in[6]` -2.8 ps (functional, FF) under the `tool:` part; every other endpoint passes. Flat +6.5 ps (functional, SS), +2.8 ps (functional, FF), +35.0 ps (shift, SS), +9.4 ps (shift, FF), the same at 18 Gb/s | as at 16 Gb/s | sign-off, `make check-flat` |
+| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +174.1 ps; top +134.4 ps; flat +128.9 ps | partition +66.0 ps; top +23.2 ps; flat +17.7 ps, both at `mesh_credit` | sign-off of each configuration, `make check-flat` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +11.9 ps at FF in both modes. Top: `mesh_credit` +10.5 ps (functional, FF) and +8.7 ps (shift, FF; +15.1 ps at SS, +12.0 ps at TT); PHY pins -98.0 ps (functional, SS) and -5.9 ps (shift, FF) under the `tool:` rows; every other endpoint passes. Flat +13.0 ps (functional, SS), +7.8 ps (functional, FF), +35.0 ps (shift, SS), +11.8 ps (shift, FF), the same at 18 Gb/s | as at 16 Gb/s | sign-off, `make check-flat` |
 | release to the mesh stop port | <= 10 cycles | 7 cycles on each of 1,175 lines | the same, in cycles | `make check-release-latency` (RTL, credits never short) |
 | throughput, sustained workload | >= 63.85 and >= 71.83 GB/s | 63.958 GB/s | 71.96 GB/s | bench run `workload` |
 | lanes skewed across the deskew range, 300 ppm apart | no loss, no duplicate, every corrupted line replayed | passes | passes | bench runs `skew`, `corrupt` |
 | every overflow counted, lanes 300 ppm fast and slow | no loss | passes | passes | `tests/test_unit_overflow_crossing.py`, bench run `overflow` |
 | deskew depth | 16 to 24, nearest 20,000 cells | 24 | | `runs/lane-first-synthesis.rst` |
 | partition cells | 20,000 planned, 40,000 ceiling | 8,579 synthesized, 9,853 placed (release 2.0: 9,877) | | sign-off `size` |
-| top's own cells | 15,000 planned, 30,000 ceiling | 11,504 synthesized, 14,418 placed (release 2.0: 14,187) | | sign-off `size` |
-| block cells | about 175,000 placed | 93,242 placed | | sign-off `size` of both levels |
-| block power, workload at TT | at 1.0 GHz at most 143.37 mW (release 2.0 + 2 %) | 140.44 mW | 157.83 mW at 1.125 GHz, with each partition at its 5.872 mW | sign-off `power` |
+| top's own cells | 15,000 planned, 30,000 ceiling | 11,504 synthesized, 14,352 placed (release 3.0: 14,418) | | sign-off `size` |
+| block cells | about 175,000 placed | 93,176 placed | | sign-off `size` of both levels |
+| block power, workload at TT | at 1.0 GHz at most 143.37 mW (release 2.0 + 2 %) | 140.39 mW | 157.77 mW at 1.125 GHz, with each partition at its 5.872 mW | sign-off `power` |
 | outline | goal: 3,700 um2 partition, 50,200 um2 top | 3,639.75 and 49,565.5 um2 | | sign-off `goals` |
 | partition starting utilization | 58 % | 58 % set in the flow; 65.2 % routed | | `make lane-check-floorplan`, metrics |
 | channels between partitions | <= 12 um | 4.43 um | | `make check-floorplan-metrics` |
-| SLVT share | <= 35 % | partition 9.7 %, top 5.7 %, block 9.1 % | | `make check-floorplan-metrics` |
-| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 401.5 to 481.2 ps, skew 79.7 ps at SS; 243.9 to 294.7 ps, skew 50.8 ps at FF | | `make check-clocks-flat` |
-| mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | mesh stop -21.9 to +12.5 ps, transmit bridge -4.1 to +10.5 ps at SS; -14.9 to +10.7 and -4.2 to +8.6 ps at FF; sign-off, the top's own registers: 22.1 ps | | `make check-clocks-flat`, sign-off `clocks` |
+| SLVT share | <= 35 % | partition 9.7 %, top 5.8 %, block 9.1 % | | `make check-floorplan-metrics` |
+| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 402.1 to 481.2 ps, skew 79.1 ps at SS; 243.5 to 295.5 ps, skew 52.0 ps at FF | | `make check-clocks-flat` |
+| mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | mesh stop -12.5 to +10.4 ps, transmit bridge -0.5 to +9.9 ps at SS; -19.1 to +8.9 and -1.9 to +9.8 ps at FF; sign-off, the top's own registers: 19.3 ps | | `make check-clocks-flat`, sign-off `clocks` |
 | `rclk` insertion and skew | <= 350 ps, <= 80 ps | 258.0 to 277.6 ps, skew 19.7 ps at SS; 142.9 to 161.5 ps, skew 18.6 ps at FF | | `make check-clocks-flat` |
 | Gray pointer buses, all 24 | skew <= 200 ps; delay < 800 and < 711 ps | worst skew 59.7 ps, worst delay 221.5 ps (read pointer, SS) | the same arrivals, under 711 ps | `make check-gray` on the routed partition |
 | static IR drop, SRAMs at 4 and 4.5 mW | 1 % partition, 2 % top | partition 0.353 %; top 1.45 % | partition 0.397 %; top 1.63 % | sign-off `ir` |
@@ -170,52 +204,48 @@ Closed:
   that survives sign-off's mutant run at either level.
 - The RTL of both levels at full size, and the locked testbench at both
   grades, with mutants and coverage above their bars.
-- Release 3.0: both levels closed at 18 Gb/s and rebuilt from synthesis, the
-  partition signed off at both grades in both modes, the top passing every
-  sign-off check but hold at both grades, the hand-off with the SDC of both
-  grades and its manifest, and the records of `--record` and `--release`
-  (`runs/clean-build.rst`, `runs/speed-grade.rst`). Every one of the
-  project's own checks passes at both grades on the release build, flat
-  timing of both levels and the port registers' clock window included, and
-  each of their 15 bad inputs (`make checks-bad`) failed as it must on the
-  same layout.
+- Release 3.1: the top rebuilt from its floorplan with `scan_clk` beside
+  `core_clk` and the trunk taps' trees at one depth, the partition signed off
+  at both grades in both modes, the top passing every sign-off check but hold
+  at the PHY pins at both grades, the hand-off and the records of `--record`
+  and `--release` (`runs/clean-build.rst`, `runs/shift-hold.rst`). Every one
+  of the project's own checks passes at both grades on the release build,
+  flat timing of both levels and the port registers' clock window included,
+  and each of their 15 bad inputs (`make checks-bad`) failed as it must on
+  the same layout.
+- Hold at the top's `mesh_credit` registers in the shift mode, the design's
+  own miss in release 3.0 (-5.5 ps at SS, -4.9 ps at FF), now +15.1 ps at
+  SS, +12.0 ps at TT and +8.7 ps at FF in sign-off at both grades.
+- The north-west trunk tap's shallow tree (its registers 17 ps early at SS in
+  release 3.0), and the clock aim's constant, measured again on this build
+  (10.0 ps against 10).
 - Flat setup at 18 Gb/s from the release controller to the western
   partitions, -16.1 ps in the first build of release 3.0, now that the
   partition's views carry an input slew limit.
-- Flat hold at `mesh_credit` (-4.0 ps at FF in the second build, +2.8 ps
-  now) and the mesh stop port registers' clock window (`mesh_line[48]`
-  34.3 ps early at SS in the second build, the earliest now 21.9 ps), with
-  the top's clock kept to the block's mean at both corners.
+- Flat hold at `mesh_credit` (-4.0 ps at FF in the second build of release
+  3.0, +7.8 ps now) and the mesh stop port registers' clock window
+  (`mesh_line[48]` 34.3 ps early at SS in that build, the earliest port
+  register now 12.5 ps early at SS and 19.1 ps at FF), with the top's clock
+  kept to the block's mean at both corners.
 - The partition's own hold at FF, +11.9 ps in both modes against the +10 ps
   kept for flat timing, open in release 2.0.
-- Releases 1.0, 1.2 and 2.0, each rebuilt by a clean `make signoff` of its
-  commit (`runs/clean-build.rst`).
+- Releases 1.0, 1.2, 2.0 and 3.0, each rebuilt by a clean `make signoff` of
+  its commit (`runs/clean-build.rst`).
 - Each level's flow and views are redone only when the content of their inputs
   changes, so a checkout laid anew over a kept `build/` rebuilds nothing.
 
 Open, with rows in `signoff/pending`:
 
-- Hold at the top's `mesh_credit` registers in the shift mode, at both
-  grades, the design's own miss. Sign-off times their D pins, which take
-  `scan_in` in that mode, and misses by 5.5 ps at SS, 3.8 ps at TT and
-  4.9 ps at FF. Their functional hold passes in sign-off (+6.1 ps at FF) and
-  in flat timing (+2.8 ps at FF). The budget counts from a reference
-  register whose clock is derated early against the credit register's late,
-  and `scan_clk`'s longer feed makes that spread 18 ps larger at SS than in
-  the functional mode. Four attempts in the release builds; a fifth, a trial
-  with the credit registers' chain one trunk stage higher, read -2.1 ps at
-  SS and passed at TT and FF, and was not carried into the release
-  (`d2d_rx_credit_hold`, `runs/speed-grade.rst`).
 - Hold at the top's PHY pins: -98.0 ps at SS on all 648 PHY pins in the
-  functional mode, and -10.9 ps at FF on 504 of them in the shift mode, and
-  -2.8 ps at FF at `scan_in[6]`, a partition's rclk-chain scan input
-  (signoff 1.6d, 2026-12-24, measured again on release 3.0). Sign-off's port budget helper leaves hardened
-  blocks out, so at the top it counts the PHY budget from the port's ideal
-  edge in the functional mode and from the top's own registers in the shift
-  mode, while the registers that take the PHY word sit inside the partitions.
-  This part is a fault of the sign-off command for this design, not of the
-  layout. Flat timing of both levels, which counts those budgets from the
-  partitions' own registers, stands in for it.
+  functional mode, and -5.9 ps at FF on 355 of them in the shift mode
+  (signoff 1.6d, 2026-12-24, measured again on release 3.1). Sign-off's port
+  budget helper leaves hardened blocks out, so at the top it counts the PHY
+  budget from the port's ideal edge in the functional mode and from the
+  top's own registers in the shift mode, while the registers that take the
+  PHY word sit inside the partitions. This part is a fault of the sign-off
+  command for this design, not of the layout. Flat timing of both levels,
+  which counts those budgets from the partitions' own registers, stands in
+  for it.
 
 Weaknesses:
 
@@ -235,15 +265,15 @@ Weaknesses:
   though all 32 bits of each answer are compared.
 - The overflow run expects 8 overflows a burst, where the flush was measured
   to free space after 9 or 10, so a slow lane keeps one word of margin.
-- The top's repair buffers rose from 1,049 in release 2.0 to 1,229, of them
-  238 on register inputs behind partition outputs (162 in release 2.0) and
-  121 on the nets into the partitions' inputs for their slew limit.
-- The north-west column tap's tree is one stage shallower than the others,
-  so its registers come about 20 ps before the other taps' at SS; the mesh
-  stop's earliest port registers sit there, 8 ps inside their window.
-- The flow aims the top's clock 10 ps past its own estimate, a figure
-  measured on one build; a placement that moves the estimate's error would
-  move the top's registers against the block's mean with it.
+- The top's repair buffers rose from 1,049 in release 2.0 to 1,163, of them
+  226 on register inputs behind partition outputs (162 in release 2.0) and
+  119 on the nets into the partitions' inputs for their slew limit.
+- The flow aims the top's clock 10 ps past its own estimate. Three builds
+  read 10.0 to 10.4, 8.8 and 10.0 ps, all with the one partition; a new partition
+  would need the figure measured again.
+- The credit input's setup at 18 Gb/s is the block's worst path, +23.2 ps in
+  sign-off and +17.7 ps flat, 6.5 ps less than in release 3.0, because the
+  balance took back the north-west tap's later registers from every tap.
 - The views' input slew limit of 100 ps bounds how far their sharp-edge
   checks can be off, but does not remove that error.
 - In the shift mode, flat timing leaves out the D checks of scan flops whose
@@ -307,7 +337,7 @@ off. Rumur runs the protocol models.
 
 - [doc/specification.rst](doc/specification.rst): the specification, with floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, formats, rules, registers and collisions
-- [doc/pins/](doc/pins/): PHY and mesh stop pin orders, generated from the routed layouts
+- [doc/pins/](doc/pins/): PHY, mesh stop and clock pin orders, generated from the routed layouts
 - [doc/protocol_model.rst](doc/protocol_model.rst): the Murphi models and what they found
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
