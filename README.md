@@ -57,9 +57,10 @@ partition and outlines (`runs/shift-hold.rst`).
 `d2d_lane_18g` and `SIGNOFF FAIL` for `d2d_rx` and `d2d_rx_18g`, on the hold
 item alone (`runs/clean-build.rst`).
 
-In a checkout of commit ee0d882 or later, `make handoff` builds release 3.1
-into `build/handoff/` with its manifest, and `make signoff` rebuilds and signs
-off both levels at both grades. `doc/integration.rst` says what the chiplet
+In a checkout of commit 5f06bf6 or later, `make handoff` builds release 3.1
+(the build inputs of ee0d882) into `build/handoff/` with the clock pin table
+and its manifest, and `make signoff` rebuilds and signs off both levels at
+both grades. `doc/integration.rst` says what the chiplet
 must provide and may assume, and which files serve which grade.
 
 ## Release 3.0
