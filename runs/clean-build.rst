@@ -60,7 +60,8 @@ bad inputs failed as expected.
 The clock pins' table in ``doc/pins/`` and its line in the manifest came
 after ee0d882 and change nothing that the flow reads. In the same clone,
 moved to them, ``make handoff`` rebuilt nothing, passed the pin order check
-with the new table, and wrote the manifest of 35 files.
+with the new table, and wrote the manifest of 35 files. CI in a fresh clone
+with an empty home passed on cf12cc6 in 10 minutes.
 
 Release 3.0
 -----------
