@@ -238,4 +238,8 @@ PHY budget from the ideal edge. In the shift mode 355 PHY pins miss at FF
 Flat timing of both levels passes both.
 
 Not checked: the aim is measured on three builds with one partition; a
-different partition would have to be measured again.
+different partition would have to be measured again. The first and third
+candidates were timed with the change made in the timer, not built, and the
+first kept the parasitics of the old port wire; the build then read 8 to
+10 ps more than that estimate at every corner, mostly from the north-west
+tap's change.
