@@ -240,6 +240,6 @@ Flat timing of both levels passes both.
 Not checked: the aim is measured on three builds with one partition; a
 different partition would have to be measured again. The first and third
 candidates were timed with the change made in the timer, not built, and the
-first kept the parasitics of the old port wire; the build then read 8 to
-10 ps more than that estimate at every corner, mostly from the north-west
-tap's change.
+first kept the parasitics of the old port wire. The build read 8.5, 5.6 and
+4.8 ps more than that estimate at SS, TT and FF, most of it from the credit
+registers, which the build clocked earlier against the block's mean.
