@@ -37,7 +37,7 @@ check-grades:
 .PHONY: checks checks-bad check-four-state check-four-state-bad check-release-latency check-release-latency-bad check-scan check-scan-block check-scan-bad
 .PHONY: check-gray check-gray-bad check-clocks check-clocks-flat check-clocks-bad check-grades check-grade-bad
 .PHONY: check-floorplan-metrics check-floorplan-metrics-bad check-flat check-flat-estimated check-flat-bad check-flat-shift-bad
-.PHONY: gray-bad-database flat-estimated-views flat-bad-views flat-shift-bad-constraints
+.PHONY: gray-bad-database flat-estimated-views flat-bad-views flat-shift-bad-constraints check-spares check-spares-bad spare-settings
 .PHONY: $(foreach check,$(GRADED_CHECKS),$(call graded,$(check)))
 
 checks: check-four-state check-release-latency check-scan check-scan-block check-gray check-clocks check-clocks-flat check-floorplan-metrics check-flat
@@ -242,3 +242,34 @@ check-grade-bad:
 	  GRAY_ODB=$(CHECK_LANE_ODB) GRAY_SPEED_SDC=$(GRADE_BAD)/speed_18g.sdc $(CHECK_OPENROAD) scripts/gray_skew.tcl)
 	$(call expect_failure,$(GRADE_BAD)/flat.log,FLAT FAIL: $(GRADE_BAD)/speed_18g.sdc sets no ::crossing_bound,cd $(CHECKS_ROOT) && \
 	  $(FLAT_FINAL) FLAT_SPEED_SDC=$(GRADE_BAD)/speed_18g.sdc FLAT_MODE=func FLAT_CORNER=ss $(CHECK_STA) scripts/flat_timing.tcl)
+
+# SPARE CELLS
+# Census and reach of each level's spare groups, with the groups' contents and reach from the level's flow
+# settings and the number of groups from the specification.
+SPARE_GROUPS_LANE = 18
+SPARE_GROUPS_RX = 22
+LANE_SETTINGS = $(LANE_WORK)/objects/asap7/d2d_lane/base/vars.tcl
+RX_SETTINGS = $(RX_WORK)/objects/asap7/d2d_rx/base/vars.tcl
+spare-settings:
+	$(LANE_ORFS) vars >/dev/null
+	$(RX_ORFS) vars >/dev/null
+
+check-spares: spare-settings
+	mkdir -p $(CHECKS_OUT)
+	cd $(CHECKS_ROOT) && status=0 && \
+	  { SPARE_ODB=$(CHECK_LANE_ODB) SPARE_SETTINGS=$(LANE_SETTINGS) SPARE_GROUPS=$(SPARE_GROUPS_LANE) \
+	  $(CHECK_OPENROAD) scripts/spare_check.tcl >$(CHECKS_OUT)/spares_d2d_lane.rpt 2>&1 || status=1; } && \
+	  { SPARE_ODB=$(CHECK_RX_ODB) SPARE_SETTINGS=$(RX_SETTINGS) SPARE_GROUPS=$(SPARE_GROUPS_RX) \
+	  $(CHECK_OPENROAD) scripts/spare_check.tcl >$(CHECKS_OUT)/spares_d2d_rx.rpt 2>&1 || status=1; } && \
+	  cat $(CHECKS_OUT)/spares_d2d_lane.rpt $(CHECKS_OUT)/spares_d2d_rx.rpt && exit $$status
+
+# One NAND of a partition's group taken away, and one inverter's output loaded by the other.
+SPARE_BAD = $(CHECKS_OUT)/spares_bad
+check-spares-bad: spare-settings
+	mkdir -p $(SPARE_BAD)
+	cd $(CHECKS_ROOT) && GOOD_ODB=$(CHECK_LANE_ODB) BAD_ODB=$(SPARE_BAD)/d2d_lane.odb \
+	  $(CHECK_OPENROAD) tests/cases/checks/spare_used.tcl
+	$(call expect_failure,$(SPARE_BAD)/result.log,SPARE FAIL: spare_g03 holds 1 of 2 NAND2x1_ASAP7_75t_L,cd $(CHECKS_ROOT) && \
+	  SPARE_ODB=$(SPARE_BAD)/d2d_lane.odb SPARE_SETTINGS=$(LANE_SETTINGS) SPARE_GROUPS=$(SPARE_GROUPS_LANE) \
+	  $(CHECK_OPENROAD) scripts/spare_check.tcl)
+	grep -q 'SPARE FAIL: output spare_g05_4_invx1/Y is loaded' $(SPARE_BAD)/result.log

@@ -42,7 +42,7 @@ lane-route:
 # The stages to GDS, when the content of the flow's inputs has changed
 LANE_FLOW_INPUTS = $(sort $(wildcard $(LANE_ROOT)/rtl/*.sv) $(wildcard $(LANE_ROOT)/flow/d2d_lane/*)) \
   $(addprefix $(LANE_ROOT)/constraints/,speed_18g.sdc d2d_lane.func.sdc d2d_lane.flow.sdc) \
-  $(addprefix $(LANE_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_rules.tcl post_cts.tcl)
+  $(addprefix $(LANE_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_rules.tcl post_cts.tcl spares.tcl)
 
 lane-final:
 	$(call by_content,$(LANE_RESULTS)/inputs.sha1,$(LANE_FLOW_INPUTS),$(LANE_RESULTS)/6_final.gds,$(LANE_ORFS) finish)

@@ -44,7 +44,7 @@ rx-route:
 RX_FLOW_INPUTS = $(sort $(wildcard $(RX_ROOT)/rtl/*.sv)) \
   $(filter-out %/eco.tcl %/power_sources.tcl,$(sort $(wildcard $(RX_ROOT)/flow/d2d_rx/*))) \
   $(addprefix $(RX_ROOT)/constraints/,speed_18g.sdc d2d_rx.func.sdc d2d_rx.flow.sdc) \
-  $(addprefix $(RX_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_rules.tcl post_cts.tcl) \
+  $(addprefix $(RX_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_rules.tcl post_cts.tcl spares.tcl) \
   $(addprefix $(LANE_VIEWS)/,d2d_lane.lef d2d_lane_slow.lib d2d_lane_fast.lib) $(LANE_RESULTS)/6_final.gds
 
 rx-final:

@@ -359,7 +359,7 @@ proc check_scan {block} {
     fail "$wrong_enable scan registers have SE off scan_en"
   }
   if {!$unswapped} {
-    pass "[dict size $scan_registers] scan registers, [dict size $excluded] registers kept out as synchronizer stages"
+    pass "[dict size $scan_registers] scan registers, [dict size $excluded] registers kept out of the chains as synchronizer stages or spares"
   }
 
   set first [setting SCAN_CHAIN_FIRST 0]

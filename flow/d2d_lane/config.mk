@@ -58,6 +58,17 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 # 96 % in places once the tree and hold buffers were in, and detailed routing was slowest there.
 export PLACE_DENSITY = 0.62
 
+# Spare groups on a grid of about 14 um over the registers, 3 by 6 in the partition, for changes in metal
+# alone (specification, section "Spare cells")
+export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/spares.tcl
+export SPARE_CELLS = NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 2 BUFx4f_ASAP7_75t_L 1 \
+  XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1
+export SPARE_FLOP_CELL = DFFHQNx1_ASAP7_75t_L
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
+export SPARE_CLOCKS = rclk core_clk
+export SPARE_PITCH = 14 14
+export SPARE_REACH = 20
+
 # CLOCK TREE
 # The chains are stitched in the tree's leaf order after it is built, ahead of hold repair (post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -82,6 +82,17 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 
+# Spare groups on a grid of about 32 by 20 um over the registers, 11 by 2 in the bands above the partitions
+# (specification, section "Spare cells")
+export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/spares.tcl
+export SPARE_CELLS = NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 2 BUFx4f_ASAP7_75t_L 1 \
+  XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1
+export SPARE_FLOP_CELL = DFFHQNx1_ASAP7_75t_L
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
+export SPARE_CLOCKS = core_clk core_clk
+export SPARE_PITCH = 32 20
+export SPARE_REACH = 30
+
 # CLOCK TREE
 # Both clocks reach the partitions and the top's column taps over placed trunks (clock_trunk.tcl), and the
 # builder grows only the leaf trees below the taps. The lane slices' registers line the partitions' north

@@ -9,7 +9,7 @@ height = int(globals().get("height", "700"))
 
 PALETTE = [0x1F77B4, 0x2CA02C, 0xFF7F0E, 0x9467BD, 0xD62728, 0x17BECF, 0xBCBD22, 0x8C564B, 0x7F7F7F, 0x393B79]
 FIXED = {"die": 0x000000, "core": 0x808080, "logic": 0xC8C8C8, "clock": 0xE377C2, "hold": 0xF7B6D2,
-         "tap": 0xEEEEEE, "macro": 0x404040, "pin": 0x000000}
+         "tap": 0xEEEEEE, "macro": 0x404040, "pin": 0x000000, "spare": 0xFF0000}
 
 # SHAPES
 layout = pya.Layout()
@@ -24,7 +24,9 @@ def layer(name):
     return layers[name]
 
 
+# Spare cells are drawn with a margin of 0.4 % of the die's width, so that a group shows on a large top.
 instances = 0
+margin = 0
 with open(dump) as source:
     for line in source:
         fields = line.split()
@@ -35,9 +37,12 @@ with open(dump) as source:
             x1, y1, x2, y2 = map(int, fields[1:5])
             outline = [pya.Point(x1, y1), pya.Point(x2, y1), pya.Point(x2, y2), pya.Point(x1, y2), pya.Point(x1, y1)]
             top.shapes(layer(kind)).insert(pya.Path(outline, 200))
+            if kind == "die":
+                margin = (x2 - x1) // 250
         elif kind == "inst":
             x1, y1, x2, y2 = map(int, fields[2:6])
-            top.shapes(layer(fields[1])).insert(pya.Box(x1, y1, x2, y2))
+            grow = margin if fields[1] == "spare" else 0
+            top.shapes(layer(fields[1])).insert(pya.Box(x1 - grow, y1 - grow, x2 + grow, y2 + grow))
             instances += 1
         elif kind == "pin":
             x1, y1, x2, y2 = map(int, fields[1:5])

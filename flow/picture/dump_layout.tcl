@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
     set group macro
+  } elseif {[string match spare_g* $name]} {
+    set group spare
   } elseif {[string match TAPCELL* $master]} {
     set group tap
   } elseif {[string match ICG* $master] || [string match clkbuf* $name]} {

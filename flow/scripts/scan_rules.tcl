@@ -20,6 +20,11 @@ proc scan::is_clock_gate {inst} {
   return [has_pin $inst GCLK]
 }
 
+# Spare cells are named by their group, such as spare_g03_12_dffhqnx1
+proc scan::is_spare {inst} {
+  return [string match spare_g* [$inst getName]]
+}
+
 # Registers with an asynchronous clear or preset are the cleared stages of the reset synchronizers.
 proc scan::is_cleared {inst} {
   return [expr {[is_register $inst] && ([has_pin $inst RESETN] || [has_pin $inst SETN])}]
@@ -165,7 +170,9 @@ proc scan::excluded {block clocks} {
 
   set reason [dict create]
   foreach inst $registers {
-    if {[is_cleared $inst]} {
+    if {[is_spare $inst]} {
+      dict set reason [$inst getName] "spare register"
+    } elseif {[is_cleared $inst]} {
       dict set reason [$inst getName] "reset synchronizer"
     }
   }
