@@ -23,7 +23,7 @@ RX_ORFS = cd $(RX_ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Mak
   DONT_USE_CELLS='$(RX_PLATFORM_DONT_USE) DFFHQx4_ASAP7*' \
   $(RX_ORFS_ARGS)
 
-.PHONY: rx-synth rx-floorplan rx-place rx-cts rx-route rx-final rx-path-classes
+.PHONY: rx-synth rx-floorplan rx-place rx-cts rx-route rx-final rx-path-classes rx-run
 
 rx-synth:
 	$(RX_ORFS) synth
@@ -182,3 +182,7 @@ RX_CLASS_ODB ?= $(RX_RESULTS)/3_place.odb
 rx-path-classes:
 	$(RX_ORFS) run RUN_SCRIPT=$(RX_ROOT)/scripts/path_classes.tcl CLASS_LEVEL=d2d_rx CLASS_SPEED=$(CLASS_SPEED) \
 	  CLASS_ODB=$(abspath $(RX_CLASS_ODB)) CLASS_REPORT=$(abspath $(RX_WORK))/path_classes_$(CLASS_SPEED).csv
+
+# A script of one's own in the flow's environment, e.g. make rx-run RX_SCRIPT=scripts/spare_reach_cost.tcl
+rx-run:
+	$(RX_ORFS) run RUN_SCRIPT=$(abspath $(RX_SCRIPT))

@@ -197,6 +197,7 @@ set beyond 0
 set worst 0.0
 set worst_register ""
 set worst_group ""
+array set further {1 0.0 2 0.0}
 foreach inst [$block getInsts] {
   if {![scan::is_register $inst] || [scan::is_spare $inst]} continue
   incr registers
@@ -205,15 +206,23 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set nearest ""
   set nearest_group ""
+  set distances {}
   foreach centre $centres {
     lassign $centre group cx cy
     set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    lappend distances $distance
     if {$nearest eq "" || $distance < $nearest} {
       set nearest $distance
       set nearest_group $group
     }
   }
   if {$nearest eq ""} break
+  set distances [lsort -real $distances]
+  foreach rank {1 2} {
+    if {[llength $distances] > $rank} {
+      set further($rank) [expr {max($further($rank), [lindex $distances $rank])}]
+    }
+  }
   if {$nearest > $worst} {
     set worst $nearest
     set worst_register [$inst getName]
@@ -239,6 +248,8 @@ set total [tcl::mathop::+ 0 {*}[dict values $census]]
 puts [format "Spare cells: %d in %d groups, flops by clock: %s" $total [dict size $groups] $flop_clocks]
 puts [format "Reach: %d registers, worst %.1f um (%s to %s), %d beyond %s um" $registers [expr {$worst / $micron}] \
   $worst_register $worst_group $beyond $::env(SPARE_REACH)]
+puts [format "Second and third nearest groups: at most %.1f and %.1f um from a register" \
+  [expr {$further(1) / $micron}] [expr {$further(2) / $micron}]]
 if {$failures} {
   puts "SPARE FAIL: $failures findings"
   exit 1
