@@ -15,7 +15,11 @@ stitched in the tree's order, late leaves for the slice outputs, SRAM clocks
 on the trunk's taps, and the trunk placed by query) were reviewed the same way
 against the requirements, the specification and the change. Its rows are T1
 to T4. The register on ``stat_clear`` for the 18 Gb/s grade was reviewed the
-same way in its first version. Its row is G1.
+same way in its first version. Its row is G1. The plan for spare cells
+(specification, section "Spare cells") and its flow stage and check were
+reviewed the same way, by a reviewer who had no part in them and saw the
+specification, the scripts and the development databases. Its rows are SC1
+to SC10.
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +402,99 @@ same way in its first version. Its row is G1.
      - ``make unit-test`` (LANE_STATUS accesses through the configuration
        block into eight partitions, and the status unit's cases). With the
        configuration block's earlier timing, 872 of 6,726 answers differ.
+   * - SC1
+     - The first plan timed one added gate at the reach, on the flow's wire
+       estimate. A new enable on an existing register takes an inverter and
+       an AOI22, and a counter bit with enable and synchronous clear takes
+       three levels, since the spare flop has neither reset nor Q. In release
+       3.1 the partition's registers fed from ``rel_*`` (``u_deskew.flush``,
+       ``align``, ``expected_seq``) have 66.2 to 69.4 ps of setup slack at
+       18 Gb/s and SS, and the top's ``u_release.rel_seq`` 65.6 ps, a few ps
+       above the one-gate cost.
+     - high
+     - The cost is measured for one and for three levels, and the record
+       names the registers whose slack is below each, for which a change
+       needs a spare flop as a pipeline stage or new base layers.
+     - ``scripts/spare_reach_cost.tcl``, ``runs/spares.rst``
+   * - SC2
+     - A group holds one flop a clock and one XOR, XNOR and AOI22, so a change
+       of two state bits on one clock needs a second group, which the reach
+       does not bound. ECO 1 (four registers, 59 gates) would have taken six
+       of a partition's 18 groups, some 21 to 38 um away.
+     - medium
+     - The plan states what one group serves and that larger changes draw on
+       further groups. The check reports the worst distance to the second
+       and third nearest groups. The groups keep one flop a clock, to stay
+       near 2 % of the area.
+     - ``make check-spares`` report
+   * - SC3
+     - Spares are known by their name prefix alone. An ECO that renamed a used
+       spare flop to the register's RTL name would take it out of the
+       exclusions, and the scan check would then fail on a register not
+       swapped to a scan flop.
+     - medium
+     - A used spare keeps its instance name (specification). Sign-off's
+       equivalence matches renamed registers.
+     - the next release's ECO, ``make checks``
+   * - SC4
+     - The plan did not say what an ECO must do first. The database refuses
+       to connect or disconnect a pin of a ``dont_touch`` cell or net, and the
+       top's ECO stage swaps flavours and sizes of drivers, which changes base
+       layers and stops on a ``dont_touch`` spare.
+     - medium
+     - The specification gives the order (clear the marks on the used spare
+       and its tie net, edit, mark the rest again) and leaves the sizing stage
+       out of a metal-only change.
+     - ``tests/cases/checks/spare_used.tcl`` clears the marks before its edit
+   * - SC5
+     - ``DFFHQNx1`` has no scan input, so a register built from a spare can
+       never join a chain, and its input cone cannot be observed in test.
+     - medium
+     - None in this release. Scan flops as spares with SE tied low contradict
+       the shift mode's rule that sets SE at 1 on every scan flop (flat
+       timing and the shift constraints). Listed as a weakness.
+     - ``runs/spares.rst``
+   * - SC6
+     - The figures of the first plan had no record. The measuring script was
+       outside the project, and the top's figure came from a build with an
+       earlier version of the stage (23 groups on 12 by 4 windows).
+     - medium
+     - The script is ``scripts/spare_reach_cost.tcl``, and the figures are
+       measured again on the release's flow.
+     - ``runs/spares.rst``
+   * - SC7
+     - The tree builder clusters sinks by place, so spare flops share leaves
+       of their own: in the development partition two BUFx24 leaves each
+       drove seven spare flops. The reviewer's estimate was about 53 uW a
+       partition with the flops, about 0.38 mW for eight, which the plan did
+       not count.
+     - low
+     - None in this release. The cost is measured and given apart from the
+       block's power.
+     - ``runs/spares.rst``, sign-off ``power``
+   * - SC8
+     - The stage checked only a group's lower row against the macros'
+       keep-outs. In a development top the upper row of one group landed
+       inside SRAM 8's keep-out, and only legalization moved it out.
+     - low
+     - A run is taken only where the row above is free over the group's
+       width as well.
+     - ``make check-spares`` (keep-outs)
+   * - SC9
+     - The check fails once a spare is used, so an ECO release cannot pass
+       it as written.
+     - low
+     - None in this release, which uses no spare. The ECO release lists its
+       used spares for the check.
+     - ``make check-spares-bad``
+   * - SC10
+     - Several sentences were wrong or unclear: LVT is not the flavour of most
+       logic, the chains' order changes with every tree, the top's spare flops
+       end on the trunk's column taps, no delay was given for an inverter pair
+       on a hold path, and a constant 1 takes an inverter.
+     - low
+     - The sentences are corrected.
+     - specification, section "Spare cells"
 
 The reviews also worked through the release loop, the D - 4 skew budget,
 back-to-back accepts, the ordering of SRAM reads and writes, the 320, 520 and

@@ -779,6 +779,136 @@ therefore entered at its register nearest to the last one that is at least
 8 um away, and its registers then follow their nearest neighbours. Hold
 repair follows the stitch.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare gates and flops, so that a later change to
+the logic can be made in metal alone, on the base layers of the released
+layout. Spares are the one class of cells that serves no function until an ECO
+connects them. Until then their inputs are tied, their outputs are open and
+their flops hold a constant.
+
+A spare group holds the cells that a change to this design's next-state logic
+most often needs. Every cell is of the LVT flavour, the flavour of the
+design's flops and of its faster logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - cell
+     - count
+     - use
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - an added term or qualifier of an enable, and with the inverters any
+       two-level function
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - the same in the other polarity, and a clear or hold condition
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - a polarity fix, the complement of a new enable, or a constant 1 (the
+       kit's tie-high cell is not in the group)
+   * - ``BUFx4f_ASAP7_75t_L``
+     - 1
+     - a repeater for a new connection of up to about 30 um, or a second
+       load on a busy net
+   * - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 1 each
+     - a counter bit, a CRC or scrambler tap, a Gray code bit, a compare
+   * - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - a two-way select, the form in which synthesis builds most next-state
+       multiplexers of the FIFO, deskew and line paths
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+     - an added state bit. The partition's group has one on ``rclk`` and one
+       on ``core_clk``, the top's group two on ``core_clk``.
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every input of the group
+
+A group takes 1.82 um² in 14 cells. The groups stand on a regular grid over
+the area that the level's registers span after global placement, one group in
+each window of the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 12 24 22
+
+   * - level
+     - grid pitch
+     - groups
+     - cells
+     - share of standard-cell area
+     - share of cells
+   * - ``d2d_lane``
+     - 14 um
+     - 18 (3 x 6)
+     - 252
+     - 32.8 of 2,173 um², 1.5 %
+     - 252 of 9,853, 2.6 %
+   * - ``d2d_rx``
+     - 32 x 20 um
+     - 22 (11 x 2)
+     - 308
+     - 40.1 of 2,166 um², 1.9 %
+     - 308 of 14,352, 2.1 %
+
+The shares are taken against the standard cells of release 3.1's routed
+levels, taps and fill left out. The block holds 8 x 252 + 308 = 2,324 spares.
+The top's registers lie only in the bands above the partitions, so its groups
+form two rows of eleven there, between and beside the SRAM columns. A group
+is built in two rows at the row run nearest its window's centre whose row
+above is free over the same width, outside every macro's keep-out. The 4.2 um
+channels between the partitions hold rows shorter than a group, so no group
+stands there.
+
+The reach is the largest distance, Manhattan from cell centre to the group's
+centre, from any register of the level to its nearest group. It is 20 um in
+the partition and 30 um in the top. A group serves a change of one state bit
+on each clock of the level, with up to eleven gates of next-state logic. A
+larger change draws on further groups, whose distances ``make check-spares``
+reports with the reach.
+
+A changed register finds a group within the reach, and its new logic adds its
+gate levels and at most twice the reach of wire to the path into it. We
+measured that cost with ``scripts/spare_reach_cost.tcl``, which puts a group's
+spare ``XOR2x1`` (its second input tied low, so a buffer) into the D input of
+a register one reach away, alone or followed by the group's two inverters. It
+times the slow corner after the clock tree with the flow's wire estimate and
+the 18 Gb/s constraints. The figures and the registers with too little slack
+for them are in ``runs/spares.rst``. A change on a path with too little slack
+needs a spare flop as a new pipeline stage, or new base layers.
+
+An ECO that uses a spare keeps the spare's instance name. It first clears
+``dont_touch`` on the spare and on its group's tie net, since the database
+refuses to connect or disconnect a pin of a cell or net so marked, and marks
+the unused rest again after the edit. A metal-only change runs no sizing or
+flavour swap on the spares, so the top's ECO stage for slew
+(``flow/d2d_rx/eco.tcl``) is not run on it.
+
+Spare gates and tie cells are marked ``dont_touch``, and so is each group's
+tie net, so that repair and resizing leave them alone. Their supplies are
+connected before the mark, since ``global_connect`` skips a ``dont_touch``
+cell. The flops are not marked, since a ``dont_touch`` flop stops the clock
+tree builder. Their clock pins join the ungated clock net of their domain
+(``rclk_root`` or ``core_clk_root`` in the partition, the test clock mux's
+output in the top, which the trunk then hands to the column taps) before the
+tree is built. Each flop then sits on a balanced leaf of its domain's tree
+like any register, and its data input is tied low. The tree builder clusters
+sinks by place, and the spares stand apart from the ungated registers, so
+most of them share leaves of their own. Their clock power and the spares'
+leakage are given apart from the block's in ``runs/spares.rst``.
+
+The flops stay out of the scan chains, as the synchronizer stages do, so the
+chains keep their lengths. A register that an ECO builds from a spare flop is
+not scanned, which loses its own stuck-at faults and makes its input cone
+unobservable in test. Scan flops as spares, with SE and SI tied low, would
+allow a chain to take them in metal, but the shift mode's rules set SE at 1 on
+every scan flop, which a tied SE contradicts.
+
 Verification
 ------------
 
