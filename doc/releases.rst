@@ -1,0 +1,300 @@
+Mallee-D2DRX releases
+=====================
+
+Each release of Mallee-D2DRX is the build of one commit, and ``make handoff``
+or ``make signoff`` in a checkout of that commit builds it again. No release
+is signed off. Release 3.1 signs off the partition at both grades and leaves
+the top open on hold at the PHY pins alone. Release 3.0 signed off the
+partition at both grades and left the top open on hold at the PHY pins
+(``tool:``) and at the ``mesh_credit`` registers in the shift mode. Release
+2.0 signed off the partition and left the top open on the PHY hold ``tool:``
+rows alone, and releases 1.0 and 1.2 ended the same way. The earlier
+releases' ``signoff run`` at today's commit fails the lock item where the
+locked testbench has changed since. Paths below are given from the
+repository's root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 44 24
+
+   * - release
+     - commit
+     - build
+     - records
+   * - 3.1, 16 and 18 Gb/s
+     - build inputs of ee0d882
+     - ``make handoff`` or ``make signoff`` in a checkout of 5f06bf6 or
+       later (2 hours 24 minutes clean)
+     - ``runs/shift-hold.rst``, ``runs/clean-build.rst``
+   * - 3.0, 16 and 18 Gb/s
+     - 402a20d (records to d912422)
+     - ``make handoff`` or ``make signoff`` in a checkout of 402a20d
+       (2 hours 14 minutes clean)
+     - ``runs/speed-grade.rst``, ``runs/clean-build.rst``
+   * - 2.0, 16 Gb/s only
+     - dcafa7e (records to 27cfa8e)
+     - ``make handoff`` or ``make signoff`` in a checkout of dcafa7e
+       (1 hour 23 minutes clean)
+     - ``runs/recovery.rst``, ``runs/clean-build.rst``
+   * - 1.2, ECO 1 on release 1.0's layout
+     - 0989108 (build inputs of 8695c26)
+     - ``make handoff`` in a checkout of 0989108 builds 1.2, and ``make
+       handoff-1.0`` there builds 1.0. ``make signoff`` rebuilds and signs
+       off both (3 hours clean).
+     - ``runs/eco1.rst``, ``runs/clean-build.rst``
+   * - 1.0
+     - df51cac
+     - ``make handoff`` or ``make signoff`` in a checkout of df51cac
+       (1 hour 33 minutes clean)
+     - ``runs/closure.rst``, ``runs/clean-build.rst``
+
+The RTL was frozen at commit 65c60a1. Since then two changes have been made
+to it, ECO 1's patch and release 3.0's register on ``stat_clear``, each for
+the reason given under its release. The testbench is locked, and its twelve
+runs and the overflow run pass at both levels and both grades (63.958 GB/s at
+16 Gb/s, 71.96 GB/s at 18 Gb/s).
+
+Release 3.1
+-----------
+
+Release 3.1 changes only the top's clock entry and tree, on release 3.0's
+partition and outlines (``runs/shift-hold.rst``).
+
+- ``scan_clk`` enters at the centre of the north edge, between
+  ``mesh_credit[1]`` and ``core_clk``. Release 3.0 took it in at the west
+  edge over three repeaters. Sign-off's shift-mode budget at ``mesh_credit``
+  counts from a register whose clock it derates early against the credit
+  register's late, so the shared feed cost that check 12 ps at SS and 9 ps at
+  FF. Shift hold at the credit registers went from -5.5, -3.8 and -4.9 ps at
+  SS, TT and FF to +15.1, +12.0 and +8.7 ps. The PHY pins' shift misses under
+  the ``tool:`` row went from 504 (-10.9 ps) to 355 (-5.9 ps) at FF. No PHY
+  or mesh stop pin moved (``make pin-order-check``), and the clock pins have
+  a table of their own in ``doc/pins/``.
+- The north-west trunk tap's tree, one level shallower than the others, gets
+  a buffer in front of it, found by query in ``flow/d2d_rx/post_cts.tcl``.
+  Its registers moved 18 ps later at SS, inside the other taps' spread. The
+  mesh stop port registers now sit from -12.5 to +10.4 ps of the block's mean
+  at SS, where release 3.0 had -21.9 to +12.5 ps.
+- The top's clock aim past the flow's estimate (10 ps) was measured again and
+  read 10.0 ps, so it stays a constant.
+- The credit input's functional setup at 18 Gb/s fell from +29.7 to +23.2 ps
+  in sign-off and is now the top's worst path there. Its functional hold rose
+  from +6.1 to +10.5 ps at FF.
+- The top placed 14,352 cells of its own, against 14,418 in release 3.0.
+
+``signoff run --release`` gives ``SIGNOFF PASS`` for ``d2d_lane`` and
+``d2d_lane_18g`` and ``SIGNOFF FAIL`` for ``d2d_rx`` and ``d2d_rx_18g``, on
+the hold item alone (``runs/clean-build.rst``). ``make signoff`` gives
+``SIGNOFF OPEN`` for the two top configurations on the same item.
+
+One item stays open, with rows in ``signoff/pending``. It is hold at the
+top's PHY pins, -98.0 ps at SS on all 648 PHY pins in the functional mode and
+-5.9 ps at FF on 355 of them in the shift mode (signoff 1.6d, 2026-12-24,
+measured again on release 3.1). Sign-off's port budget helper leaves hardened
+blocks out. At the top it therefore counts the PHY budget from the port's
+ideal edge in the functional mode and from the top's own registers in the
+shift mode, while the registers that take the PHY word sit inside the
+partitions. This part is a fault of the sign-off command for this design, not
+of the layout. Flat timing of both levels, which counts those budgets from the
+partitions' own registers, stands in for it.
+
+In a checkout of commit 5f06bf6 or later, ``make handoff`` builds release 3.1
+(the build inputs of ee0d882) into ``build/handoff/`` with the clock pin table
+and its manifest. ``make signoff`` rebuilds and signs off both levels at both
+grades. ``doc/integration.rst`` says what the chiplet must provide and may
+assume, and which files serve which grade.
+
+Release 3.0
+-----------
+
+Release 3.0 closes both levels at 18 Gb/s on release 2.0's outlines and pin
+orders and signs the one layout off at both grades (``runs/speed-grade.rst``).
+
+- Constraints are kept by grade. ``constraints/speed_16g.sdc`` and
+  ``speed_18g.sdc`` set the periods (1000 and 999.7 ps, 888.8 and 888.5 ps)
+  and the bound on crossings and reset assertion (800 and 711 ps). Each
+  mode's constraints are read after one of them. The flow reads the 18 Gb/s
+  file, and sign-off has a configuration of each level at each grade
+  (``signoff/d2d_lane_18g.toml``, ``signoff/d2d_rx_18g.toml`` with the locked
+  18 Gb/s limits). ``make handoff`` writes the standalone SDC of both grades.
+- A trial at placement and after the tree, with each class of paths timed at
+  both periods (``make lane-path-classes``, ``make rx-path-classes``), found
+  every class within 1.125 GHz at placement. After the tree the classes that
+  fell were inputs whose hold buffers sat on their setup path.
+- The partition registers ``stat_clear`` at its edge before the fan-out to
+  the status counters. The configuration block raises it in the access cycle
+  instead of the cycle after, so the counters clear at the same edge as
+  before (review row G1). The clear's class went from +3.3 ps after the tree
+  to +68.1 ps routed at 18 Gb/s.
+- The top's flow repairs slew with 30 % to spare, and the ECO stage tries a
+  faster flavour of a driver's size before sizing it up. On a development
+  build the routed ``rel_align`` net read 330 ps against 320 ps, and sizing
+  its driver on the routed top could not be routed again.
+- The partition's timing views carry a 100 ps slew limit on every data input,
+  because their checks are taken at a sharp edge. The first build of release
+  3.0 (f74759e) delivered the release strobe to partition 0 with 297 ps of
+  slew, and flat timing read 79 ps more than the view there (-16.1 ps of
+  setup at 18 Gb/s). The top now buffers those nets near the pins.
+- The top's clock keeps to the block's mean at both corners. The balance
+  buffers behind its test clock mux are regular-Vt, like the partitions'
+  clock gates and mux, and the flow aims them 10 ps past its estimate of the
+  partitions' mean. The second build had the top's registers 10.2 ps early
+  at SS and 2.6 ps late at FF, and now they sit at +0.2 and +1.0 ps. The mesh
+  stop port registers came back into their 30 ps window (-21.9 to +12.5 ps at
+  SS, from -34.3 ps), and the top's repair buffers behind the partitions'
+  outputs fell from 505 to 238.
+- The two credit registers take their clock from their column's tap through
+  a chain of three regular-Vt buffers of their own. Flat hold at
+  ``mesh_credit`` went from -4.0 to +2.8 ps at FF, with +24.1 ps of flat
+  setup at 18 Gb/s. Sign-off's functional hold there is +6.1 ps at FF.
+- Sign-off of the top counts each partition at its own grade's power
+  (5.222 mW at 1.0 GHz, 5.872 mW at 1.125 GHz).
+- The project's checks run per grade where the period matters (flat timing,
+  Gray buses against 800 or 711 ps), and CI runs the testbench at both
+  grades.
+
+Against release 2.0, the block's power at 1.0 GHz is 140.44 mW, inside the
+143.37 mW allowed. The partition's own hold at FF rose from +9.4 to +11.9 ps,
+which meets the +10 ps that it keeps for flat timing. The partition placed
+9,853 cells, against 9,877 in release 2.0, and release 3.1 keeps it.
+
+Two items stayed open, the top's hold at the PHY pins (``tool:``) and the
+design's own hold at the ``mesh_credit`` registers' D pins in the shift mode.
+``signoff run --release`` gives ``SIGNOFF PASS`` for ``d2d_lane`` and
+``d2d_lane_18g`` and ``SIGNOFF FAIL`` for ``d2d_rx`` and ``d2d_rx_18g``, on
+the hold item alone.
+
+Release 3.0's build inputs are those of 402a20d (records to d912422), and its
+second build, from 4c6b428, is kept in the records
+(``runs/speed-grade.rst``).
+
+Release 2.0
+-----------
+
+Release 2.0 is the build of dcafa7e (records to 27cfa8e), at 16 Gb/s only
+(``runs/recovery.rst``). Its changes are reviewed in rows T1 to T4 of the
+design review. It signed off the partition and left the top open on the PHY
+hold ``tool:`` rows alone. The partition's own hold at FF, +9.4 ps against
+the +10 ps kept for flat timing, was open too. The block power target of
+later releases, at most 143.37 mW at 1.0 GHz, is release 2.0's figure plus
+2 %. The top had 1,049 repair buffers, 162 of them on register inputs behind
+partition outputs.
+
+Release 1.2
+-----------
+
+Release 1.2 is ECO 1 on release 1.0's layout, from 0989108 with the build
+inputs of 8695c26 (``runs/eco1.rst``). ECO 1 carries the lane's FIFO
+overflows to the core clock as a 2-bit Gray count, where release 1.0's toggle
+synchronizer could lose a pair of events between two core edges. The change
+and its proof are in ``runs/eco1.rst`` and in rows E1 to E12 of the design
+review (``doc/design_review.rst``). The release ended as release 2.0 did, with
+the partition signed off and the top open on the PHY hold ``tool:`` rows.
+
+Release 1.0
+-----------
+
+Release 1.0 is the build of df51cac (``runs/closure.rst``). It ended with the
+partition signed off and the top open on the PHY hold ``tool:`` rows. ECO 1,
+carried by release 1.2, replaces its toggle synchronizer for the lane's FIFO
+overflows.
+
+What is closed
+--------------
+
+- The specification, the interface and the review table, with the findings
+  of the design review, a second review of the plan (S1 to S5), model
+  checking (P1, P2), ECO 1 (E1 to E12), release 2.0's changes (T1 to T4) and
+  release 3.0's register on ``stat_clear`` (G1) in ``doc/design_review.rst``.
+- Both Murphi models pass under ``make model`` (``doc/protocol_model.rst``).
+- The Python reference model with 36 passing tests (``tests/test_model.py``).
+- Six unit testbenches (``tb/unit/``, ``tests/cases/``,
+  ``tests/test_unit_*.py``) for what the top's runs cannot reach. They cover
+  the lane status counters and the 16-bit latency timer run into saturation,
+  LANE_STATUS accesses through the configuration block into eight partitions
+  with lines back to back, the SRAM wrapper with inputs valid only around the
+  rising edge, and the clock gate against its latch. They also cover the
+  partition's reports during each reset, by the rule of the interface's
+  section "Resets", and the overflow count's crossing with the lanes 300 ppm
+  apart. Each fails on its mutants, among them every mutant that survives
+  sign-off's mutant run at either level.
+- The RTL of both levels at full size, and the locked testbench at both
+  grades, with mutants and coverage above their bars.
+- The build of release 3.1. Its top was rebuilt from its floorplan with
+  ``scan_clk`` beside ``core_clk`` and the trunk taps' trees at one depth,
+  and passes every sign-off check but hold at the PHY pins at both grades.
+  Its partition is signed off at both grades in both modes. The hand-off and
+  the records of ``--record`` and ``--release`` are in
+  ``runs/clean-build.rst`` and ``runs/shift-hold.rst``. Every one of the
+  project's own checks passes at both grades on the release build, flat
+  timing of both levels and the port registers' clock window included, and
+  each of their 15 bad inputs (``make checks-bad``) failed as it must on the
+  same layout.
+- Hold at the top's ``mesh_credit`` registers in the shift mode, the design's
+  own miss in release 3.0 (-5.5 ps at SS, -4.9 ps at FF), is now +15.1 ps at
+  SS, +12.0 ps at TT and +8.7 ps at FF in sign-off at both grades.
+- The north-west trunk tap's shallow tree (its registers 17 ps early at SS in
+  release 3.0), and the clock aim's constant, measured again on this build
+  (10.0 ps against 10).
+- Flat setup at 18 Gb/s from the release controller to the western
+  partitions, -16.1 ps in the first build of release 3.0, now that the
+  partition's views carry an input slew limit.
+- Flat hold at ``mesh_credit``, -4.0 ps at FF in the second build of release
+  3.0 and +7.8 ps now, and the mesh stop port registers' clock window. In
+  that build ``mesh_line[48]`` was 34.3 ps early at SS, and the earliest port
+  register is now 12.5 ps early at SS and 19.1 ps at FF, with the top's clock
+  kept to the block's mean at both corners.
+- The partition's own hold at FF, +11.9 ps in both modes against the +10 ps
+  kept for flat timing, open in release 2.0.
+- Releases 1.0, 1.2, 2.0 and 3.0, each rebuilt by a clean ``make signoff`` of
+  its commit (``runs/clean-build.rst``).
+- Each level's flow and views are redone only when the content of their
+  inputs changes, so a checkout laid anew over a kept ``build/`` rebuilds
+  nothing.
+
+Known weaknesses
+----------------
+
+- The planned cell count. Every deskew depth gives far fewer cells than the
+  plan's 20,000 per partition, and no logic was added (the specification's
+  section "Sizes").
+- Sign-off's mutant run counts the top's testbench alone, so it still reports
+  the survivors that the testbench cannot reach within its 40 s. These are
+  mutants that need the latency timer to saturate (65,535 cycles), an SRAM
+  write clock inverted (the interface rules out the read that would show it),
+  a clock gate's test enable inverted on a register read only when it is
+  defined, and the reset value of ``lane_overflow``, seen only while the lane
+  is in reset. Each of these faults fails a unit testbench
+  (``make unit-test``), outside sign-off's count.
+- The LANE_STATUS access testbench never locks its lanes, so its only events
+  are sequence mismatches. CRC errors and the latency field stay at 0 there,
+  though all 32 bits of each answer are compared.
+- The overflow run expects 8 overflows a burst, where the flush was measured
+  to free space after 9 or 10, so a slow lane keeps one word of margin.
+- The top's repair buffers rose from 1,049 in release 2.0 to 1,163. Of them,
+  226 sit on register inputs behind partition outputs (162 in release 2.0)
+  and 119 on the nets into the partitions' inputs for their slew limit.
+- The flow aims the top's clock 10 ps past its own estimate. Three builds
+  read 10.0 to 10.4, 8.8 and 10.0 ps, all with the one partition, and a new
+  partition would need the figure measured again.
+- The credit input's setup at 18 Gb/s is the block's worst path, +23.2 ps in
+  sign-off and +17.7 ps flat. That is 6.5 ps less than in release 3.0,
+  because the balance took back the north-west tap's later registers from
+  every tap.
+- The views' input slew limit of 100 ps bounds how far their sharp-edge
+  checks can be off, but does not remove that error.
+- In the shift mode, flat timing leaves out the D checks of scan flops whose
+  scan enable is held at 1, proved from the flops' next state in the Liberty.
+  Sign-off still times those checks at the top.
+- The ECO stage is a script that ``make`` applies to whatever routed top the
+  flow builds. It sizes the drivers of the slew misses that it finds and
+  changes the hold buffers on the ports that its configuration names (none
+  now). On the release top it found nothing to repair. When it does size a
+  cell up, the whole top is routed again, which did not converge on a
+  development build.
+- SRAM timing and power rest on the kit's typical-only view and the
+  specification's 4 mW (16 Gb/s) or 4.5 mW (18 Gb/s) per SRAM, so those
+  figures are estimates. Sign-off's power check adds that figure to the power
+  that the kit's view gives for each SRAM rather than replacing it, so the
+  top's power and drop figures are likely high.
+- No Vt recovery of leakage was tried.
