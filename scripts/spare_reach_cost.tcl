@@ -38,6 +38,7 @@ dict for {group insts} $groups {
 set target [expr {$::env(COST_REACH) * [$block getDbUnitsPerMicron]}]
 set register ""
 set slacks {}
+set slack_of [dict create]
 foreach inst [$block getInsts] {
   if {![scan::is_register $inst] || [scan::is_spare $inst]} continue
   set pin [get_pins -quiet "[$inst getName]/D"]
@@ -45,6 +46,7 @@ foreach inst [$block getInsts] {
   set slack [get_property $pin slack_max]
   if {$slack ne "" && $slack < 1e20} {
     lappend slacks $slack
+    dict set slack_of [$inst getName] $slack
   }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -96,3 +98,7 @@ foreach slack $slacks {
 puts [format "Reach cost of %d level(s): setup slack %.1f -> %.1f ps, %.1f ps" $levels $before $after $cost]
 puts [format "%d of %d register D inputs have more setup slack than %.1f ps, the least %.1f ps" $above \
   [llength $slacks] $cost [tcl::mathfunc::min {*}$slacks]]
+foreach {register slack} [lsort -stride 2 -index 1 -real $slack_of] {
+  if {$slack > $cost} break
+  puts [format "  %s %.1f ps" $register $slack]
+}

@@ -9,7 +9,7 @@ height = int(globals().get("height", "700"))
 
 PALETTE = [0x1F77B4, 0x2CA02C, 0xFF7F0E, 0x9467BD, 0xD62728, 0x17BECF, 0xBCBD22, 0x8C564B, 0x7F7F7F, 0x393B79]
 FIXED = {"die": 0x000000, "core": 0x808080, "logic": 0xC8C8C8, "clock": 0xE377C2, "hold": 0xF7B6D2,
-         "tap": 0xEEEEEE, "macro": 0x404040, "pin": 0x000000, "spare": 0xFF0000}
+         "tap": 0xEEEEEE, "macro": 0x404040, "pin": 0x000000, "spare": 0x000000}
 
 # SHAPES
 layout = pya.Layout()
