@@ -40,10 +40,11 @@ check-grades:
 .PHONY: gray-bad-database flat-estimated-views flat-bad-views flat-shift-bad-constraints check-spares check-spares-bad spare-settings
 .PHONY: $(foreach check,$(GRADED_CHECKS),$(call graded,$(check)))
 
-checks: check-four-state check-release-latency check-scan check-scan-block check-gray check-clocks check-clocks-flat check-floorplan-metrics check-flat
+checks: check-four-state check-release-latency check-scan check-scan-block check-gray check-clocks check-clocks-flat check-floorplan-metrics check-flat \
+  check-spares
 
 checks-bad: check-four-state-bad check-release-latency-bad check-scan-bad check-gray-bad check-clocks-bad check-floorplan-metrics-bad check-flat-bad \
-  check-flat-shift-bad check-grade-bad
+  check-flat-shift-bad check-grade-bad check-spares-bad
 
 # BAD INPUTS
 # Each check is seen to fail on a bad input: the target passes only when the check fails with the
