@@ -9,21 +9,20 @@ chiplet has four such ports. The ports and their rules are in the interface,
 and the floorplan and clocking in the specification.
 
 The layout figures in these notes come from both levels' final layouts of
-release 3.1, the build of commit ee0d882, the top's through its ECO stage (records
-*Clean rebuild and sign-off* and *Release 3.1: shift-mode hold at mesh_credit*).
+release 4.0, the build of commit 6ca73d0, the top's through its ECO stage (records
+*Clean rebuild and sign-off* and *Release 4.0: spare cells in both levels*).
 Each table names the check or run that gives its figures.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 3.1 from a clean checkout and
-gathers them in ``build/handoff/``. Release 3.1 keeps release 3.0's partition
-and rebuilds the top from its floorplan on release 2.0's outlines and pin
-orders, so the block's outline and its PHY and mesh stop pins are where
-releases 1.0 to 3.0 put them (``make pin-order-check``). Only ``scan_clk`` has
-moved, to the centre of the north edge beside ``core_clk``, so that the two
-clocks share the same short path to the top's test clock mux. The top's
-views are new, and the partition's are release 3.0's.
+``make handoff`` builds every view of release 4.0 from a clean checkout and
+gathers them in ``build/handoff/``. Release 4.0 builds both levels again from
+global placement with spare cells added, on release 3.1's floorplans, so the
+block's outline and its PHY, mesh stop and clock pins are where release 3.1
+put them (``make pin-order-check``). Every view of both levels is new. The
+partition's views are unchanged in function: the same ports, arcs and
+modes, with figures that moved by the rebuilt trees.
 
 .. list-table::
    :header-rows: 1
@@ -153,30 +152,30 @@ each clock pin with 5 % OCV.
      - SS, ps
      - FF, ps
    * - ``core_clk``
-     - the top's own registers
-     - 2,444
-     - 428.7 to 456.3
-     - 243.5 to 275.9
+     - the top's own registers, 44 spare flops among them
+     - 2,488
+     - 428.2 to 455.2
+     - 242.4 to 274.1
    * - ``core_clk``
-     - the partitions' registers
-     - 17,312
-     - 402.1 to 481.2
-     - 244.5 to 295.5
+     - the partitions' registers, 144 spare flops among them
+     - 17,456
+     - 436.8 to 479.4
+     - 262.7 to 289.8
    * - ``core_clk``
      - the SRAMs
      - 9
-     - 380.6 to 391.3
-     - 223.9 to 231.7
+     - 382.1 to 390.2
+     - 224.9 to 230.3
    * - ``core_clk``
      - every register of both levels, and its skew
-     - 19,756
-     - 402.1 to 481.2, skew 79.1
-     - 243.5 to 295.5, skew 52.0
+     - 19,944
+     - 428.2 to 479.4, skew 51.2
+     - 242.4 to 289.8, skew 47.4
    * - ``rclkN``
-     - partition N's registers, and their skew
-     - 1,697
-     - 258.0 to 277.6, skew 19.7
-     - 142.9 to 161.5, skew 18.6
+     - partition N's registers, 18 spare flops among them, and their skew
+     - 1,715
+     - 236.3 to 293.3, skew 57.0
+     - 133.0 to 162.8, skew 29.8
 
 These are the lines of ``make check-clocks-flat``, on both levels' final
 netlists and SPEF, and they are the same at both grades. Every ``rclkN``
@@ -257,17 +256,17 @@ The means that the budgets count from, with their reference pins, are these.
      - mean FF, ps
    * - top, sign-off
      - ``core_clk``
-     - the top's own 2,444
-     - ``g_slice[6].u_slice.crc_part[12]$_DFF_P_/CLK`` at SS,
-       ``u_config.request_data[0]$_DFF_P_/CLK`` at FF
-     - 411.7
-     - 246.8
+     - the top's own 2,488
+     - ``u_config.scratch[30]$_SDFFE_PP0P_/CLK`` at SS,
+       ``g_slice[5].u_slice.word[34]$_DFF_P_/CLK`` at FF
+     - 411.9
+     - 246.6
    * - top, sign-off
      - ``scan_clk``
-     - the top's own 2,444
+     - the top's own 2,488
      - chosen afresh at each corner
-     - 436.6
-     - 259.3
+     - 437.8
+     - 259.6
    * - top, sign-off
      - ``rclkN``
      - none, the partitions are left out
@@ -276,36 +275,36 @@ The means that the budgets count from, with their reference pins, are these.
      - 0
    * - partition
      - ``rclk``
-     - 1,697
-     - ``u_fifo.g_entry[6].word[37]$_DFF_P_/CLK`` at SS,
-       ``u_fifo.g_entry[12].word[69]$_DFF_P_/CLK`` at FF
-     - 243.5
-     - 136.0
+     - 1,715
+     - ``u_fifo.g_entry[12].word[42]$_DFF_P_/CLK`` at SS,
+       ``u_fifo.g_entry[1].word[76]$_DFF_P_/CLK`` at FF
+     - 245.7
+     - 136.5
    * - partition
      - ``core_clk``
-     - 2,164
-     - ``u_deskew.g_entry[1].word[61]$_DFF_P_/CLK`` at SS,
-       ``u_deskew.g_entry[17].word[53]$_DFF_P_/CLK`` at FF
-     - 253.9
-     - 141.6
+     - 2,182
+     - ``u_deskew.g_entry[4].word[46]$_DFF_P_/CLK`` at SS,
+       ``u_deskew.g_entry[20].word[32]$_DFF_P_/CLK`` at FF
+     - 266.8
+     - 147.3
    * - partition
      - ``scan_clk``
-     - 3,861
+     - 3,897
      - chosen afresh at each corner
-     - 342.0
-     - 190.8
+     - 344.7
+     - 191.1
    * - flat timing
      - ``core_clk``
-     - both levels' 19,756
+     - both levels' 19,944
      - chosen in the flat session
-     - 411.6
-     - 246.6
+     - 422.8
+     - 252.4
    * - flat timing
      - ``rclkN``
-     - partition N's 1,697
+     - partition N's 1,715
      - chosen in the flat session
-     - 244.5
-     - 136.5
+     - 246.8
+     - 137.1
 
 The sign-off rows are the mean arrivals of sign-off's ``clocks`` check, with
 the reference pins that the standalone SDC files name, for the top from its
@@ -316,8 +315,8 @@ rows are the means of ``make check-clocks-flat``, each register taken midway
 between its early and late arrival as the budgets take it. Note that a timer
 that stops ``scan_clk`` at the clock gates while ``scan_en`` holds their test
 enable, as plain OpenSTA does, counts the partition's ``scan_clk`` mean from
-fewer registers (327.7 ps at SS in the standalone SDC, against sign-off's
-342.0 ps).
+fewer registers (320.4 ps at SS in the standalone SDC, against sign-off's
+344.7 ps). Every count includes the level's spare flops.
 
 PHY
 ~~~
@@ -327,14 +326,15 @@ registers, and every register on ``rclkN`` lies inside the partition.
 Sign-off's port budget helper leaves hardened partitions out at the top, so
 there it finds no register on ``rclkN`` and counts the budget from the port's
 ideal edge, while the partition views' hold arcs hold the partitions' own
-``rclk`` trees. Sign-off therefore reports hold of -98.0 ps at SS, -79.3 ps
-at TT and -75.6 ps at FF on all 648 PHY pins, at both grades, and that part
+``rclk`` trees. Sign-off therefore reports hold of -98.4 ps at SS, -81.3 ps
+at TT and -75.8 ps at FF on all 648 PHY pins, at both grades, and that part
 stays open under the ``tool:`` part of a row in ``signoff/pending``. The same
 helper counts the functional budget of the partitions' ``rclk`` chain scan
-inputs from that ideal edge, where they pass (``scan_in[6]`` into
-``u_lane3`` has +17.3 ps at FF). In the shift mode the helper counts the PHY
-inputs' budget from the top's own registers instead, and 355 PHY pins miss
-by up to 5.9 ps at FF, under the ``tool:`` part of a second row. The project's
+inputs from that ideal edge, where they pass. In the shift mode the helper
+counts the PHY inputs' budget from the top's own registers instead. Release
+3.1 missed there by up to 5.9 ps at FF on 355 pins, and release 4.0 passes
+by +0.3 ps at FF, since the reference register moved with the new trees. The
+project's
 flat timing of both levels counts the PHY and scan budgets from the
 partitions' own registers and stands in for these checks (see `What is not
 signed off`_).
@@ -353,13 +353,13 @@ settle them no later than 400 ps after that arrival. Counted from the
      - earliest change at the pins
      - latest settling at the pins
    * - SS
-     - 244.5 ps
-     - 244.5 ps
-     - 644.5 ps
+     - 246.8 ps
+     - 246.8 ps
+     - 646.8 ps
    * - FF
-     - 136.5 ps
-     - 136.5 ps
-     - 536.5 ps
+     - 137.1 ps
+     - 137.1 ps
+     - 537.1 ps
 
 The arrivals are those of the flat rows above. A PHY that launches its word on the edge that it drives out on
 ``rclkN``, with the two wires matched, brings the word to the registers about
@@ -552,13 +552,13 @@ gives the drop at 16 Gb/s and then at 18 Gb/s.
      - worst place
    * - ``d2d_lane``
      - 1 %
-     - 0.267 % and 0.301 %, 1.87 and 2.11 mV
-     - 0.353 % and 0.397 %, 2.47 and 2.78 mV
-     - the ``core_clk`` tree's root buffer
+     - 0.252 % and 0.284 %, 1.76 and 1.98 mV
+     - 0.229 % and 0.258 %, 1.60 and 1.80 mV
+     - buffers of the ``core_clk`` tree
    * - ``d2d_rx``
      - 2 %
      - 1.45 % and 1.63 %, 10.2 and 11.4 mV
-     - 1.22 % and 1.37 %, 8.52 and 9.58 mV
+     - 1.22 % and 1.37 %, 8.53 and 9.58 mV
      - SRAM 7 (VDD), SRAM 0 (VSS)
 
 The power is sign-off's ``power`` check on the bench run ``workload`` at TT
@@ -574,10 +574,10 @@ the run, at 1.0 GHz for 16 Gb/s and at 1.125 GHz for 18 Gb/s.
      - power
    * - functional
      - the block
-     - 140.39 mW at 16 Gb/s, 157.77 mW at 18 Gb/s
+     - 141.36 mW at 16 Gb/s, 158.86 mW at 18 Gb/s
    * - functional
      - eight partitions, from the partition's own run at each grade
-     - 8 x 5.222 mW at 16 Gb/s, 8 x 5.872 mW at 18 Gb/s
+     - 8 x 5.324 mW at 16 Gb/s, 8 x 5.987 mW at 18 Gb/s
    * - scan shift
      - the block
      - not estimated
@@ -590,6 +590,21 @@ gives it, and the top's IR drop rests on that figure. The top's sign-off
 counts each partition with the power of its own run at the same grade. The bench has no workload in
 the scan shift mode, so that mode has no power figure.
 
+Spare cells
+-----------
+
+Both levels hold spare groups for a later change in metal alone
+(specification, section "Spare cells"): 18 in each partition and 22 in the
+top, each of two NAND2, two NOR2, two inverters, a BUFx4f, an XOR2, an XNOR2,
+an AOI22, an OAI22, two flops and a tie cell. They serve no function. Their
+inputs are tied low, their outputs are open, and the flops hold 0 on their
+domain's clock, so they change no view's ports or arcs, and the chiplet needs
+to do nothing about them. Every register of a partition lies within 20 um of
+a group and every register of the top within 30 um (``make check-spares``).
+A later release that uses them changes metal and vias only, and the chiplet
+then takes new GDS, netlists, SPEF and views of the changed level with the
+same LEF.
+
 What is not signed off
 ----------------------
 
@@ -599,18 +614,18 @@ The partition passes sign-off at both grades (``SIGNOFF PASS d2d_lane`` and
 same figures at both grades, since hold does not depend on the period. The
 design is therefore not signed off. One item is open.
 
-- At the PHY pins the hold misses are the sign-off helper's fault, for the
-  reason given under `PHY`_: it counts those budgets from the port's ideal
-  edge in the functional mode and from the top's own registers in the shift
-  mode. They stay open under the ``tool:`` rows in ``signoff/pending``, and
-  flat timing of both levels stands in for them and passes.
+- At the PHY pins the functional hold misses are the sign-off helper's
+  fault, for the reason given under `PHY`_: it counts those budgets from the
+  port's ideal edge. They stay open under the ``tool:`` rows in
+  ``signoff/pending``, and flat timing of both levels stands in for them and
+  passes. In the shift mode, where the helper counts from the top's own
+  registers, the PHY pins pass in release 4.0 (+0.3 ps at FF).
 
 Every other hold endpoint passes at every corner. At the two ``mesh_credit``
-inputs, open in release 3.0 in the shift mode, sign-off now meets hold by
-+15.1, +12.0 and +8.7 ps at SS, TT and FF in that mode and by +10.5 ps at FF
-in the functional mode, with +23.2 ps of setup at SS at 18 Gb/s, the top's
-worst path at that grade. Flat timing of both levels, which stands in for
-the PHY checks, gives these figures.
+inputs sign-off meets hold by +14.4, +12.5 and +9.5 ps at SS, TT and FF in
+the shift mode and by +11.9 ps at FF in the functional mode, with +20.4 ps of
+setup at SS at 18 Gb/s, the top's worst path at that grade. Flat timing of
+both levels, which stands in for the PHY checks, gives these figures.
 
 .. list-table::
    :header-rows: 1
@@ -621,43 +636,46 @@ the PHY checks, gives these figures.
      - hold WNS
      - worst hold endpoint
    * - 16 Gb/s, func, SS
-     - +128.9 ps
-     - +13.0 ps
-     - ``u_mesh_port.credit_return[1]``
+     - +115.1 ps
+     - +25.0 ps
+     - ``u_mesh_port.credit_return[0]``
    * - 16 Gb/s, func, FF
-     - +207.6 ps
-     - +7.8 ps
-     - ``u_mesh_port.credit_return[1]``
+     - +200.1 ps
+     - +8.6 ps
+     - ``u_mesh_port.mesh_line[385]`` (SI)
    * - 16 Gb/s, shift, SS
-     - +303.9 ps
-     - +35.0 ps
+     - +303.2 ps
+     - +35.7 ps
      - ``u_lane0/u_read_reset_sync.rst``
    * - 16 Gb/s, shift, FF
-     - +525.8 ps
-     - +11.8 ps
-     - ``u_mesh_port.mesh_line[448]`` (SI)
+     - +528.4 ps
+     - +8.6 ps
+     - ``u_mesh_port.mesh_line[385]`` (SI)
    * - 18 Gb/s, func, SS
-     - +17.7 ps
-     - +13.0 ps
-     - ``u_mesh_port.credit_return[1]``
+     - +3.9 ps
+     - +25.0 ps
+     - ``u_mesh_port.credit_return[0]``
    * - 18 Gb/s, func, FF
-     - +96.4 ps
-     - +7.8 ps
-     - ``u_mesh_port.credit_return[1]``
+     - +88.9 ps
+     - +8.6 ps
+     - ``u_mesh_port.mesh_line[385]`` (SI)
    * - 18 Gb/s, shift, SS
-     - +214.9 ps
-     - +35.0 ps
+     - +214.2 ps
+     - +35.7 ps
      - ``u_lane0/u_read_reset_sync.rst``
    * - 18 Gb/s, shift, FF
-     - +436.8 ps
-     - +11.8 ps
-     - ``u_mesh_port.mesh_line[448]`` (SI)
+     - +439.4 ps
+     - +8.6 ps
+     - ``u_mesh_port.mesh_line[385]`` (SI)
 
 These are the results of ``make check-flat`` and ``make check-flat-18g`` on
-release 3.1. The partition's own hold at FF, +11.9 ps in both modes at one
-scan hop, is above the +10 ps kept for what flat timing can lose. In the
-shift mode at FF flat timing's worst hold is +11.8 ps, at a scan input of
-the top's mesh stop port registers.
+release 4.0. The worst setup path at both grades ends at
+``u_mesh_port.credit_return[1]``, whose input budget counts from the
+register nearest the block's mean ``core_clk`` arrival. At 18 Gb/s it has
++3.9 ps, against +17.7 ps in release 3.1, because the partition's tree came
+out 12.9 ps later while the top's aim stayed (``runs/spares.rst``). The
+partition's own hold at FF, +10.5 ps in both modes, is at the +10 ps kept
+for what flat timing can lose.
 
 Beyond the open items, the following are outside sign-off or rest on
 estimates:

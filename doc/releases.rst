@@ -3,7 +3,9 @@ Mallee-D2DRX releases
 
 Each release of Mallee-D2DRX is the build of one commit, and ``make handoff``
 or ``make signoff`` in a checkout of that commit builds it again. No release
-is signed off. Release 3.1 signs off the partition at both grades and leaves
+is signed off. Release 4.0 adds spare cells to both levels, signs off the
+partition at both grades and leaves the top open on functional hold at the
+PHY pins alone. Release 3.1 signed off the partition at both grades and left
 the top open on hold at the PHY pins alone. Release 3.0 signed off the
 partition at both grades and left the top open on hold at the PHY pins
 (``tool:``) and at the ``mesh_credit`` registers in the shift mode. Release
@@ -21,10 +23,15 @@ repository's root.
      - commit
      - build
      - records
+   * - 4.0, 16 and 18 Gb/s, spare cells
+     - 6ca73d0
+     - ``make handoff`` or ``make signoff`` in a checkout of 6ca73d0 or
+       later (2 hours 31 minutes clean)
+     - ``runs/spares.rst``, ``runs/clean-build.rst``
    * - 3.1, 16 and 18 Gb/s
-     - build inputs of ee0d882
-     - ``make handoff`` or ``make signoff`` in a checkout of 5f06bf6 or
-       later (2 hours 24 minutes clean)
+     - build inputs of ee0d882 (records to 0eb3c9c)
+     - ``make handoff`` or ``make signoff`` in a checkout of 0eb3c9c
+       (2 hours 24 minutes clean)
      - ``runs/shift-hold.rst``, ``runs/clean-build.rst``
    * - 3.0, 16 and 18 Gb/s
      - 402a20d (records to d912422)
@@ -53,6 +60,58 @@ to it, ECO 1's patch and release 3.0's register on ``stat_clear``, each for
 the reason given under its release. The testbench is locked, and its twelve
 runs and the overflow run pass at both levels and both grades (63.958 GB/s at
 16 Gb/s, 71.96 GB/s at 18 Gb/s).
+
+Release 4.0
+-----------
+
+Release 4.0 designs spare cells into both levels, so that a later change to
+the logic can be made in metal alone, and changes nothing else
+(specification, section "Spare cells", and ``runs/spares.rst``). Outlines,
+floorplans, macro places, power grids and pin orders are release 3.1's
+(``make pin-order-check``).
+
+- ``flow/scripts/spares.tcl`` runs after global placement in both flows and
+  lays one group of 14 cells (two NAND2, two NOR2, two inverters, a BUFx4f,
+  an XOR2, an XNOR2, an AOI22, an OAI22, two flops and a tie cell) in each
+  window of a grid over the placed registers: 18 groups in each partition
+  and 22 in the top, 1.5 % and 1.8 % of the levels' cell area. Gates and tie
+  cells are ``dont_touch``. The flops hang on their domain's ungated clock
+  net, become leaves of its tree, and stay out of the scan chains.
+- ``make check-spares`` gives each level's census and fails on a register
+  beyond the reach (20 um in the partition, 14.3 um measured; 30 um in the
+  top, 28.5 um measured), a missing, loaded or misplaced spare. ``make
+  check-spares-bad`` sees it fail.
+- One gate at the reach costs about 59 ps of setup at 18 Gb/s by the flow's
+  estimate, and three gates 80 to 91 ps (``scripts/spare_reach_cost.tcl``).
+  The registers with less slack are named in the record.
+- The spares draw about 0.6 mW of clock power and leakage across the block
+  at TT (``scripts/spare_power.tcl``). Sign-off's power at 1.0 GHz rose from
+  140.39 to 141.36 mW (limit 143.37 mW) and at 1.125 GHz from 157.77 to
+  158.86 mW.
+- The shift-mode hold at the PHY pins, a ``tool:`` row in release 3.1
+  (-5.9 ps at FF on 355 pins), now passes in sign-off (+0.3 ps at FF), and
+  its rows are gone. The helper's fault is unchanged, and the reference
+  register it picks moved with the new trees.
+- The partition's trees were built again with the spare flops among the
+  sinks. Its mean ``core_clk`` arrival moved 12.9 ps later, while the top
+  still aims at the constant partition insertion
+  (``RX_LANE_CORE_INSERTION``, 269.9 ps), which was not measured again.
+  The mesh stop port registers now sit from -24.1 to -2.5 ps of the block's
+  mean at SS (limit 30 ps), and flat setup at ``credit_return[1]``
+  at 18 Gb/s fell from +17.7 to +3.9 ps. The ``rclk`` skew rose from 19.7 to
+  57.0 ps at SS (limit 80 ps), in the design's registers as well.
+
+``make signoff`` gives ``SIGNOFF PASS`` for ``d2d_lane`` and
+``d2d_lane_18g`` and ``SIGNOFF OPEN`` for ``d2d_rx`` and ``d2d_rx_18g``, on
+functional hold at the PHY pins alone. ``signoff run --release`` gives
+``SIGNOFF PASS`` for both partition configurations and ``SIGNOFF FAIL`` for
+both top configurations, on the hold item alone (``runs/clean-build.rst``).
+A development top aimed at the partition's new insertion closed 3 ps of the
+12 ps clock gap and is not carried (``runs/spares.rst``).
+
+In a checkout of 6ca73d0 or later, ``make handoff`` builds release 4.0 into
+``build/handoff/`` with its manifest, and ``make signoff`` rebuilds and signs
+off both levels at both grades.
 
 Release 3.1
 -----------
@@ -98,7 +157,7 @@ partitions. This part is a fault of the sign-off command for this design, not
 of the layout. Flat timing of both levels, which counts those budgets from the
 partitions' own registers, stands in for it.
 
-In a checkout of commit 5f06bf6 or later, ``make handoff`` builds release 3.1
+In a checkout of commit 0eb3c9c, ``make handoff`` builds release 3.1
 (the build inputs of ee0d882) into ``build/handoff/`` with the clock pin table
 and its manifest. ``make signoff`` rebuilds and signs off both levels at both
 grades. ``doc/integration.rst`` says what the chiplet must provide and may
@@ -271,16 +330,17 @@ Known weaknesses
   though all 32 bits of each answer are compared.
 - The overflow run expects 8 overflows a burst, where the flush was measured
   to free space after 9 or 10, so a slow lane keeps one word of margin.
-- The top's repair buffers rose from 1,049 in release 2.0 to 1,163. Of them,
+- The top's repair buffers rose from 1,049 in release 2.0 to 1,163 in
+  release 3.1 (1,128 in release 4.0). Of them,
   226 sit on register inputs behind partition outputs (162 in release 2.0)
   and 119 on the nets into the partitions' inputs for their slew limit.
 - The flow aims the top's clock 10 ps past its own estimate. Three builds
   read 10.0 to 10.4, 8.8 and 10.0 ps, all with the one partition, and a new
   partition would need the figure measured again.
-- The credit input's setup at 18 Gb/s is the block's worst path, +23.2 ps in
-  sign-off and +17.7 ps flat. That is 6.5 ps less than in release 3.0,
-  because the balance took back the north-west tap's later registers from
-  every tap.
+- The credit input's setup at 18 Gb/s is the block's worst path, +20.4 ps in
+  sign-off and +3.9 ps flat in release 4.0 (+23.2 and +17.7 ps in release
+  3.1). Release 3.1 lost 6.5 ps against release 3.0, because the balance
+  took back the north-west tap's later registers from every tap.
 - The views' input slew limit of 100 ps bounds how far their sharp-edge
   checks can be off, but does not remove that error.
 - In the shift mode, flat timing leaves out the D checks of scan flops whose
@@ -298,3 +358,22 @@ Known weaknesses
   that the kit's view gives for each SRAM rather than replacing it, so the
   top's power and drop figures are likely high.
 - No Vt recovery of leakage was tried.
+- The spare flops are ``DFFHQNx1`` outside the scan chains, so a register
+  that an ECO builds from one is not scanned and its input cone cannot be
+  observed in test. Scan flops as spares would need the shift mode's rule,
+  which sets SE at 1 on every scan flop, to tell them apart.
+- The tree builder gave spare flops leaves of their own in the partition
+  (four clock cells, 23.2 uW at TT).
+- The reach cost rests on the flow's wire estimate after the tree, and at a
+  few registers a change of three gate levels at the reach has less setup
+  slack than it costs (``runs/spares.rst``).
+- ``make check-spares`` fails once a spare is used, since it wants every group
+  whole. The release that uses spares must list them for the check.
+- The top aims its clock at the partition's insertion as a constant
+  (``RX_LANE_CORE_INSERTION``). Release 4.0's partition reads 12.9 ps later,
+  which was not taken into the aim, so the mesh stop window and the credit
+  input's flat setup at 18 Gb/s lost about 12 ps each.
+- The partition's ``rclk`` skew is 57.0 ps at SS after the tree was built
+  again with the spares (release 3.1: 19.7 ps), against 80 ps allowed.
+- The shift-mode PHY hold passes in sign-off only by +0.3 ps at FF, and only
+  because the helper's reference register moved. The helper's fault stands.

@@ -1,6 +1,67 @@
 Clean rebuild and sign-off
 ==========================
 
+Release 4.0
+-----------
+
+Release 4.0 is the build of commit 6ca73d0. A clean ``make signoff`` ran in a
+fresh clone of 6ca73d0 with an empty ``build/`` from 02:30, at the pinned
+thread counts, beside a development build of the same flow and its checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - partition, synthesis to GDS, with the spare stage
+     - 02:47
+   * - partition views
+     - 02:48
+   * - top, synthesis to GDS, with the spare stage
+     - 03:34
+   * - top's ECO stage (nothing to repair) and GDS
+     - 03:36
+   * - top views, standalone SDC of both grades with checks, pin order
+       check, manifest of 35 files
+     - 03:40
+   * - ``signoff run`` of the partition at both grades
+     - 03:52
+   * - ``signoff run`` of the top at both grades
+     - 04:11
+   * - ``make checks``
+     - 05:01
+
+Both levels' databases, netlists and the partition's views came out byte for
+byte those of the development build. The pin order check passed, so no PHY,
+mesh stop or clock pin moved. ``make signoff`` gave ``SIGNOFF PASS`` for
+``d2d_lane`` and ``d2d_lane_18g``, and ``SIGNOFF OPEN d2d_rx`` and ``SIGNOFF
+OPEN d2d_rx_18g`` on the hold item alone, at the PHY pins in the functional
+mode. The partition's figures stayed within the records of bb113af and the
+top's within those of 5b51305 (141.36 mW against 140.56 mW at 1.0 GHz), so
+every ``record`` item passed. The shift-mode rows of ``signoff/pending``
+had nothing left under them, which sign-off noted, and they are removed after
+6ca73d0.
+
+``make checks`` then ran in the same clone and passed every check at both
+grades: the four-state run, the release latency, scan shift through the
+partition's chains and all 20 of the block (none inverted, the chains'
+lengths unchanged), the Gray buses of both grades at SS and FF, the
+partition's clocks, the clocks of both levels flat at SS and FF (mesh stop
+port registers -24.1 to -2.5 ps and -26.0 to +1.6 ps from the block's mean),
+the floorplan metrics and flat timing of both levels in both modes at SS and
+FF at both grades, whose figures equal the development build's. ``make
+signoff`` exited 0 after 2 hours 31 minutes. At 6ca73d0 the spare check was
+not yet in the ``checks`` list, so ``make check-spares`` ran on its own in the
+same clone after it and passed at both levels (worst reach 14.3 and 28.5 um).
+
+``signoff run --release`` of all four configurations ran on this build, each
+into its own folder, while ``make checks`` ran. It gave ``SIGNOFF PASS
+d2d_lane`` and ``SIGNOFF PASS d2d_lane_18g``, and ``SIGNOFF FAIL d2d_rx`` and
+``SIGNOFF FAIL d2d_rx_18g`` on ``slack`` alone, the PHY pins' functional hold,
+since a release run lets no item stay open. ``make -k checks-bad
+check-spares-bad`` ran in the same clone from 04:49 to 04:58, and every one
+of its 16 bad inputs failed as expected.
+
 Release 3.1
 -----------
 

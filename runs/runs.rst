@@ -445,3 +445,26 @@ and the fix are in the files named in the last column.
      - 0
      - 14,352 cells; block 93,176
      - ``clean-build.rst``, ``shift-hold.rst``
+   * - ``d2d_lane``
+     - release 4.0, build of 6ca73d0: 18 spare groups placed after global
+       placement, GDS, PASS at both grades
+     - +166.7 and +79.4, at 16 and 18 Gb/s
+     - 0
+     - +10.5 FF, both modes
+     - 0
+     - 0
+     - 10,120 cells, 252 of them spares
+     - ``clean-build.rst``, ``spares.rst``
+   * - ``d2d_rx``
+     - release 4.0, build of 6ca73d0: 22 spare groups placed after global
+       placement, GDS, ECO stage with nothing to repair, OPEN at both grades on the PHY pins' functional hold alone
+     - +131.6 and +20.4 (top, ``mesh_credit[1]``), at 16 and 18 Gb/s; flat
+       +3.9 at 18 Gb/s
+     - 0
+     - top +14.4 SS, +12.5 TT, +9.5 FF shift at the ``mesh_credit``
+       registers' D pins, +11.9 FF functional; -98.4 SS functional at PHY
+       pins (tool), shift passes (+0.3 FF); flat +8.6 FF
+     - 0
+     - 0
+     - 14,644 cells, 308 of them spares; block 95,604
+     - ``clean-build.rst``, ``spares.rst``

@@ -15,15 +15,18 @@ grades, 16 Gb/s with `core_clk` and each `rclk` at 1.0 GHz, and 18 Gb/s at
 
 ## Status
 
-**Release 3.1 is not signed off.** Its build inputs are those of commit
-ee0d882. The partition passes sign-off at both grades (`SIGNOFF PASS
-d2d_lane` and `d2d_lane_18g`). The top passes every sign-off check but hold at
-both grades (`SIGNOFF OPEN d2d_rx` and `d2d_rx_18g`), and misses hold only at
-the PHY pins, under the `tool:` rows of `signoff/pending`. Every project check passes. The figures below come from the
-clean `make signoff` of ee0d882 (2 hours 24 minutes, `runs/clean-build.rst`),
-its sign-off at both grades, whose `record` item passed against the records
-of 5b51305 in `runs/signoff.csv`, and the project's checks on that layout,
-unless a row names another run.
+**Release 4.0 is not signed off.** It is the build of commit 6ca73d0 and
+adds spare cells to both levels, so that a later change to the logic can be
+made in metal alone (specification, section "Spare cells",
+`runs/spares.rst`). The partition passes sign-off at both grades (`SIGNOFF
+PASS d2d_lane` and `d2d_lane_18g`). The top passes every sign-off check but
+hold at both grades (`SIGNOFF OPEN d2d_rx` and `d2d_rx_18g`), and misses hold
+only at the PHY pins in the functional mode, under the `tool:` rows of
+`signoff/pending`. Every project check passes. The figures below come from
+the clean `make signoff` of 6ca73d0 (`runs/clean-build.rst`), its sign-off at
+both grades, whose `record` item passed against the records of 5b51305 in
+`runs/signoff.csv`, and the project's checks on that layout, unless a row
+names another run.
 
 ## Targets and results
 
@@ -31,27 +34,28 @@ Where a target does not depend on the period, one figure serves both grades.
 
 | target | limit | 16 Gb/s | 18 Gb/s | from |
 |---|---|---|---|---|
-| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +174.1 ps, top +134.4 ps, flat +128.9 ps | partition +66.0 ps, top +23.2 ps, flat +17.7 ps, both at `mesh_credit` | sign-off of each configuration, `make check-flat` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +11.9 ps at FF, both modes. Top `mesh_credit` +10.5 ps (func, FF), +15.1, +12.0 and +8.7 ps (shift, SS, TT, FF). PHY pins -98.0 ps (func, SS), -5.9 ps (shift, FF), `tool:` rows. Every other endpoint passes. Flat +13.0, +7.8 ps (func, SS, FF), +35.0, +11.8 ps (shift, SS, FF) | as at 16 Gb/s | sign-off, `make check-flat` |
+| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +166.7 ps, top +131.6 ps, flat +115.1 ps | partition +79.4 ps, top +20.4 ps, flat +3.9 ps, both at `mesh_credit` | sign-off of each configuration, `make check-flat` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +10.5 ps at FF, both modes. Top `mesh_credit` +11.9 ps (func, FF), +14.4, +12.5 and +9.5 ps (shift, SS, TT, FF). PHY pins -98.4 ps (func, SS), `tool:` rows; in the shift mode they pass (+0.3 ps at FF). Every other endpoint passes. Flat +25.0, +8.6 ps (func, SS, FF), +35.7, +8.6 ps (shift, SS, FF) | as at 16 Gb/s | sign-off, `make check-flat` |
 | release to the mesh stop port | <= 10 cycles | 7 cycles on each of 1,175 lines | the same, in cycles | `make check-release-latency` (RTL, credits never short) |
 | throughput, sustained workload | >= 63.85 and >= 71.83 GB/s | 63.958 GB/s | 71.96 GB/s | bench run `workload` |
 | lanes skewed across the deskew range, 300 ppm apart | no loss, no duplicate, every corrupted line replayed | passes | passes | bench runs `skew`, `corrupt` |
 | every overflow counted, lanes 300 ppm fast and slow | no loss | passes | passes | `tests/test_unit_overflow_crossing.py`, bench run `overflow` |
 | deskew depth | 16 to 24, nearest 20,000 cells | 24 | | `runs/lane-first-synthesis.rst` |
-| partition cells | 20,000 planned, 40,000 ceiling | 8,579 synthesized, 9,853 placed | | sign-off `size` |
-| top's own cells | 15,000 planned, 30,000 ceiling | 11,504 synthesized, 14,352 placed | | sign-off `size` |
-| block cells | about 175,000 placed | 93,176 placed | | sign-off `size` of both levels |
-| block power, workload at TT | at 1.0 GHz at most 143.37 mW (release 2.0 + 2 %) | 140.39 mW | 157.77 mW at 1.125 GHz, each partition at its 5.872 mW | sign-off `power` |
+| partition cells | 20,000 planned, 40,000 ceiling | 8,579 synthesized, 10,120 placed, 252 of them spares | | sign-off `size`, `make check-floorplan-metrics` |
+| top's own cells | 15,000 planned, 30,000 ceiling | 11,504 synthesized, 14,644 placed, 308 of them spares | | sign-off `size`, `make check-floorplan-metrics` |
+| block cells | about 175,000 placed | 95,604 placed, 2,324 of them spares | | `make check-floorplan-metrics` |
+| block power, workload at TT | at 1.0 GHz at most 143.37 mW (release 2.0 + 2 %) | 141.36 mW (the spares' clock power and leakage about 0.6 mW at TT by `scripts/spare_power.tcl`) | 158.86 mW at 1.125 GHz, each partition at its 5.987 mW | sign-off `power`, `scripts/spare_power.tcl` |
 | outline | goal 3,700 um2 partition, 50,200 um2 top | 3,639.75 and 49,565.5 um2 | | sign-off `goals` |
-| partition starting utilization | 58 % | 58 % set in the flow, 65.2 % routed | | `make lane-check-floorplan`, metrics |
+| partition starting utilization | 58 % | 58 % set in the flow, 66.2 % routed | | `make lane-check-floorplan`, metrics |
 | channels between partitions | <= 12 um | 4.43 um | | `make check-floorplan-metrics` |
-| SLVT share | <= 35 % | partition 9.7 %, top 5.8 %, block 9.1 % | | `make check-floorplan-metrics` |
-| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 402.1 to 481.2 ps, skew 79.1 ps at SS. 243.5 to 295.5 ps, skew 52.0 ps at FF | | `make check-clocks-flat` |
-| mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | mesh stop -12.5 to +10.4 ps, transmit bridge -0.5 to +9.9 ps at SS. -19.1 to +8.9 and -1.9 to +9.8 ps at FF. The top's own registers 19.3 ps in sign-off | | `make check-clocks-flat`, sign-off `clocks` |
-| `rclk` insertion and skew | <= 350 ps, <= 80 ps | 258.0 to 277.6 ps, skew 19.7 ps at SS. 142.9 to 161.5 ps, skew 18.6 ps at FF | | `make check-clocks-flat` |
-| Gray pointer buses, all 24 | skew <= 200 ps, delay < 800 and < 711 ps | worst skew 59.7 ps, worst delay 221.5 ps (read pointer, SS) | the same arrivals, under 711 ps | `make check-gray` on the routed partition |
-| static IR drop, SRAMs at 4 and 4.5 mW | 1 % partition, 2 % top | partition 0.353 %, top 1.45 % | partition 0.397 %, top 1.63 % | sign-off `ir` |
+| SLVT share | <= 35 % | partition 9.5 %, top 5.7 %, block 8.9 % | | `make check-floorplan-metrics` |
+| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 428.2 to 479.4 ps, skew 51.2 ps at SS. 242.4 to 289.8 ps, skew 47.4 ps at FF | | `make check-clocks-flat` |
+| mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | mesh stop -24.1 to -2.5 ps, transmit bridge -12.5 to -3.0 ps at SS. -26.0 to +1.6 and -8.0 to +1.2 ps at FF. The top's own registers 20.1 ps in sign-off | | `make check-clocks-flat`, sign-off `clocks` |
+| `rclk` insertion and skew | <= 350 ps, <= 80 ps | 236.3 to 293.3 ps, skew 57.0 ps at SS. 133.0 to 162.8 ps, skew 29.8 ps at FF | | `make check-clocks-flat` |
+| Gray pointer buses, all 24 | skew <= 200 ps, delay < 800 and < 711 ps | worst skew 55.3 ps (overflow count), worst delay 216.1 ps (write pointer), both at SS | the same arrivals, under 711 ps | `make check-gray` on the routed partition |
+| static IR drop, SRAMs at 4 and 4.5 mW | 1 % partition, 2 % top | partition 0.252 %, top 1.45 % | partition 0.284 %, top 1.63 % | sign-off `ir` |
 | DRC, LVS | no class beyond a stock block's | both levels pass | | sign-off `drc`, `lvs` |
+| spare cells | about 1 to 2 % of each level's cell area, every register within the reach | 18 groups a partition, 22 in the top, 1.5 % and 1.8 %. Worst reach 14.3 of 20 um and 28.5 of 30 um | | `make check-spares` |
 | scan shift through every chain | all 20 chains | 20 of 20 (1,684, 2,146 and 610 registers) | | `make check-scan-block` |
 | no control output unknown after reset | four-state run | passes | | `make check-four-state` |
 | mutants | 85 % of 30, 70 % of 20 in control | top 27 of 30 and 19 of 20, partition 29 of 30 and 19 of 20, every survivor fails a unit testbench | | sign-off `mutants`, `make unit-test` |
@@ -59,20 +63,22 @@ Where a target does not depend on the period, one figure serves both grades.
 
 ## Open items
 
-Both open items are hold at the top's PHY pins at both grades, under the
-`tool:` rows of `signoff/pending`. They are a fault of the sign-off command
-for this design, not of the layout. Its port budget helper leaves hardened
-blocks out, while the registers that take the PHY word sit inside the
-partitions. Flat timing of both levels counts these budgets from the
-partitions' registers, and it stands in and passes.
+One item is open, at both grades: functional hold at the top's 648 PHY pins,
+-98.4 ps at SS, counted from each port's ideal edge (the `tool:` rows of
+`signoff/pending`). It is a fault of the sign-off command for this design,
+not of the layout. Its port budget helper leaves hardened blocks out, while
+the registers that take the PHY word sit inside the partitions. Flat timing
+of both levels counts these budgets from the partitions' registers, and it
+stands in and passes. The shift-mode rows of release 3.1 are closed: with
+the spares in, sign-off finds every PHY pin met in the shift mode (+0.3 ps at
+FF), by the same helper.
 
-- Functional mode, -98.0 ps at SS on all 648 PHY pins, counted from the
-  port's ideal edge.
-- Shift mode, -5.9 ps at FF on 355 PHY pins, counted from the top's own
-  registers.
-
-[doc/releases.rst](doc/releases.rst) gives both in full in its section
-"Release 3.1", and lists the known weaknesses.
+Release 4.0 also leaves three figures worse than release 3.1's, each within
+its target: flat setup at 18 Gb/s (+3.9 ps at `credit_return[1]`), the mesh
+stop window (-24.1 ps at SS) and `rclk` skew (57.0 ps). The first two follow
+from the top's clock aim at a partition insertion that was not measured again
+(`runs/spares.rst`). [doc/releases.rst](doc/releases.rst) gives every open
+item and the known weaknesses in full.
 
 ## Building and testing
 
@@ -89,20 +95,17 @@ through the clock tree with the floorplan and scan check on its database, and
 
 | target | what it does |
 |---|---|
-| `make` or `make handoff` | both levels to GDS and the hand-off in `build/handoff/`, with `manifest.csv` of each file's stage and commit (`HANDOFF_COMMIT_UNKNOWN=1` admits stages built before commits were recorded) |
-| `make handoff-sdc` | standalone SDC (`LEVEL.MODE.GRADE.sdc`) with its check |
-| `make pin-order`, `pin-order-check`, `pin-order-check-bad` | the pin orders in `doc/pins/` and their check |
-| `make signoff` | `make handoff`, `signoff run` of `signoff/d2d_lane.toml`, `d2d_lane_18g.toml`, `d2d_rx.toml` and `d2d_rx_18g.toml`, then `make checks` |
-| `make checks`, `checks-bad` | the project's checks by grade (`CHECK_GRADES`, e.g. `make check-flat-18g`), and on bad inputs |
-| `make lane-path-classes`, `rx-path-classes` | setup by class of paths (`LANE_CLASS_ODB`, `RX_CLASS_ODB`, `CLASS_SPEED`) |
+| `make` or `make handoff` | both levels to GDS and the hand-off in `build/handoff/`, with `manifest.csv` of each file's stage and commit |
+| `make signoff` | `make handoff`, `signoff run` of the four configurations in `signoff/`, then `make checks` |
+| `make checks`, `make -k checks-bad` | the project's checks at both grades, and each on its bad input |
+| `make lane-final`, `rx-final`, `rx-eco` | the flows into `build/d2d_lane/` and `build/d2d_rx/` |
 | `make model` | the Murphi models (needs `rumur`, outside CI) |
-| `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `rx-synth`, `rx-place`, ... `rx-eco` | the flows into `build/d2d_lane/` and `build/d2d_rx/`, the ECO stage giving the top's final layout |
-| `make lane-abstract`, `rx-abstract` | LEF and Liberty views |
-| `make rx-ir-trial`, `rx-trial-tall`, `rx-trial-clocks` | trials of bumps half a pitch north, a taller top (`RX_TRIAL_ROWS`, 15 by default), a tree's clocks (`RX_TRIAL_ODB`) |
-| `REPAIR_ODB=... openroad -no_init -exit scripts/repair_buffers.tcl` | repair buffers by what they feed |
-| `make picture PICTURE_ODB=... PICTURE_PNG=...` | a layout picture |
 
-In a checkout of 5f06bf6 or later, `make handoff` gives release 3.1.
+Further targets (standalone SDC, pin orders and their check, path classes,
+trials, layout pictures) are described beside their rules in `Makefile` and
+`flow/*.mk`.
+
+In a checkout of 6ca73d0 or later, `make handoff` gives release 4.0, and release 3.1 builds in a checkout of 0eb3c9c.
 `doc/integration.rst` describes the hand-off.
 
 ## Tools
@@ -118,6 +121,7 @@ the protocol models.
 
 | release | commit | change |
 |---|---|---|
+| 4.0 | 6ca73d0 | spare cells in both levels |
 | 3.1 | ee0d882 | `scan_clk` beside `core_clk`, shift hold at `mesh_credit` closed |
 | 3.0 | 402a20d | the 18 Gb/s grade on release 2.0's outlines |
 | 2.0 | dcafa7e | recovery of area and power, 16 Gb/s only |
