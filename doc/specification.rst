@@ -898,8 +898,9 @@ tree builder. Their clock pins join the ungated clock net of their domain
 output in the top, which the trunk then hands to the column taps) before the
 tree is built. Each flop then sits on a balanced leaf of its domain's tree
 like any register, and its data input is tied low. The tree builder clusters
-sinks by place, and the spares stand apart from the ungated registers, so
-most of them share leaves of their own. Their clock power and the spares'
+sinks by place, and in the partition 14 of the 36 spare flops, which stand
+apart from the ungated registers, share two leaves of their own. Their clock
+power and the spares'
 leakage are given apart from the block's in ``runs/spares.rst``.
 
 The flops stay out of the scan chains, as the synchronizer stages do, so the
