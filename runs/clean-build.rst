@@ -60,7 +60,8 @@ d2d_lane`` and ``SIGNOFF PASS d2d_lane_18g``, and ``SIGNOFF FAIL d2d_rx`` and
 ``SIGNOFF FAIL d2d_rx_18g`` on ``slack`` alone, the PHY pins' functional hold,
 since a release run lets no item stay open. ``make -k checks-bad
 check-spares-bad`` ran in the same clone from 04:49 to 04:58, and every one
-of its 16 bad inputs failed as expected.
+of its 16 bad inputs failed as expected. In the same clone, moved to
+dfa76a6, ``make handoff`` rebuilt nothing and wrote the manifest of 35 files.
 
 Release 3.1
 -----------
