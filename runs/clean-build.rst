@@ -62,6 +62,8 @@ since a release run lets no item stay open. ``make -k checks-bad
 check-spares-bad`` ran in the same clone from 04:49 to 04:58, and every one
 of its 16 bad inputs failed as expected. In the same clone, moved to
 dfa76a6, ``make handoff`` rebuilt nothing and wrote the manifest of 35 files.
+CI in a fresh clone of dfa76a6 with an empty home passed in 11 minutes, the
+partition's flow with its 18 spare groups and the floorplan check included.
 
 Release 3.1
 -----------
