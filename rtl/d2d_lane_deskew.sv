@@ -59,7 +59,6 @@ module d2d_lane_deskew #(
   logic [DEPTH-1:0] tail;
   logic [4:0]       count;
   logic [78:0]      entry_word [DEPTH];
-  logic [5:0]       entry_seq [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_clk;
@@ -77,29 +76,22 @@ module d2d_lane_deskew #(
     end
 
     assign entry_word[i] = word;
-    assign entry_seq[i] = word[77:72];
   end
 
   // HEAD
-  logic [DEPTH-1:0] head_after;
-  logic [78:0]      head_word;
-  logic [5:0]       after_seq;
-  logic [5:0]       head_seq;
-  logic             head_first;
-  logic             empty;
-  logic             seq_match;
-  logic             pop;
-  logic             discard;
-  logic             remove;
-
-  assign head_after = {head[DEPTH-2:0], head[DEPTH-1]};
+  logic [78:0] head_word;
+  logic [5:0]  head_seq;
+  logic        head_first;
+  logic        empty;
+  logic        seq_match;
+  logic        pop;
+  logic [4:0]  discard;
+  logic [4:0]  remove;
 
   always_comb begin
     head_word = '0;
-    after_seq = '0;
     for (int i = 0; i < DEPTH; i++) begin
       head_word = head_word | (entry_word[i] & {79{head[i]}});
-      after_seq = after_seq | (entry_seq[i] & {6{head_after[i]}});
     end
   end
 
@@ -108,15 +100,24 @@ module d2d_lane_deskew #(
   assign empty = count == 5'd0;
   assign seq_match = head_seq == expected_seq;
   assign pop = strobe & !empty & !flush;
-  assign remove = pop | discard;
+  assign remove = pop ? 5'd1 : discard;
   assign write_ready = count < FULL_COUNT;
 
-  // POINTERS
-  logic [4:0] count_up;
-  logic [4:0] count_down;
+  // The head moves by up to DEPTH entries in one cycle, in five steps of a power of two.
+  logic [DEPTH-1:0] head_step [6];
 
-  assign count_up = count + 5'd1;
-  assign count_down = count - 5'd1;
+  assign head_step[0] = head;
+
+  for (genvar b = 0; b < 5; b++) begin : g_head_step
+    localparam int SHIFT = (1 << b) % DEPTH;
+
+    assign head_step[b+1] = remove[b] ? {head_step[b][DEPTH-1-SHIFT:0], head_step[b][DEPTH-1:DEPTH-SHIFT]} : head_step[b];
+  end
+
+  // POINTERS
+  logic [4:0] count_next;
+
+  assign count_next = count + 5'(write_valid) - remove;
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
@@ -124,49 +125,62 @@ module d2d_lane_deskew #(
       tail <= DEPTH'(1);
       count <= '0;
     end else begin
-      if (remove)
-        head <= head_after;
+      head <= head_step[5];
       if (write_valid)
         tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
-      if (write_valid & !remove)
-        count <= count_up;
-      else if (remove & !write_valid)
-        count <= count_down;
+      count <= count_next;
     end
   end
 
   // ALIGNMENT
-  // The next head is compared with the target one cycle ahead, so a discard in every cycle starts from registers.
-  // An entry that is still being written is left uncompared, and its discard waits a cycle.
+  // At rel_align the lane discards every word before the target. The distance from the head to
+  // the target and the run of words from the head whose sequence numbers follow on one by one
+  // are registered each cycle, less the words removed at the same edge, so the discard starts
+  // from registers. A lane discards as many words of that run as lie before the target in one
+  // cycle, which keeps up with a word a cycle arriving. A run of one, where a word is missing or
+  // extra, discards one word at a time. The head is compared with the target directly, so a
+  // head that carries the target is never discarded. A new rel_align replaces the target.
   logic       aligning;
   logic [5:0] align_seq;
   logic [5:0] target_seq;
-  logic       target_known;
-  logic       target_differs;
+  logic [5:0] last_seq;
+  logic [5:0] distance;
+  logic [5:0] distance_now;
+  logic [4:0] run_length;
+  logic [4:0] run_now;
+  logic       in_order;
+  logic       at_target;
+  logic       before_target;
+  logic [4:0] reach;
 
   assign target_seq = align ? expected_seq : align_seq;
-  assign discard = aligning & target_known & target_differs & !strobe & !flush;
+  assign distance_now = target_seq - head_seq;
+  assign in_order = (last_seq - head_seq) == 6'(count - 5'd1);
+  assign run_now = empty ? 5'd0 : (in_order ? count : 5'd1);
+  assign at_target = !empty & (head_seq == target_seq);
+
+  // A head before the target lies at most 43 words before it: the heads lie within 20 words of
+  // the latest head at alignment, and the target at most 23 words after it. A head up to 20
+  // words after a target therefore never counts as before it.
+  assign before_target = (distance != 6'd0) & (distance <= 6'd43);
+  assign reach = (distance[5] | (5'(distance) > run_length)) ? run_length : 5'(distance);
+  assign discard = (aligning & before_target & !at_target & !strobe & !flush) ? reach : 5'd0;
 
   always_ff @(posedge clk) begin
-    if (rst | flush) begin
-      target_known <= 1'b0;
-      target_differs <= 1'b0;
-    end else if (remove) begin
-      target_known <= count > 5'd1;
-      target_differs <= after_seq != target_seq;
-    end else begin
-      target_known <= !empty;
-      target_differs <= head_seq != target_seq;
-    end
+    if (write_valid)
+      last_seq <= write_data[77:72];
   end
 
   always_ff @(posedge clk) begin
-    if (rst | flush)
+    if (rst | flush) begin
       aligning <= 1'b0;
-    else if (align)
-      aligning <= 1'b1;
-    else if (target_known & !target_differs)
-      aligning <= 1'b0;
+      distance <= '0;
+      run_length <= '0;
+    end else begin
+      aligning <= (align | aligning) & !at_target;
+      distance <= distance_now - 6'(remove);
+      run_length <= (run_now > remove) ? run_now - remove : 5'd0;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -27,9 +27,18 @@ module d2d_release #(
   localparam logic [5:0] FLUSH_LAST = 6'd23;
   localparam logic [5:0] CHECK_LAST = 6'd63;
 
-  // Reports reach a decision six edges after a flush and five after an alignment, counting the
-  // two sampling stages below, so each waits four more decisions before it reads them.
-  localparam logic [2:0] LOOP_WAIT = 3'd4;
+  // ALIGNMENT TARGET
+  // The counts that the target is computed from show the lanes 13 cycles before the first pop of
+  // the target line at the earliest, and each lane takes up to a word a cycle in that time. The
+  // target is moved past the latest head by the words that a lane would then hold beyond
+  // DESKEW_DEPTH, so no lane holds more than its deskew buffer at that pop. A full deskew buffer
+  // may have up to 16 words more in the FIFO, and its lane is taken to have them all. The lanes
+  // discard words that lie up to 43 before a target, so the target lies at most 43 - 20 = 23
+  // words after the latest head.
+  localparam int         TARGET_LOOP = 13;
+  localparam logic [5:0] HELD_LIMIT = 6'(DESKEW_DEPTH - TARGET_LOOP);
+  localparam logic [5:0] FIFO_WORDS = 6'd16;
+  localparam logic [5:0] OFFSET_LIMIT = 6'd23;
 
   typedef enum logic [1:0] {
     ALIGN_FLUSH,
@@ -39,7 +48,6 @@ module d2d_release #(
   } state_t;
 
   state_t     state;
-  logic [2:0] wait_count;
   logic [5:0] align_count;
   logic [5:0] stall_count;
   logic [5:0] next_seq;
@@ -77,18 +85,22 @@ module d2d_release #(
   // LANE REPORTS
   logic [7:0] filled;
   logic [7:0] ready;
+  logic [7:0] at_target;
   logic       all_up;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       filled[k] = lane_count[k] != 5'd0;
       ready[k] = lane_count[k] > 5'(in_flight);
+      at_target[k] = lane_head_seq[k] == next_seq;
     end
   end
 
   assign all_up = &lane_up;
 
-  // RUN DECISION
+  // RELEASE DECISION
+  // In RUN a line is released when every lane holds more words than the strobes in flight. The
+  // first line after an alignment is released once every lane's head carries the target.
   logic stall_seen;
   logic flag_error;
   logic leave_run;
@@ -97,20 +109,39 @@ module d2d_release #(
   assign stall_seen = (|filled) & !(&filled);
   assign flag_error = line_valid & !(&word_ok);
   assign leave_run = !all_up | (|lane_overflow) | flag_error | (stall_seen & (stall_count == 6'd63));
-  assign release_line = (state == RELEASE_RUN) & !leave_run & (&ready);
+  assign release_line = (((state == RELEASE_RUN) & !leave_run) |
+                         ((state == ALIGN_CHECK) & all_up & !(|lane_overflow) & (&at_target))) & (&ready);
 
   // HEAD SAMPLES
   logic [7:0][5:0] head_sample;
-  logic            filled_sample;
+  logic [7:0][4:0] count_sample;
 
   always_ff @(posedge clk) begin
     head_sample <= lane_head_seq;
-    filled_sample <= &filled;
+    count_sample <= lane_count;
+  end
+
+  // FIRST HEADS
+  // Each lane's first head after the flush is kept, since a lane may discard words before the
+  // latest head while the others fill. The alignment compares the first heads.
+  logic [7:0]      first_valid;
+  logic [7:0][5:0] first_head;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (rst | (state == ALIGN_FLUSH)) begin
+        first_valid[k] <= 1'b0;
+      end else if (!first_valid[k] & (count_sample[k] != 5'd0)) begin
+        first_valid[k] <= 1'b1;
+        first_head[k] <= head_sample[k];
+      end
+    end
   end
 
   // LATEST HEAD
   // Heads are compared modulo 64 within a window of 32. Each pair is subtracted once and
-  // the reverse relations are read from the same difference.
+  // the reverse relations are read from the same difference. A lane without a first head
+  // neither is latest nor holds another back.
   logic [7:0] at_or_after [8];
   logic [7:0] within_limit [8];
   logic [7:0] latest;
@@ -124,9 +155,9 @@ module d2d_release #(
     for (genvar j = i + 1; j < 8; j++) begin : g_pair
       logic [5:0] difference;
 
-      assign difference = head_sample[i] - head_sample[j];
-      assign at_or_after[i][j] = !difference[5];
-      assign at_or_after[j][i] = (difference == 6'd0) | (difference[5] & (difference[4:0] != 5'd0));
+      assign difference = first_head[i] - first_head[j];
+      assign at_or_after[i][j] = !first_valid[j] | !difference[5];
+      assign at_or_after[j][i] = !first_valid[i] | (difference == 6'd0) | (difference[5] & (difference[4:0] != 5'd0));
       assign within_limit[i][j] = difference <= SKEW_LIMIT;
       assign within_limit[j][i] = (difference == 6'd0) | (difference >= 6'(64 - SKEW_LIMIT));
     end
@@ -136,34 +167,93 @@ module d2d_release #(
   always_comb begin
     latest_head = '0;
     for (int i = 0; i < 8; i++) begin
-      latest[i] = &at_or_after[i];
+      latest[i] = first_valid[i] & (&at_or_after[i]);
       usable[i] = latest[i] & (&within_limit[i]);
-      latest_head = latest_head | ({6{latest[i]}} & head_sample[i]);
+      latest_head = latest_head | ({6{latest[i]}} & first_head[i]);
     end
   end
 
-  logic       head_valid;
-  logic       head_usable;
-  logic [5:0] head_value;
+  logic            head_any;
+  logic            head_valid;
+  logic            head_usable;
+  logic [5:0]      head_value;
+  logic [7:0][5:0] end_seq;
+  logic [7:0]      end_known;
+  logic [7:0]      deskew_full;
 
   always_ff @(posedge clk) begin
-    head_valid <= filled_sample;
+    head_any <= |first_valid;
+    head_valid <= &first_valid;
     head_usable <= |usable;
     head_value <= latest_head;
-  end
-
-  logic heads_at_target;
-
-  always_comb begin
-    heads_at_target = filled_sample;
     for (int k = 0; k < 8; k++) begin
-      heads_at_target = heads_at_target & (head_sample[k] == next_seq);
+      end_seq[k] <= head_sample[k] + 6'(count_sample[k]);
+      end_known[k] <= count_sample[k] != 5'd0;
+      deskew_full[k] <= count_sample[k] == 5'(DESKEW_DEPTH);
     end
   end
+
+  // WORDS HELD FROM THE LATEST HEAD
+  // The end of a lane's words does not move when it discards, so it counts the words from the
+  // latest head whatever the lane has discarded. A lane behind the latest head gives a negative
+  // difference, which counts as none, as does an empty lane.
+  logic [7:0][5:0] held_next;
+  logic [7:0][5:0] held_words;
+  logic            held_valid;
+  logic            held_usable;
+  logic [5:0]      held_head;
+
+  for (genvar k = 0; k < 8; k++) begin : g_held
+    logic [5:0] after_head;
+
+    assign after_head = end_seq[k] - head_value;
+    assign held_next[k] = ((after_head[5] | !end_known[k]) ? 6'd0 : after_head) + (deskew_full[k] ? FIFO_WORDS : 6'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    held_valid <= head_valid;
+    held_usable <= head_usable;
+    held_head <= head_value;
+    held_words <= held_next;
+  end
+
+  logic [5:0] most;
+  logic [5:0] most_held;
+  logic       most_valid;
+  logic       most_usable;
+  logic [5:0] most_head;
+
+  always_comb begin
+    most = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (held_words[k] > most)
+        most = held_words[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    most_held <= most;
+    most_valid <= held_valid;
+    most_usable <= held_usable;
+    most_head <= held_head;
+  end
+
+  logic [5:0] target_offset;
+  logic [5:0] align_target;
+
+  assign target_offset = (most_held <= HELD_LIMIT) ? 6'd0 :
+                         ((most_held - HELD_LIMIT > OFFSET_LIMIT) ? OFFSET_LIMIT : most_held - HELD_LIMIT);
+  assign align_target = most_head + target_offset;
 
   // STATE
   // The flush lasts 24 cycles at least and the head check 64 cycles at most, both counted
   // by align_count. A lane that goes down or overflows during alignment starts it again.
+  // While lanes fill, each new latest first head is sent with rel_align, so lanes discard
+  // the words before it at once. Once every lane has a first head, the head check sends the
+  // target.
+  logic       partial_sent;
+  logic [5:0] partial_head;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= ALIGN_FLUSH;
@@ -172,19 +262,17 @@ module d2d_release #(
       rel_flush <= 1'b1;
       rel_align <= 1'b0;
       next_seq <= '0;
-      wait_count <= '0;
       align_count <= '0;
       stall_count <= '0;
       align_entry <= 1'b0;
       align_failure <= 1'b0;
+      partial_sent <= 1'b0;
+      partial_head <= '0;
     end else begin
       rel_valid <= release_line;
       rel_align <= 1'b0;
       align_entry <= 1'b0;
       align_failure <= 1'b0;
-
-      if (wait_count != 3'd0)
-        wait_count <= wait_count - 3'd1;
 
       if (release_line) begin
         rel_seq <= next_seq;
@@ -207,13 +295,13 @@ module d2d_release #(
         end
 
         ALIGN_FLUSH: begin
+          partial_sent <= 1'b0;
           if (align_count != FLUSH_LAST)
             align_count <= align_count + 6'd1;
 
           if (all_up & (align_count == FLUSH_LAST)) begin
             state <= ALIGN_HEAD;
             rel_flush <= 1'b0;
-            wait_count <= LOOP_WAIT;
           end else begin
             rel_flush <= 1'b1;
           end
@@ -224,13 +312,12 @@ module d2d_release #(
             state <= ALIGN_FLUSH;
             rel_flush <= 1'b1;
             align_count <= '0;
-          end else if ((wait_count == 3'd0) & head_valid) begin
-            if (head_usable) begin
+          end else if (most_valid) begin
+            if (most_usable) begin
               state <= ALIGN_CHECK;
               rel_align <= 1'b1;
-              rel_seq <= head_value;
-              next_seq <= head_value;
-              wait_count <= LOOP_WAIT;
+              rel_seq <= align_target;
+              next_seq <= align_target;
               align_count <= '0;
             end else begin
               state <= ALIGN_FLUSH;
@@ -238,6 +325,11 @@ module d2d_release #(
               align_count <= '0;
               align_failure <= 1'b1;
             end
+          end else if (head_any & (!partial_sent | (head_value != partial_head))) begin
+            rel_align <= 1'b1;
+            rel_seq <= head_value;
+            partial_sent <= 1'b1;
+            partial_head <= head_value;
           end
         end
 
@@ -248,7 +340,7 @@ module d2d_release #(
             state <= ALIGN_FLUSH;
             rel_flush <= 1'b1;
             align_count <= '0;
-          end else if ((wait_count == 3'd0) & heads_at_target) begin
+          end else if (release_line) begin
             state <= RELEASE_RUN;
             stall_count <= '0;
           end else if (align_count == CHECK_LAST) begin
