@@ -25,7 +25,9 @@ output_ns = [0.0, 0.5]
 load_ff = 3.0
 
 # SCAN AND DEFAULT PORT BUDGETS
-# Scan ports are timed in shift only, where a quarter of the 10 ns cycle is left outside on either side.
+# In the functional mode, scan_in and scan_out are timed on the lane and core clocks with 0.5 ns outside.
+# In shift mode every port is timed on scan_clk with 4.0 ns of the 10 ns cycle outside on either side,
+# as the constraints set them.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
