@@ -37,7 +37,15 @@ CASES_RUN = {
                                   ["+aligns=1", "+lane_ppm=-300", "+core_ppm=300"]),
     "lane_reset_skew_20": (["--delays", "20,0,0,0,0,0,0,0", "--rows", "7000"],
                            ["+aligns=1", "+lane_reset_at=2800", "+reset_lane=3"]),
+    "no_skew": ([], ["+aligns=0"]),
+    "stepped_skew_flag_core_fast": (["--delays", "0,1,2,3,4,5,6,7", "--flips", "3:2600:74"],
+                                    ["+aligns=1", "+lane_ppm=-300", "+core_ppm=300"]),
 }
+
+# Core edges from the lane clock edge that samples a line's last word at the PHY inputs to the edge
+# that registers its release decision, over every case (interface, "Line acceptance"). The accept
+# follows five edges later (specification, "Top line path").
+LATENCY_RANGE = (9, 16)
 ROWS = 4600
 
 # Without the early discards while lanes fill, lane 4 keeps its 12 older words until the head
@@ -95,6 +103,17 @@ def test_realignment_holds_the_skew(results, name):
     lead, returncode, log = results[name]
     assert lead <= SKEW_RANGE, f"case {name} leads by {lead} DATA words, beyond the {SKEW_RANGE} the block absorbs"
     assert passed(returncode, log), f"realignment failed in case {name} (exit {returncode}):\n{tail(log)}"
+
+
+def test_release_latency_range(results):
+    least, most = None, None
+    for name in sorted(CASES_RUN):
+        _, returncode, log = results[name]
+        found = re.search(r"to its release decision: (\d+) to (\d+) core edges over (\d+) lines", log)
+        assert found and int(found.group(3)) > 1000, f"case {name} gave no latency over enough lines:\n{tail(log)}"
+        least = int(found.group(1)) if least is None else min(least, int(found.group(1)))
+        most = int(found.group(2)) if most is None else max(most, int(found.group(2)))
+    assert (least, most) == LATENCY_RANGE, f"latency {least} to {most} core edges, the documents give {LATENCY_RANGE}"
 
 
 def test_bench_fails_without_early_discards(tmp_path):

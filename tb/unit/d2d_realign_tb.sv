@@ -1,7 +1,10 @@
 // Realignment in traffic: the block receives the PHY words that tests/cases/realign_words.py
 // writes, while a lane's transmitter is blocked, a lane or the core is reset, or a word is
 // corrupted. From the link's first RUN on, no deskew overflow may occur, the link must enter ALIGN
-// exactly as often as the case expects, and it must end in RUN with lines flowing.
+// exactly as often as the case expects, and it must end in RUN with lines flowing. The bench also
+// counts, for each line released in RUN whose last word was sampled in RUN, the core edges from
+// the lane clock edge that samples that word at the PHY inputs to the edge that registers its
+// release decision.
 module d2d_realign_tb;
   timeunit 1ps;
   timeprecision 10fs;
@@ -87,19 +90,45 @@ module d2d_realign_tb;
 
   // PHY WORDS
   // Each lane takes the next row of the file at its own clock, from the release of the resets on.
-  logic [LANES*84-1:0] rows [MAX_ROWS];
-  int                  row_count;
-  logic                delivering = 1'b0;
-  int                  delivered [LANES];
+  localparam int FIELD = 100;
+
+  logic [LANES*FIELD-1:0] rows [MAX_ROWS];
+  int                     row_count;
+  logic                   delivering = 1'b0;
+  int                     delivered [LANES];
+
+  // Per line: the lanes whose words have been sampled, the core edge count when the last was,
+  // and whether the link was in RUN then.
+  logic [LANES-1:0] line_lanes [MAX_ROWS];
+  longint           line_sampled [MAX_ROWS];
+  logic             line_in_run [MAX_ROWS];
+  longint           cycle = 0;
+  int               newest_complete = -1;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_phy
-    initial delivered[lane] = 0;
+    int driven_line;
+
+    initial begin
+      delivered[lane] = 0;
+      driven_line = -1;
+    end
 
     always @(posedge rclk[lane]) begin
+      // The word driven in the previous cycle is sampled at this edge.
+      if (driven_line >= 0 && phy_valid[lane] === 1'b1) begin
+        line_lanes[driven_line][lane] = 1'b1;
+        line_sampled[driven_line] = cycle;
+        line_in_run[driven_line] = dut.u_release.run === 1'b1;
+        if (line_lanes[driven_line] === '1 && driven_line > newest_complete)
+          newest_complete = driven_line;
+      end
       #100;
+      driven_line = -1;
       if (delivering && delivered[lane] < row_count) begin
-        phy_valid[lane] = rows[delivered[lane]][84*lane + 80];
-        phy_word[lane] = rows[delivered[lane]][84*lane +: 80];
+        phy_valid[lane] = rows[delivered[lane]][FIELD*lane + 80];
+        phy_word[lane] = rows[delivered[lane]][FIELD*lane +: 80];
+        if (rows[delivered[lane]][FIELD*lane + 84 +: 16] != 16'hFFFF)
+          driven_line = rows[delivered[lane]][FIELD*lane + 84 +: 16];
         delivered[lane] = delivered[lane] + 1;
       end else begin
         phy_valid[lane] = 1'b0;
@@ -150,8 +179,11 @@ module d2d_realign_tb;
   assign fifo_count[6] = dut.u_lane6.u_fifo.write_address - dut.u_lane6.u_fifo.read_address;
   assign fifo_count[7] = dut.u_lane7.u_fifo.write_address - dut.u_lane7.u_fifo.read_address;
 
-  longint cycle = 0;
   logic   seen_run = 1'b0;
+  int     latency_least = 1000;
+  int     latency_most = 0;
+  int     latency_lines = 0;
+  int     released_line;
   int     align_entries = 0;
   int     overflow_cycles = 0;
   int     most_held = 0;
@@ -199,6 +231,17 @@ module d2d_realign_tb;
         last_run_cycle = cycle;
       if (dut.u_release.rel_valid === 1'b1)
         releases_after_entry = releases_after_entry + 1;
+      // The decision registered at this edge releases the newest line with its sequence number
+      // whose words have all been sampled, since a lane holds far fewer than 64 words.
+      if (dut.u_release.release_line === 1'b1 && newest_complete >= 0) begin
+        released_line = newest_complete - ((newest_complete - int'(dut.u_release.next_seq)) % 64 + 64) % 64;
+        if (released_line >= 0 && line_lanes[released_line] === '1 && line_in_run[released_line]
+            && dut.u_release.state == 2'd3) begin
+          latency_lines = latency_lines + 1;
+          if (cycle - line_sampled[released_line] < latency_least) latency_least = cycle - line_sampled[released_line];
+          if (cycle - line_sampled[released_line] > latency_most) latency_most = cycle - line_sampled[released_line];
+        end
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         if (deskew_count[lane] + fifo_count[lane] > most_held) begin
           most_held = deskew_count[lane] + fifo_count[lane];
@@ -232,7 +275,11 @@ module d2d_realign_tb;
     void'($value$plusargs("core_reset_at=%d", core_reset_at));
     void'($value$plusargs("lane_reset_at=%d", lane_reset_at));
     void'($value$plusargs("reset_lane=%d", reset_lane));
-    for (int row = 0; row < row_count; row++) rows[row] = 'x;
+    for (int row = 0; row < row_count; row++) begin
+      rows[row] = 'x;
+      line_lanes[row] = '0;
+      line_in_run[row] = 1'b0;
+    end
     $readmemh(words_file, rows, 0, row_count - 1);
     for (int row = 0; row < row_count; row++) begin
       if ((^rows[row]) === 1'bx) $fatal(1, "REALIGN ERROR: %s has no full row %0d", words_file, row);
@@ -275,6 +322,8 @@ module d2d_realign_tb;
     $display("ALIGN entries %0d (expected %0d), overflow reports %0d, last ALIGN entry at cycle %0d, RUN again at %0d",
              align_entries, expected_entries, overflow_cycles, last_entry_cycle, last_run_cycle);
     $display("lines released since the last ALIGN entry: %0d", releases_after_entry);
+    $display("PHY sampling of a line's last word to its release decision: %0d to %0d core edges over %0d lines",
+             latency_least, latency_most, latency_lines);
     if (!seen_run) $fatal(1, "REALIGN FAIL: the link never reached RUN");
     if (overflow_cycles != 0) $fatal(1, "REALIGN FAIL: %0d cycles with a deskew overflow report", overflow_cycles);
     if (align_entries != expected_entries)

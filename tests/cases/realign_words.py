@@ -7,8 +7,10 @@ holds phy_valid low. With --resync, the lanes ahead send IDLE words after a bloc
 blocked lane has caught up, and then go on in step. Each lane's words then reach its PHY inputs
 --delays word times late.
 
-The file has one line for each word time: for each lane, from lane 7 down to lane 0, 21 hex
-digits that hold phy_valid in bit 80 and the PHY word in bits 79:0. The summary on standard
+The file has one line for each word time: for each lane, from lane 7 down to lane 0, 25 hex
+digits that hold the index of the line that a DATA word carries in bits 99:84 (FFFF for other
+words), phy_valid in bit 80 and the PHY word in bits 79:0. Line N carries sequence number N
+modulo 64 on every lane. The summary on standard
 output gives the greatest lead in DATA words of one lane's PHY inputs over another's, which
 the bench's checks rely on.
 """
@@ -65,6 +67,7 @@ def main():
     sent = [0] * model.LANES
     data_words = [0] * model.LANES
     sent_words = [[] for _ in range(model.LANES)]
+    sent_lines = [[] for _ in range(model.LANES)]
 
     def line(index):
         while len(lines) <= index:
@@ -84,7 +87,9 @@ def main():
         for lane, transmitter in enumerate(transmitters):
             if any(blocked == lane and start <= time < start + length for blocked, start, length in blocks):
                 sent_words[lane].append(None)
+                sent_lines[lane].append(None)
                 continue
+            carried = None
             position = transmitter.position
             if transmitter.marker_due():
                 word = transmitter.send(model.MARKER)
@@ -100,14 +105,18 @@ def main():
                 if bit is not None:
                     word ^= 1 << bit
                 data_words[lane] += 1
+                carried = sent[lane]
                 sent[lane] += 1
             sent_words[lane].append(word)
+            sent_lines[lane].append(carried)
 
     # PHY INPUTS
     phy = []
+    phy_lines = []
     for lane in range(model.LANES):
         delayed = [None] * delays[lane] + sent_words[lane]
         phy.append(delayed[:arguments.rows])
+        phy_lines.append(([None] * delays[lane] + sent_lines[lane])[:arguments.rows])
 
     # The lead is counted at each word time from the DATA words that each lane has delivered.
     delivered = [0] * model.LANES
@@ -124,7 +133,9 @@ def main():
             fields = []
             for lane in reversed(range(model.LANES)):
                 word = phy[lane][time]
-                fields.append(f"{0:021x}" if word is None else f"{(1 << 80) | word:021x}")
+                carried = phy_lines[lane][time]
+                index = 0xFFFF if carried is None else carried
+                fields.append(f"{index << 84:025x}" if word is None else f"{index << 84 | 1 << 80 | word:025x}")
             output.write("".join(fields) + "\n")
 
     print(f"rows {arguments.rows} lines {max(sent)} lead {lead}")
