@@ -42,6 +42,16 @@ CASES_RUN = {
                                     ["+aligns=1", "+lane_ppm=-300", "+core_ppm=300"]),
 }
 
+# Beyond the range, at equal clocks (interface, "Deskew and release"): a core reset during a traffic
+# gap finds every lane empty, so the heads of a 28-word skew match and the lines are aligned and
+# held in RUN; a 28-word stall of one lane in RUN is held, and a 30-word one overflows the others.
+BEYOND = {
+    "gap_restart_skew_28": (["--delays", "28,0,0,0,0,0,0,0", "--gaps", "2700:300"],
+                            ["+aligns=0", "+core_reset_at=2760", "+lane_ppm=0", "+core_ppm=0"], True),
+    "stall_28_in_run": (["--lead", "64", "--blocks", "0:2600:28"], ["+aligns=0"], True),
+    "stall_30_in_run": (["--lead", "64", "--blocks", "0:2600:30"], ["+aligns=0"], False),
+}
+
 # Core edges from the lane clock edge that samples a line's last word at the PHY inputs to the edge
 # that registers its release decision, over every case (interface, "Line acceptance"). The accept
 # follows five edges later (specification, "Top line path").
@@ -88,11 +98,13 @@ def simulate(image, words, rows, plusargs, work):
 def results(tmp_path_factory):
     work = tmp_path_factory.mktemp("realign")
     image = compile_bench(SOURCES, work)
-    prepared = {name: generate(work, name, arguments) for name, (arguments, _) in CASES_RUN.items()}
-    with ThreadPoolExecutor(max_workers=len(CASES_RUN)) as pool:
-        runs = {name: pool.submit(simulate, image, prepared[name][0], prepared[name][1], CASES_RUN[name][1], work)
-                for name in CASES_RUN}
-        return {name: (prepared[name][2],) + runs[name].result() for name in CASES_RUN}
+    cases = {name: (arguments, plusargs) for name, (arguments, plusargs) in CASES_RUN.items()}
+    cases.update({name: (arguments, plusargs) for name, (arguments, plusargs, _) in BEYOND.items()})
+    prepared = {name: generate(work, name, arguments) for name, (arguments, _) in cases.items()}
+    with ThreadPoolExecutor(max_workers=len(cases)) as pool:
+        runs = {name: pool.submit(simulate, image, prepared[name][0], prepared[name][1], cases[name][1], work)
+                for name in cases}
+        return {name: (prepared[name][2],) + runs[name].result() for name in cases}
 
 
 # TESTS
@@ -103,6 +115,16 @@ def test_realignment_holds_the_skew(results, name):
     lead, returncode, log = results[name]
     assert lead <= SKEW_RANGE, f"case {name} leads by {lead} DATA words, beyond the {SKEW_RANGE} the block absorbs"
     assert passed(returncode, log), f"realignment failed in case {name} (exit {returncode}):\n{tail(log)}"
+
+
+@pytest.mark.parametrize("name", sorted(BEYOND))
+def test_skew_beyond_the_range(results, name):
+    lead, returncode, log = results[name]
+    assert lead > SKEW_RANGE, f"case {name} leads by only {lead} DATA words"
+    if BEYOND[name][2]:
+        assert passed(returncode, log), f"case {name} failed (exit {returncode}):\n{tail(log)}"
+    else:
+        assert not passed(returncode, log) and "deskew overflow" in log, f"case {name} did not overflow:\n{tail(log)}"
 
 
 def test_release_latency_range(results):
