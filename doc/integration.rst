@@ -454,6 +454,11 @@ the transmitter of our lanes must together:
   discarding anything.
 - Put on every line the line CRC of the interface's section "Line", and carry
   configuration requests in lane 0's payload.
+- Keep, with the PHYs, every lane's PHY inputs within 20 DATA words of every
+  other lane's at any time. The block absorbs that skew at every alignment and
+  in RUN (interface, "Deskew and release"). A larger skew fails the alignment,
+  or, where a traffic gap aligns it, can overflow a lane's FIFO and return the
+  link to ALIGN.
 - Take every configuration answer on ``txb_cfg_*``. There is one for each
   access, in order, within 8 cycles of the accept, and an access that a core
   reset overtakes is not answered.

@@ -201,7 +201,7 @@ then the payload words of lanes 6 and 7. The CRC bytes are left out. The CRC of
 560 zero bits from the preset is 16'h5819.
 
 A configuration line carries its request in lane 0's payload: bits 31:0 data,
-bits 35:32 register address and bit 63 set for a write. A restart line has tag
+bits 35:32 register address and bit 63 set for a write. Bits 62:36 are ignored. A restart line has tag
 8'h00, and its payload is not read.
 
 Lane partition
@@ -257,23 +257,44 @@ ALIGN
 In ALIGN the controller holds ``rel_flush`` for at least 24 cycles and until
 every lane is up. While it is
 held, each lane empties its deskew buffer and reads and discards every FIFO
-word. The controller then waits out the four-cycle loop, and once every lane
-holds at least one word it takes the latest head sequence number H, comparing
-modulo 64 within a window of 32. If every lane's head lies within
-``DESKEW_DEPTH`` - 4 = 20 of H, it sends H with ``rel_align``, and each lane
-discards words until its head carries H. Otherwise it counts an alignment
-failure and flushes again. RUN starts once every lane reports head H. If that
-takes more than 64 cycles, the controller counts an alignment failure and
-flushes again.
+word. The controller then keeps each lane's first head, the sequence number of
+the first word that the lane holds after the flush, and compares heads modulo 64
+within a window of 32. While lanes fill, it sends the latest first head so far
+with ``rel_align``, and each lane at once discards the words before it. Once
+every lane has a first head, the controller takes the latest, H. If every
+lane's first head lies within ``DESKEW_DEPTH`` - 4 = 20 of H, it sends the
+target T with ``rel_align``, and each lane discards words until its head
+carries T. T is H, or later by as many words as the fullest lane would
+otherwise hold beyond its deskew buffer when line T is released, at most 23
+(see the specification, section "Release and alignment"). Otherwise it counts an
+alignment failure and flushes again. The controller releases line T once every
+lane reports a word with head T, and RUN starts with that release. If no
+release comes within 64 cycles, the controller counts an alignment failure and
+flushes again. The lines before T are lost with the words of the flush, and the
+replay that the entry into ALIGN requested brings them again.
 
-A lane-to-lane skew of up to 20 words is absorbed. The skew is counted in DATA
-words, so markers and IDLE words that fall inside it shorten the skew that the
-heads show. Heads that lie more than 20
-words apart at alignment, or exactly 32 apart, fail the alignment, which counts
-and starts over. A gap in the traffic can bring the heads of a larger skew
-within 20 of each other, and the lines are then still aligned correctly. A skew
-that outgrows the deskew buffer and the FIFO in RUN overflows the FIFO and
-returns the link to ALIGN.
+A lane-to-lane skew of up to 20 words is absorbed: no lane loses a word at an
+alignment or in RUN. The skew is counted in DATA words, so markers and IDLE
+words that fall inside it shorten the skew that the heads show. It is the most
+DATA words by which one lane's PHY inputs lead another's at any time. Heads that
+lie more than 20 words apart at alignment, or exactly 32 apart, fail the
+alignment, which counts and starts over. A gap in the traffic can bring the
+heads of a larger skew within 20 of each other. The lines are then still
+aligned correctly, and RUN holds them while each lane's words fit its deskew
+buffer and FIFO: at full rate about five of a lane's 40 words are in flight
+across the crossing. A skew that outgrows them loses a word to a full FIFO,
+which returns the link to ALIGN. At equal clocks a 28-word skew aligned at a
+gap is held in RUN, and a one-lane stall of 30 words in RUN overflows the other
+lanes (``make unit-test``, the realignment bench).
+
+In RUN a line is accepted 14 to 21 core cycles after the lane clock edge that
+samples its last word at the PHY inputs: 9 to 16 cycles to the release
+decision and five more to the accept (specification, section "Top line path").
+The crossing's phase moves the first part by one cycle. The rest comes from the
+words that the last lane to receive a line still holds after an alignment, up
+to six in the realignment bench's cases, which drain at the gaps that markers,
+SKIP and IDLE words leave. These figures are measured over those cases, at both
+clock directions, and hold at both speed grades, which differ only in period.
 
 Lane status
 ~~~~~~~~~~~
@@ -355,15 +376,17 @@ Restart
 ~~~~~~~
 
 A core reset empties the line buffer and sets E to 0 with the pending and
-restarting flags set. The first request leaves at once, and every request while
-restarting raises ``txb_restart`` with ``txb_replay``. The transmitter answers
+restarting flags set. The first request is registered on ``txb_replay`` at
+edge 7 after ``core_rst_n`` rises, with edges counted as in `Resets`_, and every
+request while restarting raises ``txb_restart`` with ``txb_replay``. The transmitter answers
 a restart request by sending a restart line with tag 0, followed by new lines
 from tag 1. A restart request that arrives while its restart line is still
 unacknowledged makes it send again from that restart line, and it discards
 nothing. Accepting the restart line ends restarting.
 
 Until the replay timer has expired once after the reset, every line is dropped
-without a request, restart lines included. A restart line still in flight from
+without a request, restart lines included. A line decided at the edge of that
+expiry is dropped too. A restart line still in flight from
 before the reset therefore cannot end the new restart, and old data lines that
 arrive before the restart line can never be taken for new ones. The expiry
 sends the second restart request. The round trip from a request to the first
@@ -379,7 +402,8 @@ uses one. Each set bit of ``mesh_credit`` returns one credit, so up to two
 return in a cycle. The count starts at 0 after a core reset and holds up to 64
 credits, which is the most that the mesh stop may grant. The mesh stop must
 grant at least six credits for one line a cycle, because the credit loop takes
-at least five cycles. It returns its initial credits after ``core_rst_n`` is
+at least five cycles. With fewer, the block sends at most that many lines in
+every six cycles. It returns its initial credits after ``core_rst_n`` is
 released, no earlier than the 16th ``core_clk`` rising edge after the release
 (see `Resets`_).
 
@@ -425,8 +449,8 @@ the events that lane N counted in the access cycle. No configuration line is
 accepted while restarting, so a read always returns 0 in bit 9 of
 LINK_STATUS, like the unused bits 15:11. A write to a read-only register is ignored. Every access is
 answered once, in order, by a one-cycle pulse on ``txb_cfg_valid`` with the
-register's address and, for a read, its value or, for a write, the data
-written. The answer comes within 8 cycles of the accept.
+register's address and, for a read, its value or, for a write, the request's
+32 data bits. The answer comes within 8 cycles of the accept.
 
 Resets
 ------
@@ -576,6 +600,9 @@ Deskew and lane status
    * - ``rel_valid`` while aligning after ``rel_align``
      - The strobe pops the head, and discarding waits for a cycle without a
        strobe. The release controller sends no strobe while aligning.
+   * - ``rel_align`` while aligning
+     - The new target replaces the old one. The release controller sends
+       each target at or after the one before.
    * - FIFO word moved into the deskew buffer in the cycle of a pop
      - Both happen, and the occupancy is unchanged.
 

@@ -98,15 +98,20 @@ the place of SYNC.
 FIFO depth
 ~~~~~~~~~~
 
-At one word a cycle, an entry stays in use from its write until the write side
-sees the read pointer that frees it. The write pointer moves one cycle after the
-write, crosses in up to one cycle of phase and two synchronizer stages, and the
-entry is then read and the read pointer registered. The read pointer returns the
-same way. This is about ten cycles, so about ten entries are in use at full
-rate. Sixteen entries leave about six in hand, and a power of two keeps the Gray
-pointers at 5 bits. The clock difference adds less than one word per marker
-interval (600 ppm of 1024 words is 0.61 words), and the deleted marker takes it
-out again.
+At one word a cycle, a word stays in the FIFO from its write until the read side
+reads it. The write pointer moves one cycle after the write and crosses in up to
+one cycle of phase and two synchronizer stages, and the word is then read, so
+four or five words are in the FIFO at full rate (the realignment bench shows
+both). The write side sees an entry free only once the read pointer has crossed
+back the same way, so a write finds the FIFO full a few words before all 16
+entries hold words. With its read side stopped, a lane holds the 16 entries and
+the 24 of its deskew buffer, 40 words. With the read side moving a word a cycle
+behind a full deskew buffer, it holds about 37: in the realignment bench a
+28-word stall of one lane in RUN leaves 37 words in the others and is held,
+and a 30-word stall overflows them. Sixteen entries are the power of two that
+keeps the Gray pointers at 5 bits and leaves room beyond the words in flight.
+The clock difference adds less than one word per marker interval (600 ppm of
+1024 words is 0.61 words), and the deleted marker takes it out again.
 
 Event crossings
 ~~~~~~~~~~~~~~~
@@ -166,11 +171,59 @@ enters its deskew buffer, the leading lane holds S + 1 words, its own word of
 that line and the S that followed. The strobe that the new word allows pops
 the leading lane's head four edges later, and three more words arrive before
 it, so the leading lane needs S + 4 entries. A deskew buffer of depth D
-therefore absorbs a skew of D - 4 words, which is 20 words at D = 24 and 12 to
-20 words over the accepted range.
+therefore absorbs a skew of D - 4 words in RUN with only the words in flight
+in the FIFO, which is 20 words at D = 24 and 12 to 20 words over the accepted
+range. RUN releases a line a cycle while each lane receives at most a word a
+cycle, so a lane keeps the words that it holds at the first pop after an
+alignment until a gap in the traffic.
 
-ALIGN compares head sequence numbers modulo 64 within a window of 32, and it
-accepts a head only if every lane lies within D - 4 of it. Skew beyond 20 words
+An alignment must therefore leave no lane holding more than D words at its
+first pop. Three things add to what a lane holds then.
+
+- Words before the latest head. A lane whose PHY held words during a stall can
+  deliver words older than another lane's first word. While lanes fill, the
+  controller sends each new latest first head with ``rel_align``, four edges
+  after the report that shows it, and the lanes discard the older words at
+  once. The distance from a lane's head to the target and the run of words from
+  the head whose sequence numbers follow on one by one are registered each
+  cycle, less the words removed at the same edge, so a lane discards a whole
+  run in one cycle and keeps up with a word a cycle arriving. Where a word is
+  missing or extra the run is one word, and the lane discards one at a time.
+- The head decision. It needs the last lane's first word, and the counts that
+  it reads show the lanes 13 cycles before the first pop at the earliest: the
+  lane's report, the controller's sample, its end-of-words, held-word and
+  maximum stages, the decision, the partition's input register, the lane's
+  distance register, the discard, the report, the release decision, the strobe
+  and the pop. A lane
+  that holds a words from the latest first head H then holds a + 13 at the
+  first pop. The target is therefore T = H + max(0, a - (D - 13)) for the
+  fullest lane, which holds at most D words at the first pop, and the lines
+  from H to T - 1 are discarded. The end of a lane's words, its head plus its
+  count, does not move when it discards, so a counts the words from H whatever
+  the lane has discarded. A lane with a full deskew buffer may hold up to 16
+  more words in its FIFO, which its count does not show, and is taken to hold
+  them all.
+- The arrival of T. Where the last lane receives T later, the first pop
+  follows five cycles after it, one more than in RUN, because a lane discards
+  an arriving word two edges after it arrives. The leading lane then holds
+  S + 5 words.
+
+Within the 20-word range a lane holds at most S + 3 = 23 words from H when the
+counts are taken (S + 2, and one for a fraction of a word of skew and the clock
+difference), so T lies at most 12 words after H. Every lane then holds at most
+D + 1 = 25 words at the first pop, 24 in its deskew buffer and one in its FIFO
+beyond the words in flight, and at most 23 + 9 = 32 before the discard to T,
+inside the 37 of `FIFO depth`_. A lane
+discards from a head that lies up to 43 words before its target. The heads lie
+within 20 words of H, so T may lie up to 23 words after H, and a head up to 20
+words after a target never reads as before it. The realignment bench
+(``tb/unit/d2d_realign_tb.sv``) realigns after a stall with older words, a core
+reset, a lane reset and a cleared flag, at a gap and in continuous traffic,
+with the lanes 300 ppm fast and the core 300 ppm slow and the reverse, and no
+lane holds more than 31 words in its deskew buffer and FIFO together.
+
+ALIGN compares first heads modulo 64 within a window of 32, and it accepts a
+head only if every lane's first head lies within D - 4 of it. Skew beyond 20 words
 fails the alignment, with the alignment failures counting. Skew would alias
 only at 64 - 20 = 44 words, and a lane holds at most 40 words (16 in the FIFO
 and 24 in the deskew buffer), so a write into a full FIFO returns the link to
@@ -960,6 +1013,16 @@ Verification
     enable and test enable.
   * The partition is reset by each reset alone and by both in mid-traffic, and
     its reports during each reset are checked against the interface's rule.
+  * The realignment bench drives the whole block from per-lane transmitters
+    (``tests/cases/realign_words.py``) that hold lanes within a lead of each
+    other, block one lane's transmitter, delay each lane's words and corrupt a
+    sequence number. In nine cases within the 20-word range no lane loses a
+    word from the link's first RUN on, the link enters ALIGN as often as the
+    case disturbs it and ends in RUN. It also counts the cycles from the PHY
+    sampling of each line's last word to its release decision, which the
+    interface's figures take. Three cases beyond the range show what the
+    interface says of them. The stall case fails on the release controller
+    without the early discards, which ``make unit-test`` checks.
 
 - Our own scripts add a scan shift simulation through every chain, a four-state
   Icarus run in which no control output is unknown after reset, the cycles from
