@@ -164,7 +164,8 @@ module d2d_lane_deskew #(
   // words after a target therefore never counts as before it.
   assign before_target = (distance != 6'd0) & (distance <= 6'd43);
   assign reach = (distance[5] | (5'(distance) > run_length)) ? run_length : 5'(distance);
-  assign discard = (aligning & before_target & !at_target & !strobe & !flush) ? reach : 5'd0;
+  // A lane that was empty a cycle ago has no distance to the target yet, so it waits for its run.
+  assign discard = (aligning & (run_length != 5'd0) & before_target & !at_target & !strobe & !flush) ? reach : 5'd0;
 
   always_ff @(posedge clk) begin
     if (write_valid)

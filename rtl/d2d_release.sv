@@ -86,13 +86,18 @@ module d2d_release #(
   logic [7:0] filled;
   logic [7:0] ready;
   logic [7:0] at_target;
+  logic [7:0] past_target;
   logic       all_up;
 
+  // A lane whose head lies after the target has lost the target's word and can never carry it.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
+      logic [5:0] beyond;
+      beyond = lane_head_seq[k] - next_seq;
       filled[k] = lane_count[k] != 5'd0;
       ready[k] = lane_count[k] > 5'(in_flight);
       at_target[k] = lane_head_seq[k] == next_seq;
+      past_target[k] = filled[k] & (beyond != 6'd0) & (beyond <= SKEW_LIMIT);
     end
   end
 
@@ -182,7 +187,7 @@ module d2d_release #(
   logic [7:0]      deskew_full;
 
   always_ff @(posedge clk) begin
-    head_any <= |first_valid;
+    head_any <= |latest;
     head_valid <= &first_valid;
     head_usable <= |usable;
     head_value <= latest_head;
@@ -247,7 +252,8 @@ module d2d_release #(
 
   // STATE
   // The flush lasts 24 cycles at least and the head check 64 cycles at most, both counted
-  // by align_count. A lane that goes down or overflows during alignment starts it again.
+  // by align_count. A lane that goes down or overflows during alignment starts it again, and a
+  // lane whose head lies up to 20 words after the target fails the head check at once.
   // While lanes fill, each new latest first head is sent with rel_align, so lanes discard
   // the words before it at once. Once every lane has a first head, the head check sends the
   // target.
@@ -343,7 +349,7 @@ module d2d_release #(
           end else if (release_line) begin
             state <= RELEASE_RUN;
             stall_count <= '0;
-          end else if (align_count == CHECK_LAST) begin
+          end else if ((align_count == CHECK_LAST) | (|past_target)) begin
             state <= ALIGN_FLUSH;
             rel_flush <= 1'b1;
             align_count <= '0;

@@ -38,6 +38,14 @@ CASES_RUN = {
     "lane_reset_skew_20": (["--delays", "20,0,0,0,0,0,0,0", "--rows", "7000"],
                            ["+aligns=1", "+lane_reset_at=2800", "+reset_lane=3"]),
     "no_skew": ([], ["+aligns=0"]),
+    # A corrupted word during the alignment that follows a core reset: the lane stops past the
+    # target, and the head check fails at once rather than after the others' FIFOs overflow.
+    "flag_during_alignment": (["--flips", "2:2672:74"], ["+aligns=0", "+failures=1", "+core_reset_at=2700"]),
+    "two_flags_skew_20": (["--delays", "20,0,0,0,0,0,0,0", "--flips", "3:2600:74,0:2651:74"],
+                          ["+aligns=1", "+failures=1"]),
+    # Exactly 20 words: the crossing's phase can show the heads 21 apart, and the alignment fails
+    # until a marker, SKIP or IDLE word inside the skew brings them within 20.
+    "exact_skew_20_phase": (["--delays", "20,0,0,0,0,0,0,0"], ["+aligns=0", "+failures=3", "+core_reset_at=2700"]),
     "stepped_skew_flag_core_fast": (["--delays", "0,1,2,3,4,5,6,7", "--flips", "3:2600:74"],
                                     ["+aligns=1", "+lane_ppm=-300", "+core_ppm=300"]),
 }

@@ -1,7 +1,8 @@
 // Realignment in traffic: the block receives the PHY words that tests/cases/realign_words.py
 // writes, while a lane's transmitter is blocked, a lane or the core is reset, or a word is
 // corrupted. From the link's first RUN on, no deskew overflow may occur, the link must enter ALIGN
-// exactly as often as the case expects, and it must end in RUN with lines flowing. The bench also
+// and fail alignments exactly as often as the case expects, and it must end in RUN with lines
+// flowing. The bench also
 // counts, for each line released in RUN whose last word was sampled in RUN, the core edges from
 // the lane clock edge that samples that word at the PHY inputs to the edge that registers its
 // release decision.
@@ -185,6 +186,7 @@ module d2d_realign_tb;
   int     latency_lines = 0;
   int     released_line;
   int     align_entries = 0;
+  int     align_failures = 0;
   int     overflow_cycles = 0;
   int     most_held = 0;
   int     most_held_lane = 0;
@@ -223,6 +225,10 @@ module d2d_realign_tb;
         entry_held = 0;
         $display("ALIGN entry %0d at core cycle %0d", align_entries, cycle);
       end
+      if (dut.u_release.align_failure === 1'b1) begin
+        align_failures = align_failures + 1;
+        $display("alignment failure %0d at core cycle %0d", align_failures, cycle);
+      end
       if (dut.u_release.lane_overflow !== '0) begin
         overflow_cycles = overflow_cycles + 1;
         $display("OVERFLOW reported at core cycle %0d, lanes %b", cycle, dut.u_release.lane_overflow);
@@ -259,6 +265,7 @@ module d2d_realign_tb;
   // SEQUENCE
   string  words_file;
   int     expected_entries = 0;
+  int     expected_failures = 0;
   longint core_reset_at = 0;
   longint lane_reset_at = 0;
   int     reset_lane = 0;
@@ -272,6 +279,7 @@ module d2d_realign_tb;
     if (!$value$plusargs("rows=%d", row_count)) $fatal(1, "REALIGN ERROR: no +rows=N given");
     if (row_count > MAX_ROWS) $fatal(1, "REALIGN ERROR: %0d rows, at most %0d", row_count, MAX_ROWS);
     void'($value$plusargs("aligns=%d", expected_entries));
+    void'($value$plusargs("failures=%d", expected_failures));
     void'($value$plusargs("core_reset_at=%d", core_reset_at));
     void'($value$plusargs("lane_reset_at=%d", lane_reset_at));
     void'($value$plusargs("reset_lane=%d", reset_lane));
@@ -319,13 +327,16 @@ module d2d_realign_tb;
     if (align_entries > 0)
       $display("  most words held in a lane after ALIGN entry %0d: %0d (lane %0d)", align_entries, entry_held, entry_held_lane);
     $display("words held in a lane's deskew buffer and FIFO at most %0d (lane %0d, core cycle %0d)", most_held, most_held_lane, most_held_cycle);
-    $display("ALIGN entries %0d (expected %0d), overflow reports %0d, last ALIGN entry at cycle %0d, RUN again at %0d",
-             align_entries, expected_entries, overflow_cycles, last_entry_cycle, last_run_cycle);
+    $display("ALIGN entries %0d (expected %0d), alignment failures %0d (expected %0d), overflow reports %0d",
+             align_entries, expected_entries, align_failures, expected_failures, overflow_cycles);
+    $display("last ALIGN entry at cycle %0d, RUN again at %0d", last_entry_cycle, last_run_cycle);
     $display("lines released since the last ALIGN entry: %0d", releases_after_entry);
     $display("PHY sampling of a line's last word to its release decision: %0d to %0d core edges over %0d lines",
              latency_least, latency_most, latency_lines);
     if (!seen_run) $fatal(1, "REALIGN FAIL: the link never reached RUN");
     if (overflow_cycles != 0) $fatal(1, "REALIGN FAIL: %0d cycles with a deskew overflow report", overflow_cycles);
+    if (align_failures != expected_failures)
+      $fatal(1, "REALIGN FAIL: %0d alignment failures after the first RUN, expected %0d", align_failures, expected_failures);
     if (align_entries != expected_entries)
       $fatal(1, "REALIGN FAIL: %0d ALIGN entries after the first RUN, expected %0d", align_entries, expected_entries);
     if (dut.u_release.run !== 1'b1) $fatal(1, "REALIGN FAIL: the link did not end in RUN");
