@@ -261,24 +261,34 @@ word. The controller then keeps each lane's first head, the sequence number of
 the first word that the lane holds after the flush, and compares heads modulo 64
 within a window of 32. While lanes fill, it sends the latest first head so far
 with ``rel_align``, and each lane at once discards the words before it. Once
-every lane has a first head, the controller takes the latest, H. If every
+every lane has a first head, the controller takes the latest, H. While the
+first heads have no latest, as when two lie exactly 32 apart, it sends nothing.
+If every
 lane's first head lies within ``DESKEW_DEPTH`` - 4 = 20 of H, it sends the
 target T with ``rel_align``, and each lane discards words until its head
 carries T. T is H, or later by as many words as the fullest lane would
 otherwise hold beyond its deskew buffer when line T is released, at most 23
 (see the specification, section "Release and alignment"). Otherwise it counts an
 alignment failure and flushes again. The controller releases line T once every
-lane reports a word with head T, and RUN starts with that release. If no
-release comes within 64 cycles, the controller counts an alignment failure and
-flushes again. The lines before T are lost with the words of the flush, and the
-replay that the entry into ALIGN requested brings them again.
+lane reports a word with head T, and RUN starts with that release. A lane that
+reports a head 1 to 20 words after T has lost word T, and the controller then
+counts an alignment failure and flushes again at once. If no release comes
+within 64 cycles, it does the same. Words before T are discarded like those of
+the flush, and the replay that the entry into ALIGN requested, or after a core
+reset the restart, brings their lines again.
 
 A lane-to-lane skew of up to 20 words is absorbed: no lane loses a word at an
 alignment or in RUN. The skew is counted in DATA words, so markers and IDLE
 words that fall inside it shorten the skew that the heads show. It is the most
 DATA words by which one lane's PHY inputs lead another's at any time. Heads that
 lie more than 20 words apart at alignment, or exactly 32 apart, fail the
-alignment, which counts and starts over. A gap in the traffic can bring the
+alignment, which counts and starts over. Each lane's words reach the core clock
+at the phase of their own crossing, so the heads show the skew within one word.
+A skew of 19 words or less always aligns. A skew of more than 19 and up to 20
+words can show heads 21 apart, and the alignment then fails and starts over
+until a marker, SKIP or IDLE word inside the skew, or the phases, bring the
+heads within 20; the realignment bench shows three such failures in a row after
+a core reset with a skew of exactly 20 words. A gap in the traffic can bring the
 heads of a larger skew within 20 of each other. The lines are then still
 aligned correctly, and RUN holds them while each lane's words fit its deskew
 buffer and FIFO: at full rate about five of a lane's 40 words are in flight

@@ -171,9 +171,8 @@ enters its deskew buffer, the leading lane holds S + 1 words, its own word of
 that line and the S that followed. The strobe that the new word allows pops
 the leading lane's head four edges later, and three more words arrive before
 it, so the leading lane needs S + 4 entries. A deskew buffer of depth D
-therefore absorbs a skew of D - 4 words in RUN with only the words in flight
-in the FIFO, which is 20 words at D = 24 and 12 to 20 words over the accepted
-range. RUN releases a line a cycle while each lane receives at most a word a
+therefore absorbs a skew of D - 4 words in RUN, which is 20 words at D = 24 and
+12 to 20 words over the accepted range. RUN releases a line a cycle while each lane receives at most a word a
 cycle, so a lane keeps the words that it holds at the first pop after an
 alignment until a gap in the traffic.
 
@@ -188,13 +187,16 @@ first pop. Three things add to what a lane holds then.
   the head whose sequence numbers follow on one by one are registered each
   cycle, less the words removed at the same edge, so a lane discards a whole
   run in one cycle and keeps up with a word a cycle arriving. Where a word is
-  missing or extra the run is one word, and the lane discards one at a time.
+  missing or extra the run is one word, and the lane discards one word every
+  other cycle while the break lies in its buffer.
 - The head decision. It needs the last lane's first word, and the counts that
-  it reads show the lanes 13 cycles before the first pop at the earliest: the
-  lane's report, the controller's sample, its end-of-words, held-word and
-  maximum stages, the decision, the partition's input register, the lane's
-  distance register, the discard, the report, the release decision, the strobe
-  and the pop. A lane
+  it reads show the lanes at most 13 cycles before the first pop, when every
+  lane holds T by then: the lane's report, the controller's sample, its
+  end-of-words, held-word and maximum stages, the decision, the partition's
+  input register, the lane's distance register, the discard, the report, the
+  release decision, the strobe and the pop. Where every head already carries T,
+  the discard and its report drop out and the pop comes nine cycles after the
+  counts. A lane
   that holds a words from the latest first head H then holds a + 13 at the
   first pop. The target is therefore T = H + max(0, a - (D - 13)) for the
   fullest lane, which holds at most D words at the first pop, and the lines
@@ -206,14 +208,17 @@ first pop. Three things add to what a lane holds then.
 - The arrival of T. Where the last lane receives T later, the first pop
   follows five cycles after it, one more than in RUN, because a lane discards
   an arriving word two edges after it arrives. The leading lane then holds
-  S + 5 words.
+  S + 5 words. A break in the numbering of the words before T can add one.
 
 Within the 20-word range a lane holds at most S + 3 = 23 words from H when the
 counts are taken (S + 2, and one for a fraction of a word of skew and the clock
 difference), so T lies at most 12 words after H. Every lane then holds at most
-D + 1 = 25 words at the first pop, 24 in its deskew buffer and one in its FIFO
-beyond the words in flight, and at most 23 + 9 = 32 before the discard to T,
-inside the 37 of `FIFO depth`_. A lane
+D + 1 = 25 words besides those in flight at the first pop, and at most
+23 + 9 = 32 before the discard to T, inside the 37 of `FIFO depth`_; the
+realignment bench shows 35 with the words in flight after a core reset with a
+20-word skew. Where the deskew buffer filled before the discard, the FIFO keeps
+the rest of those words in RUN, since it passes one word a cycle to the deskew
+buffer while one arrives, until a gap in the traffic. A lane
 discards from a head that lies up to 43 words before its target. The heads lie
 within 20 words of H, so T may lie up to 23 words after H, and a head up to 20
 words after a target never reads as before it. The realignment bench
@@ -223,7 +228,10 @@ with the lanes 300 ppm fast and the core 300 ppm slow and the reverse, and no
 lane holds more than 31 words in its deskew buffer and FIFO together.
 
 ALIGN compares first heads modulo 64 within a window of 32, and it accepts a
-head only if every lane's first head lies within D - 4 of it. Skew beyond 20 words
+head only if every lane's first head lies within D - 4 of it. A lane whose head
+lies after the target has lost the target's word, and the head check fails at
+once, since at full rate the other lanes' FIFOs would fill before its 64 cycles
+ran out. Skew beyond 20 words
 fails the alignment, with the alignment failures counting. Skew would alias
 only at 64 - 20 = 44 words, and a lane holds at most 40 words (16 in the FIFO
 and 24 in the deskew buffer), so a write into a full FIFO returns the link to
@@ -1016,9 +1024,9 @@ Verification
   * The realignment bench drives the whole block from per-lane transmitters
     (``tests/cases/realign_words.py``) that hold lanes within a lead of each
     other, block one lane's transmitter, delay each lane's words and corrupt a
-    sequence number. In nine cases within the 20-word range no lane loses a
-    word from the link's first RUN on, the link enters ALIGN as often as the
-    case disturbs it and ends in RUN. It also counts the cycles from the PHY
+    sequence number. In twelve cases within the 20-word range no lane loses a
+    word from the link's first RUN on, the link enters ALIGN and fails
+    alignments exactly as often as the case expects and ends in RUN. It also counts the cycles from the PHY
     sampling of each line's last word to its release decision, which the
     interface's figures take. Three cases beyond the range show what the
     interface says of them. The stall case fails on the release controller
