@@ -1021,6 +1021,13 @@ Verification
     enable and test enable.
   * The partition is reset by each reset alone and by both in mid-traffic, and
     its reports during each reset are checked against the interface's rule.
+  * The release controller is driven with the lanes' reports alone and each
+    output is checked at every edge against the rules of alignment and RUN, in
+    directed and random cases: early targets as lanes fill in any order, the
+    target's offset up to its limit of 23, an empty lane at the decision, the
+    window, a head past the target and the 64-cycle limit. It fails six
+    mutants of the target and check logic that the top's runs leave alive or
+    do not reach.
   * The realignment bench drives the whole block from per-lane transmitters
     (``tests/cases/realign_words.py``) that hold lanes within a lead of each
     other, block one lane's transmitter, delay each lane's words and corrupt a
