@@ -95,8 +95,8 @@ reason = "asserted asynchronously, released through the reset synchronizers of e
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.g_entry[*].word"]
-to = ["u_deskew.g_entry[*].word"]
-reason = "FIFO words are read only after the synchronized write pointer has passed them, two core edges after the write"
+to = ["u_deskew.g_entry[*].word", "u_deskew.last_seq"]
+reason = "FIFO words are read only after the synchronized write pointer has passed them, two core edges after the write; the deskew entries and the register of the last sequence number written take them at the same read"
 
 [[crossing]]
 scheme = "static"
