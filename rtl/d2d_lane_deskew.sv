@@ -56,7 +56,8 @@ module d2d_lane_deskew #(
   // ENTRIES
   // Head and tail are one-hot, so the head select and the entry enables need no decoders.
   logic [DEPTH-1:0] head;
-  logic [DEPTH-1:0] tail;
+  logic [4:0]       head_index;
+  logic [4:0]       tail_index;
   logic [4:0]       count;
   logic [78:0]      entry_word [DEPTH];
 
@@ -66,7 +67,7 @@ module d2d_lane_deskew #(
 
     d2d_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_valid & tail[i]),
+      .enable      (write_valid & (tail_index == 5'(i))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -103,69 +104,64 @@ module d2d_lane_deskew #(
   assign remove = pop ? 5'd1 : discard;
   assign write_ready = count < FULL_COUNT;
 
-  // The head moves by up to DEPTH entries in one cycle, in five steps of a power of two.
-  logic [DEPTH-1:0] head_step [6];
-
-  assign head_step[0] = head;
-
-  for (genvar b = 0; b < 5; b++) begin : g_head_step
-    localparam int SHIFT = (1 << b) % DEPTH;
-
-    assign head_step[b+1] = remove[b] ? {head_step[b][DEPTH-1-SHIFT:0], head_step[b][DEPTH-1:DEPTH-SHIFT]} : head_step[b];
-  end
-
   // POINTERS
+  // The head moves by up to DEPTH entries in one cycle. Its position is kept as an index as well,
+  // and the one-hot select is decoded from the next index.
+  logic [5:0] head_sum;
+  logic [4:0] head_index_next;
   logic [4:0] count_next;
 
+  assign head_sum = 6'(head_index) + 6'(remove);
+  assign head_index_next = (head_sum >= 6'(DEPTH)) ? 5'(head_sum - 6'(DEPTH)) : 5'(head_sum);
   assign count_next = count + 5'(write_valid) - remove;
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       head <= DEPTH'(1);
-      tail <= DEPTH'(1);
+      head_index <= '0;
+      tail_index <= '0;
       count <= '0;
     end else begin
-      head <= head_step[5];
+      for (int i = 0; i < DEPTH; i++)
+        head[i] <= head_index_next == 5'(i);
+      head_index <= head_index_next;
       if (write_valid)
-        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
+        tail_index <= (tail_index == 5'(DEPTH - 1)) ? 5'd0 : tail_index + 5'd1;
       count <= count_next;
     end
   end
 
   // ALIGNMENT
-  // At rel_align the lane discards every word before the target. The distance from the head to
-  // the target and the run of words from the head whose sequence numbers follow on one by one
-  // are registered each cycle, less the words removed at the same edge, so the discard starts
-  // from registers. A lane discards as many words of that run as lie before the target in one
-  // cycle, which keeps up with a word a cycle arriving. A run of one, where a word is missing or
-  // extra, discards one word at a time. The head is compared with the target directly, so a
-  // head that carries the target is never discarded. A new rel_align replaces the target.
+  // At rel_align the lane discards every word before the target. Each cycle the lane registers
+  // how many words to discard next: those of the run from the head whose sequence numbers follow
+  // on one by one that lie before the target, less the words removed at the same edge. The
+  // discard therefore starts from a register, and a lane discards a whole run in one cycle, which
+  // keeps up with a word a cycle arriving. Where a word is missing or extra the run is one word,
+  // and the lane discards one word every other cycle. The head is compared with the target
+  // directly, so a head that carries the target is never discarded. A new rel_align replaces the
+  // target.
   logic       aligning;
   logic [5:0] align_seq;
   logic [5:0] target_seq;
   logic [5:0] last_seq;
-  logic [5:0] distance;
   logic [5:0] distance_now;
-  logic [4:0] run_length;
+  logic [5:0] distance_next;
   logic [4:0] run_now;
+  logic [4:0] run_next;
   logic       in_order;
   logic       at_target;
-  logic       before_target;
   logic [4:0] reach;
 
   assign target_seq = align ? expected_seq : align_seq;
-  assign distance_now = target_seq - head_seq;
+  // An empty lane has no distance to its target yet.
+  assign distance_now = empty ? 6'd0 : target_seq - head_seq;
   assign in_order = (last_seq - head_seq) == 6'(count - 5'd1);
   assign run_now = empty ? 5'd0 : (in_order ? count : 5'd1);
   assign at_target = !empty & (head_seq == target_seq);
 
-  // A head before the target lies at most 43 words before it: the heads lie within 20 words of
-  // the latest head at alignment, and the target at most 23 words after it. A head up to 20
-  // words after a target therefore never counts as before it.
-  assign before_target = (distance != 6'd0) & (distance <= 6'd43);
-  assign reach = (distance[5] | (5'(distance) > run_length)) ? run_length : 5'(distance);
-  // A lane that was empty a cycle ago has no distance to the target yet, so it waits for its run.
-  assign discard = (aligning & (run_length != 5'd0) & before_target & !at_target & !strobe & !flush) ? reach : 5'd0;
+  assign distance_next = distance_now - 6'(remove);
+  assign run_next = (run_now > remove) ? run_now - remove : 5'd0;
+  assign discard = (aligning & !at_target & !strobe & !flush) ? reach : 5'd0;
 
   always_ff @(posedge clk) begin
     if (write_valid)
@@ -175,12 +171,19 @@ module d2d_lane_deskew #(
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       aligning <= 1'b0;
-      distance <= '0;
-      run_length <= '0;
+      reach <= '0;
     end else begin
       aligning <= (align | aligning) & !at_target;
-      distance <= distance_now - 6'(remove);
-      run_length <= (run_now > remove) ? run_now - remove : 5'd0;
+
+      // A head before the target lies at most 43 words before it: the heads lie within 20 words
+      // of the latest head at alignment, and the target at most 23 words after it, so a head up
+      // to 20 words after a target never counts as before it.
+      if ((distance_next == 6'd0) | (distance_next > 6'd43))
+        reach <= '0;
+      else if ((distance_next[5]) | (5'(distance_next) > run_next))
+        reach <= run_next;
+      else
+        reach <= 5'(distance_next);
     end
   end
 
