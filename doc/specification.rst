@@ -183,18 +183,18 @@ first pop. Three things add to what a lane holds then.
   deliver words older than another lane's first word. While lanes fill, the
   controller sends each new latest first head with ``rel_align``, four edges
   after the report that shows it, and the lanes discard the older words at
-  once. The distance from a lane's head to the target and the run of words from
-  the head whose sequence numbers follow on one by one are registered each
-  cycle, less the words removed at the same edge, so a lane discards a whole
-  run in one cycle and keeps up with a word a cycle arriving. Where a word is
+  once. Each cycle a lane registers how many words to discard next: those of
+  the run from its head whose sequence numbers follow on one by one that lie
+  before the target, less the words removed at the same edge. A lane therefore
+  discards a whole run in one cycle and keeps up with a word a cycle arriving. Where a word is
   missing or extra the run is one word, and the lane discards one word every
   other cycle while the break lies in its buffer.
 - The head decision. It needs the last lane's first word, and the counts that
   it reads show the lanes at most 13 cycles before the first pop, when every
   lane holds T by then: the lane's report, the controller's sample, its
   end-of-words, held-word and maximum stages, the decision, the partition's
-  input register, the lane's distance register, the discard, the report, the
-  release decision, the strobe and the pop. Where every head already carries T,
+  input register, the lane's register of the words to discard, the discard,
+  the report, the release decision, the strobe and the pop. Where every head already carries T,
   the discard and its report drop out and the pop comes nine cycles after the
   counts. A lane
   that holds a words from the latest first head H then holds a + 13 at the
@@ -479,9 +479,10 @@ depth 24 a partition has 3,856 flops, 8 of them in reset synchronizers, and 41
 clock gates, and the FIFO and deskew entries hold 40 x 79 = 3,160 of the flop
 bits. The rest of the RTL (the descrambler, the lane CRC, the pointers, the
 synchronizers and the counters) needs about 4,700 cells, not 16,600. The
-buffers are built of flops, each entry behind one clock gate and selected by
-one-hot pointers, so a stored bit costs one flop and needs no decoder or write
-multiplexer. Scan adds no cells either, because the flops are swapped in place
+buffers are built of flops, each entry behind one clock gate, so a stored bit
+costs one flop and needs no write multiplexer. The FIFO's read select and the
+deskew buffer's head are one-hot, and the FIFO's write address and the deskew
+buffer's tail are decoded at their entries' clock gate enables. Scan adds no cells either, because the flops are swapped in place
 for scan flops after placement. The top's own logic also synthesizes below its
 estimate. Its placed count lies above it because placement and routing add
 timing repair buffers (3,366 of 16,509), most of them hold buffers between the

@@ -1,0 +1,174 @@
+Release 5.0: deskew realignment
+===============================
+
+Up to release 4.0 a realignment could leave the leading lane holding more
+words than its deskew buffer and FIFO take at full rate, with the skew within
+20 words. In ALIGN the controller waited for the last lane's first word, read
+the heads through two register stages, sent the latest head H, let each lane
+discard its older words one a cycle, waited out the loop again, checked every
+head at H and only then released the first line. The leading lane held the
+skew plus that latency, 12 cycles with nothing to discard and 24 with twelve
+older words on one lane, and RUN releases one word a cycle, so the backlog
+stayed for the rest of the burst.
+
+Release 5.0 changes the alignment in the lane's deskew buffer and in the
+release controller (specification, section "Release and alignment";
+interface, section "Deskew and release"):
+
+- While lanes fill after the flush, the controller keeps each lane's first
+  head and sends every new latest first head with ``rel_align`` at once, so a
+  lane drops older words before the last lane has arrived.
+- A lane discards in one cycle as many words before its target as follow on
+  one by one from its head. That number is registered each cycle, less the
+  words removed at the same edge.
+- The target is H, or later by the words that the fullest lane would hold
+  beyond its deskew buffer at the first pop, which comes at most 13 cycles
+  after the counts that the decision reads. A full deskew buffer is counted
+  with the 16 words its FIFO may hold.
+- The first line goes once every lane reports a word with head T. A lane whose
+  head lies after T fails the head check at once.
+
+The layout is a new run of both levels from synthesis. No metal change or ECO
+patch was made for it, so none is kept.
+
+Realignment bench
+-----------------
+
+``tb/unit/d2d_realign_tb.sv`` runs the whole block on PHY words from
+``tests/cases/realign_words.py``, one transmitter for each lane, and
+``tests/test_unit_realign.py`` runs it in ``make unit-test``. "Held" is the
+most words that any lane holds in its deskew buffer and FIFO together from the
+link's first RUN on, with the words in flight across the crossing (about five
+at full rate), "edges" the core edges from the PHY sampling of a line's last
+word to its release decision in RUN, and the counts are ALIGN entries,
+alignment failures and cycles with an overflow report. The lanes run 300 ppm
+fast and the core 300 ppm slow unless the case turns them round. Release
+4.0's RTL (e08dbfe) and release 5.0's (9a7a27c) ran the same words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 20 20 25
+
+   * - case
+     - lead
+     - release 4.0 (held, edges, counts)
+     - release 5.0 (held, edges, counts)
+     - what it does
+   * - ``stall``
+     - 18
+     - 40, 9-17, 1/0/3, fails
+     - 31, 9-11, 1/0/0
+     - lane 4 blocked 250 word times with 12 older words, lane 0 17 behind
+   * - ``stall_core_fast``
+     - 18
+     - 40, 9-17, 1/0/3, fails
+     - 31, 9-11, 1/0/0
+     - the same, core 300 ppm fast
+   * - ``stall_lead_20``
+     - 20
+     - 37, 9-37, 1/0/0
+     - 31, 9-16, 1/0/0
+     - lane 4 blocked with 20 older words
+   * - ``core_reset_skew_20``
+     - 20
+     - 36, 9-16, 0/0/0
+     - 30, 9-10, 0/0/0
+     - core reset in traffic, lane 0 20 behind
+   * - ``flag_skew_20_gap``
+     - 20
+     - 35, 9-16, 1/0/0
+     - 29, 9-10, 1/0/0
+     - corrupted sequence number, alignment at a gap
+   * - ``flag_mixed_skew_core_fast``
+     - 20
+     - 36, 9-16, 1/0/0
+     - 30, 9-10, 1/0/0
+     - skews 0, 10 and 20 across the lanes
+   * - ``lane_reset_skew_20``
+     - 20
+     - 35, 9-17, 1/0/0
+     - 33, 9-10, 1/0/0
+     - lane 3 reset and locked again
+   * - ``no_skew``
+     - 0
+     - 16, 9-17, 0/0/0
+     - 14, 9-15, 0/0/0
+     - no disturbance
+   * - ``flag_during_alignment``
+     - 0
+     - 40, 9-26, 0/0/9, fails
+     - 16, 9-15, 0/1/0
+     - a word corrupted during the alignment after a core reset
+   * - ``two_flags_skew_20``
+     - 20
+     - 40, 9-16, 1/0/9, fails
+     - 32, 9-10, 1/1/0
+     - two corrupted words, the second during the alignment
+   * - ``exact_skew_20_phase``
+     - 20
+     - 35, 9-16, 0/2/0, fails on the count
+     - 30, 9-10, 0/3/0
+     - a skew of exactly 20 whose heads show 21 apart
+   * - ``stepped_skew_flag_core_fast``
+     - 7
+     - 22, 9-17, 1/0/0
+     - 16, 9-11, 1/0/0
+     - skews 0 to 7
+   * - ``gap_restart_skew_28``
+     - 28
+     - 40, none, 27/0/186, fails
+     - 37, 9-10, 0/0/0
+     - beyond the range: core reset at a gap, equal clocks
+   * - ``stall_28_in_run``
+     - 28
+     - 37, 9-17, 0/0/0
+     - 37, 9-15, 0/0/0
+     - beyond the range: lane 0 blocked 28 word times in RUN
+   * - ``stall_30_in_run``
+     - 30
+     - 39, 9-17, 1/65/2
+     - 39, 9-15, 1/59/2
+     - beyond the range: overflows, as the test expects
+
+Release 4.0 fails the stall cases and both corrupted-word cases on overflows.
+Its ``exact_skew_20_phase`` fails only on the expected count of alignment
+failures, which are release 5.0's. With a skew of exactly 20 words both
+releases can show the heads 21 apart and fail alignments until a marker, SKIP
+or IDLE word falls inside the skew, a limit of the head check that the
+interface states. The bench's expected counts were taken from release 5.0's
+runs. The test ``test_bench_fails_without_early_discards`` runs the stall case
+on release 5.0 without the early ``rel_align`` and sees it fail on an overflow.
+
+Over the twelve cases within the range, the release decision comes 9 to 16
+edges after the PHY sampling of a line's last word, five more to the accept
+(interface, "Deskew and release"), and ``test_release_latency_range`` holds
+the documents to that range.
+
+Review
+------
+
+An independent review of the RTL and the documents, with its own probe runs,
+found four faults and three inexact statements. All are answered in 9a7a27c
+and ba5f811:
+
+- A lane still empty when a ``rel_align`` arrived took its distance from an
+  entry never written, which made its head and count unknown in a four-state
+  RTL run until the next flush. The discard now waits for a run.
+- First heads exactly 32 apart have no latest, and the controller sent 0 as an
+  early target. It now sends nothing then.
+- A lane that had lost word T kept the head check waiting while the other
+  lanes' FIFOs overflowed at full rate, before the 64-cycle limit. A head 1 to
+  20 words after T now fails the check at once (``flag_during_alignment``,
+  ``two_flags_skew_20``).
+- The documents claimed the full 20 words in every phase. The heads show the
+  skew within one word, which the interface now says
+  (``exact_skew_20_phase``). This limit was release 4.0's too.
+- The documents' cycle count from the counts to the first pop was stated as a
+  least where it is a most, the words held before the discard to T left out
+  the FIFO, and the discard across a break in the numbering is one word every
+  other cycle.
+
+The reviewer's probes within the range (two stalls, stalls on other lanes,
+lead 20 with delays, stalls without the wait for the blocked lane, stalls
+during an alignment, flips near a gap, 20-word restarts at a gap in both clock
+directions) passed with no overflow, 35 words held at most.
