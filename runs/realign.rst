@@ -31,6 +31,31 @@ interface, section "Deskew and release"):
 The layout is a new run of both levels from synthesis. No metal change or ECO
 patch was made for it, so none is kept.
 
+Outline
+-------
+
+The first run of the repaired RTL (9a7a27c) synthesized the partition at
+1,721.8 um2, 46.7 um2 above release 4.0's 1,675.1 um2. The outline follows
+the synthesized area at 58 % starting utilization, and it grew from
+42.66 x 85.32 um to 43.2 x 86.4 um, 3,732.5 um2. Sign-off's ``goals`` item
+failed it against the 3,700 um2 goal, and the run was stopped there. Most of
+the growth was the five-step rotation of the one-hot head. Commit 0cd0a17
+keeps the head's position as an index and decodes the one-hot select into the
+same register, makes the tail an index decoded at the entries' clock gates,
+and registers the words to discard next in place of the distance and the run.
+
+::
+
+    release 4.0   Chip area for module '\d2d_lane': 1675.110780
+    9a7a27c       Chip area for module '\d2d_lane': 1721.766780
+                  Outline 43.200 x 86.400 um, cell area 2003.7 um2 with scan flops, starting utilization 57.96 %
+    0cd0a17       Chip area for module '\d2d_lane': 1692.956700
+                  Outline 42.930 x 85.860 um, cell area 1973.5 um2 with scan flops, starting utilization 57.83 %
+
+The outline is 3,686.0 um2, one five-site step wider than release 4.0's. The
+partitions' pitch and the top's outline follow it by the specification's
+rules.
+
 Realignment bench
 -----------------
 
@@ -43,7 +68,9 @@ at full rate), "edges" the core edges from the PHY sampling of a line's last
 word to its release decision in RUN, and the counts are ALIGN entries,
 alignment failures and cycles with an overflow report. The lanes run 300 ppm
 fast and the core 300 ppm slow unless the case turns them round. Release
-4.0's RTL (e08dbfe) and release 5.0's (9a7a27c) ran the same words.
+4.0's RTL (e08dbfe) and release 5.0's (0cd0a17) ran the same words. The RTL
+of 9a7a27c, before the partition's area was taken back (see `Outline`_), gave
+the same figures in every case.
 
 .. list-table::
    :header-rows: 1
