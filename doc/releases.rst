@@ -23,6 +23,11 @@ repository's root.
      - commit
      - build
      - records
+   * - 5.0, 16 and 18 Gb/s, deskew realignment
+     - 0cd0a17
+     - ``make handoff`` or ``make signoff`` in a checkout of 0cd0a17 or
+       later
+     - ``runs/realign.rst``, ``runs/clean-build.rst``
    * - 4.0, 16 and 18 Gb/s, spare cells
      - 6ca73d0
      - ``make handoff`` or ``make signoff`` in a checkout of 6ca73d0 or
@@ -55,11 +60,48 @@ repository's root.
        (1 hour 33 minutes clean)
      - ``runs/closure.rst``, ``runs/clean-build.rst``
 
-The RTL was frozen at commit 65c60a1. Since then two changes have been made
-to it, ECO 1's patch and release 3.0's register on ``stat_clear``, each for
-the reason given under its release. The testbench is locked, and its twelve
+The RTL was frozen at commit 65c60a1. Since then three changes have been made
+to it, ECO 1's patch, release 3.0's register on ``stat_clear`` and release
+5.0's realignment, each for the reason given under its release. The testbench is locked, and its twelve
 runs and the overflow run pass at both levels and both grades (63.958 GB/s at
 16 Gb/s, 71.96 GB/s at 18 Gb/s).
+
+Release 5.0
+-----------
+
+Release 5.0 repairs the deskew realignment. Up to release 4.0 an alignment
+could leave the leading lane holding more words than its deskew buffer and
+FIFO take at full rate with the skew within 20 words, so a write was lost, the
+link went through ALIGN a second time and a replay was requested
+(``runs/realign.rst``). Both levels are built again from synthesis.
+
+- While lanes fill after a flush, the release controller keeps each lane's
+  first head and sends every new latest first head with ``rel_align``, and a
+  lane discards the words before it at once, a whole run of consecutive
+  sequence numbers in one cycle (interface, "Deskew and release").
+- The target is the latest head H, moved on by the words that the fullest
+  lane would hold beyond its deskew buffer at the first pop, at most 23. The
+  first line goes when every lane reports head T, and a head past T fails the
+  head check at once.
+- Within the 20-word range a lane holds at most 25 words besides those in
+  flight at the first pop (specification, "Release and alignment"). The
+  realignment bench (``tb/unit/d2d_realign_tb.sv``) holds 12 cases within the
+  range and 3 beyond it, and the release controller's unit bench checks every
+  output at every edge. Release 4.0's RTL fails 5 of the 12 cases on
+  overflows.
+- In RUN a line is accepted 14 to 21 core cycles after the PHY sampling of its
+  last word, measured over the bench's cases.
+- The partition's head and tail became indices and one register holds the
+  words to discard next, which keeps its outline at 42.93 x 85.86 um
+  (3,686.0 um2) at 58 % starting utilization, one step wider than release
+  4.0's. The first run of the repair had grown it to 3,732.5 um2, over the
+  3,700 um2 goal.
+- The documents now state the rules that a reader had to guess: the skew's
+  definition, bits 62:36 of a configuration request, a write's answer data,
+  fewer than six credits, the edge of the first restart request and a line
+  decided at the replay timer's first expiry.
+
+RESULTS_50
 
 Release 4.0
 -----------
@@ -314,6 +356,25 @@ What is closed
 Known weaknesses
 ----------------
 
+- The head check sees the skew as each lane's words reach the core clock, so
+  it reads a skew within one word. A skew between 19 and 20 words can show
+  heads 21 apart and fail alignments until a marker, SKIP or IDLE word falls
+  inside it (three in a row in the realignment bench's ``exact_skew_20_phase``).
+  Release 4.0 did the same. No head window separates 20 words from the 21.6
+  that the testbench must see fail.
+- A lane with a full deskew buffer at the head decision is taken to hold 16
+  more words in its FIFO. Where it holds fewer, more lines are discarded than
+  needed, and at a traffic gap the target may not have been sent yet, so the
+  check runs out after 64 cycles and counts an alignment failure.
+- Across a break in a lane's sequence numbers the lane discards one word every
+  other cycle.
+- The 14 to 21 cycles from the PHY pins to the accept are measured over the
+  realignment bench's cases and are not a proven bound.
+- The realignment bench's expected counts of ALIGN entries and alignment
+  failures were taken from the repaired RTL's own runs.
+- The Python reference model aligns to the latest head at once, without the
+  controller's stages or the target's offset, so its alignments keep more
+  lines than the RTL's in continuous traffic.
 - The planned cell count. Every deskew depth gives far fewer cells than the
   plan's 20,000 per partition, and no logic was added (the specification's
   section "Sizes").

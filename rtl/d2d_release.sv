@@ -222,19 +222,24 @@ module d2d_release #(
     held_words <= held_next;
   end
 
-  logic [5:0] most;
-  logic [5:0] most_held;
-  logic       most_valid;
-  logic       most_usable;
-  logic [5:0] most_head;
+  // The greatest of the eight is taken in a tree of three compares.
+  logic [3:0][5:0] pair_most;
+  logic [1:0][5:0] quad_most;
+  logic [5:0]      most;
+  logic [5:0]      most_held;
+  logic            most_valid;
+  logic            most_usable;
+  logic [5:0]      most_head;
 
-  always_comb begin
-    most = '0;
-    for (int k = 0; k < 8; k++) begin
-      if (held_words[k] > most)
-        most = held_words[k];
-    end
+  for (genvar k = 0; k < 4; k++) begin : g_pair_most
+    assign pair_most[k] = (held_words[2*k] > held_words[2*k+1]) ? held_words[2*k] : held_words[2*k+1];
   end
+
+  for (genvar k = 0; k < 2; k++) begin : g_quad_most
+    assign quad_most[k] = (pair_most[2*k] > pair_most[2*k+1]) ? pair_most[2*k] : pair_most[2*k+1];
+  end
+
+  assign most = (quad_most[0] > quad_most[1]) ? quad_most[0] : quad_most[1];
 
   always_ff @(posedge clk) begin
     most_held <= most;
