@@ -24,8 +24,8 @@ repository's root.
      - build
      - records
    * - 5.0, 16 and 18 Gb/s, deskew realignment
-     - 0cd0a17
-     - ``make handoff`` or ``make signoff`` in a checkout of 0cd0a17 or
+     - bb98453
+     - ``make handoff`` or ``make signoff`` in a checkout of bb98453 or
        later
      - ``runs/realign.rst``, ``runs/clean-build.rst``
    * - 4.0, 16 and 18 Gb/s, spare cells

@@ -56,6 +56,22 @@ The outline is 3,686.0 um2, one five-site step wider than release 4.0's. The
 partitions' pitch and the top's outline follow it by the specification's
 rules.
 
+Top timing
+----------
+
+The run of 0cd0a17 built the partition, which passed sign-off at both grades,
+but the top's repair after global route left three setup misses in the
+release controller:
+
+::
+
+    final |  0 |  91 |  16 |  0 |  18 |  +0.0% |  -40.941 |  -443.4 |  -89.6 |  3 | u_release.most_held\[1\]$_DFF_P_/D
+
+The loop that takes the most words that a lane holds had synthesized as a
+chain of eight compares and multiplexers. Commit bb98453 takes the greatest in
+a tree of three compares. The partition's database is unchanged by it, and
+the top was built again from synthesis.
+
 Realignment bench
 -----------------
 
