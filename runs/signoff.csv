@@ -1,34 +1,34 @@
 name,figure,value
-d2d_lane,bench_cycles,23448
+d2d_lane,bench_cycles,23446
 d2d_lane,bench_throughput_gbytes_per_s,63.958
-d2d_lane,cell_area_um2,2173.24
-d2d_lane,core_area_um2,3367.98
-d2d_lane,die_area_um2,3639.75
-d2d_lane,excepted_endpoints,3934
+d2d_lane,cell_area_um2,2237.94
+d2d_lane,core_area_um2,3412.45
+d2d_lane,die_area_um2,3685.97
+d2d_lane,excepted_endpoints,3946
 d2d_lane,exceptions,16
-d2d_lane,hold_slack_ns,0.011857
+d2d_lane,hold_slack_ns,0.013191
 d2d_lane,max_delays_ns,1.3
 d2d_lane,period_ns,1
-d2d_lane,power_mw,5.22221
-d2d_lane,setup_slack_ns,0.174059
-d2d_lane,synth_cells,8579
-d2d_lane,timed_endpoints,15712
-d2d_lane,wire_length_um,74419
-d2d_lane_18g,bench_cycles,23448
+d2d_lane,power_mw,5.34163
+d2d_lane,setup_slack_ns,0.104418
+d2d_lane,synth_cells,8782
+d2d_lane,timed_endpoints,15692
+d2d_lane,wire_length_um,76267.6
+d2d_lane_18g,bench_cycles,23446
 d2d_lane_18g,bench_throughput_gbytes_per_s,71.96
-d2d_lane_18g,cell_area_um2,2173.24
-d2d_lane_18g,core_area_um2,3367.98
-d2d_lane_18g,die_area_um2,3639.75
-d2d_lane_18g,excepted_endpoints,3934
+d2d_lane_18g,cell_area_um2,2237.94
+d2d_lane_18g,core_area_um2,3412.45
+d2d_lane_18g,die_area_um2,3685.97
+d2d_lane_18g,excepted_endpoints,3946
 d2d_lane_18g,exceptions,16
-d2d_lane_18g,hold_slack_ns,0.011857
+d2d_lane_18g,hold_slack_ns,0.013191
 d2d_lane_18g,max_delays_ns,1.211
 d2d_lane_18g,period_ns,0.8888
-d2d_lane_18g,power_mw,5.8718
-d2d_lane_18g,setup_slack_ns,0.066018
-d2d_lane_18g,synth_cells,8579
-d2d_lane_18g,timed_endpoints,15712
-d2d_lane_18g,wire_length_um,74419
+d2d_lane_18g,power_mw,6.00646
+d2d_lane_18g,setup_slack_ns,0.043388
+d2d_lane_18g,synth_cells,8782
+d2d_lane_18g,timed_endpoints,15692
+d2d_lane_18g,wire_length_um,76267.6
 d2d_lane_eco1,bench_cycles,23448
 d2d_lane_eco1,bench_throughput_gbytes_per_s,63.958
 d2d_lane_eco1,cell_area_um2,2212
