@@ -15,22 +15,31 @@ grades, 16 Gb/s with `core_clk` and each `rclk` at 1.0 GHz, and 18 Gb/s at
 
 ## Status
 
-**Release 4.0 is not signed off.** It is the build of commit 6ca73d0 and
-adds spare cells to both levels, so that a later change to the logic can be
-made in metal alone (specification, section "Spare cells",
-`runs/spares.rst`). The partition passes sign-off at both grades (`SIGNOFF
-PASS d2d_lane` and `d2d_lane_18g`). The top passes every sign-off check but
-hold at both grades (`SIGNOFF OPEN d2d_rx` and `d2d_rx_18g`), and misses hold
-only at the PHY pins in the functional mode, under the `tool:` rows of
-`signoff/pending`. Every project check passes. The figures below come from
-the clean `make signoff` of 6ca73d0 (`runs/clean-build.rst`), its sign-off at
-both grades, whose `record` item passed against the records of 5b51305 in
-`runs/signoff.csv`, and the project's checks on that layout, unless a row
-names another run.
+**Release 5.0 is not signed off.** It is the build of commit bb98453 and
+repairs the deskew realignment, which could overflow the leading lane's FIFO
+with the skew within 20 words (`runs/realign.rst`). Lanes now discard words
+before the latest head while the others fill, and the alignment target moves
+past that head by the words that the fullest lane would otherwise hold beyond
+its deskew buffer (specification, section "Release and alignment").
+The partition passes sign-off at both grades (`SIGNOFF PASS d2d_lane` and `d2d_lane_18g`, recorded in `runs/signoff.csv`). The top of bb98453 was still being routed and signed off when this status was written, so the top's and the block's figures below are still release 4.0's.
 
 ## Targets and results
 
 Where a target does not depend on the period, one figure serves both grades.
+
+Release 5.0's partition, from its sign-off at both grades, and the
+realignment bench on the RTL of bb98453:
+
+| target | limit | 16 Gb/s | 18 Gb/s | from |
+|---|---|---|---|---|
+| partition setup and hold at SS and FF | >= 0 | setup +104.4 ps, hold +13.2 ps | setup +43.4 ps, hold +13.2 ps | sign-off |
+| partition cells, power at TT, outline | 40,000 ceiling, 3,700 um2 goal | 8,782 synthesized, 5.342 mW, 3,686.0 um2 | 6.006 mW | sign-off `size`, `power`, `goals` |
+| partition IR drop | 1 % | 0.279 % | 0.314 % | sign-off `ir` |
+| skew within 20 words at every realignment, lanes 300 ppm fast or slow | no word lost | 12 of 12 cases, at most 33 words held in deskew buffer and FIFO (release 4.0 loses words in 5) | the same, in cycles | `tests/test_unit_realign.py` |
+| PHY sampling of a line's last word to its accept, in RUN | stated | 14 to 21 cycles | the same, in cycles | realignment bench |
+
+Release 4.0's figures, for the top and the block until release 5.0's top is
+signed off:
 
 | target | limit | 16 Gb/s | 18 Gb/s | from |
 |---|---|---|---|---|
@@ -61,24 +70,16 @@ Where a target does not depend on the period, one figure serves both grades.
 | mutants | 85 % of 30, 70 % of 20 in control | top 27 of 30 and 19 of 20, partition 29 of 30 and 19 of 20, every survivor fails a unit testbench | | sign-off `mutants`, `make unit-test` |
 | coverage | 90 % of lines and branches | top 98.7 % and 97.4 %, partition 100 % and 99.1 % | | sign-off `coverage` |
 
+
 ## Open items
 
-One item is open, at both grades: functional hold at the top's 648 PHY pins,
--98.4 ps at SS, counted from each port's ideal edge (the `tool:` rows of
-`signoff/pending`). It is a fault of the sign-off command for this design,
-not of the layout. Its port budget helper leaves hardened blocks out, while
-the registers that take the PHY word sit inside the partitions. Flat timing
-of both levels counts these budgets from the partitions' registers, and it
-stands in and passes. The shift-mode rows of release 3.1 are closed: with
-the spares in, sign-off finds every PHY pin met in the shift mode (+0.3 ps at
-FF), by the same helper.
-
-Release 4.0 also leaves three figures worse than release 3.1's, each within
-its target: flat setup at 18 Gb/s (+3.9 ps at `credit_return[1]`), the mesh
-stop window (-24.1 ps at SS) and `rclk` skew (57.0 ps). The first two follow
-from the top's clock aim at a partition insertion that was not measured again
-(`runs/spares.rst`). [doc/releases.rst](doc/releases.rst) gives every open
-item and the known weaknesses in full.
+Release 4.0's top was open at both grades on functional hold at its 648 PHY
+pins alone (the `tool:` rows of `signoff/pending`), a fault of the sign-off
+command's port budget helper, which leaves hardened blocks out. The
+project's flat timing of both levels stands in for it. Release 5.0's top
+sign-off, flat timing and project checks had not finished when this was
+written. [doc/releases.rst](doc/releases.rst) gives every open item and the
+known weaknesses in full.
 
 ## Building and testing
 
@@ -86,7 +87,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the five unit testbenches with the
+It runs the reference model's tests, the seven unit testbenches with the
 mutants that each must catch, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, `signoff run --only
 lock,design,bench` on both levels' 18 Gb/s configurations, the partition's flow
@@ -105,8 +106,9 @@ Further targets (standalone SDC, pin orders and their check, path classes,
 trials, layout pictures) are described beside their rules in `Makefile` and
 `flow/*.mk`.
 
-In a checkout of 6ca73d0 or later, `make handoff` gives release 4.0, and release 3.1 builds in a checkout of 0eb3c9c.
-`doc/integration.rst` describes the hand-off.
+In a checkout of bb98453 or later, `make handoff` gives release 5.0, and
+release 4.0 builds in a checkout of e08dbfe. `doc/integration.rst` describes
+the hand-off.
 
 ## Tools
 
@@ -121,6 +123,7 @@ the protocol models.
 
 | release | commit | change |
 |---|---|---|
+| 5.0 | bb98453 | deskew realignment repaired |
 | 4.0 | 6ca73d0 | spare cells in both levels |
 | 3.1 | ee0d882 | `scan_clk` beside `core_clk`, shift hold at `mesh_credit` closed |
 | 3.0 | 402a20d | the 18 Gb/s grade on release 2.0's outlines |
