@@ -101,7 +101,12 @@ link went through ALIGN a second time and a replay was requested
   fewer than six credits, the edge of the first restart request and a line
   decided at the replay timer's first expiry.
 
-RESULTS_50
+The partition of bb98453 (its layout built from 0cd0a17, whose partition
+inputs are the same) gives ``SIGNOFF PASS`` for ``d2d_lane`` and
+``d2d_lane_18g``, with setup +104.4 and +43.4 ps, hold +13.2 ps, 5.342 and
+6.006 mW at TT and 3,686.0 um2, and its figures are recorded in
+``runs/signoff.csv``. The top's sign-off and the project's checks on release
+5.0 are in ``runs/clean-build.rst``.
 
 Release 4.0
 -----------
