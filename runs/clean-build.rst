@@ -1,6 +1,42 @@
 Clean rebuild and sign-off
 ==========================
 
+Release 5.0
+-----------
+
+Release 5.0 is the build of commit bb98453. A ``make signoff`` ran in a fresh
+clone with an empty ``build/``, at the pinned thread counts. It started from
+9a7a27c at 18:53 and from 0cd0a17 at 20:27, and each of those runs was stopped
+when it failed (``runs/realign.rst``): 9a7a27c's partition outline failed the
+3,700 um2 goal, and 0cd0a17's top missed setup at the release controller after
+global route. The clone then moved to bb98453, which changes only
+``rtl/d2d_release.sv`` in the top, and ``make handoff`` went on from the
+partition's database of 0cd0a17. Local CI passed on 0cd0a17 in 27 minutes,
+beside the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - partition, synthesis to GDS (0cd0a17)
+     - 21:04
+   * - ``signoff run --record`` of the partition at both grades
+     - 21:17 and 21:30
+   * - partition GDS merged again and views (bb98453), unchanged database
+     - 21:31
+   * - ``signoff run`` of the partition at both grades on that GDS
+     - 21:57
+   * - top, synthesis to GDS (bb98453)
+     - TOP_DONE
+
+The partition's database of bb98453 is 0cd0a17's byte for byte (sha256
+b1d84ad8...). Its GDS was merged again when the clone moved, since the
+partition's stamp covers every RTL file, and differs only in the merge's
+header. Sign-off of the partition on that GDS gave ``SIGNOFF PASS d2d_lane``
+and ``SIGNOFF PASS d2d_lane_18g``, with every figure within the records that
+the ``--record`` runs had written.
+
 Release 4.0
 -----------
 
