@@ -28,7 +28,7 @@ beside the build.
    * - ``signoff run`` of the partition at both grades on that GDS
      - 21:57
    * - top, synthesis to GDS (bb98453)
-     - TOP_DONE
+     - running at 22:22
 
 The partition's database of bb98453 is 0cd0a17's byte for byte (sha256
 b1d84ad8...). Its GDS was merged again when the clone moved, since the
