@@ -534,9 +534,9 @@ map must give the block at least these supply bumps.
      - VDD and VSS alternate like a chessboard, 15 bumps each, with VDD where
        the column and row numbers add up to an even number
    * - first bump
-     - VDD, centred at (12.186, 24.476) um from the die's lower left corner
+     - VDD, centred at (12.186, 24.746) um from the die's lower left corner
    * - die
-     - 384.372 x 128.952 um
+     - 387.666 x 129.492 um
    * - feed points
      - 360 on each net, 2 um apart along the M9 straps under each pad
 
