@@ -21,7 +21,7 @@ with the skew within 20 words (`runs/realign.rst`). Lanes now discard words
 before the latest head while the others fill, and the alignment target moves
 past that head by the words that the fullest lane would otherwise hold beyond
 its deskew buffer (specification, section "Release and alignment").
-The partition passes sign-off at both grades (`SIGNOFF PASS d2d_lane` and `d2d_lane_18g`, recorded in `runs/signoff.csv`). The top of bb98453 was still being routed and signed off when this status was written, so the top's and the block's figures below are still release 4.0's.
+The partition passes sign-off at both grades (`SIGNOFF PASS d2d_lane` and `d2d_lane_18g`, recorded in `runs/signoff.csv`). The top of bb98453 was still being routed and signed off when this status was written, so the top's and the block's figures below are still release 4.0's. The partition is one five-site step wider than release 4.0's (42.93 x 85.86 um), so the top's outline (387.666 x 129.492 um) and every pin position of both levels moved, with the pins' order along each edge unchanged (`doc/pins/`, `make pin-order-check`).
 
 ## Targets and results
 
