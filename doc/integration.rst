@@ -16,13 +16,14 @@ Each table names the check or run that gives its figures.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 4.0 from a clean checkout and
-gathers them in ``build/handoff/``. Release 4.0 builds both levels again from
-global placement with spare cells added, on release 3.1's floorplans, so the
-block's outline and its PHY, mesh stop and clock pins are where release 3.1
-put them (``make pin-order-check``). Every view of both levels is new. The
-partition's views are unchanged in function: the same ports, arcs and
-modes, with figures that moved by the rebuilt trees.
+``make handoff`` builds every view of release 5.0 from a clean checkout and
+gathers them in ``build/handoff/``. Release 5.0 builds both levels again from
+synthesis with the repaired realignment. The partition is one five-site step
+wider than release 4.0's, 42.93 x 85.86 um, so the partitions' pitch, the
+block's outline (387.666 x 129.492 um) and every PHY, mesh stop and clock pin
+moved, while the pins' order along each edge is unchanged (``doc/pins/``,
+``make pin-order-check``). Every view of both levels is new. The partition's
+views keep the same ports, arcs and modes.
 
 .. list-table::
    :header-rows: 1
