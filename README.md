@@ -21,64 +21,60 @@ with the skew within 20 words (`runs/realign.rst`). Lanes now discard words
 before the latest head while the others fill, and the alignment target moves
 past that head by the words that the fullest lane would otherwise hold beyond
 its deskew buffer (specification, section "Release and alignment").
-The partition passes sign-off at both grades (`SIGNOFF PASS d2d_lane` and `d2d_lane_18g`, recorded in `runs/signoff.csv`). The top of bb98453 was still being routed and signed off when this status was written, so the top's and the block's figures below are still release 4.0's. The partition is one five-site step wider than release 4.0's (42.93 x 85.86 um), so the top's outline (387.666 x 129.492 um) and every pin position of both levels moved, with the pins' order along each edge unchanged (`doc/pins/`, `make pin-order-check`).
+The partition passes sign-off at both grades (`SIGNOFF PASS d2d_lane` and
+`d2d_lane_18g`). The top gives `SIGNOFF OPEN d2d_rx` at 16 Gb/s, open only
+on functional hold at the PHY pins (`tool:` rows of `signoff/pending`), and
+`SIGNOFF FAIL d2d_rx_18g` at 18 Gb/s. There, besides the same hold rows,
+setup misses by 19.3 ps at six `rel_seq` and `next_seq` registers of the
+release controller, on the new first-release decision that compares every
+lane's reported head with the target (see Open items). The partition is one
+five-site step wider than release 4.0's (42.93 x 85.86 um), so the top's
+outline (387.666 x 129.492 um) and every pin position of both levels moved,
+with the pins' order along each edge unchanged (`doc/pins/`, `make
+pin-order-check`). The figures below come from the build of bb98453
+(`runs/clean-build.rst`) and its sign-off at both grades, recorded in
+`runs/signoff.csv`. Rows from the project's checks name their run.
 
 ## Targets and results
 
 Where a target does not depend on the period, one figure serves both grades.
 
-Release 5.0's partition, from its sign-off at both grades, and the
-realignment bench on the RTL of bb98453:
-
 | target | limit | 16 Gb/s | 18 Gb/s | from |
 |---|---|---|---|---|
-| partition setup and hold at SS and FF | >= 0 | setup +104.4 ps, hold +13.2 ps | setup +43.4 ps, hold +13.2 ps | sign-off |
-| partition cells, power at TT, outline | 40,000 ceiling, 3,700 um2 goal | 8,782 synthesized, 5.342 mW, 3,686.0 um2 | 6.006 mW | sign-off `size`, `power`, `goals` |
-| partition IR drop | 1 % | 0.279 % | 0.314 % | sign-off `ir` |
-| skew within 20 words at every realignment, lanes 300 ppm fast or slow | no word lost | 12 of 12 cases, at most 33 words held in deskew buffer and FIFO (release 4.0 loses words in 5) | the same, in cycles | `tests/test_unit_realign.py` |
-| PHY sampling of a line's last word to its accept, in RUN | stated | 14 to 21 cycles | the same, in cycles | realignment bench |
-
-Release 4.0's figures, for the top and the block until release 5.0's top is
-signed off:
-
-| target | limit | 16 Gb/s | 18 Gb/s | from |
-|---|---|---|---|---|
-| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +166.7 ps, top +131.6 ps, flat +115.1 ps | partition +79.4 ps, top +20.4 ps, flat +3.9 ps, both at `mesh_credit` | sign-off of each configuration, `make check-flat` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +10.5 ps at FF, both modes. Top `mesh_credit` +11.9 ps (func, FF), +14.4, +12.5 and +9.5 ps (shift, SS, TT, FF). PHY pins -98.4 ps (func, SS), `tool:` rows; in the shift mode they pass (+0.3 ps at FF). Every other endpoint passes. Flat +25.0, +8.6 ps (func, SS, FF), +35.7, +8.6 ps (shift, SS, FF) | as at 16 Gb/s | sign-off, `make check-flat` |
-| release to the mesh stop port | <= 10 cycles | 7 cycles on each of 1,175 lines | the same, in cycles | `make check-release-latency` (RTL, credits never short) |
+| setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +104.4 ps, top +91.9 ps (`u_lane7/lane_head_seq` to `u_release.rel_seq[4]`) | partition +43.4 ps, top **-19.3 ps** at the same path, 6 endpoints | sign-off of each configuration |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | partition +13.2 ps, both modes. Top shift mode +12.2, +10.6 ps at `mesh_credit` (SS, TT), +3.2 ps at FF. PHY pins -93.4 ps (func, SS), `tool:` rows; every other endpoint passes | as at 16 Gb/s | sign-off |
+| skew within 20 words at every realignment, lanes 300 ppm fast or slow | no word lost | 12 of 12 cases, at most 33 words held in deskew buffer and FIFO; release 4.0 loses words in 5 | the same, in cycles | `tests/test_unit_realign.py` |
+| PHY sampling of a line's last word to its accept, in RUN | stated in the interface | 14 to 21 cycles | the same, in cycles | realignment bench |
+| release to the mesh stop port | <= 10 cycles | 7 cycles on each of 1,175 lines | the same, in cycles | `make check-release-latency` |
 | throughput, sustained workload | >= 63.85 and >= 71.83 GB/s | 63.958 GB/s | 71.96 GB/s | bench run `workload` |
-| lanes skewed across the deskew range, 300 ppm apart | no loss, no duplicate, every corrupted line replayed | passes | passes | bench runs `skew`, `corrupt` |
-| every overflow counted, lanes 300 ppm fast and slow | no loss | passes | passes | `tests/test_unit_overflow_crossing.py`, bench run `overflow` |
 | deskew depth | 16 to 24, nearest 20,000 cells | 24 | | `runs/lane-first-synthesis.rst` |
-| partition cells | 20,000 planned, 40,000 ceiling | 8,579 synthesized, 10,120 placed, 252 of them spares | | sign-off `size`, `make check-floorplan-metrics` |
-| top's own cells | 15,000 planned, 30,000 ceiling | 11,504 synthesized, 14,644 placed, 308 of them spares | | sign-off `size`, `make check-floorplan-metrics` |
-| block cells | about 175,000 placed | 95,604 placed, 2,324 of them spares | | `make check-floorplan-metrics` |
-| block power, workload at TT | at 1.0 GHz at most 143.37 mW (release 2.0 + 2 %) | 141.36 mW (the spares' clock power and leakage about 0.6 mW at TT by `scripts/spare_power.tcl`) | 158.86 mW at 1.125 GHz, each partition at its 5.987 mW | sign-off `power`, `scripts/spare_power.tcl` |
-| outline | goal 3,700 um2 partition, 50,200 um2 top | 3,639.75 and 49,565.5 um2 | | sign-off `goals` |
-| partition starting utilization | 58 % | 58 % set in the flow, 66.2 % routed | | `make lane-check-floorplan`, metrics |
-| channels between partitions | <= 12 um | 4.43 um | | `make check-floorplan-metrics` |
-| SLVT share | <= 35 % | partition 9.5 %, top 5.7 %, block 8.9 % | | `make check-floorplan-metrics` |
-| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 428.2 to 479.4 ps, skew 51.2 ps at SS. 242.4 to 289.8 ps, skew 47.4 ps at FF | | `make check-clocks-flat` |
-| mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | mesh stop -24.1 to -2.5 ps, transmit bridge -12.5 to -3.0 ps at SS. -26.0 to +1.6 and -8.0 to +1.2 ps at FF. The top's own registers 20.1 ps in sign-off | | `make check-clocks-flat`, sign-off `clocks` |
-| `rclk` insertion and skew | <= 350 ps, <= 80 ps | 236.3 to 293.3 ps, skew 57.0 ps at SS. 133.0 to 162.8 ps, skew 29.8 ps at FF | | `make check-clocks-flat` |
-| Gray pointer buses, all 24 | skew <= 200 ps, delay < 800 and < 711 ps | worst skew 55.3 ps (overflow count), worst delay 216.1 ps (write pointer), both at SS | the same arrivals, under 711 ps | `make check-gray` on the routed partition |
-| static IR drop, SRAMs at 4 and 4.5 mW | 1 % partition, 2 % top | partition 0.252 %, top 1.45 % | partition 0.284 %, top 1.63 % | sign-off `ir` |
+| partition cells | 40,000 ceiling | 8,782 synthesized | | sign-off `size` |
+| top's own cells | 30,000 ceiling | 12,741 synthesized | | sign-off `size` |
+| block power, workload at TT | at 1.0 GHz at most 143.37 mW (release 2.0 + 2 %) | 142.31 mW, each partition 5.342 mW | 159.93 mW at 1.125 GHz, each partition 6.006 mW | sign-off `power` |
+| outline at 58 % starting utilization | goal 3,700 um2 partition, 50,200 um2 top | 3,686.0 and 50,199.6 um2 | | sign-off `goals` |
+| static IR drop, SRAMs at 4 and 4.5 mW | 1 % partition, 2 % top | partition 0.279 %, top 1.53 % | partition 0.314 %, top 1.72 % | sign-off `ir` |
 | DRC, LVS | no class beyond a stock block's | both levels pass | | sign-off `drc`, `lvs` |
-| spare cells | about 1 to 2 % of each level's cell area, every register within the reach | 18 groups a partition, 22 in the top, 1.5 % and 1.8 %. Worst reach 14.3 of 20 um and 28.5 of 30 um | | `make check-spares` |
-| scan shift through every chain | all 20 chains | 20 of 20 (1,684, 2,146 and 610 registers) | | `make check-scan-block` |
-| no control output unknown after reset | four-state run | passes | | `make check-four-state` |
-| mutants | 85 % of 30, 70 % of 20 in control | top 27 of 30 and 19 of 20, partition 29 of 30 and 19 of 20, every survivor fails a unit testbench | | sign-off `mutants`, `make unit-test` |
-| coverage | 90 % of lines and branches | top 98.7 % and 97.4 %, partition 100 % and 99.1 % | | sign-off `coverage` |
+| mutants | 85 % of 30, 70 % of 20 in control | both levels pass; every survivor fails a unit testbench | | sign-off `mutants`, `make unit-test` |
+| coverage | 90 % of lines and branches | both levels pass | | sign-off `coverage` |
+| four-state run, scan shift, clocks, Gray buses, flat timing, floorplan metrics, spares | the specification's targets | four-state run, release latency and the partition's scan shift pass; the rest of `make checks` was still running when this was written | | `make checks` |
 
 
 ## Open items
 
-Release 4.0's top was open at both grades on functional hold at its 648 PHY
-pins alone (the `tool:` rows of `signoff/pending`), a fault of the sign-off
-command's port budget helper, which leaves hardened blocks out. The
-project's flat timing of both levels stands in for it. Release 5.0's top
-sign-off, flat timing and project checks had not finished when this was
-written. [doc/releases.rst](doc/releases.rst) gives every open item and the
+Two items are open. At both grades the top misses functional hold at its
+648 PHY pins, -93.4 ps at SS counted from each port's ideal edge (the `tool:`
+rows of `signoff/pending`). It is a fault of the sign-off command's port
+budget helper, which leaves hardened blocks out, while the registers that take
+the PHY word sit inside the partitions. The project's flat timing of both
+levels counts these budgets from the partitions' registers and stands in for
+it.
+
+At 18 Gb/s the top misses setup by 19.3 ps on six endpoints (52.6 ps in all),
+from each partition's `lane_head_seq` report through the compare of every head
+with the target into `rel_seq` and `next_seq`. The flow's repair after global
+route had left +11.7 ps there. The decision can take a registered compare, one
+cycle later, at the cost of one word held at an alignment. That change needs
+a new top run and was not made in this release. [doc/releases.rst](doc/releases.rst) gives every open item and the
 known weaknesses in full.
 
 ## Building and testing
