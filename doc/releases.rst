@@ -101,12 +101,22 @@ link went through ALIGN a second time and a replay was requested
   fewer than six credits, the edge of the first restart request and a line
   decided at the replay timer's first expiry.
 
-The partition of bb98453 (its layout built from 0cd0a17, whose partition
-inputs are the same) gives ``SIGNOFF PASS`` for ``d2d_lane`` and
-``d2d_lane_18g``, with setup +104.4 and +43.4 ps, hold +13.2 ps, 5.342 and
-6.006 mW at TT and 3,686.0 um2, and its figures are recorded in
-``runs/signoff.csv``. The top's sign-off and the project's checks on release
-5.0 are in ``runs/clean-build.rst``.
+Sign-off of bb98453 gives ``SIGNOFF PASS`` for ``d2d_lane`` and
+``d2d_lane_18g`` (setup +104.4 and +43.4 ps, hold +13.2 ps, 5.342 and 6.006 mW
+at TT, 3,686.0 um2), ``SIGNOFF OPEN d2d_rx`` on the PHY pins' functional hold
+alone (``tool:`` rows, -93.4 ps at SS), and ``SIGNOFF FAIL d2d_rx_18g``. At 18
+Gb/s the top also misses setup by 19.3 ps on six endpoints, from the
+partitions' ``lane_head_seq`` reports through the compare of every head with
+the target into ``rel_seq`` and ``next_seq`` (16 Gb/s: +91.9 ps on the same
+path). The block draws 142.31 mW at 1.0 GHz (limit 143.37 mW) and 159.93 mW
+at 1.125 GHz, and the top's outline is 50,199.6 um2 against its goal of
+50,200. Every figure is recorded in ``runs/signoff.csv``. The project's
+checks are in ``runs/clean-build.rst``.
+
+Open in release 5.0, besides the ``tool:`` rows: the setup miss at 18 Gb/s.
+The first release after an alignment can read a registered compare of the
+heads with the target, a cycle later, which costs one word held at an
+alignment and needs a new top run.
 
 Release 4.0
 -----------

@@ -28,7 +28,15 @@ beside the build.
    * - ``signoff run`` of the partition at both grades on that GDS
      - 21:57
    * - top, synthesis to GDS (bb98453)
-     - running at 22:22
+     - 22:52
+   * - top's ECO stage (nothing to repair) and GDS
+     - 22:56
+   * - ``signoff run --record`` of the top at both grades
+     - 23:39
+   * - top views and standalone SDC; pin order check failed (every pin
+       moved with the wider partition), ``make pin-order`` committed as
+       33164df, ``make handoff`` again
+     - 23:14
 
 The partition's database of bb98453 is 0cd0a17's byte for byte (sha256
 b1d84ad8...). Its GDS was merged again when the clone moved, since the
@@ -36,6 +44,14 @@ partition's stamp covers every RTL file, and differs only in the merge's
 header. Sign-off of the partition on that GDS gave ``SIGNOFF PASS d2d_lane``
 and ``SIGNOFF PASS d2d_lane_18g``, with every figure within the records that
 the ``--record`` runs had written.
+
+The top's ``signoff run --record`` gave ``SIGNOFF OPEN d2d_rx``, open on the
+PHY pins' functional hold alone, and ``SIGNOFF FAIL d2d_rx_18g``, failed on
+``slack``: the same hold rows and a setup miss of 19.3 ps at the release
+controller (``runs/realign.rst``). Both runs used the power sources of
+release 4.0's outline, 0.27 um further south on the same M9 straps, because
+``make rx-power-sources`` was run for the new outline and committed (f9c77df)
+while they ran. ``make checks`` ran in the same clone from 23:14.
 
 Release 4.0
 -----------

@@ -70,7 +70,20 @@ release controller:
 The loop that takes the most words that a lane holds had synthesized as a
 chain of eight compares and multiplexers. Commit bb98453 takes the greatest in
 a tree of three compares. The partition's database is unchanged by it, and
-the top was built again from synthesis.
+the top was built again from synthesis. Its repair after global route then
+left +11.7 ps at ``u_release.rel_seq[4]``, but sign-off at 18 Gb/s, with
+extracted parasitics, finds that path short:
+
+::
+
+    fail setup/func/SS: -0.019318 ns (at least 0), u_lane7/lane_head_seq[2] to u_release.rel_seq[4]$_SDFF_PP0_/D; 6 of 6813 endpoints miss, by 0.05257 ns in all
+
+The path runs from a partition's report register across the row to the
+centre, through the compare of each head with ``next_seq`` and the AND of the
+eight lanes in ``release_line``, into the release registers. At 16 Gb/s it
+has +91.9 ps. It stays open in release 5.0. Registering the compare costs one
+cycle at each alignment's first release and one word held, and needs another
+top run.
 
 Realignment bench
 -----------------
