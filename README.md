@@ -52,7 +52,7 @@ Where a target does not depend on the period, one figure serves both grades.
 | top's own cells | 30,000 ceiling | 12,741 synthesized | | sign-off `size` |
 | block power, workload at TT | at 1.0 GHz at most 143.37 mW (release 2.0 + 2 %) | 142.31 mW, each partition 5.342 mW | 159.93 mW at 1.125 GHz, each partition 6.006 mW | sign-off `power` |
 | outline at 58 % starting utilization | goal 3,700 um2 partition, 50,200 um2 top | 3,686.0 and 50,199.6 um2 | | sign-off `goals` |
-| static IR drop, SRAMs at 4 and 4.5 mW | 1 % partition, 2 % top | partition 0.279 %, top 1.53 % | partition 0.314 %, top 1.72 % | sign-off `ir` |
+| static IR drop, SRAMs at 4 and 4.5 mW | 1 % partition, 2 % top | partition 0.279 %, top 1.53 % | partition 0.314 %, top 1.72 % | sign-off `ir`, with the bumps 0.27 um off the new outline's (`runs/clean-build.rst`) |
 | DRC, LVS | no class beyond a stock block's | both levels pass | | sign-off `drc`, `lvs` |
 | mutants | 85 % of 30, 70 % of 20 in control | both levels pass; every survivor fails a unit testbench | | sign-off `mutants`, `make unit-test` |
 | coverage | 90 % of lines and branches | both levels pass | | sign-off `coverage` |
