@@ -468,3 +468,42 @@ and the fix are in the files named in the last column.
      - 0
      - 14,644 cells, 308 of them spares; block 95,604
      - ``clean-build.rst``, ``spares.rst``
+   * - ``d2d_lane``
+     - 9a7a27c (realignment repair): GDS, sign-off FAIL on ``goals``
+       (outline 3,732.5 um2), run stopped
+     - +144.1 at 16 Gb/s
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - synthesized 1,721.8 um2, 8,977 cells
+     - ``realign.rst``
+   * - ``d2d_rx``
+     - 0cd0a17: global route, stopped on setup
+     - -40.9 (flow, ``u_release.most_held[1]``)
+     - -89.6
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``realign.rst``
+   * - ``d2d_lane``
+     - release 5.0, layout of 0cd0a17 (inputs as bb98453): GDS, PASS at
+       both grades
+     - +104.4 and +43.4, at 16 and 18 Gb/s
+     - 0
+     - +13.2, both modes
+     - 0
+     - 0
+     - 8,782 cells synthesized, 3,686.0 um2
+     - ``clean-build.rst``, ``realign.rst``
+   * - ``d2d_rx``
+     - release 5.0, build of bb98453: GDS, ECO stage with nothing to
+       repair, OPEN at 16 Gb/s on PHY hold alone, FAIL at 18 Gb/s
+     - +91.9 and -19.3 (``u_lane7/lane_head_seq`` to ``u_release.rel_seq[4]``)
+     - -52.6 at 18 Gb/s
+     - -93.4 SS functional at PHY pins (tool); shift +12.2 SS, +3.2 FF
+     - 0
+     - 0
+     - 12,741 cells synthesized, 50,199.6 um2
+     - ``clean-build.rst``, ``realign.rst``
