@@ -107,8 +107,8 @@ at TT, 3,686.0 um2), ``SIGNOFF OPEN d2d_rx`` on the PHY pins' functional hold
 alone (``tool:`` rows, -93.4 ps at SS), and ``SIGNOFF FAIL d2d_rx_18g``. At 18
 Gb/s the top also misses setup by 19.3 ps on six endpoints, from the
 partitions' ``lane_head_seq`` reports through the compare of every head with
-the target into ``rel_seq`` and ``next_seq`` (16 Gb/s: +91.9 ps on the same
-path). The block draws 142.31 mW at 1.0 GHz (limit 143.37 mW) and 159.93 mW
+the target into the release registers, worst at ``rel_seq[4]`` (16 Gb/s:
++91.9 ps on the same path). The block draws 142.31 mW at 1.0 GHz (limit 143.37 mW) and 159.93 mW
 at 1.125 GHz, and the top's outline is 50,199.6 um2 against its goal of
 50,200. Every figure is recorded in ``runs/signoff.csv``. The project's
 checks are in ``runs/clean-build.rst``.

@@ -25,8 +25,8 @@ The partition passes sign-off at both grades (`SIGNOFF PASS d2d_lane` and
 `d2d_lane_18g`). The top gives `SIGNOFF OPEN d2d_rx` at 16 Gb/s, open only
 on functional hold at the PHY pins (`tool:` rows of `signoff/pending`), and
 `SIGNOFF FAIL d2d_rx_18g` at 18 Gb/s. There, besides the same hold rows,
-setup misses by 19.3 ps at six `rel_seq` and `next_seq` registers of the
-release controller, on the new first-release decision that compares every
+setup misses by 19.3 ps at six endpoints of the release controller (worst
+`rel_seq[4]`), on the new first-release decision that compares every
 lane's reported head with the target (see Open items). The partition is one
 five-site step wider than release 4.0's (42.93 x 85.86 um), so the top's
 outline (387.666 x 129.492 um) and every pin position of both levels moved,
@@ -71,7 +71,7 @@ it.
 
 At 18 Gb/s the top misses setup by 19.3 ps on six endpoints (52.6 ps in all),
 from each partition's `lane_head_seq` report through the compare of every head
-with the target into `rel_seq` and `next_seq`. The flow's repair after global
+with the target into the release registers (worst `rel_seq[4]`). The flow's repair after global
 route had left +11.7 ps there. The decision can take a registered compare, one
 cycle later, at the cost of one word held at an alignment. That change needs
 a new top run and was not made in this release. [doc/releases.rst](doc/releases.rst) gives every open item and the
