@@ -56,7 +56,13 @@ Where a target does not depend on the period, one figure serves both grades.
 | DRC, LVS | no class beyond a stock block's | both levels pass | | sign-off `drc`, `lvs` |
 | mutants | 85 % of 30, 70 % of 20 in control | both levels pass; every survivor fails a unit testbench | | sign-off `mutants`, `make unit-test` |
 | coverage | 90 % of lines and branches | both levels pass | | sign-off `coverage` |
-| four-state run, scan shift, clocks, Gray buses, flat timing, floorplan metrics, spares | the specification's targets | four-state run, release latency and the partition's scan shift pass; the rest of `make checks` was still running when this was written | | `make checks` |
+| `core_clk` insertion and skew, all levels | <= 595 ps, <= 100 ps | 425.7 to 475.8 ps, skew 50.1 ps at SS. 243.3 to 287.9 ps, skew 44.6 ps at FF | | `make check-clocks-flat` |
+| mesh stop and transmit bridge registers against the block's mean `core_clk` arrival | within 30 ps | mesh stop -12.6 to +13.4 ps, transmit bridge +0.4 to +10.2 ps at SS. -19.1 to +9.5 and -0.4 to +8.2 ps at FF | | `make check-clocks-flat` |
+| `rclk` insertion and skew | <= 350 ps, <= 80 ps | 255.0 to 289.4 ps, skew 34.4 ps at SS. 143.3 to 158.1 ps, skew 14.8 ps at FF | | `make check-clocks-flat` |
+| Gray pointer buses, all 24 | skew <= 200 ps, delay < 800 and < 711 ps | worst skew 49.5 ps, worst delay 194.0 ps (write pointer), at SS | the same arrivals | `make check-gray` |
+| cells, utilization, channels, SLVT | 58 % start, <= 12 um, <= 35 % | partition 10,483 cells, 66.2 % routed; top 16,225, 70.3 %; block 100,089; channels 4.59 um; SLVT 7.6, 4.3 and 7.0 % | | `make check-floorplan-metrics` |
+| four-state run, release latency, scan shift through all 20 chains | pass | all pass | | `make checks` |
+| flat timing of both levels, spare cells | pass | still running when this was written | | `make check-flat`, `make check-spares` |
 
 
 ## Open items
