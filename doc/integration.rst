@@ -153,33 +153,33 @@ each clock pin with 5 % OCV.
      - SS, ps
      - FF, ps
    * - ``core_clk``
-     - the top's own registers, 44 spare flops among them
-     - 2,488
-     - 428.2 to 455.2
-     - 242.4 to 274.1
+     - the top's own registers, spare flops among them
+     - 2,722
+     - 430.4 to 461.4
+     - 243.3 to 277.2
    * - ``core_clk``
-     - the partitions' registers, 144 spare flops among them
-     - 17,456
-     - 436.8 to 479.4
-     - 262.7 to 289.8
+     - the partitions' registers, spare flops among them
+     - 17,416
+     - 425.7 to 475.8
+     - 249.5 to 287.9
    * - ``core_clk``
      - the SRAMs
      - 9
-     - 382.1 to 390.2
-     - 224.9 to 230.3
+     - 383.6 to 392.4
+     - 225.5 to 231.3
    * - ``core_clk``
      - every register of both levels, and its skew
-     - 19,944
-     - 428.2 to 479.4, skew 51.2
-     - 242.4 to 289.8, skew 47.4
+     - 20,138
+     - 425.7 to 475.8, skew 50.1
+     - 243.3 to 287.9, skew 44.6
    * - ``rclkN``
-     - partition N's registers, 18 spare flops among them, and their skew
+     - partition N's registers, spare flops among them, and their skew
      - 1,715
-     - 236.3 to 293.3, skew 57.0
-     - 133.0 to 162.8, skew 29.8
+     - 255.0 to 289.4, skew 34.4
+     - 143.3 to 158.1, skew 14.8
 
-These are the lines of ``make check-clocks-flat``, on both levels' final
-netlists and SPEF, and they are the same at both grades. Every ``rclkN``
+These are the lines of ``make check-clocks-flat`` on release 5.0's final
+netlists and SPEF of both levels, and they are the same at both grades. Every ``rclkN``
 gives the same figures. The mean
 ``scan_clk`` arrival at the top's registers and at the partition's is given
 with the budget references below.
