@@ -8,10 +8,12 @@ requests and configuration answers to the transmit bridge at its east edge. The
 chiplet has four such ports. The ports and their rules are in the interface,
 and the floorplan and clocking in the specification.
 
-The layout figures in these notes come from both levels' final layouts of
-release 4.0, the build of commit 6ca73d0, the top's through its ECO stage (records
-*Clean rebuild and sign-off* and *Release 4.0: spare cells in both levels*).
-Each table names the check or run that gives its figures.
+The outline, pins, clock insertion, power sources and sign-off figures in
+these notes come from both levels' final layouts of release 5.0, the build of
+commit bb98453, the top's through its ECO stage (records *Clean rebuild and
+sign-off* and *Release 5.0: deskew realignment*). Where a table names release
+4.0 (6ca73d0), its figures were not measured again on release 5.0. Each table
+names the check or run that gives its figures.
 
 Hand-off views
 --------------
@@ -327,14 +329,14 @@ registers, and every register on ``rclkN`` lies inside the partition.
 Sign-off's port budget helper leaves hardened partitions out at the top, so
 there it finds no register on ``rclkN`` and counts the budget from the port's
 ideal edge, while the partition views' hold arcs hold the partitions' own
-``rclk`` trees. Sign-off therefore reports hold of -98.4 ps at SS, -81.3 ps
-at TT and -75.8 ps at FF on all 648 PHY pins, at both grades, and that part
+``rclk`` trees. Sign-off of release 5.0 therefore reports hold of -93.4 ps at
+SS, -79.1 ps at TT and -75.4 ps at FF on all 648 PHY pins, at both grades, and that part
 stays open under the ``tool:`` part of a row in ``signoff/pending``. The same
 helper counts the functional budget of the partitions' ``rclk`` chain scan
 inputs from that ideal edge, where they pass. In the shift mode the helper
 counts the PHY inputs' budget from the top's own registers instead. Release
-3.1 missed there by up to 5.9 ps at FF on 355 pins, and release 4.0 passes
-by +0.3 ps at FF, since the reference register moved with the new trees. The
+3.1 missed there by up to 5.9 ps at FF on 355 pins, and release 5.0 passes
+by +3.2 ps at FF. The
 project's
 flat timing of both levels counts the PHY and scan budgets from the
 partitions' own registers and stands in for these checks (see `What is not
@@ -618,14 +620,20 @@ The partition passes sign-off at both grades (``SIGNOFF PASS d2d_lane`` and
 ``SIGNOFF PASS d2d_lane_18g``). The top gives ``SIGNOFF OPEN d2d_rx`` and
 ``SIGNOFF OPEN d2d_rx_18g``, with every check passed except hold, by the
 same figures at both grades, since hold does not depend on the period. The
-design is therefore not signed off. One item is open.
+design is therefore not signed off. Two items are open.
 
 - At the PHY pins the functional hold misses are the sign-off helper's
   fault, for the reason given under `PHY`_: it counts those budgets from the
   port's ideal edge. They stay open under the ``tool:`` rows in
   ``signoff/pending``, and flat timing of both levels stands in for them and
   passes. In the shift mode, where the helper counts from the top's own
-  registers, the PHY pins pass in release 4.0 (+0.3 ps at FF).
+  registers, the PHY pins pass in release 5.0 (+3.2 ps at FF).
+- At 18 Gb/s release 5.0 misses setup by 19.3 ps on six endpoints of the
+  release controller, from each partition's ``lane_head_seq`` report through
+  the compare of every head with the alignment target (worst
+  ``u_release.rel_seq[4]``, +91.9 ps at 16 Gb/s). This is a fault of the
+  layout, and ``SIGNOFF FAIL d2d_rx_18g`` stands until a new top run closes
+  it.
 
 Every other hold endpoint passes at every corner. At the two ``mesh_credit``
 inputs sign-off meets hold by +14.4, +12.5 and +9.5 ps at SS, TT and FF in
