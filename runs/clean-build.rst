@@ -51,7 +51,18 @@ PHY pins' functional hold alone, and ``SIGNOFF FAIL d2d_rx_18g``, failed on
 controller (``runs/realign.rst``). Both runs used the power sources of
 release 4.0's outline, 0.27 um further south on the same M9 straps, because
 ``make rx-power-sources`` was run for the new outline and committed (f9c77df)
-while they ran. ``make checks`` ran in the same clone from 23:14.
+while they ran. ``make checks`` ran in the same clone from 23:14 to 00:09. The
+four-state run, the release latency, scan shift through the partition's
+chains and all 20 of the block, the Gray buses of both grades at SS and FF,
+the clocks of the partition and of both levels flat (mesh stop port registers
+-12.6 to +13.4 ps and -19.1 to +9.5 ps from the block's mean), the floorplan
+metrics and flat timing of every 16 Gb/s run passed. Flat timing at 18 Gb/s
+failed in its first run, the functional mode at SS, with -22.6 ps at
+``u_release.rel_seq[4]`` (TNS -88.8 ps), the miss that sign-off reports, and
+``make checks`` stopped there, so the other three 18 Gb/s flat runs were not
+reached. ``make check-spares`` then ran on its own and passed (worst reach 14.8
+and 28.1 um). ``make -k checks-bad`` and ``signoff run --release`` were not
+run on release 5.0.
 
 Release 4.0
 -----------

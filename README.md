@@ -61,8 +61,9 @@ Where a target does not depend on the period, one figure serves both grades.
 | `rclk` insertion and skew | <= 350 ps, <= 80 ps | 255.0 to 289.4 ps, skew 34.4 ps at SS. 143.3 to 158.1 ps, skew 14.8 ps at FF | | `make check-clocks-flat` |
 | Gray pointer buses, all 24 | skew <= 200 ps, delay < 800 and < 711 ps | worst skew 49.5 ps, worst delay 194.0 ps (write pointer), at SS | the same arrivals | `make check-gray` |
 | cells, utilization, channels, SLVT | 58 % start, <= 12 um, <= 35 % | partition 10,483 cells, 66.2 % routed; top 16,225, 70.3 %; block 100,089; channels 4.59 um; SLVT 7.6, 4.3 and 7.0 % | | `make check-floorplan-metrics` |
-| four-state run, release latency, scan shift through all 20 chains | pass | all pass | | `make checks` |
-| flat timing of both levels, spare cells | pass | still running when this was written | | `make check-flat`, `make check-spares` |
+| four-state run, release latency, scan shift through all 20 chains | pass | all pass | | `make check-four-state`, `check-release-latency`, `check-scan-block` |
+| flat timing of both levels | setup and hold >= 0 | setup +88.6 and +246.2 ps (func, shift at SS), hold +6.6 and +12.6 ps (func, shift at FF), every 16 Gb/s run passes | **-22.6 ps** setup (func, SS, `rel_seq[4]`), hold +10.5 ps; the other 18 Gb/s runs were not reached | `make check-flat`, `make check-flat-18g` |
+| spare cells | every register within the reach | 18 groups a partition, 22 in the top; worst reach 14.8 of 20 um and 28.1 of 30 um | | `make check-spares` |
 
 
 ## Open items
