@@ -62,7 +62,8 @@ failed in its first run, the functional mode at SS, with -22.6 ps at
 ``make checks`` stopped there, so the other three 18 Gb/s flat runs were not
 reached. ``make check-spares`` then ran on its own and passed (worst reach 14.8
 and 28.1 um). ``make -k checks-bad`` and ``signoff run --release`` were not
-run on release 5.0.
+run on release 5.0. CI in a fresh clone of 1c2056c with an empty home passed
+in 24 minutes, from 00:10 to 00:34.
 
 Release 4.0
 -----------
