@@ -28,14 +28,14 @@ module d2d_release #(
   localparam logic [5:0] CHECK_LAST = 6'd63;
 
   // ALIGNMENT TARGET
-  // The counts that the target is computed from show the lanes 13 cycles before the first pop of
+  // The counts that the target is computed from show the lanes 14 cycles before the first pop of
   // the target line at the earliest, and each lane takes up to a word a cycle in that time. The
   // target is moved past the latest head by the words that a lane would then hold beyond
   // DESKEW_DEPTH, so no lane holds more than its deskew buffer at that pop. A full deskew buffer
   // may have up to 16 words more in the FIFO, and its lane is taken to have them all. The lanes
   // discard words that lie up to 43 before a target, so the target lies at most 43 - 20 = 23
   // words after the latest head.
-  localparam int         TARGET_LOOP = 13;
+  localparam int         TARGET_LOOP = 14;
   localparam logic [5:0] HELD_LIMIT = 6'(DESKEW_DEPTH - TARGET_LOOP);
   localparam logic [5:0] FIFO_WORDS = 6'd16;
   localparam logic [5:0] OFFSET_LIMIT = 6'd23;
@@ -89,15 +89,32 @@ module d2d_release #(
   logic [7:0] past_target;
   logic       all_up;
 
-  // A lane whose head lies after the target has lost the target's word and can never carry it.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      logic [5:0] beyond;
-      beyond = lane_head_seq[k] - next_seq;
       filled[k] = lane_count[k] != 5'd0;
       ready[k] = lane_count[k] > 5'(in_flight);
-      at_target[k] = lane_head_seq[k] == next_seq;
-      past_target[k] = filled[k] & (beyond != 6'd0) & (beyond <= SKEW_LIMIT);
+    end
+  end
+
+  // TARGET CHECK
+  // The heads are compared with the target one cycle before the decision that reads them, and
+  // only in ALIGN_CHECK, where next_seq holds the target. A lane that shows a word at the target
+  // keeps it there: it strobes nothing before the first line and discards only words before the
+  // target, so the registered compare still holds at the decision. A lane whose head lies up to
+  // 20 words after the target has lost the target's word and can never carry it.
+  for (genvar k = 0; k < 8; k++) begin : g_target
+    logic [5:0] beyond;
+
+    assign beyond = lane_head_seq[k] - next_seq;
+
+    always_ff @(posedge clk) begin
+      if (rst | (state != ALIGN_CHECK)) begin
+        at_target[k] <= 1'b0;
+        past_target[k] <= 1'b0;
+      end else begin
+        at_target[k] <= filled[k] & (beyond == 6'd0);
+        past_target[k] <= filled[k] & (beyond != 6'd0) & (beyond <= SKEW_LIMIT);
+      end
     end
   end
 
@@ -258,7 +275,7 @@ module d2d_release #(
   // STATE
   // The flush lasts 24 cycles at least and the head check 64 cycles at most, both counted
   // by align_count. A lane that goes down or overflows during alignment starts it again, and a
-  // lane whose head lies up to 20 words after the target fails the head check at once.
+  // lane whose head lies up to 20 words after the target fails the head check a cycle later.
   // While lanes fill, each new latest first head is sent with rel_align, so lanes discard
   // the words before it at once. Once every lane has a first head, the head check sends the
   // target.

@@ -63,7 +63,7 @@ BEYOND = {
 # Core edges from the lane clock edge that samples a line's last word at the PHY inputs to the edge
 # that registers its release decision, over every case (interface, "Line acceptance"). The accept
 # follows five edges later (specification, "Top line path").
-LATENCY_RANGE = (9, 16)
+LATENCY_RANGE = (9, 17)
 ROWS = 4600
 
 # Without the early discards while lanes fill, lane 4 keeps its 12 older words until the head
