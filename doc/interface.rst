@@ -272,7 +272,7 @@ otherwise hold beyond its deskew buffer when line T is released, at most 23
 alignment failure and flushes again. The controller releases line T once every
 lane reports a word with head T, and RUN starts with that release. A lane that
 reports a head 1 to 20 words after T has lost word T, and the controller then
-counts an alignment failure and flushes again at once. If no release comes
+counts an alignment failure and flushes again a cycle later. If no release comes
 within 64 cycles, it does the same. Words before T are discarded like those of
 the flush, and the replay that the entry into ALIGN requested, or after a core
 reset the restart, brings their lines again.
@@ -297,12 +297,12 @@ which returns the link to ALIGN. At equal clocks a 28-word skew aligned at a
 gap is held in RUN, and a one-lane stall of 30 words in RUN overflows the other
 lanes (``make unit-test``, the realignment bench).
 
-In RUN a line is accepted 14 to 21 core cycles after the lane clock edge that
-samples its last word at the PHY inputs: 9 to 16 cycles to the release
+In RUN a line is accepted 14 to 22 core cycles after the lane clock edge that
+samples its last word at the PHY inputs: 9 to 17 cycles to the release
 decision and five more to the accept (specification, section "Top line path").
 The crossing's phase moves the first part by one cycle. The rest comes from the
 words that the last lane to receive a line still holds after an alignment, up
-to six in the realignment bench's cases, which drain at the gaps that markers,
+to seven in the realignment bench's cases, which drain at the gaps that markers,
 SKIP and IDLE words leave. These figures are measured over those cases, at both
 clock directions, and hold at both speed grades, which differ only in period.
 

@@ -383,7 +383,7 @@ Known weaknesses
   check runs out after 64 cycles and counts an alignment failure.
 - Across a break in a lane's sequence numbers the lane discards one word every
   other cycle.
-- The 14 to 21 cycles from the PHY pins to the accept are measured over the
+- The 14 to 22 cycles from the PHY pins to the accept are measured over the
   realignment bench's cases and are not a proven bound.
 - The realignment bench's expected counts of ALIGN entries and alignment
   failures were taken from the repaired RTL's own runs.

@@ -190,32 +190,33 @@ first pop. Three things add to what a lane holds then.
   missing or extra the run is one word, and the lane discards one word every
   other cycle while the break lies in its buffer.
 - The head decision. It needs the last lane's first word, and the counts that
-  it reads show the lanes at most 13 cycles before the first pop, when every
+  it reads show the lanes at most 14 cycles before the first pop, when every
   lane holds T by then: the lane's report, the controller's sample, its
   end-of-words, held-word and maximum stages, the decision, the partition's
   input register, the lane's register of the words to discard, the discard,
-  the report, the release decision, the strobe and the pop. Where every head already carries T,
-  the discard and its report drop out and the pop comes nine cycles after the
-  counts. A lane
-  that holds a words from the latest first head H then holds a + 13 at the
-  first pop. The target is therefore T = H + max(0, a - (D - 13)) for the
-  fullest lane, which holds at most D words at the first pop, and the lines
+  the report, the registered compare of each head with T, the release
+  decision, the strobe and the pop. Where every head already carries T, the
+  discard and its report drop out and the pop comes ten cycles after the
+  counts. A lane that holds a words from the latest first head H then holds
+  a + 14 at the first pop. The target is therefore T = H + max(0, a - (D - 14))
+  for the fullest lane, which holds at most D words at the first pop, and the lines
   from H to T - 1 are discarded. The end of a lane's words, its head plus its
   count, does not move when it discards, so a counts the words from H whatever
   the lane has discarded. A lane with a full deskew buffer may hold up to 16
   more words in its FIFO, which its count does not show, and is taken to hold
   them all.
 - The arrival of T. Where the last lane receives T later, the first pop
-  follows five cycles after it, one more than in RUN, because a lane discards
-  an arriving word two edges after it arrives. The leading lane then holds
-  S + 5 words. A break in the numbering of the words before T can add one.
+  follows six cycles after it, two more than in RUN, because a lane discards
+  an arriving word two edges after it arrives and the compare with T is
+  registered. The leading lane then holds S + 6 words. A break in the
+  numbering of the words before T can add one.
 
 Within the 20-word range a lane holds at most S + 3 = 23 words from H when the
 counts are taken (S + 2, and one for a fraction of a word of skew and the clock
-difference), so T lies at most 12 words after H. Every lane then holds at most
-D + 1 = 25 words besides those in flight at the first pop, and at most
+difference), so T lies at most 13 words after H. Every lane then holds at most
+S + 6 = 26 words besides those in flight at the first pop, and at most
 23 + 9 = 32 before the discard to T, inside the 37 of `FIFO depth`_; the
-realignment bench shows 35 with the words in flight after a core reset with a
+realignment bench shows 31 with the words in flight after a core reset with a
 20-word skew. Where the deskew buffer filled before the discard, the FIFO keeps
 the rest of those words in RUN, since it passes one word a cycle to the deskew
 buffer while one arrives, until a gap in the traffic. A lane
@@ -225,12 +226,12 @@ words after a target never reads as before it. The realignment bench
 (``tb/unit/d2d_realign_tb.sv``) realigns after a stall with older words, a core
 reset, a lane reset and a cleared flag, at a gap and in continuous traffic,
 with the lanes 300 ppm fast and the core 300 ppm slow and the reverse, and no
-lane holds more than 31 words in its deskew buffer and FIFO together.
+lane holds more than 33 words in its deskew buffer and FIFO together.
 
 ALIGN compares first heads modulo 64 within a window of 32, and it accepts a
 head only if every lane's first head lies within D - 4 of it. A lane whose head
 lies after the target has lost the target's word, and the head check fails at
-once, since at full rate the other lanes' FIFOs would fill before its 64 cycles
+the next decision, since at full rate the other lanes' FIFOs would fill before its 64 cycles
 ran out. Skew beyond 20 words
 fails the alignment, with the alignment failures counting. Skew would alias
 only at 64 - 20 = 44 words, and a lane holds at most 40 words (16 in the FIFO
