@@ -39,7 +39,7 @@ CASES_RUN = {
                            ["+aligns=1", "+lane_reset_at=2800", "+reset_lane=3"]),
     "no_skew": ([], ["+aligns=0"]),
     # A corrupted word during the alignment that follows a core reset: the lane stops past the
-    # target, and the head check fails at once rather than after the others' FIFOs overflow.
+    # target, and the head check fails a cycle later rather than after the others' FIFOs overflow.
     "flag_during_alignment": (["--flips", "2:2672:74"], ["+aligns=0", "+failures=1", "+core_reset_at=2700"]),
     "two_flags_skew_20": (["--delays", "20,0,0,0,0,0,0,0", "--flips", "3:2600:74,0:2651:74"],
                           ["+aligns=1", "+failures=1"]),

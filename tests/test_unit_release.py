@@ -40,6 +40,22 @@ MUTANTS = {
         "usable[i] = latest[i] & (&within_limit[i]);",
         "usable[i] = latest[i];",
     ),
+    # the head check decides from the current heads, as before the compare was registered
+    "compare_not_registered": (
+        """    always_ff @(posedge clk) begin
+      if (rst | (state != ALIGN_CHECK)) begin
+        at_target[k] <= 1'b0;
+        past_target[k] <= 1'b0;
+      end else begin
+        at_target[k] <= filled[k] & (beyond == 6'd0);
+        past_target[k] <= filled[k] & (beyond != 6'd0) & (beyond <= SKEW_LIMIT);
+      end
+    end
+""",
+        """    assign at_target[k] = filled[k] & (beyond == 6'd0);
+    assign past_target[k] = filled[k] & (beyond != 6'd0) & (beyond <= SKEW_LIMIT);
+""",
+    ),
 }
 
 

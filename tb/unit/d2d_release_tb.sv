@@ -20,18 +20,24 @@
 //   While the first heads have no latest, as when two lie exactly 32 apart, nothing is sent
 //   (interface, "Deskew and release").
 // - Head decision: once every lane has a first head (report edge r), H is the latest. If every
-//   first head lies within 20 of H, rel_align sends T = H + min(23, max(0, a - 11)), where a is the
+//   first head lies within 20 of H, rel_align sends T = H + min(23, max(0, a - 10)), where a is the
 //   most that a lane holds from H: (head + count - H) mod 64, 0 for an empty lane or a negative
 //   difference (bit 5 set), plus 16 for a lane whose count is 24. Otherwise align_failure pulses and
 //   the flush starts again. The counts reach the decision through the report, the sample, the
 //   end-of-words, held-word and maximum stages, so the decision comes at r + 5 at the earliest;
 //   the bench holds every report steady from r until the decision and requires it by r + 8.
-// - Target check: the decision at edge e releases line T (rel_valid, rel_seq = T) when in[e - 1]
-//   shows every lane up, no overflow, a count above 0 and head T, and RUN starts with it. When
-//   in[e - 1] shows a lane holding words with its head 1 to 20 after T, that lane has lost word T,
-//   and align_failure pulses at e and the flush starts again. With no release at edges a + 1 to
-//   a + 64 after the target's rel_align at a, align_failure pulses at a + 64 and the flush starts
-//   again.
+// - Head compare: every edge whose decision is made in the check registers, per lane, at T (a
+//   count above 0 and head T) and past T (a count above 0 and a head 1 to 20 after T) from
+//   in[e - 1]. Every other edge, the target's rel_align edge a among them, and every reset edge
+//   clear both. The decision at edge e therefore reads the compare of in[e - 2] from a + 2 on, and
+//   none at a + 1.
+// - Target check, with the target's rel_align at edge a: when in[e - 1] shows a lane down or an
+//   overflow, the flush starts again at e without align_failure. Otherwise the decision releases
+//   line T (rel_valid, rel_seq = T) when the compare has every lane at T and in[e - 1] shows every
+//   count above the strobes in flight, and RUN starts with it. Otherwise, when the compare has a
+//   lane past T, that lane has lost word T, and align_failure pulses at e and the flush starts
+//   again. With no release at edges a + 1 to a + 64, align_failure pulses at a + 64 and the flush
+//   starts again.
 // - RUN: the decision at edge e releases a line when every count in in[e - 1] exceeds the strobes
 //   of the decisions at e - 1, e - 2 and e - 3, and rel_seq advances by one with each release. It
 //   leaves RUN with align_entry and rel_flush when in[e - 1] shows a lane down or an overflow, when
@@ -44,8 +50,11 @@
 //
 // The lanes behave as partitions do: they show words after a flush no earlier than two edges after
 // rel_flush falls, a lane that holds words at the head decision has its head from 20 before H to
-// H, and in RUN a lane pops its head in the report three edges after a release decision. The
-// directed cases run first, then RANDOM_CASES random cases drawn from +seed (1 by default).
+// H, a lane keeps head T once it shows it in the check, and in RUN a lane pops its head in the
+// report three edges after a release decision. One exception is deliberate: a lane that shows T at
+// the head decision may show a head before T in the first reports of the check, so that a release
+// read from the compare alone is seen. The directed cases run first, then RANDOM_CASES random cases
+// drawn from +seed (1 by default).
 module d2d_release_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -56,7 +65,7 @@ module d2d_release_tb;
   localparam int FLUSH_CYCLES = 24;
   localparam int FLUSH_SLACK = 2;
   localparam int SKEW_LIMIT = DEPTH - 4;     // 20
-  localparam int HELD_LIMIT = DEPTH - 13;    // 11
+  localparam int HELD_LIMIT = DEPTH - 14;    // 10
   localparam int FIFO_WORDS = 16;
   localparam int OFFSET_LIMIT = 23;
   localparam int PARTIAL_DELAY = 4;
@@ -243,10 +252,19 @@ module d2d_release_tb;
   int cov_window_failures;
   int cov_window_32;
   int cov_timeouts;
+  int cov_late_timeouts;
   int cov_past_target;
+  int cov_past_held;
   int cov_far_before_target;
+  int cov_empty_at_target;
   int cov_last_chance;
   int cov_heads_ignored;
+  int cov_check_held;
+  int cov_check_first_held;
+  int cov_compare_releases;
+  int cov_check_down;
+  int cov_check_overflow;
+  int cov_check_restart_at_target;
   int cov_releases;
   int cov_in_flight_blocks;
   int cov_in_flight_three;
@@ -283,6 +301,8 @@ module d2d_release_tb;
   int              m_spread;
   int              m_a;
   int              m_align_edge;
+  bit              m_at_target = 0;   // compare registered at the last edge
+  bit              m_past_target = 0;
   logic [5:0]      m_next;
   int              m_stall;
   int              m_stall_longest;
@@ -406,6 +426,8 @@ module d2d_release_tb;
     bit         ready;
     bit         at_target;
     bit         past_target;
+    bit         compare_at;
+    bit         compare_past;
     logic [5:0] beyond;
     bit         flag_error;
     bit         stalled;
@@ -423,6 +445,25 @@ module d2d_release_tb;
     x_seq = 'x;
     all_up = h_up[previous] == 8'hFF;
     overflow = h_ovf[previous] != 8'h00;
+
+    // Head compare
+    // The decision reads the compare registered at the last edge; this edge registers in[e - 1]
+    // only when its decision is made in the check.
+    at_target = 1;
+    past_target = 0;
+    for (int k = 0; k < LANES; k++) begin
+      beyond = h_head[previous][k] - m_T;
+      if (h_cnt[previous][k] == 5'd0 || beyond != 6'd0) at_target = 0;
+      if (h_cnt[previous][k] != 5'd0 && beyond != 6'd0 && beyond <= 6'(SKEW_LIMIT)) past_target = 1;
+      if (m_state == M_CHECK && h_cnt[previous][k] != 5'd0 && beyond > 6'(SKEW_LIMIT) &&
+          beyond <= 6'(SKEW_LIMIT + 23))
+        cov_far_before_target++;
+      if (m_state == M_CHECK && h_cnt[previous][k] == 5'd0 && beyond == 6'd0) cov_empty_at_target++;
+    end
+    compare_at = m_at_target;
+    compare_past = m_past_target;
+    m_at_target = !h_rst[previous] && m_state == M_CHECK && at_target;
+    m_past_target = !h_rst[previous] && m_state == M_CHECK && past_target;
 
     if (h_rst[previous]) begin
       // Reset edge
@@ -478,7 +519,7 @@ module d2d_release_tb;
               if (m_ok) begin
                 x_align = 1;
                 x_seq = m_T;
-                x_seq_reason = $sformatf("the target T = H + min(23, max(0, a - 11)) with H %0d, a %0d", m_H, m_a);
+                x_seq_reason = $sformatf("the target T = H + min(23, max(0, a - 10)) with H %0d, a %0d", m_H, m_a);
                 m_state = M_CHECK;
                 m_align_edge = e;
               end else begin
@@ -498,19 +539,23 @@ module d2d_release_tb;
 
         M_CHECK: begin
           ready = 1;
-          at_target = 1;
-          past_target = 0;
           flight = in_flight(e);
-          for (int k = 0; k < LANES; k++) begin
-            beyond = h_head[previous][k] - m_T;
+          for (int k = 0; k < LANES; k++)
             if (int'(h_cnt[previous][k]) <= flight) ready = 0;
-            if (h_head[previous][k] != m_T) at_target = 0;
-            if (h_cnt[previous][k] != 5'd0 && beyond != 6'd0 && beyond <= 6'(SKEW_LIMIT)) past_target = 1;
-            if (h_cnt[previous][k] != 5'd0 && beyond > 6'(SKEW_LIMIT) && beyond <= 6'(SKEW_LIMIT + 23))
-              cov_far_before_target++;
+
+          if (all_up && !overflow && ready && !compare_at) cov_heads_ignored++;
+          if (all_up && !overflow && ready && at_target && !compare_at) begin
+            cov_check_held++;
+            if (e == m_align_edge + 1) cov_check_first_held++;
           end
-          if (all_up && !overflow && ready && !at_target) cov_heads_ignored++;
-          if (all_up && !overflow && ready && at_target) begin
+          if (past_target && !compare_past) cov_past_held++;
+
+          if (!all_up || overflow) begin
+            if (!all_up) cov_check_down++;
+            else cov_check_overflow++;
+            if (ready && compare_at) cov_check_restart_at_target++;
+            enter_flush(e);
+          end else if (ready && compare_at) begin
             x_valid = 1;
             x_seq = m_T;
             x_seq_reason = "the target";
@@ -520,11 +565,13 @@ module d2d_release_tb;
             m_stall = 0;
             m_stall_longest = 0;
             cov_releases++;
+            if (!at_target) cov_compare_releases++;
             if (e == m_align_edge + CHECK_CYCLES) cov_last_chance++;
-          end else if (past_target || e == m_align_edge + CHECK_CYCLES) begin
+          end else if (compare_past || e == m_align_edge + CHECK_CYCLES) begin
             x_fail = 1;
-            if (past_target) cov_past_target++;
+            if (compare_past) cov_past_target++;
             else cov_timeouts++;
+            if (!compare_past && ready && at_target) cov_late_timeouts++;
             enter_flush(e);
           end
         end
@@ -677,6 +724,7 @@ module d2d_release_tb;
   localparam int LEAVE_STALL = 3;
   localparam int LEAVE_STALL_63 = 4; // a 63-edge stall that RUN survives, then a 64-edge one
   localparam int LEAVE_RESET = 5;
+  localparam int LEAVE_NONE = -1;
 
   string      c_name;
   int         c_fill [LANES];
@@ -696,6 +744,9 @@ module d2d_release_tb;
   int         c_leave;
   int         c_leave_lane;
   int         c_down_edges;
+  int         c_check_leave;     // LEAVE_DOWN or LEAVE_OVERFLOW in the check, or LEAVE_NONE
+  int         c_check_edge;      // edges after the target's rel_align
+  int         c_check_lane;
   int         cases;
 
   // Defaults: every first head is H, all lanes fill together, and every lane holds 4 words from H
@@ -717,6 +768,9 @@ module d2d_release_tb;
     c_leave = LEAVE_OVERFLOW;
     c_leave_lane = 0;
     c_down_edges = 0;
+    c_check_leave = LEAVE_NONE;
+    c_check_edge = 1;
+    c_check_lane = 0;
     for (int k = 0; k < LANES; k++) begin
       c_fill[k] = 0;
       c_first[k] = latest;
@@ -803,7 +857,8 @@ module d2d_release_tb;
     end
   endtask
 
-  // Target check: lane k shows head T from c_arrive[k] edges after the target's rel_align.
+  // Target check: lane k shows head T from c_arrive[k] edges after the target's rel_align, and a
+  // lane may go down or overflow at c_check_edge.
   task automatic check_phase;
     int         next;
     int         guard;
@@ -833,6 +888,13 @@ module d2d_release_tb;
           d_cnt[k] = '0;
           d_head[k] = '0;
         end
+      end
+      if (next == m_align_edge + c_check_edge) begin
+        if (c_check_leave == LEAVE_DOWN) begin
+          down_left[c_check_lane] = 1 + c_down_edges;
+          d_up[c_check_lane] = 1'b0;
+        end
+        if (c_check_leave == LEAVE_OVERFLOW) d_ovf[c_check_lane] = 1'b1;
       end
       tick();
       if (++guard > 200) $fatal(1, "bench: the target check did not end in case %s", c_name);
@@ -979,8 +1041,8 @@ module d2d_release_tb;
     run_case();
 
     // Lanes fill one by one, each with a later head than the last: eight partial targets. A lane
-    // holds 20 words from H, so T = H + 9.
-    base_case("ascending fill, offset 9", 6'd20);
+    // holds 20 words from H, so T = H + 10.
+    base_case("ascending fill, offset 10", 6'd20);
     for (int k = 0; k < LANES; k++) begin
       c_fill[k] = 6 * k;
       c_first[k] = 6'd6 + 6'(2 * k);
@@ -995,15 +1057,15 @@ module d2d_release_tb;
     run_case();
 
     // The same heads filled in the reverse order: one partial target. A full deskew buffer holds
-    // 18 words from H plus 16 in the FIFO, a = 34 and T = H + 23 without the limit.
-    base_case("descending fill, a 34", 6'd40);
+    // 17 words from H plus 16 in the FIFO, a = 33 and T = H + 23 without the limit.
+    base_case("descending fill, a 33", 6'd40);
     for (int k = 0; k < LANES; k++) begin
       c_fill[k] = 3 * (LANES - 1 - k);
       c_first[k] = 6'd26 + 6'(2 * k);
       c_first_count[k] = 5'd2;
       decision(k, 6'd40, 2, 0);
     end
-    decision(2, 6'd40, DEPTH, 18);
+    decision(2, 6'd40, DEPTH, 17);
     c_leave = LEAVE_STALL;
     c_leave_lane = 4;
     run_case();
@@ -1022,18 +1084,18 @@ module d2d_release_tb;
     c_leave_lane = 2;
     run_case();
 
-    // A full deskew buffer 20 words from H: a = 36 beyond the limit.
-    base_case("offset limit at a 36", 6'd12);
+    // A full deskew buffer 18 words from H: a = 34, the first value that the limit clamps.
+    base_case("offset limit at a 34", 6'd12);
     for (int k = 0; k < LANES; k++) decision(k, 6'd12, 1, 1);
     c_fill[0] = 4;
-    decision(1, 6'd12, DEPTH, 20);
+    decision(1, 6'd12, DEPTH, 18);
     c_run_mode = RUN_RANDOM;
     c_leave = LEAVE_OVERFLOW;
     c_leave_lane = 7;
     run_case();
 
     // Empty lanes at the decision report head 0 while H lies between 33 and 52: each counts
-    // nothing, and T = H + max(0, a - 11) from the other lanes.
+    // nothing, and T = H + max(0, a - 10) from the other lanes.
     for (int h = 33; h <= 52; h += 19) begin
       base_case("empty lane at the decision", 6'(h));
       for (int k = 0; k < LANES; k++) begin
@@ -1059,7 +1121,7 @@ module d2d_release_tb;
     run_case();
 
     // Negative differences: lanes whose words end 15 and 1 before H count nothing, and a full
-    // deskew buffer from 20 before H counts 4 + 16 words, so a = 20 and T = H + 9.
+    // deskew buffer from 20 before H counts 4 + 16 words, so a = 20 and T = H + 10.
     base_case("negative differences", 6'd30);
     for (int k = 0; k < LANES; k++) decision(k, 6'd30, 2, 1);
     decision(4, 6'd30, 5, -15);
@@ -1101,16 +1163,24 @@ module d2d_release_tb;
     decision(5, 6'd17, 4, 2);
     c_arrive[5] = NEVER;
     run_case();
-    // The last lane shows T at the last edge that the check reads.
+    // The last lane shows T in the last report that the compare registers for the check, and the
+    // release comes at the 64th edge.
     base_case("release at the last check edge", 6'd17);
     lane_0_last(6'd17);
     decision(2, 6'd17, 4, 2);
-    c_arrive[2] = CHECK_CYCLES - 1;
+    c_arrive[2] = CHECK_CYCLES - 2;
     c_leave = LEAVE_OVERFLOW;
     c_leave_lane = 2;
     run_case();
+    // One report later: the 64th edge sees every lane at T in its reports but not yet in the
+    // compare, and the check times out.
+    base_case("target one report too late", 6'd17);
+    lane_0_last(6'd17);
+    decision(6, 6'd17, 4, 2);
+    c_arrive[6] = CHECK_CYCLES - 1;
+    run_case();
     // A lane that has lost word T shows a head 20 after it from the fourth edge after the target,
-    // and the check fails at once.
+    // and the check fails once the compare registers it, a cycle later.
     base_case("lane past the target", 6'd25);
     lane_0_last(6'd25);
     for (int k = 0; k < LANES; k++) decision(k, 6'd25, 4, 2);
@@ -1138,6 +1208,37 @@ module d2d_release_tb;
     c_leave = LEAVE_DOWN;
     c_leave_lane = 7;
     c_down_edges = 50;
+    run_case();
+
+    // Every lane shows T = H at the head decision and heads before T in the next report. The
+    // first check edge must not release on the decision's reports, and the second releases from
+    // the compare alone.
+    base_case("every lane at T at the decision", 6'd45);
+    run_case();
+
+    // Lanes report head 0 while empty and T = 0, so the empty lanes' heads equal T. The compare
+    // takes only lanes that hold words, and the release waits for the last lane's words to reach
+    // the compare.
+    base_case("empty lanes reporting head T", 6'd0);
+    lane_0_last(6'd0);
+    c_before = 0;
+    run_case();
+
+    // A lane overflows in the report that the release would read, after the compare has every
+    // lane at T, and a lane goes down early in the check. Both restart the flush without a
+    // failure.
+    base_case("overflow on the release edge", 6'd33);
+    lane_0_last(6'd33);
+    c_check_leave = LEAVE_OVERFLOW;
+    c_check_edge = c_arrive[LANES - 1] + 1;
+    c_check_lane = 5;
+    run_case();
+    base_case("lane down in the check", 6'd20);
+    lane_0_last(6'd20);
+    c_check_leave = LEAVE_DOWN;
+    c_check_edge = 1;
+    c_check_lane = 3;
+    c_down_edges = 30;
     run_case();
 
     // First heads exactly 32 apart have no latest: no partial target is sent for the last lane,
@@ -1216,7 +1317,7 @@ module d2d_release_tb;
     c_before = rnd(4);
     if (rnd(15) == 0) c_past_lane = rnd(LANES);
     if (rnd(20) == 0) c_arrive[rnd(LANES)] = NEVER;
-    else if (rnd(20) == 0) c_arrive[rnd(LANES)] = CHECK_CYCLES - 1;
+    else if (rnd(20) == 0) c_arrive[rnd(LANES)] = CHECK_CYCLES - 1 - rnd(2);
     c_run_edges = 20 + rnd(200);
     c_run_mode = (rnd(3) == 0) ? RUN_RANDOM : RUN_REAL;
     c_leave = rnd(12);
@@ -1224,6 +1325,11 @@ module d2d_release_tb;
               (c_leave < 11) ? LEAVE_STALL : LEAVE_RESET;
     c_leave_lane = rnd(LANES);
     c_down_edges = rnd(41);
+    if (rnd(12) == 0) begin
+      c_check_leave = rnd(2) ? LEAVE_DOWN : LEAVE_OVERFLOW;
+      c_check_edge = 1 + rnd(24);
+      c_check_lane = rnd(LANES);
+    end
     run_case();
   endtask
 
@@ -1267,8 +1373,8 @@ module d2d_release_tb;
     expect_coverage("fills with lanes sharing an edge", cov_fills_shared_edge, 20);
     expect_coverage("targets", cov_targets, 50);
     expect_coverage("targets with a = 0", cov_a_zero, 1);
-    expect_coverage("targets with a from 12 to 34", cov_offset_mid, 10);
-    expect_coverage("targets with a = 34", cov_offset_limit_exact, 1);
+    expect_coverage("targets with a from 11 to 33", cov_offset_mid, 10);
+    expect_coverage("targets with a = 33", cov_offset_limit_exact, 1);
     expect_coverage("targets clamped at 23", cov_offset_clamped, 3);
     expect_coverage("targets set by an empty lane counting 0", cov_empty_decides, 3);
     expect_coverage("of them with H from 33 to 52", cov_empty_high_h, 2);
@@ -1280,10 +1386,19 @@ module d2d_release_tb;
     expect_coverage("window failures at a spread of 21", cov_window_21, 2);
     expect_coverage("window failures", cov_window_failures, 5);
     expect_coverage("check timeouts", cov_timeouts, 1);
+    expect_coverage("timeouts with every lane at T in the last report", cov_late_timeouts, 1);
     expect_coverage("releases at the last check edge", cov_last_chance, 1);
     expect_coverage("check failures on a head past the target", cov_past_target, 1);
-    expect_coverage("check edges with a head 21 to 43 before the target", cov_far_before_target, 20);
-    expect_coverage("check edges with every count above 0 and a head before T", cov_heads_ignored, 20);
+    expect_coverage("check edges with a head past T not yet in the compare", cov_past_held, 1);
+    expect_coverage("compared heads 21 to 43 before the target", cov_far_before_target, 20);
+    expect_coverage("compared empty lanes with head T", cov_empty_at_target, 4);
+    expect_coverage("check edges with every count above 0 and the compare short of T", cov_heads_ignored, 20);
+    expect_coverage("check edges with every lane at T in the reports but not in the compare", cov_check_held, 20);
+    expect_coverage("of them the first check edge", cov_check_first_held, 2);
+    expect_coverage("releases from the compare with a report no longer at T", cov_compare_releases, 2);
+    expect_coverage("check restarts on a lane down", cov_check_down, 1);
+    expect_coverage("check restarts on an overflow", cov_check_overflow, 1);
+    expect_coverage("check restarts with the compare at T", cov_check_restart_at_target, 1);
     expect_coverage("releases", cov_releases, 2000);
     expect_coverage("lane counts equal to the strobes in flight", cov_in_flight_blocks, 200);
     expect_coverage("releases with three strobes in flight", cov_in_flight_three, 200);
