@@ -71,6 +71,11 @@ ROWS = 4600
 NO_EARLY_DISCARD = ("          end else if (head_any & (!partial_sent | (head_value != partial_head))) begin",
                     "          end else if (1'b0) begin")
 
+# The head compare passes every lane that holds words, so the first line goes with heads that are
+# still discarding.
+HEAD_IGNORED = ("        at_target[k] <= filled[k] & (beyond == 6'd0);",
+                "        at_target[k] <= filled[k];")
+
 
 def generate(work, name, arguments):
     words = work / f"{name}.hex"
@@ -153,3 +158,12 @@ def test_bench_fails_without_early_discards(tmp_path):
     returncode, log = simulate(image, words, rows, CASES_RUN["stall"][1], tmp_path)
     assert not passed(returncode, log), f"the bench passed without early discards:\n{tail(log)}"
     assert "REALIGN FAIL" in log and "overflow" in log, f"the bench stopped for another reason:\n{tail(log)}"
+
+
+def test_bench_sees_a_head_off_the_target(tmp_path):
+    mutant = mutate(RELEASE, *HEAD_IGNORED, tmp_path)
+    image = compile_bench([mutant if path == RELEASE else path for path in SOURCES], tmp_path)
+    words, rows, _ = generate(tmp_path, "stall", CASES_RUN["stall"][0])
+    returncode, log = simulate(image, words, rows, CASES_RUN["stall"][1], tmp_path)
+    assert not passed(returncode, log), f"the bench passed with the heads ignored:\n{tail(log)}"
+    assert "HEAD OFF TARGET" in log, f"the bench stopped for another reason:\n{tail(log)}"

@@ -188,6 +188,8 @@ module d2d_realign_tb;
   int     align_entries = 0;
   int     align_failures = 0;
   int     overflow_cycles = 0;
+  int     first_releases = 0;      // releases decided in ALIGN_CHECK
+  int     heads_off_target = 0;
   int     most_held = 0;
   int     most_held_lane = 0;
   longint most_held_cycle = 0;
@@ -215,6 +217,19 @@ module d2d_realign_tb;
     end
     if (core_rst_n && dut.u_release.run === 1'b1)
       seen_run = 1'b1;
+
+    // The head check decides from the compare of the cycle before, so every lane's head must
+    // still carry the target when the first line goes.
+    if (core_rst_n && dut.u_release.release_line === 1'b1 && dut.u_release.state == 2'd2) begin
+      first_releases = first_releases + 1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (dut.u_release.lane_head_seq[lane] !== dut.u_release.next_seq || dut.u_release.lane_count[lane] == 5'd0) begin
+          heads_off_target = heads_off_target + 1;
+          $display("HEAD OFF TARGET at core cycle %0d: lane %0d head %0d, target %0d", cycle, lane,
+                   dut.u_release.lane_head_seq[lane], dut.u_release.next_seq);
+        end
+    end
+
     if (core_rst_n && seen_run) begin
       if (dut.u_release.align_entry === 1'b1) begin
         align_entries = align_entries + 1;
@@ -333,7 +348,10 @@ module d2d_realign_tb;
     $display("lines released since the last ALIGN entry: %0d", releases_after_entry);
     $display("PHY sampling of a line's last word to its release decision: %0d to %0d core edges over %0d lines",
              latency_least, latency_most, latency_lines);
+    $display("first releases after an alignment %0d, lane heads off the target at them %0d", first_releases, heads_off_target);
     if (!seen_run) $fatal(1, "REALIGN FAIL: the link never reached RUN");
+    if (first_releases == 0) $fatal(1, "REALIGN FAIL: no release decided in the head check");
+    if (heads_off_target != 0) $fatal(1, "REALIGN FAIL: %0d lane heads off the target at a first release", heads_off_target);
     if (overflow_cycles != 0) $fatal(1, "REALIGN FAIL: %0d cycles with a deskew overflow report", overflow_cycles);
     if (align_failures != expected_failures)
       $fatal(1, "REALIGN FAIL: %0d alignment failures after the first RUN, expected %0d", align_failures, expected_failures);
