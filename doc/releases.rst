@@ -383,6 +383,12 @@ Known weaknesses
   check runs out after 64 cycles and counts an alignment failure.
 - Across a break in a lane's sequence numbers the lane discards one word every
   other cycle.
+- The first release after an alignment reads each head's compare with the
+  target from the cycle before. That holds while a lane keeps its head at the
+  target once it shows it, which the realignment bench checks at each of the
+  26 first releases in its cases and which is not proven.
+- The release controller's unit bench drives no lane down and no overflow
+  while the lanes fill after a flush, so it does not check that path.
 - The 14 to 22 cycles from the PHY pins to the accept are measured over the
   realignment bench's cases and are not a proven bound.
 - The realignment bench's expected counts of ALIGN entries and alignment
