@@ -9,18 +9,21 @@ chiplet has four such ports. The ports and their rules are in the interface,
 and the floorplan and clocking in the specification.
 
 The outline, pins, clock insertion, power sources and sign-off figures in
-these notes come from both levels' final layouts of release 5.0, the build of
-commit bb98453, the top's through its ECO stage (records *Clean rebuild and
-sign-off* and *Release 5.0: deskew realignment*). Where a table names release
-4.0 (6ca73d0), its figures were not measured again on release 5.0. Each table
-names the check or run that gives its figures.
+these notes come from both levels' final layouts of release 5.1, the build of
+commit c36cd68, the top's through its ECO stage (records *Clean rebuild and
+sign-off* and *Release 5.0: deskew realignment*). Release 5.1's partition is
+release 5.0's, and its top was built again with the release controller's
+registered head compare. Where a table names release 5.0 or 4.0, its figures
+were not measured again on release 5.1. Each table names the check or run
+that gives its figures.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 5.0 from a clean checkout and
-gathers them in ``build/handoff/``. Release 5.0 builds both levels again from
-synthesis with the repaired realignment. The partition is one five-site step
+``make handoff`` builds every view of release 5.1 from a clean checkout and
+gathers them in ``build/handoff/``. Release 5.0 built both levels again from
+synthesis with the repaired realignment, and release 5.1 the top alone, with
+no pin moved. The partition is one five-site step
 wider than release 4.0's, 42.93 x 85.86 um, so the partitions' pitch, the
 block's outline (387.666 x 129.492 um) and every PHY, mesh stop and clock pin
 moved, while the pins' order along each edge is unchanged (``doc/pins/``,
@@ -156,31 +159,31 @@ each clock pin with 5 % OCV.
      - FF, ps
    * - ``core_clk``
      - the top's own registers, spare flops among them
-     - 2,722
-     - 430.4 to 461.4
-     - 243.3 to 277.2
+     - 2,738
+     - 421.9 to 455.5
+     - 238.7 to 275.7
    * - ``core_clk``
      - the partitions' registers, spare flops among them
      - 17,416
-     - 425.7 to 475.8
-     - 249.5 to 287.9
+     - 435.4 to 482.0
+     - 258.2 to 293.9
    * - ``core_clk``
      - the SRAMs
      - 9
-     - 383.6 to 392.4
-     - 225.5 to 231.3
+     - 373.2 to 381.2
+     - 220.6 to 225.4
    * - ``core_clk``
      - every register of both levels, and its skew
-     - 20,138
-     - 425.7 to 475.8, skew 50.1
-     - 243.3 to 287.9, skew 44.6
+     - 20,154
+     - 421.9 to 482.0, skew 60.1
+     - 238.7 to 293.9, skew 55.2
    * - ``rclkN``
      - partition N's registers, spare flops among them, and their skew
      - 1,715
      - 255.0 to 289.4, skew 34.4
      - 143.3 to 158.1, skew 14.8
 
-These are the lines of ``make check-clocks-flat`` on release 5.0's final
+These are the lines of ``make check-clocks-flat`` on release 5.1's final
 netlists and SPEF of both levels, and they are the same at both grades. Every ``rclkN``
 gives the same figures. The mean
 ``scan_clk`` arrival at the top's registers and at the partition's is given
@@ -259,17 +262,17 @@ The means that the budgets count from, with their reference pins, are these.
      - mean FF, ps
    * - top, sign-off
      - ``core_clk``
-     - the top's own 2,488
-     - ``u_config.scratch[30]$_SDFFE_PP0P_/CLK`` at SS,
-       ``g_slice[5].u_slice.word[34]$_DFF_P_/CLK`` at FF
-     - 411.9
-     - 246.6
+     - the top's own
+     - ``g_slice[4].u_slice.held_word[27]$_DFF_P_/CLK`` at SS,
+       ``g_slice[5].u_slice.held_word[6]$_DFF_P_/CLK`` at FF
+     - 408.0
+     - 244.2
    * - top, sign-off
      - ``scan_clk``
-     - the top's own 2,488
+     - the top's own
      - chosen afresh at each corner
-     - 437.8
-     - 259.6
+     - 435.1
+     - 257.8
    * - top, sign-off
      - ``rclkN``
      - none, the partitions are left out
@@ -279,35 +282,35 @@ The means that the budgets count from, with their reference pins, are these.
    * - partition
      - ``rclk``
      - 1,715
-     - ``u_fifo.g_entry[12].word[42]$_DFF_P_/CLK`` at SS,
-       ``u_fifo.g_entry[1].word[76]$_DFF_P_/CLK`` at FF
-     - 245.7
-     - 136.5
+     - ``u_fifo.g_entry[0].word[51]$_DFF_P_/CLK`` at SS,
+       ``u_fifo.g_entry[2].word[34]$_DFF_P_/CLK`` at FF
+     - 250.9
+     - 139.3
    * - partition
      - ``core_clk``
-     - 2,182
-     - ``u_deskew.g_entry[4].word[46]$_DFF_P_/CLK`` at SS,
-       ``u_deskew.g_entry[20].word[32]$_DFF_P_/CLK`` at FF
-     - 266.8
-     - 147.3
+     - the partition's own
+     - ``u_deskew.g_entry[14].word[40]$_DFF_P_/CLK`` at SS,
+       ``u_deskew.g_entry[8].word[58]$_DFF_P_/CLK`` at FF
+     - 261.9
+     - 145.2
    * - partition
      - ``scan_clk``
-     - 3,897
+     - the partition's own
      - chosen afresh at each corner
-     - 344.7
-     - 191.1
+     - 340.3
+     - 189.3
    * - flat timing
      - ``core_clk``
-     - both levels' 19,944
+     - both levels' 20,154
      - chosen in the flat session
-     - 422.8
-     - 252.4
+     - 418.9
+     - 252.0
    * - flat timing
      - ``rclkN``
      - partition N's 1,715
      - chosen in the flat session
-     - 246.8
-     - 137.1
+     - 252.0
+     - 139.9
 
 The sign-off rows are the mean arrivals of sign-off's ``clocks`` check, with
 the reference pins that the standalone SDC files name, for the top from its
@@ -318,8 +321,8 @@ rows are the means of ``make check-clocks-flat``, each register taken midway
 between its early and late arrival as the budgets take it. Note that a timer
 that stops ``scan_clk`` at the clock gates while ``scan_en`` holds their test
 enable, as plain OpenSTA does, counts the partition's ``scan_clk`` mean from
-fewer registers (320.4 ps at SS in the standalone SDC, against sign-off's
-344.7 ps). Every count includes the level's spare flops.
+fewer registers (327.5 ps at SS in the standalone SDC, against sign-off's
+340.3 ps). Every count includes the level's spare flops.
 
 PHY
 ~~~
@@ -329,14 +332,15 @@ registers, and every register on ``rclkN`` lies inside the partition.
 Sign-off's port budget helper leaves hardened partitions out at the top, so
 there it finds no register on ``rclkN`` and counts the budget from the port's
 ideal edge, while the partition views' hold arcs hold the partitions' own
-``rclk`` trees. Sign-off of release 5.0 therefore reports hold of -93.4 ps at
+``rclk`` trees. Sign-off of release 5.1 therefore reports hold of -93.4 ps at
 SS, -79.1 ps at TT and -75.4 ps at FF on all 648 PHY pins, at both grades, and that part
 stays open under the ``tool:`` part of a row in ``signoff/pending``. The same
 helper counts the functional budget of the partitions' ``rclk`` chain scan
 inputs from that ideal edge, where they pass. In the shift mode the helper
 counts the PHY inputs' budget from the top's own registers instead. Release
-3.1 missed there by up to 5.9 ps at FF on 355 pins, and release 5.0 passes
-by +3.2 ps at FF. The
+3.1 missed there by up to 5.9 ps at FF on 355 pins, release 5.0 passed by
++3.2 ps at FF, and release 5.1 misses by 1.7 ps at FF on four pins of lane 6,
+under a ``tool:`` row of its own. The
 project's
 flat timing of both levels counts the PHY and scan budgets from the
 partitions' own registers and stands in for these checks (see `What is not
@@ -356,13 +360,13 @@ settle them no later than 400 ps after that arrival. Counted from the
      - earliest change at the pins
      - latest settling at the pins
    * - SS
-     - 246.8 ps
-     - 246.8 ps
-     - 646.8 ps
+     - 252.0 ps
+     - 252.0 ps
+     - 652.0 ps
    * - FF
-     - 137.1 ps
-     - 137.1 ps
-     - 537.1 ps
+     - 139.9 ps
+     - 139.9 ps
+     - 539.9 ps
 
 The arrivals are those of the flat rows above. A PHY that launches its word on the edge that it drives out on
 ``rclkN``, with the two wires matched, brings the word to the registers about
@@ -620,26 +624,20 @@ The partition passes sign-off at both grades (``SIGNOFF PASS d2d_lane`` and
 ``SIGNOFF PASS d2d_lane_18g``). The top gives ``SIGNOFF OPEN d2d_rx`` and
 ``SIGNOFF OPEN d2d_rx_18g``, with every check passed except hold, by the
 same figures at both grades, since hold does not depend on the period. The
-design is therefore not signed off. Two items are open.
-
-- At the PHY pins the functional hold misses are the sign-off helper's
-  fault, for the reason given under `PHY`_: it counts those budgets from the
-  port's ideal edge. They stay open under the ``tool:`` rows in
-  ``signoff/pending``, and flat timing of both levels stands in for them and
-  passes. In the shift mode, where the helper counts from the top's own
-  registers, the PHY pins pass in release 5.0 (+3.2 ps at FF).
-- At 18 Gb/s release 5.0 misses setup by 19.3 ps on six endpoints of the
-  release controller, from each partition's ``lane_head_seq`` report through
-  the compare of every head with the alignment target (worst
-  ``u_release.rel_seq[4]``, +91.9 ps at 16 Gb/s). This is a fault of the
-  layout, and ``SIGNOFF FAIL d2d_rx_18g`` stands until a new top run closes
-  it.
+design is therefore not signed off. The open item is hold at the PHY pins,
+which is the sign-off helper's fault, for the reason given under `PHY`_. It
+counts the functional budgets from the port's ideal edge (-93.4 ps at SS on
+all 648 pins) and the shift-mode budgets from a top register on
+``scan_clk`` (-1.7 ps at FF on four pins). Both stay open under the ``tool:``
+rows in ``signoff/pending``, and flat timing of both levels stands in for
+them. Top setup is +133.2 ps at 16 Gb/s and +22.0 ps at 18 Gb/s, from a
+partition's count into the release controller's ``next_seq``. Release 5.0's
+setup miss at 18 Gb/s (-19.3 ps at ``u_release.rel_seq[4]``) is closed.
 
 Every other hold endpoint passes at every corner. At the two ``mesh_credit``
-inputs sign-off meets hold by +14.4, +12.5 and +9.5 ps at SS, TT and FF in
-the shift mode and by +11.9 ps at FF in the functional mode, with +20.4 ps of
-setup at SS at 18 Gb/s, the top's worst path at that grade. Flat timing of
-both levels, which stands in for the PHY checks, gives these figures.
+inputs sign-off meets hold by +16.3 and +12.9 ps at SS and TT in the shift
+mode and by +12.6 ps at FF in the functional mode. Flat timing of both
+levels, which stands in for the PHY checks, gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -650,46 +648,47 @@ both levels, which stands in for the PHY checks, gives these figures.
      - hold WNS
      - worst hold endpoint
    * - 16 Gb/s, func, SS
-     - +115.1 ps
-     - +25.0 ps
+     - +121.2 ps
+     - +24.3 ps
      - ``u_mesh_port.credit_return[0]``
    * - 16 Gb/s, func, FF
-     - +200.1 ps
-     - +8.6 ps
-     - ``u_mesh_port.mesh_line[385]`` (SI)
+     - +201.1 ps
+     - +11.5 ps
+     - ``g_slice[2].u_slice.word[33]`` (SI)
    * - 16 Gb/s, shift, SS
-     - +303.2 ps
-     - +35.7 ps
-     - ``u_lane0/u_read_reset_sync.rst``
+     - +294.2 ps
+     - +29.3 ps
+     - ``u_lane2/u_deskew.lane_word[15]`` (SI)
    * - 16 Gb/s, shift, FF
-     - +528.4 ps
-     - +8.6 ps
-     - ``u_mesh_port.mesh_line[385]`` (SI)
+     - +517.7 ps
+     - +11.5 ps
+     - ``g_slice[2].u_slice.word[33]`` (SI)
    * - 18 Gb/s, func, SS
-     - +3.9 ps
-     - +25.0 ps
+     - +10.0 ps
+     - +24.3 ps
      - ``u_mesh_port.credit_return[0]``
    * - 18 Gb/s, func, FF
-     - +88.9 ps
-     - +8.6 ps
-     - ``u_mesh_port.mesh_line[385]`` (SI)
+     - +89.9 ps
+     - +11.5 ps
+     - ``g_slice[2].u_slice.word[33]`` (SI)
    * - 18 Gb/s, shift, SS
-     - +214.2 ps
-     - +35.7 ps
-     - ``u_lane0/u_read_reset_sync.rst``
+     - +205.2 ps
+     - +29.3 ps
+     - ``u_lane2/u_deskew.lane_word[15]`` (SI)
    * - 18 Gb/s, shift, FF
-     - +439.4 ps
-     - +8.6 ps
-     - ``u_mesh_port.mesh_line[385]`` (SI)
+     - +428.7 ps
+     - +11.5 ps
+     - ``g_slice[2].u_slice.word[33]`` (SI)
 
 These are the results of ``make check-flat`` and ``make check-flat-18g`` on
-release 4.0. The worst setup path at both grades ends at
-``u_mesh_port.credit_return[1]``, whose input budget counts from the
-register nearest the block's mean ``core_clk`` arrival. At 18 Gb/s it has
-+3.9 ps, against +17.7 ps in release 3.1, because the partition's tree came
-out 12.9 ps later while the top's aim stayed (``runs/spares.rst``). The
-partition's own hold at FF, +10.5 ps in both modes, is at the +10 ps kept
-for what flat timing can lose.
+release 5.1. The worst setup path in the functional mode at both grades ends
+at ``u_mesh_port.credit_return[1]``, whose input budget counts from the
+register nearest the block's mean ``core_clk`` arrival, with +10.0 ps at
+18 Gb/s. The release controller's paths from the partitions' reports, which
+sign-off finds worst at the top (+22.0 ps at 18 Gb/s), are not the worst in
+flat timing. In the shift mode the worst setup path ends at the reset pin of
+a partition's read-side reset synchronizer. Hold at FF is +11.5 ps in both
+modes, at a scan input of the top's lane slices.
 
 Beyond the open items, the following are outside sign-off or rest on
 estimates:

@@ -3,7 +3,10 @@ Mallee-D2DRX releases
 
 Each release of Mallee-D2DRX is the build of one commit, and ``make handoff``
 or ``make signoff`` in a checkout of that commit builds it again. No release
-is signed off. Release 4.0 adds spare cells to both levels, signs off the
+is signed off. Release 5.1 closes release 5.0's setup miss at 18 Gb/s and
+leaves both top configurations open on hold at the PHY pins alone, both
+``tool:`` rows. Release 5.0 repaired the deskew realignment and missed top
+setup at 18 Gb/s. Release 4.0 adds spare cells to both levels, signs off the
 partition at both grades and leaves the top open on functional hold at the
 PHY pins alone. Release 3.1 signed off the partition at both grades and left
 the top open on hold at the PHY pins alone. Release 3.0 signed off the
@@ -23,6 +26,11 @@ repository's root.
      - commit
      - build
      - records
+   * - 5.1, 16 and 18 Gb/s, registered head compare
+     - c36cd68
+     - ``make handoff`` or ``make signoff`` in a checkout of c36cd68 or
+       later
+     - ``runs/realign.rst``, ``runs/clean-build.rst``
    * - 5.0, 16 and 18 Gb/s, deskew realignment
      - bb98453
      - ``make handoff`` or ``make signoff`` in a checkout of bb98453 or
@@ -61,10 +69,61 @@ repository's root.
      - ``runs/closure.rst``, ``runs/clean-build.rst``
 
 The RTL was frozen at commit 65c60a1. Since then three changes have been made
-to it, ECO 1's patch, release 3.0's register on ``stat_clear`` and release
-5.0's realignment, each for the reason given under its release. The testbench is locked, and its twelve
+to it, ECO 1's patch, release 3.0's register on ``stat_clear``, release
+5.0's realignment and release 5.1's head compare, each for the reason given
+under its release. The testbench is locked, and its twelve
 runs and the overflow run pass at both levels and both grades (63.958 GB/s at
 16 Gb/s, 71.96 GB/s at 18 Gb/s).
+
+Release 5.1
+-----------
+
+Release 5.1 registers the compare of every lane's head with the alignment
+target in the release controller's head check (``runs/realign.rst``). In
+release 5.0 that compare fed the release decision and ``rel_seq`` in the same
+cycle and missed setup at 18 Gb/s by 19.3 ps.
+
+- The first line after an alignment goes a cycle later, and a head past the
+  target fails the check a cycle later. The target's loop count is 14 cycles,
+  so the target is H + max(0, a - 10) (specification, "Release and
+  alignment").
+- In RUN a line is now accepted 14 to 22 cycles after the PHY sampling of its
+  last word (9 to 17 to the release decision), measured over the realignment
+  bench's cases. The most words that a lane holds within the 20-word range
+  stays 33.
+- The realignment bench checks every lane's head and count at each release
+  decided in the head check, and a mutant whose compare passes every lane that
+  holds words fails it. The release controller's unit bench models the
+  registered compare and catches a seventh mutant, the compare left
+  combinational.
+- Only the top was built again. The partition's flow inputs did not change,
+  so its database, views and pins are release 5.0's, and no pin of either
+  level moved (``make pin-order-check``).
+- The top's new tree moved the mesh stop port registers earlier against the
+  block's mean ``core_clk`` arrival: -24.5 to +4.5 ps at SS and -28.7 to
+  +4.2 ps at FF, inside the 30 ps window by 1.3 ps at FF (release 5.0: -12.6
+  to +13.4 and -19.1 to +9.5 ps). The top's clock aim was not changed.
+
+Sign-off of c36cd68 (records to 8b615a6) gives ``SIGNOFF PASS`` for
+``d2d_lane`` and ``d2d_lane_18g`` (setup +104.4 and +43.4 ps, hold +13.2 ps,
+5.342 and 6.007 mW at TT) and ``SIGNOFF OPEN`` for ``d2d_rx`` and
+``d2d_rx_18g``, open on hold at the PHY pins alone. Top setup is +133.2 ps at
+16 Gb/s and +22.0 ps at 18 Gb/s, at the RUN decision from a partition's count
+into ``next_seq``. Functional hold at the PHY pins reads -93.4 ps at SS as in
+release 5.0. The shift mode's hold at the PHY pins, +3.2 ps at FF in release
+5.0, reads -1.7 ps at FF on four pins of lane 6, counted from a top register
+on ``scan_clk`` that the budget helper picks in place of the partitions'
+registers, and has a ``tool:`` row of its own. Shift hold at ``mesh_credit``
+is +16.3 ps at SS and +12.9 ps at TT. The block draws 142.22 mW at 1.0 GHz
+(limit 143.37 mW) and 159.83 mW at 1.125 GHz, and static IR drop at the top
+is 1.46 % at 16 Gb/s and 1.64 % at 18 Gb/s, now with power sources at the
+bumps of the outline that release 5.0 drew. Every figure is recorded in
+``runs/signoff.csv``. ``signoff run --release`` gives ``SIGNOFF PASS`` for both partition
+configurations and ``SIGNOFF FAIL`` for both top configurations, on ``slack``
+alone. Every one of the project's checks passes at both grades, flat timing
+of both levels included (+10.0 ps of setup at 18 Gb/s, at
+``u_mesh_port.credit_return[1]``), and ``runs/clean-build.rst`` gives the
+build, its steps and the bad inputs of ``make -k checks-bad``.
 
 Release 5.0
 -----------
@@ -116,7 +175,7 @@ checks are in ``runs/clean-build.rst``.
 Open in release 5.0, besides the ``tool:`` rows: the setup miss at 18 Gb/s.
 The first release after an alignment can read a registered compare of the
 heads with the target, a cycle later, which costs one word held at an
-alignment and needs a new top run.
+alignment and needs a new top run. Release 5.1 makes that change.
 
 Release 4.0
 -----------
@@ -324,15 +383,16 @@ What is closed
   release 3.0's register on ``stat_clear`` (G1) in ``doc/design_review.rst``.
 - Both Murphi models pass under ``make model`` (``doc/protocol_model.rst``).
 - The Python reference model with 36 passing tests (``tests/test_model.py``).
-- Six unit testbenches (``tb/unit/``, ``tests/cases/``,
+- Seven unit testbenches (``tb/unit/``, ``tests/cases/``,
   ``tests/test_unit_*.py``) for what the top's runs cannot reach. They cover
   the lane status counters and the 16-bit latency timer run into saturation,
   LANE_STATUS accesses through the configuration block into eight partitions
   with lines back to back, the SRAM wrapper with inputs valid only around the
   rising edge, and the clock gate against its latch. They also cover the
   partition's reports during each reset, by the rule of the interface's
-  section "Resets", and the overflow count's crossing with the lanes 300 ppm
-  apart. Each fails on its mutants, among them every mutant that survives
+  section "Resets", the overflow count's crossing with the lanes 300 ppm
+  apart, realignments with one transmitter a lane and the release
+  controller's every output at every edge. Each fails on its mutants, among them every mutant that survives
   sign-off's mutant run at either level.
 - The RTL of both levels at full size, and the locked testbench at both
   grades, with mutants and coverage above their bars.
@@ -352,6 +412,10 @@ What is closed
 - The north-west trunk tap's shallow tree (its registers 17 ps early at SS in
   release 3.0), and the clock aim's constant, measured again on this build
   (10.0 ps against 10).
+- The deskew realignment within the 20-word range (release 5.0, 12 cases of
+  the realignment bench, at most 33 words held), and top setup at 18 Gb/s in
+  the release controller's head check, -19.3 ps in release 5.0 and +22.0 ps
+  in release 5.1's sign-off.
 - Flat setup at 18 Gb/s from the release controller to the western
   partitions, -16.1 ps in the first build of release 3.0, now that the
   partition's views carry an input slew limit.
@@ -389,6 +453,8 @@ Known weaknesses
   26 first releases in its cases and which is not proven.
 - The release controller's unit bench drives no lane down and no overflow
   while the lanes fill after a flush, so it does not check that path.
+- The earliest mesh stop port register sits 28.7 ps before the block's mean
+  ``core_clk`` arrival at FF in release 5.1, 1.3 ps inside the 30 ps window.
 - The 14 to 22 cycles from the PHY pins to the accept are measured over the
   realignment bench's cases and are not a proven bound.
 - The realignment bench's expected counts of ALIGN entries and alignment

@@ -1027,9 +1027,9 @@ Verification
     output is checked at every edge against the rules of alignment and RUN, in
     directed and random cases: early targets as lanes fill in any order, the
     target's offset up to its limit of 23, an empty lane at the decision, the
-    window, a head past the target and the 64-cycle limit. It fails six
-    mutants of the target and check logic that the top's runs leave alive or
-    do not reach.
+    window, the registered compare of each head with the target, a head past
+    the target and the 64-cycle limit. It fails seven mutants of the target
+    and check logic that the top's runs leave alive or do not reach.
   * The realignment bench drives the whole block from per-lane transmitters
     (``tests/cases/realign_words.py``) that hold lanes within a lead of each
     other, block one lane's transmitter, delay each lane's words and corrupt a
@@ -1037,9 +1037,11 @@ Verification
     word from the link's first RUN on, the link enters ALIGN and fails
     alignments exactly as often as the case expects and ends in RUN. It also counts the cycles from the PHY
     sampling of each line's last word to its release decision, which the
-    interface's figures take. Three cases beyond the range show what the
-    interface says of them. The stall case fails on the release controller
-    without the early discards, which ``make unit-test`` checks.
+    interface's figures take. At each release decided in the head check it
+    checks that every lane's head carries the target. Three cases beyond the
+    range show what the interface says of them. The stall case fails on the
+    release controller without the early discards, and on one whose compare
+    passes every lane that holds words, which ``make unit-test`` checks.
 
 - Our own scripts add a scan shift simulation through every chain, a four-state
   Icarus run in which no control output is unknown after reset, the cycles from

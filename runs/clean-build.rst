@@ -1,6 +1,75 @@
 Clean rebuild and sign-off
 ==========================
 
+Release 5.1
+-----------
+
+Release 5.1 is the build of commit c36cd68, which changes only
+``rtl/d2d_release.sv`` from release 5.0. It was built incrementally from
+release 5.0's build (``runs/realign.rst``). Release 5.0's ``build/`` was
+copied into a fresh clone of c36cd68, whose files were dated before it but for
+``rtl/d2d_release.sv``, so that the flows' own dependencies and the content
+stamps redid only what that file feeds. The partition's flow inputs did not
+change, so its database is release 5.0's byte for byte (sha256
+b1d84ad8...). Its GDS was merged again, since the partition's stamp covers
+every RTL file, and its views were written again from it. The top ran from
+synthesis at the pinned thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - partition GDS merged again and views, unchanged database
+     - 01:03
+   * - ``signoff run --record`` of the partition at both grades
+     - 01:31 and 01:36
+   * - top, synthesis to GDS (detailed route 50 minutes)
+     - 02:34
+   * - top's ECO stage (nothing to repair) and GDS
+     - 02:40
+   * - top views, standalone SDC, pin order check (passes) and manifest
+     - 02:48
+   * - ``signoff run --record`` of the top at both grades, FAIL on the
+       shift-mode PHY hold
+     - 03:22 and 03:23
+   * - ``tool:`` rows for that hold committed (8b615a6), ``signoff run
+       --record`` of the top again at both grades, OPEN
+     - 03:58
+   * - ``signoff run --release`` of all four configurations
+     - 04:10 to 04:43
+   * - ``make -k checks``
+     - 04:50
+
+Sign-off of the partition gave ``SIGNOFF PASS d2d_lane`` and ``SIGNOFF PASS
+d2d_lane_18g``, with release 5.0's figures but for the bench's cycle count
+(23,447 for 23,446) and power at 18 Gb/s (6.007 mW for 6.006). The
+partition's bench runs inside the whole block's RTL, so it follows the
+release controller's change. The top's first ``signoff run
+--record`` failed ``slack`` on hold in the shift mode at four PHY pins of
+lane 6 (-1.7 ps at FF), counted from a top register on ``scan_clk``, besides
+the functional PHY hold rows. That budget comes from the same helper as the
+functional one, so it got a ``tool:`` row, and the second run gave
+``SIGNOFF OPEN d2d_rx`` and ``SIGNOFF OPEN d2d_rx_18g``, open on ``slack``
+alone, with setup +133.2 and +22.0 ps. ``signoff run --release`` of all four
+configurations, each into its own folder, gave ``SIGNOFF PASS d2d_lane`` and
+``SIGNOFF PASS d2d_lane_18g``, and ``SIGNOFF FAIL d2d_rx`` and ``SIGNOFF FAIL
+d2d_rx_18g`` on ``slack`` alone, since a release run lets no item stay open.
+
+``make -k checks`` ran in the same clone from 03:26 to 04:50, beside the
+second sign-off runs and the release runs, and every check passed: the
+four-state run, the release latency, scan shift through the partition's
+chains and all 20 of the block, the Gray buses of both grades at SS and FF
+(worst skew 49.5 ps, delay 194.0 ps, the partition's unchanged figures), the
+clocks of the partition and of both levels flat, the floorplan metrics, flat
+timing of both levels in both modes at SS and FF at both grades, and the spare
+cells (worst reach 14.8 and 28.5 um). Flat timing's worst setup is +121.2 ps
+at 16 Gb/s and +10.0 ps at 18 Gb/s, both at ``u_mesh_port.credit_return[1]``,
+where release 5.0 missed by 22.6 ps at the release controller at 18 Gb/s. The
+top's new tree leaves the mesh stop port registers -24.5 to +4.5 ps from the
+block's mean ``core_clk`` arrival at SS and -28.7 to +4.2 ps at FF (limit
+30 ps), against -12.6 to +13.4 and -19.1 to +9.5 ps in release 5.0.
+
 Release 5.0
 -----------
 

@@ -85,6 +85,36 @@ has +91.9 ps. It stays open in release 5.0. Registering the compare costs one
 cycle at each alignment's first release and one word held, and needs another
 top run.
 
+Release 5.1
+-----------
+
+Commit c36cd68 registers the compare in ALIGN_CHECK. At each edge of the head
+check the controller registers, for every lane, whether it holds words with
+head T and whether its head lies 1 to 20 words after T, and the next decision
+reads those registers. A lane that shows T keeps it until the first line goes,
+since it pops nothing before then and discards only words before T, so the
+release still finds every head at T. The realignment bench now checks that at
+each first release (26 in its cases). The first pop comes at most 14 cycles
+after the counts that the head decision reads, so the target's loop count
+went from 13 to 14 and the target is H + max(0, a - 10).
+
+Only the top changed. Release 5.1 is an incremental build from release 5.0's
+build: the partition's flow inputs are unchanged, its database and views are
+release 5.0's, and the top ran again from synthesis. The compare left the
+18 Gb/s path from the partitions' reports to the release registers:
+
+::
+
+    release 5.0   fail setup/func/SS: -0.019318 ns, u_lane7/lane_head_seq[2] to u_release.rel_seq[4]$_SDFF_PP0_/D
+    release 5.1   worst setup/func/SS: +0.0220 ns, u_lane7 to u_release.next_seq[0]$_SDFF_PP0_ (18 Gb/s)
+                  worst setup/func/SS: +0.1332 ns, the same path (16 Gb/s)
+
+The remaining path is RUN's own decision, from each lane's count through the
+compare with the strobes in flight into ``next_seq``, which release 4.0 had
+too. The flow's repair after global route left +3.7 ps at 18 Gb/s, and its
+timing of the routed top on extracted parasitics, ahead of the ECO stage, read
++33.9 ps.
+
 Realignment bench
 -----------------
 
@@ -97,93 +127,110 @@ at full rate), "edges" the core edges from the PHY sampling of a line's last
 word to its release decision in RUN, and the counts are ALIGN entries,
 alignment failures and cycles with an overflow report. The lanes run 300 ppm
 fast and the core 300 ppm slow unless the case turns them round. Release
-4.0's RTL (e08dbfe) and release 5.0's (0cd0a17) ran the same words. The RTL
+4.0's RTL (e08dbfe), release 5.0's (0cd0a17) and release 5.1's (c36cd68), with
+the registered head compare of `Release 5.1`_, ran the same words. The RTL
 of 9a7a27c, before the partition's area was taken back (see `Outline`_), gave
 the same figures in every case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 7 20 20 25
+   :widths: 24 6 17 17 17 19
 
    * - case
      - lead
      - release 4.0 (held, edges, counts)
      - release 5.0 (held, edges, counts)
+     - release 5.1 (held, edges, counts)
      - what it does
    * - ``stall``
      - 18
      - 40, 9-17, 1/0/3, fails
+     - 31, 9-11, 1/0/0
      - 31, 9-11, 1/0/0
      - lane 4 blocked 250 word times with 12 older words, lane 0 17 behind
    * - ``stall_core_fast``
      - 18
      - 40, 9-17, 1/0/3, fails
      - 31, 9-11, 1/0/0
+     - 31, 9-11, 1/0/0
      - the same, core 300 ppm fast
    * - ``stall_lead_20``
      - 20
      - 37, 9-37, 1/0/0
      - 31, 9-16, 1/0/0
+     - 31, 9-17, 1/0/0
      - lane 4 blocked with 20 older words
    * - ``core_reset_skew_20``
      - 20
      - 36, 9-16, 0/0/0
      - 30, 9-10, 0/0/0
+     - 31, 9-11, 0/0/0
      - core reset in traffic, lane 0 20 behind
    * - ``flag_skew_20_gap``
      - 20
      - 35, 9-16, 1/0/0
+     - 29, 9-10, 1/0/0
      - 29, 9-10, 1/0/0
      - corrupted sequence number, alignment at a gap
    * - ``flag_mixed_skew_core_fast``
      - 20
      - 36, 9-16, 1/0/0
      - 30, 9-10, 1/0/0
+     - 31, 9-11, 1/0/0
      - skews 0, 10 and 20 across the lanes
    * - ``lane_reset_skew_20``
      - 20
      - 35, 9-17, 1/0/0
+     - 33, 9-10, 1/0/0
      - 33, 9-10, 1/0/0
      - lane 3 reset and locked again
    * - ``no_skew``
      - 0
      - 16, 9-17, 0/0/0
      - 14, 9-15, 0/0/0
+     - 15, 9-16, 0/0/0
      - no disturbance
    * - ``flag_during_alignment``
      - 0
      - 40, 9-26, 0/0/9, fails
      - 16, 9-15, 0/1/0
+     - 17, 9-16, 0/1/0
      - a word corrupted during the alignment after a core reset
    * - ``two_flags_skew_20``
      - 20
      - 40, 9-16, 1/0/9, fails
      - 32, 9-10, 1/1/0
+     - 33, 9-11, 1/1/0
      - two corrupted words, the second during the alignment
    * - ``exact_skew_20_phase``
      - 20
      - 35, 9-16, 0/2/0, fails on the count
      - 30, 9-10, 0/3/0
+     - 31, 9-11, 0/3/0
      - a skew of exactly 20 whose heads show 21 apart
    * - ``stepped_skew_flag_core_fast``
      - 7
      - 22, 9-17, 1/0/0
      - 16, 9-11, 1/0/0
+     - 17, 9-12, 1/0/0
      - skews 0 to 7
    * - ``gap_restart_skew_28``
      - 28
      - 40, none, 27/0/186, fails
      - 37, 9-10, 0/0/0
+     - 37, 9-11, 0/0/0
      - beyond the range: core reset at a gap, equal clocks
    * - ``stall_28_in_run``
      - 28
      - 37, 9-17, 0/0/0
      - 37, 9-15, 0/0/0
+     - 37, 9-16, 0/0/0
      - beyond the range: lane 0 blocked 28 word times in RUN
    * - ``stall_30_in_run``
      - 30
      - 39, 9-17, 1/65/2
      - 39, 9-15, 1/59/2
+     - 39, 9-16, 1/59/2
      - beyond the range: overflows, as the test expects
 
 Release 4.0 fails the stall cases and both corrupted-word cases on overflows.
@@ -195,10 +242,12 @@ interface states. The bench's expected counts were taken from release 5.0's
 runs. The test ``test_bench_fails_without_early_discards`` runs the stall case
 on release 5.0 without the early ``rel_align`` and sees it fail on an overflow.
 
-Over the twelve cases within the range, the release decision comes 9 to 16
-edges after the PHY sampling of a line's last word, five more to the accept
-(interface, "Deskew and release"), and ``test_release_latency_range`` holds
-the documents to that range.
+Over the twelve cases within the range, the release decision comes 9 to 17
+edges after the PHY sampling of a line's last word in release 5.1 (9 to 16 in
+release 5.0), five more to the accept (interface, "Deskew and release"), and
+``test_release_latency_range`` holds the documents to that range. The
+registered compare adds a word to what a lane holds after an alignment in
+seven of the twelve cases, and 33 words stays the most within the range.
 
 Review
 ------

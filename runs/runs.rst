@@ -507,3 +507,14 @@ and the fix are in the files named in the last column.
      - 0
      - 12,741 cells synthesized, 50,199.6 um2
      - ``clean-build.rst``, ``realign.rst``
+   * - ``d2d_rx``
+     - release 5.1, build of c36cd68 on release 5.0's partition: GDS, ECO
+       stage with nothing to repair, OPEN at both grades on PHY hold alone
+     - +133.2 and +22.0 (``u_lane7`` to ``u_release.next_seq[0]``)
+     - 0
+     - -93.4 SS functional at PHY pins (tool); shift +16.3 SS, -1.7 FF at
+       four PHY pins (tool)
+     - 0
+     - 0
+     - 12,723 cells synthesized, 50,199.6 um2
+     - ``clean-build.rst``, ``realign.rst``
