@@ -40,6 +40,8 @@ synthesis at the pinned thread count.
      - 04:10 to 04:43
    * - ``make -k checks``
      - 04:50
+   * - ``make -k checks-bad``
+     - 05:10
 
 Sign-off of the partition gave ``SIGNOFF PASS d2d_lane`` and ``SIGNOFF PASS
 d2d_lane_18g``, with release 5.0's figures but for the bench's cycle count
@@ -69,6 +71,8 @@ where release 5.0 missed by 22.6 ps at the release controller at 18 Gb/s. The
 top's new tree leaves the mesh stop port registers -24.5 to +4.5 ps from the
 block's mean ``core_clk`` arrival at SS and -28.7 to +4.2 ps at FF (limit
 30 ps), against -12.6 to +13.4 and -19.1 to +9.5 ps in release 5.0.
+``make -k checks-bad`` then ran in the same clone from 04:50 to 05:10, and
+every one of its 16 bad inputs failed as expected.
 
 Release 5.0
 -----------
