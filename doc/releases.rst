@@ -104,7 +104,9 @@ cycle and missed setup at 18 Gb/s by 19.3 ps.
   +4.2 ps at FF, inside the 30 ps window by 1.3 ps at FF (release 5.0: -12.6
   to +13.4 and -19.1 to +9.5 ps). The top's clock aim was not changed.
 
-Sign-off of c36cd68 (records to 8b615a6) gives ``SIGNOFF PASS`` for
+Sign-off of the build of c36cd68, recorded in 8f935d3, ran from a checkout
+of c36cd68 for the partition and of 8b615a6, with its ``tool:`` rows, for the
+top. It gives ``SIGNOFF PASS`` for
 ``d2d_lane`` and ``d2d_lane_18g`` (setup +104.4 and +43.4 ps, hold +13.2 ps,
 5.342 and 6.007 mW at TT) and ``SIGNOFF OPEN`` for ``d2d_rx`` and
 ``d2d_rx_18g``, open on hold at the PHY pins alone. Top setup is +133.2 ps at
