@@ -72,7 +72,10 @@ top's new tree leaves the mesh stop port registers -24.5 to +4.5 ps from the
 block's mean ``core_clk`` arrival at SS and -28.7 to +4.2 ps at FF (limit
 30 ps), against -12.6 to +13.4 and -19.1 to +9.5 ps in release 5.0.
 ``make -k checks-bad`` then ran in the same clone from 04:50 to 05:10, and
-every one of its 16 bad inputs failed as expected.
+every one of its 16 bad inputs failed as expected. In the same clone, moved
+to 1d9e3f0, ``make handoff`` rebuilt nothing and wrote the manifest of 35
+files. CI in a fresh clone of ca5416b with an empty home passed in 19
+minutes, from 05:01 to 05:21.
 
 Release 5.0
 -----------
