@@ -20,8 +20,10 @@ that gives its figures.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 5.1 from a clean checkout and
-gathers them in ``build/handoff/``. Release 5.0 built both levels again from
+``make handoff`` builds every view of release 5.1 from a checkout of its
+commit and gathers them in ``build/handoff/``. The views described here come
+from an incremental build on release 5.0's, and no clean build of release 5.1
+has run yet. Release 5.0 built both levels again from
 synthesis with the repaired realignment, and release 5.1 the top alone, with
 no pin moved. The partition is one five-site step
 wider than release 4.0's, 42.93 x 85.86 um, so the partitions' pitch, the

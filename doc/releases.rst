@@ -29,7 +29,7 @@ repository's root.
    * - 5.1, 16 and 18 Gb/s, registered head compare
      - c36cd68
      - ``make handoff`` or ``make signoff`` in a checkout of c36cd68 or
-       later
+       later (built incrementally on release 5.0's build, not yet clean)
      - ``runs/realign.rst``, ``runs/clean-build.rst``
    * - 5.0, 16 and 18 Gb/s, deskew realignment
      - bb98453

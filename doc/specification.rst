@@ -196,7 +196,8 @@ first pop. Three things add to what a lane holds then.
   input register, the lane's register of the words to discard, the discard,
   the report, the registered compare of each head with T, the release
   decision, the strobe and the pop. Where every head already carries T, the
-  discard and its report drop out and the pop comes ten cycles after the
+  partition's input register, the lane's register of the words to discard,
+  the discard and its report drop out, and the pop comes ten cycles after the
   counts. A lane that holds a words from the latest first head H then holds
   a + 14 at the first pop. The target is therefore T = H + max(0, a - (D - 14))
   for the fullest lane, which holds at most D words at the first pop, and the lines

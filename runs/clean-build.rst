@@ -4,9 +4,11 @@ Clean rebuild and sign-off
 Release 5.1
 -----------
 
-Release 5.1 is the build of commit c36cd68, which changes only
-``rtl/d2d_release.sv`` from release 5.0. It was built incrementally from
-release 5.0's build (``runs/realign.rst``). Release 5.0's ``build/`` was
+Release 5.1 is the build of commit c36cd68. Among the flows' inputs it
+changes only ``rtl/d2d_release.sv`` from release 5.0's build. The top's power
+sources (``signoff/d2d_rx.power.toml``) and the pin tables committed after
+that build are sign-off and document inputs. Release 5.1 was built
+incrementally from release 5.0's build (``runs/realign.rst``). Release 5.0's ``build/`` was
 copied into a fresh clone of c36cd68, whose files were dated before it but for
 ``rtl/d2d_release.sv``, so that the flows' own dependencies and the content
 stamps redid only what that file feeds. The partition's flow inputs did not
@@ -31,10 +33,13 @@ synthesis at the pinned thread count.
    * - top views, standalone SDC, pin order check (passes) and manifest
      - 02:48
    * - ``signoff run --record`` of the top at both grades, FAIL on the
-       shift-mode PHY hold
+       shift-mode PHY hold, which its ``slack`` item reported within 4
+       minutes
      - 03:22 and 03:23
-   * - ``tool:`` rows for that hold committed (8b615a6), ``signoff run
-       --record`` of the top again at both grades, OPEN
+   * - ``tool:`` rows for that hold committed (8b615a6) while those runs went on
+     - 03:02
+   * - ``signoff run --record`` of the top again at both grades, from
+       8b615a6, OPEN
      - 03:58
    * - ``signoff run --release`` of all four configurations
      - 04:10 to 04:43
@@ -45,7 +50,7 @@ synthesis at the pinned thread count.
 
 Sign-off of the partition gave ``SIGNOFF PASS d2d_lane`` and ``SIGNOFF PASS
 d2d_lane_18g``, with release 5.0's figures but for the bench's cycle count
-(23,447 for 23,446) and power at 18 Gb/s (6.007 mW for 6.006). The
+(23,447 for 23,446) and power (5.3425 and 6.0072 mW for 5.3416 and 6.0065). The
 partition's bench runs inside the whole block's RTL, so it follows the
 release controller's change. The top's first ``signoff run
 --record`` failed ``slack`` on hold in the shift mode at four PHY pins of
@@ -71,6 +76,51 @@ where release 5.0 missed by 22.6 ps at the release controller at 18 Gb/s. The
 top's new tree leaves the mesh stop port registers -24.5 to +4.5 ps from the
 block's mean ``core_clk`` arrival at SS and -28.7 to +4.2 ps at FF (limit
 30 ps), against -12.6 to +13.4 and -19.1 to +9.5 ps in release 5.0.
+Lines from ``make -k checks`` and from the top's ``ir`` item at 16 and
+18 Gb/s:
+
+::
+
+    Release to mesh port: 1175 of 1175 lines measured, 7 to 7 core cycles, limit 10
+    grade  corner bus                 skew ps     limit ps     delay ps       limit ps
+    16g    SS     write_pointer          49.5          200        194.0      under 800
+    Clock arrivals at SS with 5 % OCV, the whole block, flat, the same at both speed grades
+    core_clk       20154        421.9        482.0     418.9      60.1            595       100
+    rclk0           1715        255.0        289.4     252.0      34.4            350        80
+    core_clk      9 SRAM clock pins from 373.2 to 381.2 ps, not counted
+    core_clk   registers of the top         2738, from 421.9 to 455.5 ps, mean 408.0 ps
+    core_clk   registers of the partitions 17416, from 435.4 to 482.0 ps, mean 420.6 ps
+    Port registers against the block's mean core_clk arrival of 418.9 ps (limit 30 ps):
+      mesh stop         579 registers, from -24.5 to +4.5 ps
+      transmit bridge    47 registers, from -16.4 to +2.5 ps
+    Clock arrivals at FF with 5 % OCV, the whole block, flat, the same at both speed grades
+    core_clk       20154        238.7        293.9     252.0      55.2            595       100
+    rclk0           1715        143.3        158.1     139.9      14.8            350        80
+    core_clk      9 SRAM clock pins from 220.6 to 225.4 ps, not counted
+    core_clk   registers of the top         2738, from 238.7 to 275.7 ps, mean 244.2 ps
+    core_clk   registers of the partitions 17416, from 258.2 to 293.9 ps, mean 253.3 ps
+    Port registers against the block's mean core_clk arrival of 252.0 ps (limit 30 ps):
+      mesh stop         579 registers, from -28.7 to +4.2 ps
+      transmit bridge    47 registers, from -12.8 to +4.4 ps
+    level           cells       SLVT     SLVT %  utilization %   unplaced
+    d2d_lane        10483        793        7.6           66.2          0
+    d2d_rx          15878        943        5.9           70.3          0
+    block           99742       7287        7.3
+    u_lane0 to u_lane1            4.590       12.0
+    grade  mode   corner    setup WNS    setup TNS     hold WNS     hold TNS
+    16g    func   SS            121.2          0.0         24.3          0.0
+    16g    func   FF            201.1          0.0         11.5          0.0
+    16g    shift  SS            294.2          0.0         29.3          0.0
+    16g    shift  FF            517.7          0.0         11.5          0.0
+    18g    func   SS             10.0          0.0         24.3          0.0
+    18g    func   FF             89.9          0.0         11.5          0.0
+    18g    shift  SS            205.2          0.0         29.3          0.0
+    18g    shift  FF            428.7          0.0         11.5          0.0
+    Reach: 3856 registers, worst 14.8 um (u_fifo.g_entry\[8\].word\[61\]$_DFF_P_ to spare_g05), 0 beyond 20 um
+    Reach: 2694 registers, worst 28.5 um (u_mesh_port.mesh_valid$_SDFF_PP0_ to spare_g16), 0 beyond 30 um
+    drop/VDD  1.4619 % (at most 2), 10.2 mV at u_line_buffer.u_sram7.u_macro (376.348, 109.704)
+    drop/VDD  1.6423 % (at most 2), 11.5 mV at u_line_buffer.u_sram7.u_macro (376.348, 109.704)
+
 ``make -k checks-bad`` then ran in the same clone from 04:50 to 05:10, and
 every one of its 16 bad inputs failed as expected. In the same clone, moved
 to 1d9e3f0, ``make handoff`` rebuilt nothing and wrote the manifest of 35

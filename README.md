@@ -105,6 +105,8 @@ trials, layout pictures) are described beside their rules in `Makefile` and
 
 In a checkout of c36cd68 or later, `make handoff` gives release 5.1, release
 5.0 builds in a checkout of bb98453 and release 4.0 in one of e08dbfe.
+Release 5.1 itself was built incrementally on release 5.0's build, and no
+clean build of it has run yet (`runs/clean-build.rst`).
 `doc/integration.rst` describes the hand-off.
 
 ## Tools
