@@ -289,22 +289,32 @@ words can show heads 21 apart, and the alignment then fails and starts over
 until a marker, SKIP or IDLE word inside the skew, or the phases, bring the
 heads within 20; the realignment bench shows three such failures in a row after
 a core reset with a skew of exactly 20 words. A gap in the traffic can bring the
-heads of a larger skew within 20 of each other. The lines are then still
-aligned correctly, and RUN holds them while each lane's words fit its deskew
-buffer and FIFO: at full rate about five of a lane's 40 words are in flight
-across the crossing. A skew that outgrows them loses a word to a full FIFO,
-which returns the link to ALIGN. At equal clocks a 28-word skew aligned at a
-gap is held in RUN, and a one-lane stall of 30 words in RUN overflows the other
-lanes (``make unit-test``, the realignment bench).
+heads of a larger skew within 20 of each other, and the lines are then still
+aligned correctly. Beyond 20 words, though, a lane can overflow already at an
+alignment made at a gap: no word leaves the leading lanes until the last lane's
+first word has arrived and the head decision, the discard to the target and
+the first pop have followed, and the words that they take beyond the deskew
+buffer meanwhile stay in the FIFO while the traffic runs at full rate. The lane
+then counts a deskew overflow, and the link flushes and aligns again. In RUN a
+one-lane stall that outgrows the other lanes' deskew buffers and FIFOs, 40
+words of which about five are in flight across the crossing at full rate,
+loses a word to a full FIFO in the same way. At equal clocks a one-lane stall
+of 30 words in RUN overflows the other lanes (``make unit-test``, the
+realignment bench).
 
-In RUN a line is accepted 14 to 22 core cycles after the lane clock edge that
-samples its last word at the PHY inputs: 9 to 17 cycles to the release
+In RUN a line is accepted 13 to 22 core cycles after the lane clock edge that
+samples its last word at the PHY inputs: 8 to 17 cycles to the release
 decision and five more to the accept (specification, section "Top line path").
-The crossing's phase moves the first part by one cycle. The rest comes from the
+The crossing moves the first part over three cycles, 8 to 10: by one with the
+phase of the lane clock against the core clock, and by one more where the lanes
+run faster than the core, since a word sampled a few picoseconds after a core
+edge then crosses at a lane edge that has moved ahead of the core edge that
+followed its sampling. The rest comes from the
 words that the last lane to receive a line still holds after an alignment, up
 to seven in the realignment bench's cases, which drain at the gaps that markers,
-SKIP and IDLE words leave. These figures are measured over those cases, at both
-clock directions, and hold at both speed grades, which differ only in period.
+SKIP and IDLE words leave. These figures are measured in the realignment
+bench, at both clock directions, are not a proven bound, and hold at both
+speed grades, which differ only in period.
 
 Lane status
 ~~~~~~~~~~~

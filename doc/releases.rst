@@ -87,10 +87,11 @@ cycle and missed setup at 18 Gb/s by 19.3 ps.
   target fails the check a cycle later. The target's loop count is 14 cycles,
   so the target is H + max(0, a - 10) (specification, "Release and
   alignment").
-- In RUN a line is now accepted 14 to 22 cycles after the PHY sampling of its
-  last word (9 to 17 to the release decision), measured over the realignment
-  bench's cases. The most words that a lane holds within the 20-word range
-  stays 33.
+- From the PHY sampling of a line's last word to its release decision in
+  RUN, the realignment bench's cases now measure 9 to 17 core edges (release
+  5.0: 9 to 16). The interface states the range from the PHY pins to the
+  accept ("Deskew and release"). The most words that a lane holds within the
+  20-word range stays 33.
 - The realignment bench checks every lane's head and count at each release
   decided in the head check, and a mutant whose compare passes every lane that
   holds words fails it. The release controller's unit bench models the
@@ -150,8 +151,8 @@ link went through ALIGN a second time and a replay was requested
   range and 3 beyond it, and the release controller's unit bench checks every
   output at every edge. Release 4.0's RTL fails 5 of the 12 cases on
   overflows.
-- In RUN a line is accepted 14 to 21 core cycles after the PHY sampling of its
-  last word, measured over the bench's cases.
+- In RUN the bench's cases measured 14 to 21 core cycles from the PHY
+  sampling of a line's last word to its accept.
 - The partition's head and tail became indices and one register holds the
   words to discard next, which keeps its outline at 42.93 x 85.86 um
   (3,686.0 um2) at 58 % starting utilization, one step wider than release
@@ -457,8 +458,12 @@ Known weaknesses
   while the lanes fill after a flush, so it does not check that path.
 - The earliest mesh stop port register sits 28.7 ps before the block's mean
   ``core_clk`` arrival at FF in release 5.1, 1.3 ps inside the 30 ps window.
-- The 14 to 22 cycles from the PHY pins to the accept are measured over the
-  realignment bench's cases and are not a proven bound.
+- The 13 to 22 cycles from the PHY pins to the accept are measured in the
+  realignment bench and are not a proven bound.
+- No case of the realignment bench shows an alignment at a traffic gap
+  overflowing a lane with a skew beyond 20 words: its one such case,
+  ``gap_restart_skew_28``, is held at its gap. Runs outside the bench's cases
+  that do overflow are recorded in ``runs/realign.rst``.
 - The realignment bench's expected counts of ALIGN entries and alignment
   failures were taken from the repaired RTL's own runs.
 - The Python reference model aligns to the latest head at once, without the

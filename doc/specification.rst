@@ -1039,8 +1039,10 @@ Verification
     alignments exactly as often as the case expects and ends in RUN. It also counts the cycles from the PHY
     sampling of each line's last word to its release decision, which the
     interface's figures take. At each release decided in the head check it
-    checks that every lane's head carries the target. Three cases beyond the
-    range show what the interface says of them. The stall case fails on the
+    checks that every lane's head carries the target. Three cases lie beyond
+    the range: a 28-word skew aligned at a gap after a core reset, which is
+    held at that gap; a 28-word stall of one lane in RUN, which is held; and a
+    30-word stall, which overflows the other lanes. The stall case fails on the
     release controller without the early discards, and on one whose compare
     passes every lane that holds words, which ``make unit-test`` checks.
 

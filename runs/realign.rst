@@ -219,7 +219,7 @@ the same figures in every case.
      - 40, none, 27/0/186, fails
      - 37, 9-10, 0/0/0
      - 37, 9-11, 0/0/0
-     - beyond the range: core reset at a gap, equal clocks
+     - beyond the range: core reset at a gap, equal clocks, held at this gap
    * - ``stall_28_in_run``
      - 28
      - 37, 9-17, 0/0/0
@@ -245,9 +245,83 @@ on release 5.0 without the early ``rel_align`` and sees it fail on an overflow.
 Over the twelve cases within the range, the release decision comes 9 to 17
 edges after the PHY sampling of a line's last word in release 5.1 (9 to 16 in
 release 5.0), five more to the accept (interface, "Deskew and release"), and
-``test_release_latency_range`` holds the documents to that range. The
+``test_release_latency_range`` holds these cases to that range. The
 registered compare adds a word to what a lane holds after an alignment in
 seven of the twelve cases, and 33 words stays the most within the range.
+
+Two figures corrected after release 5.1
+---------------------------------------
+
+Two figures of the interface's section "Deskew and release" were not true of
+release 5.1's RTL. The interface now states what is; the RTL, the benches and
+the layout are unchanged. The runs below used the committed realignment bench
+and word generator at 4,600 rows unless a row count is given, with Icarus
+Verilog, outside ``make unit-test``.
+
+A skew beyond 20 words aligned at a traffic gap. The interface said that a
+28-word skew aligned at a gap is held in RUN. At a gap no word leaves the
+leading lanes until the last lane's first word has arrived and the head
+decision, the discard to the target and the first pop have followed, and the
+words that they take beyond the deskew buffer stay in their FIFOs while the
+burst runs at full rate. ``gap_restart_skew_28`` is held because its burst
+meets a SKIP word 55 words after the gap, which drains a word from each
+leading lane. The same case with the gap ending 41 word times earlier runs 90
+words at full rate and overflows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - generator
+     - bench
+     - result
+   * - ``--delays 0,0,0,28,0,0,0,0 --gaps 2700:259``, and the same with lane 0
+       behind
+     - ``+aligns=0 +core_reset_at=2730 +lane_ppm=0 +core_ppm=0``
+     - deskew overflow on lanes 5 to 7 at core cycle 3075, five ALIGN entries,
+       then RUN
+   * - ``--delays 0,0,0,23,0,0,0,0 --gaps 2700:259``
+     - the same
+     - held, at most 34 words in a lane
+   * - ``--delays S,0,0,0,0,0,0,0 --gaps 2700:300``, S of 20, 22, 23, 24, 25
+       and 28
+     - ``+aligns=0 +lane_ppm=0 +core_ppm=0``, ``+core_reset_at`` of 2710 to
+       2950 in eight steps
+     - 48 runs, all held
+
+A copy of the bench that draws each lane clock's phase at random, and is not
+committed, gave the same picture: with the gap of 300 and lane 3 behind by 22,
+23, 25 or 28 words, 32 runs over eight phase draws were held, at most 37 words
+in a lane; with the gap of 259, lane 3 behind by 28 words overflowed in three
+of six phase draws, and by 23 or 25 words it was held, at most 36 words. The
+interface therefore no longer gives a gap figure: beyond 20 words a lane can
+overflow already at an alignment made at a gap, and the link then flushes and
+aligns again.
+
+The least latency in RUN. The interface gave 9 to 17 cycles from the PHY
+sampling of a line's last word to the release decision. With the lanes faster
+than the core, a word sampled a few picoseconds after a core edge crosses at a
+lane edge that has moved ahead of the core edge that followed its sampling,
+and takes a cycle less. The twelve cases measure 9 to 17; longer runs of the
+bench, with the lanes 300 ppm fast and the core 300 ppm slow, show 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, 40,000 rows, ``+aligns=0``
+     - lines
+     - core edges to the release decision
+   * - no skew
+     - 37,221
+     - 8 to 16
+   * - ``--delays 20,0,0,0,0,0,0,0``
+     - 37,207
+     - 8 to 10
+   * - ``--delays 0,10,20,0,10,20,0,10``
+     - 37,207
+     - 8 to 10
+
+The interface now gives 8 to 17 cycles to the release decision and 13 to 22
+to the accept, and states that they are measured, not proven.
 
 Review
 ------

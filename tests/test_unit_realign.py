@@ -51,8 +51,10 @@ CASES_RUN = {
 }
 
 # Beyond the range, at equal clocks (interface, "Deskew and release"): a core reset during a traffic
-# gap finds every lane empty, so the heads of a 28-word skew match and the lines are aligned and
-# held in RUN; a 28-word stall of one lane in RUN is held, and a 30-word one overflows the others.
+# gap finds every lane empty, so the heads of a 28-word skew lie within 20 of each other and the
+# lines are aligned correctly. They are then held in RUN at this gap, whose burst meets a SKIP word
+# 55 words in; after a longer burst at full rate such an alignment can overflow a lane. A 28-word
+# stall of one lane in RUN is held, and a 30-word one overflows the others.
 BEYOND = {
     "gap_restart_skew_28": (["--delays", "28,0,0,0,0,0,0,0", "--gaps", "2700:300"],
                             ["+aligns=0", "+core_reset_at=2760", "+lane_ppm=0", "+core_ppm=0"], True),
@@ -61,8 +63,10 @@ BEYOND = {
 }
 
 # Core edges from the lane clock edge that samples a line's last word at the PHY inputs to the edge
-# that registers its release decision, over every case (interface, "Line acceptance"). The accept
-# follows five edges later (specification, "Top line path").
+# that registers its release decision, as these cases measure them over every case within the
+# range. The accept follows five edges later (specification, "Top line path"). The interface's
+# range, 8 to 17 (section "Deskew and release"), also takes in the edge less that longer runs show
+# where the lanes run faster than the core and a last word is sampled just after a core edge.
 LATENCY_RANGE = (9, 17)
 ROWS = 4600
 
@@ -148,7 +152,7 @@ def test_release_latency_range(results):
         assert found and int(found.group(3)) > 1000, f"case {name} gave no latency over enough lines:\n{tail(log)}"
         least = int(found.group(1)) if least is None else min(least, int(found.group(1)))
         most = int(found.group(2)) if most is None else max(most, int(found.group(2)))
-    assert (least, most) == LATENCY_RANGE, f"latency {least} to {most} core edges, the documents give {LATENCY_RANGE}"
+    assert (least, most) == LATENCY_RANGE, f"latency {least} to {most} core edges, these cases measured {LATENCY_RANGE}"
 
 
 def test_bench_fails_without_early_discards(tmp_path):

@@ -43,7 +43,7 @@ Where a target does not depend on the period, one figure serves both grades.
 | setup at SS, 5 % OCV, 30 ps uncertainty | >= 0 | partition +104.4 ps, top +133.2 ps (`u_lane7` to `u_release.next_seq[0]`) | partition +43.4 ps, top +22.0 ps at the same path | sign-off of each configuration |
 | hold at SS and FF, 8 ps uncertainty | >= 0 | partition +13.2 ps, both modes. Top shift mode +16.3, +12.9 ps at `mesh_credit` (SS, TT). PHY pins -93.4 ps (func, SS) and -1.7 ps (shift, FF, 4 pins), `tool:` rows; every other endpoint passes | as at 16 Gb/s | sign-off |
 | skew within 20 words at every realignment, lanes 300 ppm fast or slow | no word lost | 12 of 12 cases, at most 33 words held in deskew buffer and FIFO; release 4.0 loses words in 5 | the same, in cycles | `tests/test_unit_realign.py` |
-| PHY sampling of a line's last word to its accept, in RUN | stated in the interface | 14 to 22 cycles | the same, in cycles | realignment bench |
+| PHY sampling of a line's last word to its accept, in RUN | stated in the interface | 13 to 22 cycles | the same, in cycles | realignment bench, its cases and three runs of 40,000 word times (`runs/realign.rst`) |
 | release to the mesh stop port | <= 10 cycles | 7 cycles on each of 1,175 lines | the same, in cycles | `make check-release-latency` |
 | throughput, sustained workload | >= 63.85 and >= 71.83 GB/s | 63.958 GB/s | 71.96 GB/s | bench run `workload` |
 | deskew depth | 16 to 24, nearest 20,000 cells | 24 | | `runs/lane-first-synthesis.rst` |
