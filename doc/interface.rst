@@ -295,25 +295,26 @@ alignment made at a gap: no word leaves the leading lanes until the last lane's
 first word has arrived and the head decision, the discard to the target and
 the first pop have followed, and the words that they take beyond the deskew
 buffer meanwhile stay in the FIFO while the traffic runs at full rate. The lane
-then counts a deskew overflow, and the link flushes and aligns again. In RUN a
+then counts a deskew overflow, and the link flushes and aligns again; while the
+traffic runs at full rate, that alignment can overflow as well. In RUN a
 one-lane stall that outgrows the other lanes' deskew buffers and FIFOs, 40
 words of which about five are in flight across the crossing at full rate,
-loses a word to a full FIFO in the same way. At equal clocks a one-lane stall
-of 30 words in RUN overflows the other lanes (``make unit-test``, the
-realignment bench).
+loses a word to a full FIFO in the same way. With the lanes 300 ppm fast and
+the core 300 ppm slow, a one-lane stall of 30 words in RUN overflows the other
+lanes (``make unit-test``, the realignment bench).
 
 In RUN a line is accepted 13 to 22 core cycles after the lane clock edge that
 samples its last word at the PHY inputs: 8 to 17 cycles to the release
 decision and five more to the accept (specification, section "Top line path").
-The crossing moves the first part over three cycles, 8 to 10: by one with the
-phase of the lane clock against the core clock, and by one more where the lanes
-run faster than the core, since a word sampled a few picoseconds after a core
-edge then crosses at a lane edge that has moved ahead of the core edge that
-followed its sampling. The rest comes from the
+The crossing spreads the first part over 8 to 10 cycles: one cycle comes from
+the phase of the lane clock against the core clock, and one more where the
+lanes run faster than the core, since a word sampled within about 2 ps after a
+core edge (with the clocks 600 ppm apart) then crosses at a lane edge that has moved ahead of the core edge
+that followed its sampling. The rest comes from the
 words that the last lane to receive a line still holds after an alignment, up
 to seven in the realignment bench's cases, which drain at the gaps that markers,
 SKIP and IDLE words leave. These figures are measured in the realignment
-bench, at both clock directions, are not a proven bound, and hold at both
+bench, at both clock directions, are not a proven bound, and apply to both
 speed grades, which differ only in period.
 
 Lane status

@@ -460,10 +460,11 @@ Known weaknesses
   ``core_clk`` arrival at FF in release 5.1, 1.3 ps inside the 30 ps window.
 - The 13 to 22 cycles from the PHY pins to the accept are measured in the
   realignment bench and are not a proven bound.
-- No case of the realignment bench shows an alignment at a traffic gap
-  overflowing a lane with a skew beyond 20 words: its one such case,
-  ``gap_restart_skew_28``, is held at its gap. Runs outside the bench's cases
-  that do overflow are recorded in ``runs/realign.rst``.
+- The realignment bench counts deskew overflows only from the link's first
+  RUN on. In ``gap_restart_skew_28`` the alignment at the gap overflows lanes
+  5 to 7 before that, so the case passes without showing it. A copy of the
+  bench that counts them from the core reset found no overflow in the twelve
+  cases within the range (``runs/realign.rst``).
 - The realignment bench's expected counts of ALIGN entries and alignment
   failures were taken from the repaired RTL's own runs.
 - The Python reference model aligns to the latest head at once, without the

@@ -1040,9 +1040,11 @@ Verification
     sampling of each line's last word to its release decision, which the
     interface's figures take. At each release decided in the head check it
     checks that every lane's head carries the target. Three cases lie beyond
-    the range: a 28-word skew aligned at a gap after a core reset, which is
-    held at that gap; a 28-word stall of one lane in RUN, which is held; and a
-    30-word stall, which overflows the other lanes. The stall case fails on the
+    the range: a 28-word skew after a core reset at a gap, whose alignment at
+    the gap overflows the leading lanes before the link's first RUN, where the
+    bench counts no overflow, and whose realignment in traffic is held; a
+    28-word stall of one lane in RUN, which is held; and a 30-word stall, which
+    overflows the other lanes. The stall case fails on the
     release controller without the early discards, and on one whose compare
     passes every lane that holds words, which ``make unit-test`` checks.
 

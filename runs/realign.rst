@@ -219,7 +219,8 @@ the same figures in every case.
      - 40, none, 27/0/186, fails
      - 37, 9-10, 0/0/0
      - 37, 9-11, 0/0/0
-     - beyond the range: core reset at a gap, equal clocks, held at this gap
+     - beyond the range: core reset at a gap, equal clocks; overflows at the
+       gap before the first RUN, where the bench counts none
    * - ``stall_28_in_run``
      - 28
      - 37, 9-17, 0/0/0
@@ -254,55 +255,67 @@ Two figures corrected after release 5.1
 
 Two figures of the interface's section "Deskew and release" were not true of
 release 5.1's RTL. The interface now states what is; the RTL, the benches and
-the layout are unchanged. The runs below used the committed realignment bench
-and word generator at 4,600 rows unless a row count is given, with Icarus
-Verilog, outside ``make unit-test``.
+the layout are unchanged. The runs below used the committed word generator at
+4,600 rows unless a row count is given, with Icarus Verilog, outside ``make
+unit-test``. The committed realignment bench counts deskew overflows from the
+link's first RUN on. Where a row says "copy", the run used a copy of the bench,
+not committed, that also prints every core cycle after the core reset at which
+a lane reports an overflow to the release controller, with the controller's
+state.
 
 A skew beyond 20 words aligned at a traffic gap. The interface said that a
 28-word skew aligned at a gap is held in RUN. At a gap no word leaves the
 leading lanes until the last lane's first word has arrived and the head
 decision, the discard to the target and the first pop have followed, and the
 words that they take beyond the deskew buffer stay in their FIFOs while the
-burst runs at full rate. ``gap_restart_skew_28`` is held because its burst
-meets a SKIP word 55 words after the gap, which drains a word from each
-leading lane. The same case with the gap ending 41 word times earlier runs 90
-words at full rate and overflows:
+burst runs at full rate. In ``gap_restart_skew_28`` the 28-word skew fails
+every alignment in continuous traffic before the core reset, so the link has
+not been in RUN. After the reset, the alignment at the gap overflows lanes 5
+to 7 in the head check at core cycle 3058, and the realignment in traffic
+that follows is held, because the flush does not lower a FIFO that receives a
+word a cycle and the heads then lie within 20. The committed bench counts no
+overflow before the first RUN, so the case passes without showing the
+overflow.
 
 .. list-table::
    :header-rows: 1
 
-   * - generator
-     - bench
+   * - generator, all at equal clocks (``+lane_ppm=0 +core_ppm=0``)
+     - core reset
      - result
-   * - ``--delays 0,0,0,28,0,0,0,0 --gaps 2700:259``, and the same with lane 0
-       behind
-     - ``+aligns=0 +core_reset_at=2730 +lane_ppm=0 +core_ppm=0``
-     - deskew overflow on lanes 5 to 7 at core cycle 3075, five ALIGN entries,
-       then RUN
-   * - ``--delays 0,0,0,23,0,0,0,0 --gaps 2700:259``
+   * - ``--delays S,0,0,0,0,0,0,0 --gaps 2700:300``, S of 20 and 22
+     - 2710, 2744, 2779, 2813, 2847, 2881, 2916 and 2950
+     - copy: no overflow in 16 runs
+   * - the same, S of 23, 24, 25 and 28
      - the same
-     - held, at most 34 words in a lane
-   * - ``--delays S,0,0,0,0,0,0,0 --gaps 2700:300``, S of 20, 22, 23, 24, 25
-       and 28
-     - ``+aligns=0 +lane_ppm=0 +core_ppm=0``, ``+core_reset_at`` of 2710 to
-       2950 in eight steps
-     - 48 runs, all held
+     - copy: the alignment at the gap overflows lanes 5 to 7 at core cycle
+       3058 in every run; the committed bench passes them
+   * - ``--delays 0,0,0,28,0,0,0,0 --gaps 2700:259``, and the same with lane 0
+       behind; the burst runs 96 words at full rate before a SKIP word
+     - 2730
+     - copy: the alignment at the gap overflows lanes 5 to 7 at core cycle
+       3016. Committed bench: the realignments in traffic overflow again in
+       RUN at 3075, 3134, 3192, 3250 and 3308, RUN from 3358, and it fails
+   * - ``--delays 0,0,0,23,0,0,0,0 --gaps 2700:259``
+     - 2730
+     - copy: overflow at 3016; the committed bench passes, at most 34 words
+       held after the realignment
 
-A copy of the bench that draws each lane clock's phase at random, and is not
-committed, gave the same picture: with the gap of 300 and lane 3 behind by 22,
-23, 25 or 28 words, 32 runs over eight phase draws were held, at most 37 words
-in a lane; with the gap of 259, lane 3 behind by 28 words overflowed in three
-of six phase draws, and by 23 or 25 words it was held, at most 36 words. The
-interface therefore no longer gives a gap figure: beyond 20 words a lane can
-overflow already at an alignment made at a gap, and the link then flushes and
-aligns again.
+The copy also ran the twelve cases within the range and the three beyond it
+with their own arguments. The twelve report no overflow at any time, before
+the first RUN included; ``gap_restart_skew_28`` reports the overflow at 3058
+and ``stall_30_in_run`` its overflow in RUN. The interface therefore no longer
+gives a gap figure: beyond 20 words a lane can overflow already at an
+alignment made at a gap, and the link then flushes and aligns again, and at
+full rate that alignment can overflow as well.
 
 The least latency in RUN. The interface gave 9 to 17 cycles from the PHY
 sampling of a line's last word to the release decision. With the lanes faster
-than the core, a word sampled a few picoseconds after a core edge crosses at a
+than the core, a word sampled within about 2 ps after a core edge crosses at a
 lane edge that has moved ahead of the core edge that followed its sampling,
 and takes a cycle less. The twelve cases measure 9 to 17; longer runs of the
-bench, with the lanes 300 ppm fast and the core 300 ppm slow, show 8:
+bench show 8 with the lanes 300 ppm fast and the core 300 ppm slow, and not
+the other way round:
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +332,15 @@ bench, with the lanes 300 ppm fast and the core 300 ppm slow, show 8:
    * - ``--delays 0,10,20,0,10,20,0,10``
      - 37,207
      - 8 to 10
+   * - no skew, the core 300 ppm fast and the lanes 300 ppm slow
+     - 37,221
+     - 9 to 16
 
-The interface now gives 8 to 17 cycles to the release decision and 13 to 22
-to the accept, and states that they are measured, not proven.
+A copy of the bench that also prints the time from the core edge before each
+line's sampling edge found the four lines of the no-skew run that took 8
+sampled 0.0 to 1.8 ps after a core edge. The interface now gives 8 to 17
+cycles to the release decision and 13 to 22 to the accept, and states that
+they are measured, not proven.
 
 Review
 ------

@@ -50,11 +50,12 @@ CASES_RUN = {
                                     ["+aligns=1", "+lane_ppm=-300", "+core_ppm=300"]),
 }
 
-# Beyond the range, at equal clocks (interface, "Deskew and release"): a core reset during a traffic
-# gap finds every lane empty, so the heads of a 28-word skew lie within 20 of each other and the
-# lines are aligned correctly. They are then held in RUN at this gap, whose burst meets a SKIP word
-# 55 words in; after a longer burst at full rate such an alignment can overflow a lane. A 28-word
-# stall of one lane in RUN is held, and a 30-word one overflows the others.
+# Beyond the range (interface, "Deskew and release"). The gap case runs at equal clocks: a core reset
+# during a traffic gap finds every lane empty, so the heads of a 28-word skew lie within 20 of each
+# other. The alignment at the gap overflows the leading lanes before the link's first RUN, where the
+# bench counts no overflow, and the realignment in traffic that follows is held in RUN. The stall
+# cases run at the bench's clocks: a 28-word stall of one lane in RUN is held, and a 30-word one
+# overflows the others.
 BEYOND = {
     "gap_restart_skew_28": (["--delays", "28,0,0,0,0,0,0,0", "--gaps", "2700:300"],
                             ["+aligns=0", "+core_reset_at=2760", "+lane_ppm=0", "+core_ppm=0"], True),
