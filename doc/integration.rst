@@ -22,9 +22,9 @@ Hand-off views
 
 ``make handoff`` builds every view of release 5.1 from a checkout of its
 commit and gathers them in ``build/handoff/``. The views described here come
-from an incremental build on release 5.0's, and no clean build of release 5.1
-has run yet. Release 5.0 built both levels again from
-synthesis with the repaired realignment, and release 5.1 the top alone, with
+from an incremental build on release 5.0's, and a clean build of 8e6f85e,
+whose flow inputs are release 5.1's, gave the same views and layout. Release
+5.0 built both levels again from synthesis with the repaired realignment, and release 5.1 the top alone, with
 no pin moved. The partition is one five-site step
 wider than release 4.0's, 42.93 x 85.86 um, so the partitions' pitch, the
 block's outline (387.666 x 129.492 um) and every PHY, mesh stop and clock pin

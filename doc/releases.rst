@@ -29,7 +29,8 @@ repository's root.
    * - 5.1, 16 and 18 Gb/s, registered head compare
      - c36cd68
      - ``make handoff`` or ``make signoff`` in a checkout of c36cd68 or
-       later (built incrementally on release 5.0's build, not yet clean)
+       later (first built incrementally on release 5.0's build; a clean
+       build of 8e6f85e gave the same layout and figures)
      - ``runs/realign.rst``, ``runs/clean-build.rst``
    * - 5.0, 16 and 18 Gb/s, deskew realignment
      - bb98453
@@ -110,7 +111,9 @@ of c36cd68 for the partition and of 8b615a6, with its ``tool:`` rows, for the
 top. It gives ``SIGNOFF PASS`` for
 ``d2d_lane`` and ``d2d_lane_18g`` (setup +104.4 and +43.4 ps, hold +13.2 ps,
 5.342 and 6.007 mW at TT) and ``SIGNOFF OPEN`` for ``d2d_rx`` and
-``d2d_rx_18g``, open on hold at the PHY pins alone. Top setup is +133.2 ps at
+``d2d_rx_18g``, open on hold at the PHY pins alone, and a clean ``make
+signoff`` of 8e6f85e, whose flow inputs are c36cd68's, gave the same layout,
+verdicts and figures. Top setup is +133.2 ps at
 16 Gb/s and +22.0 ps at 18 Gb/s, at the RUN decision from a partition's count
 into ``next_seq``. Functional hold at the PHY pins reads -93.4 ps at SS as in
 release 5.0. The shift mode's hold at the PHY pins, +3.2 ps at FF in release

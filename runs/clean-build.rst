@@ -5,7 +5,10 @@ Release 5.1
 -----------
 
 Release 5.1 is the build of commit c36cd68. Among the flows' inputs it
-changes only ``rtl/d2d_release.sv`` from release 5.0's build. The top's power
+changes only ``rtl/d2d_release.sv`` from release 5.0's build. It was first
+built incrementally on release 5.0's build, and then again from an empty
+``build/`` (`Clean build of release 5.1`_), which gave the same layout,
+verdicts and figures. The top's power
 sources (``signoff/d2d_rx.power.toml``) and the pin tables committed after
 that build are sign-off and document inputs. Release 5.1 was built
 incrementally from release 5.0's build (``runs/realign.rst``). Release 5.0's ``build/`` was
@@ -126,6 +129,54 @@ every one of its 16 bad inputs failed as expected. In the same clone, moved
 to 1d9e3f0, ``make handoff`` rebuilt nothing and wrote the manifest of 35
 files. CI in a fresh clone of ca5416b with an empty home passed in 19
 minutes, from 05:01 to 05:21.
+
+
+Clean build of release 5.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``make signoff`` ran in a fresh clone of 8e6f85e with an empty ``build/``,
+at the pinned thread counts, from 06:24 to 10:07 on 2026-12-26 (3 hours 43
+minutes) and exited 0. Between c36cd68 and 8e6f85e only documents, run
+records, benches, tests and ``signoff/pending`` changed, so the flows' inputs
+are release 5.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - partition, synthesis to GDS, and its views
+     - 06:53
+   * - top, synthesis to detailed route
+     - 08:05
+   * - top's ECO stage (nothing to repair) and GDS
+     - 08:14
+   * - top views, standalone SDC, pin order check (passes) and manifest
+     - 08:21
+   * - ``signoff run`` of the partition at both grades
+     - 08:42
+   * - ``signoff run`` of the top at both grades
+     - 09:16
+   * - ``make checks``
+     - 10:07
+
+The partition's database is the incremental build's byte for byte (sha256
+b1d84ad8...), and so release 5.0's. The top's databases through the clock
+tree are byte for byte the incremental build's, and its final report's 39
+metrics are equal. KLayout's layout compare finds the same geometry in both
+levels' GDS. Of the 36 hand-off files, 31 are byte for byte the same; the
+two SPEF files differ only in their date line, the two GDS files only in
+their dates, and the manifest in the commit that it names.
+
+``make signoff`` gave ``SIGNOFF PASS d2d_lane`` and ``SIGNOFF PASS
+d2d_lane_18g`` and ``SIGNOFF OPEN d2d_rx`` and ``SIGNOFF OPEN d2d_rx_18g``,
+open on ``slack`` alone at the same four ``tool:`` rows, with the figures of
+``runs/signoff.csv`` (top setup +133.2 and +22.0 ps, 142.22 and 159.83 mW,
+IR drop 1.46 and 1.64 %; partition setup +104.4 and +43.4 ps, 5.342 and
+6.007 mW). ``make checks`` passed every check, and its 74 lines of figures
+and verdicts are the same as those of the incremental build's ``make -k
+checks``. ``make -k checks-bad`` and ``signoff run
+--release`` were not run on the clean build.
 
 Release 5.0
 -----------

@@ -518,3 +518,15 @@ and the fix are in the files named in the last column.
      - 0
      - 12,723 cells synthesized, 50,199.6 um2
      - ``clean-build.rst``, ``realign.rst``
+   * - both levels
+     - clean rebuild of 8e6f85e (release 5.1's flow inputs), ``make
+       signoff``: partition PASS, top OPEN on the ``tool:`` rows, the same
+       layout and figures as the build of c36cd68
+     - +133.2 and +22.0
+     - 0
+     - -93.4 SS functional at PHY pins (tool); shift -1.7 FF at four PHY
+       pins (tool)
+     - 0
+     - 0
+     - 8,782 and 12,723 cells synthesized
+     - ``clean-build.rst``

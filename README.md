@@ -31,8 +31,9 @@ in the shift mode (`tool:` rows of `signoff/pending`, see Open items). Only
 the top was built again: the partition's database and every pin of both
 levels are release 5.0's (`doc/pins/`, `make pin-order-check`). The figures
 below come from the build of c36cd68 (`runs/clean-build.rst`) and its sign-off
-at both grades, recorded in `runs/signoff.csv`. Rows from the project's checks
-name their run.
+at both grades, recorded in `runs/signoff.csv`; a clean build of 8e6f85e,
+with the same flow inputs, gave the same layout and figures. Rows from the
+project's checks name their run.
 
 ## Targets and results
 
@@ -105,8 +106,10 @@ trials, layout pictures) are described beside their rules in `Makefile` and
 
 In a checkout of c36cd68 or later, `make handoff` gives release 5.1, release
 5.0 builds in a checkout of bb98453 and release 4.0 in one of e08dbfe.
-Release 5.1 itself was built incrementally on release 5.0's build, and no
-clean build of it has run yet (`runs/clean-build.rst`).
+Release 5.1 was first built incrementally on release 5.0's build. A clean
+`make signoff` of 8e6f85e, whose flow inputs are c36cd68's, then rebuilt it
+in 3 hours 43 minutes with the same layout, verdicts and figures
+(`runs/clean-build.rst`).
 `doc/integration.rst` describes the hand-off.
 
 ## Tools
