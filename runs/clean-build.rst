@@ -176,7 +176,8 @@ IR drop 1.46 and 1.64 %; partition setup +104.4 and +43.4 ps, 5.342 and
 6.007 mW). ``make checks`` passed every check, and its 74 lines of figures
 and verdicts are the same as those of the incremental build's ``make -k
 checks``. ``make -k checks-bad`` and ``signoff run
---release`` were not run on the clean build.
+--release`` were not run on the clean build. CI in a fresh clone of 24b57f7
+with an empty home passed in 18 minutes, from 10:19 to 10:37.
 
 Release 5.0
 -----------
